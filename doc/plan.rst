@@ -1,0 +1,172 @@
+.. -----------------------------------------------------------------------------
+.. plan.rst : implementation plan, floorplan and clocking of the MDU
+.. -----------------------------------------------------------------------------
+
+================
+MDU design plan
+================
+
+1 Design
+========
+
+The MDU is one flat hard block in IHP SG13G2 that makes the integer motion search
+and the frame or field decision for an SD interlaced encoder. It runs at 135 MHz,
+five times the 27 MHz video clock, holds six single-port SRAM macros and about
+31,000 standard cells, and sits in a 4:1 strip between the frame-store fetch unit
+(north) and the quarter-pel refinement stage (south). Its function is given in the
+MDU functional specification and its ports and registers in the MDU interface.
+
+2 Targets
+=========
+
+The targets below are the specification's. The measured value of each is in the
+README, with the run that gave it.
+
+==========================  ====================================================
+Item                        Target
+==========================  ====================================================
+Core clock                  135 MHz (7.407 ns) at slow, 1.08 V, 125 C, 5% OCV
+Fabric clock                100 MHz, asynchronous to the core clock
+Uncertainty                 setup 0.22 ns core, 0.3 ns fabric; hold 0.05 ns
+Hold                        met at the fast corner
+Pixel inputs                3.3 ns input delay; ``pix_ready`` 3.3 ns output delay
+Descriptor                  3.0 ns output delay; ``desc_ready`` 3.0 ns input delay
+AHB-Lite                    5.5 ns input and output delay
+Modes                       functional; scan shift at 25 MHz on both clocks
+Outline                     4:1, 52% starting utilization, fixed at RTL freeze
+Layers                      signals Metal1 to Metal5; grid Metal5 and TopMetal1
+Static IR drop              3% of the supply on each rail
+Cycles per macroblock       2,400 at most
+Predictor latency           4 cycles at most
+==========================  ====================================================
+
+3 Clocks and resets
+===================
+
+``core_clk`` clocks the loader, the banks, the search, the engines, the cost loops,
+the predictor and the decision. ``fabric_clk`` clocks only the AHB slave, its
+register file and the fabric half of the configuration crossing. The two clocks are
+asynchronous, and the only signals between them are the two four-phase handshakes
+of the MDU interface, section 5. Their request and acknowledge levels pass through
+two-stage synchronizers, and the data they qualify comes from holding registers
+that do not change while a request is up.
+
+Each reset is asserted asynchronously and released by a two-stage synchronizer
+clocked by its own domain. ``test_mode`` bypasses both synchronizers, so the tester
+controls the resets directly during scan.
+
+The engines' clock is gated while no pass runs, and the configuration sets and the
+AHB register file are clocked through gates that open only on a write. All gates
+are the kit's scan clock gate, held open by ``test_mode`` or ``scan_en``.
+
+4 Memories
+==========
+
+The table lists the six macros and their use.
+
+==========================  =====  ==========================  ===================
+Instance                    Size   Macro                       Use
+==========================  =====  ==========================  ===================
+``u_bank_top0``, ``top1``   256x64 RM_IHPSG13_1P_256x64        top-field windows
+``u_bank_bot0``, ``bot1``   256x64 RM_IHPSG13_1P_256x64        bottom-field windows
+``u_cur_buffer/u_bank``     64x64  RM_IHPSG13_1P_64x64         two current macroblocks
+``u_neighbor_bank``         64x64  RM_IHPSG13_1P_64x64         row-above vectors
+==========================  =====  ==========================  ===================
+
+One window of one field is 32 lines of 64 pixels, 2,048 bytes, which fills one
+256x64 bank. The two banks of a polarity alternate by macroblock: one is searched
+while the loader fills the other. The current buffer holds two macroblocks of 32
+words. The neighbour bank holds one entry for each of up to 64 macroblock columns.
+
+The macros' clock-to-output is about 5.2 ns at the slow corner, so each wrapper
+registers its read data in the next cycle and nothing else follows the macro pin.
+The four banks' outputs are registered, then multiplexed by polarity and line, and
+registered again at the broadcast root.
+
+5 Pipeline and cycle budget
+===========================
+
+A pass reads 17 reference rows of four words (pixels 0 to 31 of the pass window),
+one word a cycle, so it takes 68 cycles. Engine e needs pixels e to e + 15, which
+are complete after the second word for engine 0, the third for engines 1 to 8 and
+the fourth for engines 9 to 15. Engines therefore start in three groups, and the
+current word reaches each group delayed by the same amount. A single-port bank
+gives the one word a cycle that a pass needs.
+
+==================  =========  =============  =======  ======  =========
+Picture             Positions  Passes         Cycles   Bound   Margin
+==================  =========  =============  =======  ======  =========
+Interlaced frame    1,056      3 x 11 = 33    2,244    2,400   156
+Field, two fields   960        2 x 3 x 5      2,040    2,400   360
+==================  =========  =============  =======  ======  =========
+
+The video rate leaves about 3,336 cycles for one macroblock. A 480i frame has 1,350
+macroblocks at 29.97 frames a second, 40,460 a second against 135 million cycles, and
+a 576i frame has 1,620 at 25, which gives 3,333.
+
+Results leave the engines through a chain of result registers, one candidate a
+cycle, 32 of the 68 cycles of the next pass. The last candidate of a macroblock
+thus reaches the compare loops about 36 cycles before the first candidate of the
+next one, and the four-cycle predictor path and the vector-cost pipeline fit in
+that gap.
+
+6 Timing structure and budgets
+==============================
+
+The cost loop holds one 16-bit add, the saturation, a 16-bit compare and the replace
+mux, between a registered SAD, a registered vector-cost term and the best register.
+At the slow corner that is about 2.5 ns of the 7.19 ns that remain after the setup
+uncertainty. The predictor has one register per stage: the decision and the scaling
+of the winner, the median with dominance and pullback, the hybrid test, and the
+predictor register. Neither path has an exception.
+
+The port budgets follow the specification. With 3.3 ns outside on the pixel inputs,
+7.407 - 0.22 - 3.3 = 3.89 ns remain for the input buffer, the wire to the pixel
+register in the north channel and its setup. The descriptor leaves from registers at
+the south edge and keeps 4.19 ns for clock-to-output and the wire to its pin. The
+AHB ports keep 10 - 0.3 - 5.5 = 4.2 ns, and reads use a wait state so that
+``ahb_hrdata`` comes from a register. The scan ports take 10 ns of the 40 ns shift
+period.
+
+7 Floorplan
+===========
+
+The six macros cover 4 x 93,180 + 2 x 50,489 = 473,700 um2. With about 700,000
+um2 of standard cells (the row registers and pipeline included) the 52% starting
+utilization gives a core of (700,000 + 473,700) / 0.52 = 2.26 mm2, which at 4:1 is
+about 3,000 x 750 um. The outline is fixed at RTL freeze from the synthesized area
+by the same formula.
+
+The macros stand in a two-by-three array in the north centre. No signal layer
+crosses an SRAM from north to south, so the top row is unrotated with its pins
+facing south and the bottom row is mirrored with its pins facing north, and both
+face one middle channel of about 80 um. That channel holds every read register, the
+loader, the polarity mux and the broadcast root. The west column holds the two
+top-field banks, the east column the two bottom-field banks and the centre column the
+current buffer (top) and the neighbour bank (bottom). The columns stand 60 um apart,
+which carries the pixel nets from the 40 um north channel to the loader and the
+broadcast words to the engines. The array is 3 x 784.5 + 2 x 60 = 2,473 um wide and
+118.8 + 80 + 118.8 = 318 um tall.
+
+The engines fill the band south of the array in two wings of eight, ordered outward
+from the centre. The cost loops, the vector-cost unit, the predictor and the decision
+sit in the south centre between the wings, where the descriptor pins leave the south
+edge. The AHB slave, the crossings and the clock, reset and test pins are at the west
+edge.
+
+8 Power grid
+============
+
+The grid uses Metal5 and TopMetal1 only. TopMetal1 straps are the block's supply
+pins, through which the chip feeds the block from TopMetal2. Metal5 straps cross the
+macros' Metal4 supply pins (VDD!, VDDARRAY! and VSS!). The static drop must stay
+within 3% of 1.2 V, 36 mV, on each rail at the workload's power.
+
+9 Test
+======
+
+Every flip-flop is a scan flip-flop. Eight chains run from ``scan_in[i]`` to
+``scan_out[i]``, each within one clock domain, and none ends on a synchronizer's first
+stage. Chains 0 to 6 hold the ``core_clk`` flip-flops, balanced to within 10%, and
+chain 7 holds every ``fabric_clk`` flip-flop. Chains are stitched by location after
+the first global placement, and a scan-shift simulation flushes every chain.
