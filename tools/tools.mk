@@ -1,0 +1,15 @@
+# -----------------------------------------------------------------------------
+# tools.mk : commands of the synthesis, layout and proof tools
+# -----------------------------------------------------------------------------
+
+# Synthesis
+SYNTH_RUN    = gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl
+SYNTH_REF    = gatesyn ref --top $(DESIGN_TOP) --threads $(THREADS) \
+               $(foreach lib,$(STDCELL_SLOW_LIB) $(MACRO_SLOW_LIBS),--lib $(lib)) \
+               --remove-port scan_out
+
+# Layout: one Tcl script a stage, run to its end
+LAYOUT_RUN   = laypnr -exit
+
+# Equivalence of a layout netlist with the RTL
+EQUIV_RUN    = tools/equiv.sh
