@@ -1,0 +1,124 @@
+# -----------------------------------------------------------------------------
+# Makefile : synthesis, layout stages, hand-off views and sign-off
+# -----------------------------------------------------------------------------
+
+DESIGN_TOP    := mdu
+BUILD         := build
+FLOW_DIR      := $(BUILD)/flow
+SYNTH_DIR     := $(FLOW_DIR)/synth
+SYNTH_NETLIST := $(FLOW_DIR)/$(DESIGN_TOP).synth.v
+THREADS       ?= 8
+
+# Kit views
+# The views are those of the kit's platform in the open flow, which sign-off
+# reads too. Its technology LEF differs from the kit's own in the via rules
+# of the top metals.
+FLOW_HOME        ?= /opt/orfs/flow
+PLATFORM         := $(FLOW_HOME)/platforms/ihp-sg13g2
+MACROS           := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+TECH_LEF         := $(PLATFORM)/lef/sg13g2_tech.lef
+STDCELL_LEF      := $(PLATFORM)/lef/sg13g2_stdcell.lef
+STDCELL_SLOW_LIB := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+STDCELL_FAST_LIB := $(PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+STDCELL_TYP_LIB  := $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+MACRO_LEFS       := $(foreach m,$(MACROS),$(PLATFORM)/lef/$(m).lef)
+MACRO_SLOW_LIBS  := $(foreach m,$(MACROS),$(PLATFORM)/lib/$(m)_slow_1p08V_125C.lib)
+MACRO_FAST_LIBS  := $(foreach m,$(MACROS),$(PLATFORM)/lib/$(m)_fast_1p32V_m55C.lib)
+MACRO_TYP_LIBS   := $(foreach m,$(MACROS),$(PLATFORM)/lib/$(m)_typ_1p20V_25C.lib)
+MACRO_GDS        := $(foreach m,$(MACROS),$(PLATFORM)/gds/$(m).gds)
+STDCELL_GDS      := $(PLATFORM)/gds/sg13g2_stdcell.gds
+RCX_RULES        := $(PLATFORM)/IHP_rcx_patterns.rules
+KIT_LIBS         := $(STDCELL_SLOW_LIB) $(STDCELL_FAST_LIB) $(STDCELL_TYP_LIB) \
+                    $(MACRO_SLOW_LIBS) $(MACRO_FAST_LIBS) $(MACRO_TYP_LIBS)
+
+# Sources and constraints
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+ifeq ($(strip $(RTL_FILES)),)
+RTL_FILES := $(sort $(wildcard rtl/*.sv))
+endif
+SDC_FUNC        := constraints/mdu.func.sdc
+SDC_SHIFT       := constraints/mdu.shift.sdc
+SDC_FILES       := $(wildcard constraints/*.sdc)
+SIGNOFF_SDC_DIR := /opt/signoff
+
+export DESIGN_TOP FLOW_DIR SYNTH_DIR SYNTH_NETLIST THREADS RTL_FILES SDC_FUNC SDC_SHIFT SIGNOFF_SDC_DIR
+export TECH_LEF STDCELL_LEF MACRO_LEFS STDCELL_SLOW_LIB STDCELL_FAST_LIB STDCELL_TYP_LIB
+export MACRO_SLOW_LIBS MACRO_FAST_LIBS MACRO_TYP_LIBS RCX_RULES
+
+include tools/tools.mk
+
+FLOW_LIB := flow/setup.tcl flow/scan.tcl
+
+.PHONY: all synth floorplan pdn place cts route gds views ci-flow signoff check-flow check-floorplan equiv early clean FORCE
+all: route
+
+# Content stamps
+# A stamp holds the hash of a stage's inputs and its settings. It is written
+# anew only when that hash changes, so a stage is redone only when the
+# content of its inputs changes, whatever their dates.
+define stamp
+	@mkdir -p $(@D)
+	@{ echo '$(2)'; sha256sum $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Synthesis
+$(SYNTH_DIR)/inputs.stamp: FORCE
+	$(call stamp,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl $(KIT_LIBS) $(MACRO_LEFS),$(DESIGN_TOP))
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.stamp
+	@mkdir -p $(SYNTH_DIR)
+	rm -rf $(SYNTH_DIR)/stages
+	$(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -E "^(cells|registers|area|worst slack)" $(SYNTH_DIR)/results.txt
+
+synth: $(SYNTH_NETLIST)
+
+# Layout stages: name, script, database before it
+STAGE_1_floorplan := flow/mdu/floorplan.tcl $(SYNTH_NETLIST)
+STAGE_2_pdn       := flow/mdu/pdn.tcl       $(FLOW_DIR)/1_floorplan.odb
+STAGE_3_place     := flow/mdu/place.tcl     $(FLOW_DIR)/2_pdn.odb
+STAGE_4_cts       := flow/mdu/cts.tcl       $(FLOW_DIR)/3_place.odb
+STAGE_5_route     := flow/mdu/route.tcl     $(FLOW_DIR)/4_cts.odb
+
+define layout_stage
+$(FLOW_DIR)/$(1).stamp: FORCE | $(lastword $(STAGE_$(1)))
+	$$(call stamp,$$(STAGE_$(1)) $(FLOW_LIB) $(SDC_FILES) $(KIT_LIBS),$(THREADS))
+
+$(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).stamp
+	STAGE_IN=$(lastword $(STAGE_$(1))) $$(LAYOUT_RUN) $(firstword $(STAGE_$(1))) > $(FLOW_DIR)/$(1).log 2>&1 \
+	    || { tail -40 $(FLOW_DIR)/$(1).log; exit 1; }
+endef
+$(foreach stage,1_floorplan 2_pdn 3_place 4_cts 5_route,$(eval $(call layout_stage,$(stage))))
+
+floorplan: $(FLOW_DIR)/1_floorplan.odb
+pdn:       $(FLOW_DIR)/2_pdn.odb
+place:     $(FLOW_DIR)/3_place.odb
+cts:       $(FLOW_DIR)/4_cts.odb
+route:     $(FLOW_DIR)/5_route.odb
+
+# Checks of the placed design
+check-flow: $(FLOW_DIR)/3_place.odb
+	STAGE_IN=$< $(LAYOUT_RUN) flow/mdu/check.tcl > $(FLOW_DIR)/check.log 2>&1 || { tail -40 $(FLOW_DIR)/check.log; exit 1; }
+	@grep -E "^check" $(FLOW_DIR)/check.log
+
+check-floorplan: $(FLOW_DIR)/3_place.odb
+	STAGE_IN=$< $(LAYOUT_RUN) scripts/check_floorplan.tcl > $(FLOW_DIR)/check_floorplan.log 2>&1 \
+	    || { tail -40 $(FLOW_DIR)/check_floorplan.log; exit 1; }
+	@grep -E "^(pass|FAIL)" $(FLOW_DIR)/check_floorplan.log
+
+# Equivalence of the placed netlist with the RTL
+equiv: $(FLOW_DIR)/3_place.odb
+	$(EQUIV_RUN) $(FLOW_DIR)/3_place.v $(FLOW_DIR)/equiv
+
+# Constraints and taps of the placed design against the limits
+early: $(FLOW_DIR)/3_place.odb
+	signoff run signoff/$(DESIGN_TOP).toml --early $(FLOW_DIR)/3_place.def
+
+ci-flow: place check-flow equiv early check-floorplan
+
+signoff: gds views
+	signoff run signoff/$(DESIGN_TOP).toml
+
+clean:
+	rm -rf $(FLOW_DIR)

@@ -1,0 +1,74 @@
+# -----------------------------------------------------------------------------
+# setup.tcl : libraries, corners, wire values and stage loading
+# -----------------------------------------------------------------------------
+
+set design     $::env(DESIGN_TOP)
+set flow_dir   $::env(FLOW_DIR)
+
+set_thread_count $::env(THREADS)
+
+# Corners
+# The macros' fast views are characterized at -55 C, the cells' at -40 C.
+define_corners slow fast typ
+
+read_liberty -corner slow $::env(STDCELL_SLOW_LIB)
+read_liberty -corner fast $::env(STDCELL_FAST_LIB)
+read_liberty -corner typ  $::env(STDCELL_TYP_LIB)
+foreach corner {slow fast typ} {
+    foreach lib $::env(MACRO_[string toupper $corner]_LIBS) {
+        read_liberty -corner $corner $lib
+    }
+}
+
+# Open a stage: the synthesized netlist, or the database of the stage before
+proc load_stage {from} {
+    global design
+    if {[file extension $from] eq ".odb"} {
+        read_db $from
+    } else {
+        read_lef $::env(TECH_LEF)
+        read_lef $::env(STDCELL_LEF)
+        foreach lef $::env(MACRO_LEFS) {
+            read_lef $lef
+        }
+        read_verilog $from
+        link_design $design
+    }
+}
+
+# Wire values for estimates, by corner
+# Nominal values per um from the kit's flow. Sign-off extracts its slow and
+# fast corners with rules about 11 % either side of nominal.
+array set layer_rc {
+    Metal1 {8.54576E-03 1.0E-10}
+    Metal2 {2.53519E-03 1.69121E-04}
+    Metal3 {1.54329E-03 1.82832E-04}
+    Metal4 {6.31424E-04 1.66454E-04}
+    Metal5 {6.84051E-04 8.57431E-05}
+}
+array set rc_scale {slow 1.11 fast 0.89 typ 1.0}
+
+proc set_wire_values {} {
+    global layer_rc rc_scale
+    foreach corner {slow fast typ} {
+        set k $rc_scale($corner)
+        foreach layer [array names layer_rc] {
+            lassign $layer_rc($layer) res cap
+            set_layer_rc -corner $corner -layer $layer -resistance [expr {$res * $k}] -capacitance [expr {$cap * $k}]
+        }
+        set_wire_rc -corner $corner -signal -layers {Metal2 Metal3}
+        set_wire_rc -corner $corner -clock  -layers {Metal4 Metal5}
+    }
+}
+
+# Routing layers
+# Signals and clocks keep to Metal1 to Metal5. TopMetal1 carries the grid
+# and TopMetal2 is the chip's.
+proc set_layers {} {
+    set_routing_layers -signal Metal2-Metal5 -clock Metal3-Metal5
+}
+
+# Constraints of the functional mode
+proc read_constraints {} {
+    read_sdc $::env(SDC_FUNC)
+}
