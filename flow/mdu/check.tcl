@@ -7,6 +7,12 @@ source flow/setup.tcl
 load_stage $::env(STAGE_IN)
 set_wire_values
 
+# A test case may spoil the design first, to show that a check fails.
+if {[info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) ne ""} {
+    puts "case: $::env(CHECK_CASE)"
+    source $::env(CHECK_CASE)
+}
+
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set failed 0

@@ -1,0 +1,332 @@
+# -----------------------------------------------------------------------------
+# check_floorplan.tcl : placed design against the floorplan and scan targets
+# -----------------------------------------------------------------------------
+
+source flow/setup.tcl
+
+load_stage $::env(STAGE_IN)
+read_constraints
+
+# A test case may spoil the design first, to show that a check fails.
+if {[info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) ne ""} {
+    puts "case: $::env(CHECK_CASE)"
+    source $::env(CHECK_CASE)
+}
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set failed 0
+
+proc um {value} {
+    global dbu
+    expr {$value / double($dbu)}
+}
+
+proc judge {name ok detail} {
+    global failed
+    if {$ok} {
+        puts "pass  $name: $detail"
+    } else {
+        puts "FAIL  $name: $detail"
+        incr failed
+    }
+}
+
+# Targets
+set utilization_range {0.46 0.60}
+set aspect_target      4.0
+set aspect_tolerance   0.03
+set halo_least         2.0
+set column_gap_range   {55.0 65.0}
+set channel_range      {75.0 90.0}
+set north_range        {35.0 50.0}
+set gap_density_most   0.30
+set chain_count        8
+set chain_balance      0.10
+set top_signal_layer   Metal5
+set supply_pin_layer   TopMetal1
+
+set die  [$block getDieArea]
+set core [$block getCoreArea]
+set core_width  [um [$core dx]]
+set core_height [um [$core dy]]
+
+# Utilization and outline
+set cell_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        lappend macros $inst
+    } elseif {[$master isFiller]} {
+        continue
+    }
+    set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+set utilization [expr {$cell_area / ($core_width * $core_height)}]
+lassign $utilization_range low high
+judge utilization [expr {$utilization >= $low && $utilization <= $high}] \
+    [format "%.1f %% of the core, target %.0f to %.0f %%" [expr {100 * $utilization}] [expr {100 * $low}] [expr {100 * $high}]]
+set aspect [expr {$core_width / $core_height}]
+judge outline [expr {abs($aspect - $aspect_target) <= $aspect_tolerance * $aspect_target}] \
+    [format "core %.2f x %.2f um, aspect %.3f, target %.1f" $core_width $core_height $aspect $aspect_target]
+
+# Macro array
+# Found by name: the west column holds the top-field banks, the centre the
+# current-macroblock and neighbour banks, the east the bottom-field banks.
+# The upper row is unrotated and the lower mirrored, so all pins face the
+# channel between them.
+proc macro {pattern} {
+    global macros
+    set found {}
+    foreach inst $macros {
+        if {[string match $pattern [$inst getName]]} {
+            lappend found $inst
+        }
+    }
+    if {[llength $found] != 1} {
+        error "macro $pattern: [llength $found] matches"
+    }
+    return [lindex $found 0]
+}
+set array {
+    {*u_bank_top0*u_macro         *u_bank_top1*u_macro}
+    {*u_cur_buffer*u_bank*u_macro *u_neighbor_bank*u_macro}
+    {*u_bank_bot0*u_macro         *u_bank_bot1*u_macro}
+}
+set column_edges {}
+foreach column $array {
+    lassign $column upper_name lower_name
+    set upper [macro $upper_name]
+    set lower [macro $lower_name]
+    judge orientation [expr {[$upper getOrient] eq "R0" && [$lower getOrient] eq "MX"}] \
+        "[$upper getName] [$upper getOrient], [$lower getName] [$lower getOrient] (R0 over MX)"
+    set upper_box [$upper getBBox]
+    set lower_box [$lower getBBox]
+    set channel [um [expr {[$upper_box yMin] - [$lower_box yMax]}]]
+    lassign $channel_range low high
+    judge channel [expr {$channel >= $low && $channel <= $high}] \
+        [format "%.2f um between [$upper getName] and [$lower getName], target %.0f to %.0f" $channel $low $high]
+    lappend column_edges [list [$upper_box xMin] [$upper_box xMax]]
+}
+foreach left [lrange $column_edges 0 1] right [lrange $column_edges 1 2] {
+    set gap [um [expr {[lindex $right 0] - [lindex $left 1]}]]
+    lassign $column_gap_range low high
+    judge column_gap [expr {$gap >= $low && $gap <= $high}] [format "%.2f um, target %.0f to %.0f" $gap $low $high]
+}
+set array_top 0
+set array_bottom [$die yMax]
+foreach inst $macros {
+    set array_top    [expr {max($array_top, [[$inst getBBox] yMax])}]
+    set array_bottom [expr {min($array_bottom, [[$inst getBBox] yMin])}]
+}
+set north [um [expr {[$core yMax] - $array_top}]]
+lassign $north_range low high
+judge north_channel [expr {$north >= $low && $north <= $high}] [format "%.2f um above the array, target %.0f to %.0f" $north $low $high]
+set array_left  [lindex $column_edges 0 0]
+set array_right [lindex $column_edges 2 1]
+set centre [expr {([$core xMin] + [$core xMax]) / 2}]
+judge array_centred [expr {abs(($array_left + $array_right) / 2 - $centre) < 10 * $dbu}] \
+    [format "array centre %.1f um, core centre %.1f um" [um [expr {($array_left + $array_right) / 2}]] [um $centre]]
+
+# Keep-outs
+# No cell within the halo of a macro, and the column gaps at most lightly
+# filled.
+set intruders 0
+set gap_area 0.0
+set gap_boxes {}
+foreach left [lrange $column_edges 0 1] right [lrange $column_edges 1 2] {
+    lappend gap_boxes [list [lindex $left 1] $array_bottom [lindex $right 0] $array_top]
+}
+set halo [expr {round($halo_least * $dbu)}]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isFiller]} continue
+    set box [$inst getBBox]
+    foreach other $macros {
+        set mbox [$other getBBox]
+        if {[$box xMax] > [$mbox xMin] - $halo && [$box xMin] < [$mbox xMax] + $halo &&
+            [$box yMax] > [$mbox yMin] - $halo && [$box yMin] < [$mbox yMax] + $halo} {
+            incr intruders
+            if {$intruders <= 5} {
+                puts "  [$inst getName] lies within the halo of [$other getName]"
+            }
+        }
+    }
+    foreach gap $gap_boxes {
+        lassign $gap x0 y0 x1 y1
+        set dx [expr {min([$box xMax], $x1) - max([$box xMin], $x0)}]
+        set dy [expr {min([$box yMax], $y1) - max([$box yMin], $y0)}]
+        if {$dx > 0 && $dy > 0} {
+            set gap_area [expr {$gap_area + [um $dx] * [um $dy]}]
+        }
+    }
+}
+judge keep_out [expr {$intruders == 0}] "$intruders cells within $halo_least um of a macro"
+set gap_total 0.0
+foreach gap $gap_boxes {
+    lassign $gap x0 y0 x1 y1
+    set gap_total [expr {$gap_total + [um [expr {$x1 - $x0}]] * [um [expr {$y1 - $y0}]]}]
+}
+set gap_density [expr {$gap_area / $gap_total}]
+judge column_gap_density [expr {$gap_density <= $gap_density_most}] \
+    [format "%.1f %% of the gaps, at most %.0f %%" [expr {100 * $gap_density}] [expr {100 * $gap_density_most}]]
+
+# Pin sides
+# The pixel stream on the north edge above the array, the descriptor on the
+# south edge at the centre, all other signals on the west edge. Supply pins
+# are the TopMetal1 straps.
+set misplaced {}
+set supply_layers {}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            set layer [[$box getTechLayer] getName]
+            if {[$bterm getSigType] in {POWER GROUND}} {
+                if {$layer ni $supply_layers} {
+                    lappend supply_layers $layer
+                }
+                continue
+            }
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            if {$y >= [$die yMax] - $dbu} {
+                set edge north
+            } elseif {$y <= [$die yMin] + $dbu} {
+                set edge south
+            } elseif {$x <= [$die xMin] + $dbu} {
+                set edge west
+            } else {
+                set edge east
+            }
+            if {[string match pix_* $name]} {
+                set ok [expr {$edge eq "north" && $x > $array_left && $x < $array_right}]
+            } elseif {[string match desc_* $name]} {
+                set ok [expr {$edge eq "south" && abs($x - $centre) < 300 * $dbu}]
+            } else {
+                set ok [expr {$edge eq "west"}]
+            }
+            if {!$ok} {
+                lappend misplaced "$name ($edge)"
+            }
+        }
+    }
+}
+judge pin_sides [expr {[llength $misplaced] == 0}] \
+    "[llength $misplaced] pins off their edge[expr {[llength $misplaced] ? ": [lrange $misplaced 0 4]" : ""}]"
+judge supply_pins [expr {$supply_layers eq [list $supply_pin_layer]}] "supply pins on $supply_layers"
+
+# Routing layers
+set tech [ord::get_db_tech]
+set top_level [[$tech findLayer $top_signal_layer] getRoutingLevel]
+set max_level [$block getMaxRoutingLayer]
+judge routing_layers [expr {$max_level > 0 && $max_level <= $top_level}] \
+    "signals up to level $max_level, at most $top_signal_layer (level $top_level)"
+set high_shapes 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+        foreach swire [$net getSWires] {
+            foreach sbox [$swire getWires] {
+                if {[$sbox getTechLayer] ne "NULL" && [[$sbox getTechLayer] getName] eq "TopMetal2"} {
+                    incr high_shapes
+                }
+            }
+        }
+    }
+}
+judge top_metal2 [expr {$high_shapes == 0}] "$high_shapes supply shapes on TopMetal2"
+
+# Scan chains
+# Traced on the netlist from scan_in[i] through the scan data pins to
+# scan_out[i], through buffers and inverters alone.
+proc scan_loads {net} {
+    set flops {}
+    set ports {}
+    set todo [list $net]
+    while {[llength $todo]} {
+        set todo [lassign $todo net]
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "OUTPUT"} {
+                lappend ports [$bterm getName]
+            }
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            set pin [[$iterm getMTerm] getName]
+            if {[string match sg13g2_sdf* $master] && $pin eq "SCD"} {
+                lappend flops $inst
+            } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
+                foreach out [$inst getITerms] {
+                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                        lappend todo [$out getNet]
+                    }
+                }
+            }
+        }
+    }
+    list $flops $ports
+}
+
+set scan_flops {}
+foreach inst [$block getInsts] {
+    if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+        dict set scan_flops [$inst getName] 0
+    }
+}
+set lengths {}
+set chained 0
+for {set index 0} {$index < $chain_count} {incr index} {
+    set bterm [$block findBTerm "scan_in\[$index\]"]
+    set net [$bterm getNet]
+    set chain {}
+    set clocks {}
+    set end ""
+    while {$net ne "NULL"} {
+        lassign [scan_loads $net] flops ports
+        if {[llength $flops] == 1} {
+            set inst [lindex $flops 0]
+            if {[dict get $scan_flops [$inst getName]]} {
+                set end "a loop at [$inst getName]"
+                break
+            }
+            dict set scan_flops [$inst getName] 1
+            lappend chain $inst
+            foreach clock [get_property [get_pins [$inst getName]/CLK] clocks] {
+                set clock [get_name $clock]
+                if {$clock ni $clocks} {
+                    lappend clocks $clock
+                }
+            }
+            set net [[$inst findITerm Q] getNet]
+        } elseif {[llength $flops] == 0 && [llength $ports] == 1} {
+            set end [lindex $ports 0]
+            break
+        } else {
+            set end "[llength $flops] scan inputs and [llength $ports] ports at one step"
+            break
+        }
+    }
+    set last [expr {[llength $chain] ? [[lindex $chain end] getName] : ""}]
+    set domain [expr {$index < $chain_count - 1 ? "core_clk" : "fabric_clk"}]
+    judge chain_$index [expr {$end eq "scan_out\[$index\]" && $clocks eq [list $domain] && ![string match *first_stage* $last]}] \
+        "[llength $chain] flip-flops on $clocks, ends at $end after $last"
+    incr chained [llength $chain]
+    if {$index < $chain_count - 1} {
+        lappend lengths [llength $chain]
+    }
+}
+set shortest [tcl::mathfunc::min {*}$lengths]
+set longest  [tcl::mathfunc::max {*}$lengths]
+judge chain_balance [expr {$shortest > 0 && ($longest - $shortest) <= $chain_balance * $shortest}] \
+    "core chains from $shortest to $longest flip-flops, within [expr {round(100 * $chain_balance)}] %"
+judge chain_cover [expr {$chained == [dict size $scan_flops]}] \
+    "$chained of [dict size $scan_flops] scan flip-flops in the chains"
+
+if {$failed} {
+    puts "check_floorplan: $failed targets missed"
+    exit 1
+}
+puts "check_floorplan: all targets met"
