@@ -1,0 +1,125 @@
+# -----------------------------------------------------------------------------
+# cts.tcl : clock trunk from the west pin, balanced trees, repair
+# -----------------------------------------------------------------------------
+
+source flow/setup.tcl
+
+load_stage $::env(STAGE_IN)
+set_wire_values
+set_layers
+read_constraints
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# Bank clocks off the tree
+# The tree builder would give the banks a tree of their own, clocked apart
+# from their read registers. Their clock pins join the register tree after.
+set bank_clocks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set pin [$inst findITerm A_CLK]
+    lappend bank_clocks $inst [$pin getNet]
+    $pin disconnect
+}
+
+# Trunk
+# core_clk enters on the west edge. A line of strong buffers carries it to
+# the middle of its registers, from where the tree spreads into both wings
+# alike.
+set port_net [[$block findBTerm core_clk] getNet]
+set sinks [$port_net getITerms]
+set sum_x 0.0
+set sum_y 0.0
+foreach iterm $sinks {
+    lassign [[$iterm getInst] getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+}
+set centre_x [expr {round($sum_x / [llength $sinks])}]
+set centre_y [expr {round($sum_y / [llength $sinks])}]
+set pin_box [lindex [[lindex [[$block findBTerm core_clk] getBPins] 0] getBoxes] 0]
+set start_x [$pin_box xMax]
+set start_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+
+set trunk_step 350.0
+set trunk_cell [[ord::get_db] findMaster sg13g2_buf_16]
+set steps [expr {max(1, int(ceil(hypot($centre_x - $start_x, $centre_y - $start_y) / ($trunk_step * $dbu))))}]
+set net $port_net
+for {set step 1} {$step <= $steps} {incr step} {
+    set buffer [odb::dbInst_create $block $trunk_cell "core_clk_trunk_$step"]
+    $buffer setLocation [expr {round($start_x + ($centre_x - $start_x) * $step / double($steps))}] \
+                        [expr {round($start_y + ($centre_y - $start_y) * $step / double($steps))}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block "core_clk_trunk_$step"]
+    $net setSigType CLOCK
+    [$buffer findITerm X] connect $net
+}
+set trunk_net $net
+foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $trunk_net
+}
+puts "trunk: $steps buffers from [expr {$start_x / $dbu}] [expr {$start_y / $dbu}] to [expr {$centre_x / $dbu}] [expr {$centre_y / $dbu}]"
+global_connect
+detailed_placement
+
+# Trees
+# Every tree is built from its own root: the trunk's end, the fabric clock
+# pin and each clock gate's output. Leaves keep to the fan-out limit of 8.
+set roots [list [$trunk_net getName] [[[$block findBTerm fabric_clk] getNet] getName]]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+        set gated [[$inst findITerm GCLK] getNet]
+        if {$gated ne "NULL"} {
+            lappend roots [$gated getName]
+        }
+    }
+}
+clock_tree_synthesis -clk_nets $roots -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+    -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+# Bank clocks on the register tree
+# Each bank takes the leaf that clocks its own read register.
+foreach {inst old} $bank_clocks {
+    set prefix [string range [$inst getName] 0 end-[string length u_macro]]
+    set leaf "NULL"
+    foreach other [$block getInsts] {
+        if {[string match $prefix* [$other getName]] && [$other findITerm CLK] ne "NULL"} {
+            set leaf [[$other findITerm CLK] getNet]
+            break
+        }
+    }
+    if {$leaf eq "NULL"} {
+        error "[$inst getName]: no register of its wrapper on the tree"
+    }
+    [$inst findITerm A_CLK] connect $leaf
+    puts "bank clock: [$inst getName] on [$leaf getName]"
+}
+
+# Constraints behind the tree
+# Port budgets now count from the registers' mean clock arrival.
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+
+# Repair
+# The hold margin covers the banks' inputs, whose hold the slow tree at the
+# fast corner makes tight.
+estimate_parasitics -placement
+repair_timing -setup
+repair_timing -hold -hold_margin 0.1
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_clock_skew
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -max -digits 3
+report_checks -path_delay max -scenes slow -fields {slew fanout} -digits 3 > $flow_dir/4_cts.worst.rpt
+report_checks -path_delay min -scenes fast -fields {slew fanout} -digits 3 > $flow_dir/4_cts.hold.rpt
+
+write_db  $flow_dir/4_cts.odb
+write_def $flow_dir/4_cts.def
