@@ -49,7 +49,7 @@ include tools/tools.mk
 
 FLOW_LIB := flow/setup.tcl flow/scan.tcl
 
-.PHONY: all synth floorplan pdn place cts route gds views ci-flow signoff check-flow check-floorplan equiv early clean FORCE
+.PHONY: all synth floorplan pdn place cts route gds views image ci-flow signoff check-flow check-floorplan equiv early clean FORCE
 all: route
 
 # Content stamps
@@ -96,6 +96,34 @@ pdn:       $(FLOW_DIR)/2_pdn.odb
 place:     $(FLOW_DIR)/3_place.odb
 cts:       $(FLOW_DIR)/4_cts.odb
 route:     $(FLOW_DIR)/5_route.odb
+
+# GDS
+# The routed DEF is merged with the cells' and banks' own layouts.
+GDS_OUT := $(FLOW_DIR)/$(DESIGN_TOP).final.gds
+$(GDS_OUT): $(FLOW_DIR)/5_route.odb scripts/merge_gds.py
+	klayout -zz -r scripts/merge_gds.py -rd tech=$(PLATFORM)/sg13g2.lyt -rd map_file=$(PLATFORM)/sg13g2.map \
+	    -rd lefs="$(TECH_LEF) $(STDCELL_LEF) $(MACRO_LEFS)" -rd layouts="$(STDCELL_GDS) $(MACRO_GDS)" \
+	    -rd def_file=$(FLOW_DIR)/$(DESIGN_TOP).final.def -rd top=$(DESIGN_TOP) -rd out=$@ > $(FLOW_DIR)/gds.log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/gds.log; exit 1; }
+
+gds: $(GDS_OUT)
+
+# Hand-off views: abstract, netlist, constraints, and Liberty and SPEF by corner
+VIEW_DIR := $(BUILD)/views
+$(VIEW_DIR)/$(DESIGN_TOP).%.lib: $(FLOW_DIR)/5_route.odb flow/mdu/views.tcl
+	@mkdir -p $(VIEW_DIR)
+	STAGE_IN=$< VIEW_CORNER=$* VIEW_DIR=$(VIEW_DIR) $(LAYOUT_RUN) flow/mdu/views.tcl > $(VIEW_DIR)/$*.log 2>&1 \
+	    || { tail -20 $(VIEW_DIR)/$*.log; exit 1; }
+
+views: $(foreach corner,slow fast typ,$(VIEW_DIR)/$(DESIGN_TOP).$(corner).lib)
+
+# Picture of the routed layout
+IMAGE := $(BUILD)/layout.png
+$(IMAGE): $(FLOW_DIR)/5_route.odb scripts/layout_image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(TECH_LEF) $(STDCELL_LEF) $(MACRO_LEFS)" \
+	    IMAGE_DEF=$(FLOW_DIR)/$(DESIGN_TOP).final.def IMAGE_OUT=$@ openroad -no_init -exit scripts/layout_image.tcl > $(BUILD)/image.log 2>&1
+
+image: $(IMAGE)
 
 # Checks of the placed design
 check-flow: $(FLOW_DIR)/3_place.odb

@@ -1,0 +1,8 @@
+# -----------------------------------------------------------------------------
+# layout_image.tcl : picture of a layout for the documents
+# -----------------------------------------------------------------------------
+foreach lef $::env(IMAGE_LEFS) {
+    read_lef $lef
+}
+read_def $::env(IMAGE_DEF)
+save_image -resolution 1.5 $::env(IMAGE_OUT)
