@@ -138,9 +138,11 @@ is picture 0.
 4.2 Fabric reset alone
 ----------------------
 
-While ``fabric_rst_n`` is low the slave captures no address phase and drives
-``ahb_hreadyout`` low with ``ahb_hresp`` high. In the first cycle after the release
-it drives both high, and from the next cycle it returns OKAY responses. A data phase
+While the fabric reset is asserted the slave captures no address phase and drives
+``ahb_hreadyout`` low with ``ahb_hresp`` high. The release takes effect two
+``fabric_clk`` edges after ``fabric_rst_n`` rises, through the synchronizer. In the
+first cycle after that the slave drives both high, and from the next cycle it returns
+OKAY responses. A data phase
 that meets the reset therefore ends with a two-cycle ERROR response, and is not
 performed. An address phase in the first cycle after the release is captured and
 performed as usual. The software registers return to their reset values. The core
@@ -163,7 +165,9 @@ When the core takes a set at a picture start it copies the received set into the
 one of its two configuration sets that is not in use and marks it current. Every pass
 carries the index of its set, so the last macroblock of one picture and the first of
 the next each use their own picture's values. The core then sends TAKEN, the picture
-number and ERROR back by the status handshake.
+number and ERROR back by the status handshake. It also sends the status when the
+loader's error bit changes. A core reset clears the error bit, and the cleared value
+is reported with the next status.
 
 6 Test
 ======

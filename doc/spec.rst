@@ -61,12 +61,14 @@ Bits       Field                Meaning
 =========  ===================  ==============================================
 
 Macroblocks are sent in raster order. A picture starts with a header whose ``first``
-bit is set. The unit does not check ``mb_x`` and ``mb_y`` against that order, but it
-uses them for the neighbour addresses and availability of section 4.
+bit is set, and ends at the next such header, so a picture may be cut short. The unit
+does not check ``mb_x`` and ``mb_y`` against that order, but it uses them for the
+neighbour addresses and availability of section 4.
 
 A word that breaks the sequence sets the sticky stream error bit (``STATUS.ERROR``).
 The cases are a data word where a header is expected, a header inside the data groups,
-and ``pix_last`` on the wrong word or missing on the last one. A header inside the data
+a data word of another kind than its group's, and ``pix_last`` on the wrong word or
+missing on the last one. A header inside the data
 groups abandons the partial macroblock and starts a new one. In the other cases the
 loader drops words until the next header.
 
@@ -240,8 +242,10 @@ field), B = 8 and C = 28 (both opposite) give PO = median(20, 8, 28) = 20. A = 1
 ------------
 
 Each raw predictor P is limited so that the predicted block starts no further than
-15 pixels outside the picture. With H the picture height in macroblocks (of the
-field, on a field picture),
+15 pixels outside the picture. W and H are SIZE.WIDTH and SIZE.HEIGHT as written.
+Software writes the height of one field for field pictures.
+With the search range of section 3 the vertical limit never acts, and it is given for
+completeness.
 
 .. code-block:: none
 
@@ -335,7 +339,12 @@ Bits       Field                 Content
 127:96     slot 2                frame: bottom-field loop, as slot 1; field: zero
 =========  ====================  =================================================
 
-``pred_latency`` of the first macroblock after a core reset is 0.
+``pred_latency`` is measured from the final winner of the macroblock before, in
+stream order, also across a picture boundary. It is 0 for the first macroblock after
+a core reset. The polarity bits are absolute, 0 for the top field.
+
+The core's set index is 0 after a core reset and changes at every picture start, so
+the first picture after a core reset uses set 1 and later pictures alternate.
 
 7 Throughput
 ============
