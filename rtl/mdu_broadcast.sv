@@ -1,0 +1,171 @@
+// -----------------------------------------------------------------------------
+// mdu_broadcast.sv : pipelined reference and current word distribution
+// -----------------------------------------------------------------------------
+module mdu_broadcast #(
+  parameter int ENGINES = 16
+) (
+  input  logic                     clk,
+  input  logic                     rst_n,
+
+  // root
+  input  logic [63:0]              ref_word,
+  input  logic [1:0]               ref_index,
+  input  logic [63:0]              cur_word,
+  input  logic                     slot_add,
+  input  logic                     slot_half,
+  input  logic                     slot_lower,
+  input  logic                     slot_odd,
+  input  logic                     slot_unload,
+
+  // engines
+  output logic [ENGINES-1:0][63:0] engine_ref_word,
+  output logic [ENGINES-1:0][1:0]  engine_ref_index,
+  output logic [ENGINES-1:0][63:0] engine_cur_word,
+  output logic [ENGINES-1:0]       engine_add,
+  output logic [ENGINES-1:0]       engine_half,
+  output logic [ENGINES-1:0]       engine_lower,
+  output logic [ENGINES-1:0]       engine_odd,
+  output logic [ENGINES-1:0]       engine_unload
+);
+
+  // Engines stand in two wings of ENGINES / 2, numbered outward from the
+  // centre: west 0 to 7, east 8 to 15. Each wing is cut into an inner and an
+  // outer segment of four engines with their own last register, so no
+  // register drives more than half a wing.
+  localparam int SEGMENT = ENGINES / 4;
+
+  // slot control: add, half, lower, odd, unload
+  logic [4:0]  slot_control;
+
+  // reference path, two stages per wing
+  logic [63:0] ref_west;
+  logic [63:0] ref_east;
+  logic [1:0]  index_west;
+  logic [1:0]  index_east;
+  logic [63:0] ref_segment [4];
+  logic [1:0]  index_segment [4];
+
+  // current path with the group delays
+  // Current words reach engine 0 two stages after the root, engines 1 to 8
+  // three stages and engines 9 to 15 four stages, so that each offset group
+  // meets its row register as its pixels complete.
+  logic [63:0] cur_west_1;
+  logic [63:0] cur_west_inner_2;
+  logic [63:0] cur_west_inner_3;
+  logic [63:0] cur_west_outer_3;
+  logic [63:0] cur_east_1;
+  logic [63:0] cur_east_2;
+  logic [63:0] cur_east_inner_3;
+  logic [63:0] cur_east_inner_4;
+  logic [63:0] cur_east_outer_4;
+  logic [4:0]  control_west_1;
+  logic [4:0]  control_west_inner_2;
+  logic [4:0]  control_west_inner_3;
+  logic [4:0]  control_west_outer_3;
+  logic [4:0]  control_east_1;
+  logic [4:0]  control_east_2;
+  logic [4:0]  control_east_inner_3;
+  logic [4:0]  control_east_inner_4;
+  logic [4:0]  control_east_outer_4;
+
+  logic [63:0] engine_cur [ENGINES];
+  logic [4:0]  engine_control [ENGINES];
+
+  assign slot_control = {slot_add, slot_half, slot_lower, slot_odd, slot_unload};
+
+  // words
+  always_ff @(posedge clk) begin
+    ref_west       <= ref_word;
+    ref_east       <= ref_word;
+    ref_segment[0] <= ref_west;
+    ref_segment[1] <= ref_west;
+    ref_segment[2] <= ref_east;
+    ref_segment[3] <= ref_east;
+
+    cur_west_1       <= cur_word;
+    cur_west_inner_2 <= cur_west_1;
+    cur_west_inner_3 <= cur_west_inner_2;
+    cur_west_outer_3 <= cur_west_inner_2;
+    cur_east_1       <= cur_word;
+    cur_east_2       <= cur_east_1;
+    cur_east_inner_3 <= cur_east_2;
+    cur_east_inner_4 <= cur_east_inner_3;
+    cur_east_outer_4 <= cur_east_inner_3;
+  end
+
+  // word indices and slot control
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      index_west           <= 2'd0;
+      index_east           <= 2'd0;
+      index_segment[0]     <= 2'd0;
+      index_segment[1]     <= 2'd0;
+      index_segment[2]     <= 2'd0;
+      index_segment[3]     <= 2'd0;
+      control_west_1       <= 5'd0;
+      control_west_inner_2 <= 5'd0;
+      control_west_inner_3 <= 5'd0;
+      control_west_outer_3 <= 5'd0;
+      control_east_1       <= 5'd0;
+      control_east_2       <= 5'd0;
+      control_east_inner_3 <= 5'd0;
+      control_east_inner_4 <= 5'd0;
+      control_east_outer_4 <= 5'd0;
+    end else begin
+      index_west           <= ref_index;
+      index_east           <= ref_index;
+      index_segment[0]     <= index_west;
+      index_segment[1]     <= index_west;
+      index_segment[2]     <= index_east;
+      index_segment[3]     <= index_east;
+      control_west_1       <= slot_control;
+      control_west_inner_2 <= control_west_1;
+      control_west_inner_3 <= control_west_inner_2;
+      control_west_outer_3 <= control_west_inner_2;
+      control_east_1       <= slot_control;
+      control_east_2       <= control_east_1;
+      control_east_inner_3 <= control_east_2;
+      control_east_inner_4 <= control_east_inner_3;
+      control_east_outer_4 <= control_east_inner_3;
+    end
+  end
+
+  // taps
+  always_comb begin
+    for (int engine = 0; engine < ENGINES; engine++) begin
+      if (engine == 0) begin
+        engine_cur[engine]     = cur_west_inner_2;
+        engine_control[engine] = control_west_inner_2;
+      end else if (engine < SEGMENT) begin
+        engine_cur[engine]     = cur_west_inner_3;
+        engine_control[engine] = control_west_inner_3;
+      end else if (engine < 2 * SEGMENT) begin
+        engine_cur[engine]     = cur_west_outer_3;
+        engine_control[engine] = control_west_outer_3;
+      end else if (engine == 2 * SEGMENT) begin
+        engine_cur[engine]     = cur_east_inner_3;
+        engine_control[engine] = control_east_inner_3;
+      end else if (engine < 3 * SEGMENT) begin
+        engine_cur[engine]     = cur_east_inner_4;
+        engine_control[engine] = control_east_inner_4;
+      end else begin
+        engine_cur[engine]     = cur_east_outer_4;
+        engine_control[engine] = control_east_outer_4;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int engine = 0; engine < ENGINES; engine++) begin
+      engine_ref_word[engine]  = ref_segment[engine / SEGMENT];
+      engine_ref_index[engine] = index_segment[engine / SEGMENT];
+      engine_cur_word[engine]  = engine_cur[engine];
+      engine_add[engine]       = engine_control[engine][4];
+      engine_half[engine]      = engine_control[engine][3];
+      engine_lower[engine]     = engine_control[engine][2];
+      engine_odd[engine]       = engine_control[engine][1];
+      engine_unload[engine]    = engine_control[engine][0];
+    end
+  end
+
+endmodule

@@ -1,0 +1,111 @@
+// -----------------------------------------------------------------------------
+// mdu_ref_store.sv : reference banks and polarity interleave mux
+// -----------------------------------------------------------------------------
+module mdu_ref_store (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // search reads
+  input  logic        read,
+  input  logic        read_set,
+  input  logic        read_polarity,
+  input  logic [7:0]  read_address,
+  input  logic [1:0]  read_index,
+
+  // loader writes
+  input  logic        write,
+  input  logic        write_set,
+  input  logic        write_polarity,
+  input  logic [7:0]  write_address,
+  input  logic [63:0] write_data,
+
+  // broadcast root
+  output logic [63:0] ref_word,
+  output logic [1:0]  ref_index
+);
+
+  logic [3:0]       bank_read;
+  logic [3:0]       bank_write;
+  logic [63:0]      bank_data [4];
+  logic [1:0]       read_bank;
+  logic [1:0]       data_bank;
+  logic [1:0]       read_word;
+  logic [1:0]       data_index;
+
+  // bank selects, bank number = 2 * polarity + set
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      bank_read[bank]  = read & ({read_polarity, read_set} == bank[1:0]);
+      bank_write[bank] = write & ({write_polarity, write_set} == bank[1:0]);
+    end
+  end
+
+  // The loader writes only the idle bank set and the search reads only the
+  // searched one, so a bank never sees both in one cycle.
+  always_ff @(posedge clk) begin
+    assert ((bank_read & bank_write) == 4'd0);
+  end
+
+  mdu_sram_256x64 u_bank_top0 (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .enable     (bank_read[0] | bank_write[0]),
+    .write      (bank_write[0]),
+    .address    (bank_write[0] ? write_address : read_address),
+    .write_data (write_data),
+    .read_data  (bank_data[0])
+  );
+
+  mdu_sram_256x64 u_bank_top1 (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .enable     (bank_read[1] | bank_write[1]),
+    .write      (bank_write[1]),
+    .address    (bank_write[1] ? write_address : read_address),
+    .write_data (write_data),
+    .read_data  (bank_data[1])
+  );
+
+  mdu_sram_256x64 u_bank_bot0 (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .enable     (bank_read[2] | bank_write[2]),
+    .write      (bank_write[2]),
+    .address    (bank_write[2] ? write_address : read_address),
+    .write_data (write_data),
+    .read_data  (bank_data[2])
+  );
+
+  mdu_sram_256x64 u_bank_bot1 (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .enable     (bank_read[3] | bank_write[3]),
+    .write      (bank_write[3]),
+    .address    (bank_write[3] ? write_address : read_address),
+    .write_data (write_data),
+    .read_data  (bank_data[3])
+  );
+
+  // bank of the data in the read registers, two cycles after the read
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_bank  <= 2'd0;
+      data_bank  <= 2'd0;
+      read_word  <= 2'd0;
+      data_index <= 2'd0;
+      ref_index  <= 2'd0;
+    end else begin
+      read_bank  <= {read_polarity, read_set};
+      data_bank  <= read_bank;
+      read_word  <= read_index;
+      data_index <= read_word;
+      ref_index  <= data_index;
+    end
+  end
+
+  // polarity interleave mux and root register
+  always_ff @(posedge clk) begin
+    ref_word <= bank_data[data_bank];
+  end
+
+endmodule

@@ -1,0 +1,168 @@
+// -----------------------------------------------------------------------------
+// mdu_sad_array.sv : candidate engines and result chain
+// -----------------------------------------------------------------------------
+module mdu_sad_array #(
+  parameter int ENGINES = 16
+) (
+  input  logic                     clk,
+  input  logic                     rst_n,
+
+  // broadcast
+  input  logic [ENGINES-1:0][63:0] engine_ref_word,
+  input  logic [ENGINES-1:0][1:0]  engine_ref_index,
+  input  logic [ENGINES-1:0][63:0] engine_cur_word,
+  input  logic [ENGINES-1:0]       engine_add,
+  input  logic [ENGINES-1:0]       engine_half,
+  input  logic [ENGINES-1:0]       engine_lower,
+  input  logic [ENGINES-1:0]       engine_odd,
+  input  logic [ENGINES-1:0]       engine_unload,
+
+  // result chain token
+  input  logic                     result_start,
+  input  logic                     result_set,
+  input  logic                     result_field,
+  input  logic                     result_polarity,
+  input  logic [6:0]               result_dx,
+  input  logic [5:0]               result_dy,
+  input  logic                     result_first,
+  input  logic                     result_last,
+
+  // candidate stream
+  output logic                     cand_valid,
+  output logic                     cand_first,
+  output logic                     cand_last,
+  output logic                     cand_set,
+  output logic                     cand_field,
+  output logic                     cand_polarity,
+  output logic [6:0]               cand_dx,
+  output logic [5:0]               cand_dy,
+  output logic [15:0]              cand_sad_even,
+  output logic [15:0]              cand_sad_odd
+);
+
+  localparam int WING = ENGINES / 2;
+
+  // pass geometry of the search controller and the broadcast taps
+  if (ENGINES != 16) begin : g_engines_unsupported
+    $error("mdu_sad_array: the pass geometry is written for ENGINES = 16");
+  end
+
+  logic [29:0] chain [ENGINES];
+  logic [29:0] chain_end [ENGINES];
+  logic        shift_west;
+  logic        shift_east;
+
+  logic        unloading;
+  logic [4:0]  unload_count;
+  logic        tag_set;
+  logic        tag_field;
+  logic        tag_polarity;
+  logic [6:0]  tag_dx;
+  logic [5:0]  tag_dy;
+  logic        tag_first;
+  logic        tag_last;
+
+  // engines
+  // Each wing's chain runs from its outermost engine toward the centre,
+  // so every engine takes the upper slot of its outer neighbour.
+  for (genvar engine = 0; engine < ENGINES; engine++) begin : g_engine
+    if ((engine == WING - 1) || (engine == ENGINES - 1)) begin : g_outermost
+      assign chain_end[engine] = 30'd0;
+    end else begin : g_inner
+      assign chain_end[engine] = chain[engine + 1];
+    end
+
+    mdu_sad_engine #(
+      .OFFSET (engine)
+    ) u_engine (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .ref_word  (engine_ref_word[engine]),
+      .ref_index (engine_ref_index[engine]),
+      .cur_word  (engine_cur_word[engine]),
+      .add       (engine_add[engine]),
+      .half      (engine_half[engine]),
+      .lower     (engine_lower[engine]),
+      .odd       (engine_odd[engine]),
+      .unload    (engine_unload[engine]),
+      .shift     ((engine < WING) ? shift_west : shift_east),
+      .chain_in  (chain_end[engine]),
+      .chain_out (chain[engine])
+    );
+  end
+
+  // unload sequence: west wing, then east wing, one candidate a cycle
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      unloading    <= 1'b0;
+      unload_count <= 5'd0;
+    end else if (result_start) begin
+      unloading    <= 1'b1;
+      unload_count <= 5'd0;
+    end else if (unloading) begin
+      unloading    <= (unload_count != 5'd31);
+      unload_count <= unload_count + 5'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tag_set      <= 1'b0;
+      tag_field    <= 1'b0;
+      tag_polarity <= 1'b0;
+      tag_dx       <= 7'd0;
+      tag_dy       <= 6'd0;
+      tag_first    <= 1'b0;
+      tag_last     <= 1'b0;
+    end else if (result_start) begin
+      tag_set      <= result_set;
+      tag_field    <= result_field;
+      tag_polarity <= result_polarity;
+      tag_dx       <= result_dx;
+      tag_dy       <= result_dy;
+      tag_first    <= result_first;
+      tag_last     <= result_last;
+    end
+  end
+
+  assign shift_west = unloading & ~unload_count[4];
+  assign shift_east = unloading & unload_count[4];
+
+  // head register
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cand_valid    <= 1'b0;
+      cand_first    <= 1'b0;
+      cand_last     <= 1'b0;
+      cand_set      <= 1'b0;
+      cand_field    <= 1'b0;
+      cand_polarity <= 1'b0;
+      cand_dx       <= 7'd0;
+      cand_dy       <= 6'd0;
+    end else begin
+      cand_valid    <= unloading;
+      cand_first    <= unloading & tag_first & (unload_count == 5'd0);
+      cand_last     <= unloading & tag_last & (unload_count == 5'd31);
+      cand_set      <= tag_set;
+      cand_field    <= tag_field;
+      cand_polarity <= tag_polarity;
+      cand_dx       <= tag_dx + {3'd0, unload_count[4:1]};
+      cand_dy       <= tag_dy + {5'd0, unload_count[0]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (unload_count[4]) begin
+      cand_sad_even[14:0] <= chain[WING][14:0];
+      cand_sad_odd[14:0]  <= chain[WING][29:15];
+    end else begin
+      cand_sad_even[14:0] <= chain[0][14:0];
+      cand_sad_odd[14:0]  <= chain[0][29:15];
+    end
+  end
+
+  // sums of 128 pixels of at most 255 stay below 32,768
+  assign cand_sad_even[15] = 1'b0;
+  assign cand_sad_odd[15]  = 1'b0;
+
+endmodule
