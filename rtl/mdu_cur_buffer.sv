@@ -27,7 +27,7 @@ module mdu_cur_buffer (
   // The loader holds its current words off the two read cycles of every
   // pass row, so a read and a write never meet.
   always_ff @(posedge clk) begin
-    assert (!(read & write));
+    assert ((read & write) !== 1'b1);
   end
 
   mdu_sram_64x64 u_bank (

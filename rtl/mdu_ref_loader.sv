@@ -205,4 +205,9 @@ module mdu_ref_loader (
     end
   end
 
+  // no word is taken while both bank sets are full
+  always_ff @(posedge clk) begin
+    assert ((pix_ready & (full_count == 2'd2)) !== 1'b1);
+  end
+
 endmodule

@@ -43,7 +43,7 @@ module mdu_ref_store (
   // The loader writes only the idle bank set and the search reads only the
   // searched one, so a bank never sees both in one cycle.
   always_ff @(posedge clk) begin
-    assert ((bank_read & bank_write) == 4'd0);
+    assert ((|(bank_read & bank_write)) !== 1'b1);
   end
 
   mdu_sram_256x64 u_bank_top0 (

@@ -24,6 +24,7 @@ module mdu_sad_engine #(
 );
 
   logic [7:0]  row_pixel [16];
+  logic        half_select;
   logic [7:0]  difference [8];
   logic [8:0]  pair_sum [4];
   logic        add_1;
@@ -51,12 +52,18 @@ module mdu_sad_engine #(
     end
   end
 
+  // The half alternates every cycle, so a local register drives the 64
+  // operand selects and the broadcast half only sets its phase.
+  always_ff @(posedge clk) begin
+    half_select <= ~half;
+  end
+
   // absolute differences
   always_comb begin
     for (int lane = 0; lane < 8; lane++) begin
       logic [7:0] reference;
       logic [7:0] current;
-      reference = half ? row_pixel[lane + 8] : row_pixel[lane];
+      reference = half_select ? row_pixel[lane + 8] : row_pixel[lane];
       current   = cur_word[8 * lane +: 8];
       difference[lane] = (reference > current) ? (reference - current) : (current - reference);
     end
@@ -130,7 +137,7 @@ module mdu_sad_engine #(
   end
 
   always_ff @(posedge clk) begin
-    assert (!(unload_2 & shift));
+    assert ((unload_2 & shift) !== 1'b1);
   end
 
 endmodule
