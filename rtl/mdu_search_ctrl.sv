@@ -76,14 +76,13 @@ module mdu_search_ctrl #(
   output logic       engine_clk
 );
 
-  // The result chain loads at slot 17 of a pass (its unload slot, which is
-  // slot 0 of the next pass) and reaches the last engine group eleven cycles
-  // after the pass's last reference read is chosen; the chain shifts once the
-  // token arrives.
+  // The west wing's engines hand a pass's sums to the result chain 10 and
+  // 11 cycles after the pass's last slot leaves the sequencer, so the token
+  // starts the chain 11 cycles after that slot.
   localparam logic [3:0] RESULT_DELAY = 4'd10;
 
-  // The engines need their clock until the last candidate of a pass has
-  // left the head register, 43 cycles after its last reference read.
+  // The engines keep their clock until the last candidate of a pass has
+  // left the head register, 44 cycles after the pass's last slot.
   localparam logic [5:0] ENGINE_TAIL = 6'd46;
 
   localparam logic [6:0] DX_FIRST  = -7'sd24;
@@ -98,6 +97,7 @@ module mdu_search_ctrl #(
   logic [1:0] dx_group;
   logic [3:0] dy_pair;
   logic       opposite;
+  logic [3:0] last_dy_pair;
   logic       first_pass;
   logic       last_pass;
   logic       row_end;
@@ -139,11 +139,10 @@ module mdu_search_ctrl #(
   logic       engine_enable;
 
   // pass position
-  assign row_end    = pass_active & (row == 5'd16) & (word == 2'd3);
-  assign first_pass = (dx_group == 2'd0) & (dy_pair == 4'd0) & ~opposite;
-  assign last_pass  = (dx_group == 2'd2)
-                    & (dy_pair == (picture_field ? 4'd4 : 4'd10))
-                    & (opposite | ~picture_field);
+  assign row_end      = pass_active & (row == 5'd16) & (word == 2'd3);
+  assign last_dy_pair = picture_field ? 4'd4 : 4'd10;
+  assign first_pass   = (dx_group == 2'd0) & (dy_pair == 4'd0) & ~opposite;
+  assign last_pass    = (dx_group == 2'd2) & (dy_pair == last_dy_pair) & (opposite | ~picture_field);
 
   // macroblock start at a pass boundary
   assign credit           = (started_count != 2'd2);
@@ -175,26 +174,29 @@ module mdu_search_ctrl #(
     end else begin
       word        <= word + 2'd1;
       pass_active <= pass_active_next;
+
+      if (start_macroblock | row_end) begin
+        row <= 5'd0;
+      end else if (pass_active & (word == 2'd3)) begin
+        row <= row + 5'd1;
+      end
+
       if (start_macroblock) begin
-        row      <= 5'd0;
         dx_group <= 2'd0;
         dy_pair  <= 4'd0;
         opposite <= 1'b0;
       end else if (next_pass) begin
-        row <= 5'd0;
         if (dx_group != 2'd2) begin
           dx_group <= dx_group + 2'd1;
         end else begin
           dx_group <= 2'd0;
-          if (dy_pair != (picture_field ? 4'd4 : 4'd10)) begin
+          if (dy_pair != last_dy_pair) begin
             dy_pair <= dy_pair + 4'd1;
           end else begin
             dy_pair  <= 4'd0;
             opposite <= 1'b1;
           end
         end
-      end else if (pass_active & (word == 2'd3)) begin
-        row <= row + 5'd1;
       end
     end
   end
