@@ -67,6 +67,7 @@ module mdu_ref_loader (
   logic        is_data;
   logic        in_group;
   logic        group_end;
+  logic [1:0]  group_kind;
   logic        header_accept;
   logic        header_error;
   logic        data_error;
@@ -96,11 +97,19 @@ module mdu_ref_loader (
   assign in_group  = (state == TOP) | (state == BOTTOM) | (state == CURRENT);
   assign group_end = (state == CURRENT) ? (count == 8'd31) : (count == 8'd255);
 
+  always_comb begin
+    case (state)
+      TOP:     group_kind = 2'd0;
+      BOTTOM:  group_kind = 2'd1;
+      default: group_kind = 2'd2;
+    endcase
+  end
+
   // a header with pix_last set is itself a sequence error and is dropped
   assign header_accept = is_header & ~word_last & ((state != WAIT_FIRST) | word_data[16]);
   assign header_error  = is_header & (in_group | word_last) & (state != WAIT_FIRST);
-  assign data_error    = is_data & ((state == HEADER) | (in_group & (word_last != group_end)));
-  assign mb_complete  = is_data & (state == CURRENT) & group_end & word_last;
+  assign data_error    = is_data & ((state == HEADER) | (in_group & ((word_last != group_end) | (word_kind != group_kind))));
+  assign mb_complete   = is_data & (state == CURRENT) & group_end & ~data_error;
 
   // sequence
   always_comb begin
