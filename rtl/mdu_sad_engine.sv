@@ -23,7 +23,8 @@ module mdu_sad_engine #(
   output logic [29:0] chain_out
 );
 
-  logic [7:0]  row_pixel [16];
+  logic [7:0]  operand [8];
+  logic [7:0]  waiting [8];
   logic        half_select;
   logic [7:0]  difference [8];
   logic [8:0]  pair_sum [4];
@@ -32,40 +33,51 @@ module mdu_sad_engine #(
   logic        odd_1;
   logic        unload_1;
   logic [10:0] row_sum;
-  logic        add_2;
-  logic        lower_2;
-  logic        odd_2;
-  logic        unload_2;
+  logic [3:0]  accumulate;
+  logic        restart;
   logic [14:0] sum [4];
-  logic [1:0]  target;
   logic [29:0] lower_slot;
 
-  // row register
-  // Pixel j of the engine is pass window pixel OFFSET + j. Each byte loads
-  // from its fixed lane of the word that carries it, and keeps its value
-  // until the same word of the next row, which is after its last use.
-  always_ff @(posedge clk) begin
-    for (int j = 0; j < 16; j++) begin
-      if (ref_index == 2'((OFFSET + j) / 8)) begin
-        row_pixel[j] <= ref_word[8 * ((OFFSET + j) % 8) +: 8];
-      end
-    end
-  end
-
-  // The half alternates every cycle, so a local register drives the 64
-  // operand selects and the broadcast half only sets its phase.
+  // The half alternates every cycle; a local register keeps its phase
+  // without loading the broadcast net.
   always_ff @(posedge clk) begin
     half_select <= ~half;
+  end
+
+  // row register
+  // Lane j holds pass window pixels OFFSET + j (half 0) and OFFSET + j + 8
+  // (half 1), both from byte (OFFSET + j) mod 8 of consecutive words. The two
+  // bytes swap places every cycle, so the compared half is always in operand
+  // and no select sits before the differences. A new byte goes where its half
+  // will be in the next cycle, and replaces its predecessor after that one's
+  // last use.
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 8; lane++) begin
+      logic       load;
+      logic       load_half;
+      logic [7:0] pixel;
+      load      = (ref_index == 2'((OFFSET + lane) / 8)) | (ref_index == 2'((OFFSET + lane) / 8 + 1));
+      load_half = (ref_index == 2'((OFFSET + lane) / 8 + 1));
+      pixel     = ref_word[8 * ((OFFSET + lane) % 8) +: 8];
+      if (load & (load_half != half_select)) begin
+        operand[lane] <= pixel;
+      end else begin
+        operand[lane] <= waiting[lane];
+      end
+      if (load & (load_half == half_select)) begin
+        waiting[lane] <= pixel;
+      end else begin
+        waiting[lane] <= operand[lane];
+      end
+    end
   end
 
   // absolute differences
   always_comb begin
     for (int lane = 0; lane < 8; lane++) begin
-      logic [7:0] reference;
       logic [7:0] current;
-      reference = half_select ? row_pixel[lane + 8] : row_pixel[lane];
-      current   = cur_word[8 * lane +: 8];
-      difference[lane] = (reference > current) ? (reference - current) : (current - reference);
+      current          = cur_word[8 * lane +: 8];
+      difference[lane] = (operand[lane] > current) ? (operand[lane] - current) : (current - operand[lane]);
     end
   end
 
@@ -81,34 +93,28 @@ module mdu_sad_engine #(
     row_sum <= ({2'b0, pair_sum[0]} + {2'b0, pair_sum[1]}) + ({2'b0, pair_sum[2]} + {2'b0, pair_sum[3]});
   end
 
-  // control along the tree
+  // control along the tree, decoded for the accumulators one stage ahead
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      add_1    <= 1'b0;
-      lower_1  <= 1'b0;
-      odd_1    <= 1'b0;
-      unload_1 <= 1'b0;
-      add_2    <= 1'b0;
-      lower_2  <= 1'b0;
-      odd_2    <= 1'b0;
-      unload_2 <= 1'b0;
+      add_1      <= 1'b0;
+      lower_1    <= 1'b0;
+      odd_1      <= 1'b0;
+      unload_1   <= 1'b0;
+      accumulate <= 4'd0;
+      restart    <= 1'b0;
     end else begin
-      add_1    <= add;
-      lower_1  <= lower;
-      odd_1    <= odd;
-      unload_1 <= unload;
-      add_2    <= add_1;
-      lower_2  <= lower_1;
-      odd_2    <= odd_1;
-      unload_2 <= unload_1;
+      add_1      <= add;
+      lower_1    <= lower;
+      odd_1      <= odd;
+      unload_1   <= unload;
+      accumulate <= {4{add_1}} & (4'd1 << {lower_1, odd_1});
+      restart    <= unload_1;
     end
   end
 
   // accumulators: upper even, upper odd, lower even, lower odd
   // An unload hands the sums to the result chain and restarts them, and the
   // first add of the next pass can fall into the same cycle.
-  assign target = {lower_2, odd_2};
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int index = 0; index < 4; index++) begin
@@ -116,9 +122,9 @@ module mdu_sad_engine #(
       end
     end else begin
       for (int index = 0; index < 4; index++) begin
-        if (add_2 & (target == 2'(index))) begin
-          sum[index] <= (unload_2 ? 15'd0 : sum[index]) + {4'b0, row_sum};
-        end else if (unload_2) begin
+        if (accumulate[index]) begin
+          sum[index] <= (restart ? 15'd0 : sum[index]) + {4'b0, row_sum};
+        end else if (restart) begin
           sum[index] <= 15'd0;
         end
       end
@@ -127,7 +133,7 @@ module mdu_sad_engine #(
 
   // result chain: upper slot toward the centre, then lower slot
   always_ff @(posedge clk) begin
-    if (unload_2) begin
+    if (restart) begin
       chain_out  <= {sum[1], sum[0]};
       lower_slot <= {sum[3], sum[2]};
     end else if (shift) begin
@@ -137,7 +143,7 @@ module mdu_sad_engine #(
   end
 
   always_ff @(posedge clk) begin
-    assert ((unload_2 & shift) !== 1'b1);
+    assert ((restart & shift) !== 1'b1);
   end
 
 endmodule
