@@ -48,7 +48,9 @@ module mdu_broadcast #(
   // current path with the group delays
   // Current words reach engine 0 two stages after the root, engines 1 to 8
   // three stages and engines 9 to 15 four stages, so that each offset group
-  // meets its row register as its pixels complete.
+  // meets its row register as its pixels complete. The last register of each
+  // outer segment loads from the inner segment's register, which is about
+  // 650 um away, and saves a register per wing.
   logic [63:0] cur_west_1;
   logic [63:0] cur_west_inner_2;
   logic [63:0] cur_west_inner_3;

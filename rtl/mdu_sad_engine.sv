@@ -38,8 +38,8 @@ module mdu_sad_engine #(
   logic [14:0] sum [4];
   logic [29:0] lower_slot;
 
-  // The half alternates every cycle; a local register keeps its phase
-  // without loading the broadcast net.
+  // The half alternates every cycle, so a local register follows it and the
+  // broadcast net drives a single load.
   always_ff @(posedge clk) begin
     half_select <= ~half;
   end

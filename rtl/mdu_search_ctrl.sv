@@ -293,13 +293,16 @@ module mdu_search_ctrl #(
     end
   end
 
-  // The loader writes a current word in the cycle after it is accepted,
-  // which must not be a read cycle (words 1 and 2 read in the next cycle).
+  // Current reads fall in the cycles after words 1 and 2. A word that the
+  // loader accepts in the next cycle is written one cycle later, which is a
+  // read cycle when this cycle is word 0 or 1.
   assign cur_write_hold = pass_active & ~word[1];
 
-  // slot control: item word of pass row row
+  // slot control, item = word of pass row = row
   // Upper candidates take current row r in items 0 and 1, lower candidates
-  // row r - 1 in items 2 and 3; rows -1 and 16 do not exist.
+  // row r - 1 in items 2 and 3. Rows -1 and 16 do not exist and add nothing.
+  // Five stages bring each slot to the broadcast root together with the
+  // current word of its item.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       unload_next <= 1'b0;
