@@ -75,14 +75,20 @@ module mdu_broadcast #(
 
   assign slot_control = {slot_add, slot_half, slot_lower, slot_odd, slot_unload};
 
-  // words
+  // words and word indices
   always_ff @(posedge clk) begin
-    ref_west       <= ref_word;
-    ref_east       <= ref_word;
-    ref_segment[0] <= ref_west;
-    ref_segment[1] <= ref_west;
-    ref_segment[2] <= ref_east;
-    ref_segment[3] <= ref_east;
+    ref_west         <= ref_word;
+    ref_east         <= ref_word;
+    ref_segment[0]   <= ref_west;
+    ref_segment[1]   <= ref_west;
+    ref_segment[2]   <= ref_east;
+    ref_segment[3]   <= ref_east;
+    index_west       <= ref_index;
+    index_east       <= ref_index;
+    index_segment[0] <= index_west;
+    index_segment[1] <= index_west;
+    index_segment[2] <= index_east;
+    index_segment[3] <= index_east;
 
     cur_west_1       <= cur_word;
     cur_west_inner_2 <= cur_west_1;
@@ -95,15 +101,9 @@ module mdu_broadcast #(
     cur_east_outer_4 <= cur_east_inner_3;
   end
 
-  // word indices and slot control
+  // slot control
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      index_west           <= 2'd0;
-      index_east           <= 2'd0;
-      index_segment[0]     <= 2'd0;
-      index_segment[1]     <= 2'd0;
-      index_segment[2]     <= 2'd0;
-      index_segment[3]     <= 2'd0;
       control_west_1       <= 5'd0;
       control_west_inner_2 <= 5'd0;
       control_west_inner_3 <= 5'd0;
@@ -114,12 +114,6 @@ module mdu_broadcast #(
       control_east_inner_4 <= 5'd0;
       control_east_outer_4 <= 5'd0;
     end else begin
-      index_west           <= ref_index;
-      index_east           <= ref_index;
-      index_segment[0]     <= index_west;
-      index_segment[1]     <= index_west;
-      index_segment[2]     <= index_east;
-      index_segment[3]     <= index_east;
       control_west_1       <= slot_control;
       control_west_inner_2 <= control_west_1;
       control_west_inner_3 <= control_west_inner_2;

@@ -87,20 +87,12 @@ module mdu_ref_store (
   );
 
   // bank of the data in the read registers, two cycles after the read
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      read_bank  <= 2'd0;
-      data_bank  <= 2'd0;
-      read_word  <= 2'd0;
-      data_index <= 2'd0;
-      ref_index  <= 2'd0;
-    end else begin
-      read_bank  <= {read_polarity, read_set};
-      data_bank  <= read_bank;
-      read_word  <= read_index;
-      data_index <= read_word;
-      ref_index  <= data_index;
-    end
+  always_ff @(posedge clk) begin
+    read_bank  <= {read_polarity, read_set};
+    data_bank  <= read_bank;
+    read_word  <= read_index;
+    data_index <= read_word;
+    ref_index  <= data_index;
   end
 
   // polarity interleave mux and root register

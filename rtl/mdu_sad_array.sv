@@ -105,16 +105,8 @@ module mdu_sad_array #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      tag_set      <= 1'b0;
-      tag_field    <= 1'b0;
-      tag_polarity <= 1'b0;
-      tag_dx       <= 7'd0;
-      tag_dy       <= 6'd0;
-      tag_first    <= 1'b0;
-      tag_last     <= 1'b0;
-    end else if (result_start) begin
+  always_ff @(posedge clk) begin
+    if (result_start) begin
       tag_set      <= result_set;
       tag_field    <= result_field;
       tag_polarity <= result_polarity;
@@ -134,24 +126,19 @@ module mdu_sad_array #(
       cand_valid    <= 1'b0;
       cand_first    <= 1'b0;
       cand_last     <= 1'b0;
-      cand_set      <= 1'b0;
-      cand_field    <= 1'b0;
-      cand_polarity <= 1'b0;
-      cand_dx       <= 7'd0;
-      cand_dy       <= 6'd0;
     end else begin
       cand_valid    <= unloading;
       cand_first    <= unloading & tag_first & (unload_count == 5'd0);
       cand_last     <= unloading & tag_last & (unload_count == 5'd31);
-      cand_set      <= tag_set;
-      cand_field    <= tag_field;
-      cand_polarity <= tag_polarity;
-      cand_dx       <= tag_dx + {3'd0, unload_count[4:1]};
-      cand_dy       <= tag_dy + {5'd0, unload_count[0]};
     end
   end
 
   always_ff @(posedge clk) begin
+    cand_set      <= tag_set;
+    cand_field    <= tag_field;
+    cand_polarity <= tag_polarity;
+    cand_dx       <= tag_dx + {3'd0, unload_count[4:1]};
+    cand_dy       <= tag_dy + {5'd0, unload_count[0]};
     if (unload_count[4]) begin
       cand_sad_even[14:0] <= chain[WING][14:0];
       cand_sad_odd[14:0]  <= chain[WING][29:15];

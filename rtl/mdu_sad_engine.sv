@@ -81,8 +81,10 @@ module mdu_sad_engine #(
     end
   end
 
-  // adder tree stage 1
+  // adder tree stage 1, with the accumulator of its sum
   always_ff @(posedge clk) begin
+    lower_1 <= lower;
+    odd_1   <= odd;
     for (int pair = 0; pair < 4; pair++) begin
       pair_sum[pair] <= {1'b0, difference[2 * pair]} + {1'b0, difference[2 * pair + 1]};
     end
@@ -97,15 +99,11 @@ module mdu_sad_engine #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       add_1      <= 1'b0;
-      lower_1    <= 1'b0;
-      odd_1      <= 1'b0;
       unload_1   <= 1'b0;
       accumulate <= 4'd0;
       restart    <= 1'b0;
     end else begin
       add_1      <= add;
-      lower_1    <= lower;
-      odd_1      <= odd;
       unload_1   <= unload;
       accumulate <= {4{add_1}} & (4'd1 << {lower_1, odd_1});
       restart    <= unload_1;

@@ -275,22 +275,24 @@ module mdu_search_ctrl #(
       ref_read_set      <= 1'b0;
       ref_read_polarity <= 1'b0;
       ref_read_address  <= 8'd0;
-      ref_read_index    <= 2'd0;
       cur_read          <= 1'b0;
       cur_read_address  <= 6'd0;
-      cur_step          <= 2'd0;
       set_release       <= 1'b0;
     end else begin
       ref_read          <= pass_active;
       ref_read_set      <= search_set;
       ref_read_polarity <= bank_polarity;
       ref_read_address  <= {bank_line, bank_word};
-      ref_read_index    <= word;
       cur_read          <= pass_active & ~row[4] & (word[0] ^ word[1]);
       cur_read_address  <= {search_set, row[3:0], word[1]};
-      cur_step          <= word + 2'd1;
       set_release       <= row_end & last_pass;
     end
+  end
+
+  // word index and current step follow the free-running word count
+  always_ff @(posedge clk) begin
+    ref_read_index <= word;
+    cur_step       <= word + 2'd1;
   end
 
   // Current reads fall in the cycles after words 1 and 2. A word that the
@@ -333,13 +335,6 @@ module mdu_search_ctrl #(
     if (!rst_n) begin
       result_timer    <= 4'd0;
       result_start    <= 1'b0;
-      result_set      <= 1'b0;
-      result_field    <= 1'b0;
-      result_polarity <= 1'b0;
-      result_dx       <= 7'd0;
-      result_dy       <= 6'd0;
-      result_first    <= 1'b0;
-      result_last     <= 1'b0;
     end else begin
       if (row_end) begin
         result_timer <= RESULT_DELAY;
@@ -347,15 +342,18 @@ module mdu_search_ctrl #(
         result_timer <= result_timer - 4'd1;
       end
       result_start <= (result_timer == 4'd1);
-      if (row_end) begin
-        result_set      <= mb_set;
-        result_field    <= picture_field;
-        result_polarity <= picture_field & reference_polarity;
-        result_dx       <= dx0;
-        result_dy       <= dy0;
-        result_first    <= first_pass;
-        result_last     <= last_pass;
-      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (row_end) begin
+      result_set      <= mb_set;
+      result_field    <= picture_field;
+      result_polarity <= picture_field & reference_polarity;
+      result_dx       <= dx0;
+      result_dy       <= dy0;
+      result_first    <= first_pass;
+      result_last     <= last_pass;
     end
   end
 
