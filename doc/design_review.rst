@@ -102,8 +102,10 @@ top-level testbench.
    * - R10
      - low
      - At 12 engines the groups start four bytes off the word grid.
-     - Capture taps shifted by four bytes, if 12 engines were chosen.
-     - not built: 16 engines were chosen
+     - Capture taps of groups 1 and 3 shifted by four bytes. Built, since trial
+       synthesis chose 12 engines.
+     - every run compares winners and costs at all four groups against the model;
+       array unit test on group 1
    * - S1
      - high
      - On frame pictures the bottom current field's reference polarity and offset

@@ -86,18 +86,31 @@ registered again at the broadcast root.
 5 Pipeline and cycle budget
 ===========================
 
-A pass reads 17 reference rows of four words (pixels 0 to 31 of the pass window),
-one word a cycle, so it takes 68 cycles. Engine e needs pixels e to e + 15, which
-are complete after the second word for engine 0, the third for engines 1 to 8 and
-the fourth for engines 9 to 15. Engines therefore start in three groups, and the
-current word reaches each group delayed by the same amount. A single-port bank
-gives the one word a cycle that a pass needs.
+5.1 Engine count
+----------------
+
+The architecture allows 12, 16 or 24 engines and asks for the count nearest the
+planned 31,000 cells. Trial synthesis at 16 engines gave 1,802 cells for one engine
+and 35,600 for the search datapath alone, so the block came to about 43,000 cells at
+16 engines and about 36,000 at 12. The block therefore has 12 engines. The cycle
+bound at 12 engines is 3,150 cycles per macroblock.
+
+5.2 Passes
+----------
+
+A pass reads 17 reference rows of four words, one word a cycle, so it takes 68
+cycles. Its 12 engines need 27 pixels of each row. The four horizontal groups start
+at window pixels 0, 12, 24 and 36, so groups 1 and 3 start four bytes into their
+first word and their capture taps are shifted by four bytes. Engine e needs pixels e
+to e + 15 of its group, which are complete after the second, third or fourth word of
+the row depending on e and on that shift, and the current word reaches each engine
+delayed to match. A single-port bank gives the one word a cycle that a pass needs.
 
 ==================  =========  =============  =======  ======  =========
 Picture             Positions  Passes         Cycles   Bound   Margin
 ==================  =========  =============  =======  ======  =========
-Interlaced frame    1,056      3 x 11 = 33    2,244    2,400   156
-Field, two fields   960        2 x 3 x 5      2,040    2,400   360
+Interlaced frame    1,056      4 x 11 = 44    2,992    3,150   158
+Field, two fields   960        2 x 4 x 5      2,720    3,150   430
 ==================  =========  =============  =======  ======  =========
 
 The video rate leaves about 3,336 cycles for one macroblock. A 480i frame has 1,350
@@ -105,8 +118,8 @@ macroblocks at 29.97 frames a second, 40,460 a second against 135 million cycles
 a 576i frame has 1,620 at 25, which gives 3,333.
 
 Results leave the engines through a chain of result registers, one candidate a
-cycle, 32 of the 68 cycles of the next pass. The last candidate of a macroblock
-thus reaches the compare loops about 36 cycles before the first candidate of the
+cycle, 24 of the 68 cycles of the next pass. The last candidate of a macroblock
+thus reaches the compare loops about 44 cycles before the first candidate of the
 next one, and the four-cycle predictor path and the vector-cost pipeline fit in
 that gap.
 
@@ -148,7 +161,7 @@ which carries the pixel nets from the 40 um north channel to the loader and the
 broadcast words to the engines. The array is 3 x 784.5 + 2 x 60 = 2,473 um wide and
 118.8 + 80 + 118.8 = 318 um tall.
 
-The engines fill the band south of the array in two wings of eight, ordered outward
+The engines fill the band south of the array in two wings of six, ordered outward
 from the centre. The cost loops, the vector-cost unit, the predictor and the decision
 sit in the south centre between the wings, where the descriptor pins leave the south
 edge. The AHB slave, the crossings and the clock, reset and test pins are at the west

@@ -12,7 +12,7 @@ MDU functional specification
 The macroblock decision unit (MDU) chooses, for every 16x16 luma macroblock of an
 interlaced SD picture, the integer motion vectors and the frame or field coding mode.
 It receives the reference search windows and the current macroblock on a 64-bit pixel
-stream, searches about 1,000 positions, and sends one 128-bit descriptor per macroblock
+stream, searches about 1,000 positions with 12 candidate engines, and sends one 128-bit descriptor per macroblock
 to the quarter-pel refinement stage. Lambda, picture type, reference distance and
 picture size are written over an AHB-Lite slave.
 
@@ -139,20 +139,23 @@ dy = +1 gives the bottom field at offset 0 and the top field at offset +1.
 3.3 Passes and scan order
 -------------------------
 
-The search runs in passes of 32 candidates: 16 horizontal offsets dx0 to dx0 + 15
-(engine e takes dx0 + e) times two vertical offsets dy0 (upper) and dy0 + 1 (lower).
-The horizontal groups have dx0 = -24, -8 and +8.
+The unit has 12 candidate engines. The search runs in passes of 24 candidates: 12
+horizontal offsets dx0 to dx0 + 11 (engine e takes dx0 + e) times two vertical
+offsets dy0 (upper) and dy0 + 1 (lower). The four horizontal groups have dx0 = -24,
+-12, 0 and +12.
 
 =================  ===============================================  ======
 Picture            Pass order, outer loop first                     Passes
 =================  ===============================================  ======
-Frame              dy0 = -11, -9, ..., 9; then dx0 = -24, -8, 8      33
-Field              reference field (same polarity, then opposite);   30
-                   then dy0 = -5, -3, ..., 3; then dx0 = -24, -8, 8
+Frame              dy0 = -11, -9, ..., 9; then dx0 = -24, -12, 0,   44
+                   12
+Field              reference field (same polarity, then opposite);   40
+                   then dy0 = -5, -3, ..., 3; then dx0 = -24, -12,
+                   0, 12
 =================  ===============================================  ======
 
 Inside a pass the candidates follow in the order engine 0 upper, engine 0 lower,
-engine 1 upper, and so on to engine 15 lower. This order of passes and candidates is
+engine 1 upper, and so on to engine 11 lower. This order of passes and candidates is
 the scan order. Whenever two candidates have equal cost, the one earlier in scan order
 wins, so a new candidate replaces the best only when its cost is strictly lower.
 The same-polarity reference field has the polarity of the current field.
@@ -351,8 +354,9 @@ the first picture after a core reset uses set 1 and later pictures alternate.
 
 A pass reads 17 reference rows of four words, one word a cycle, so it takes 68
 cycles. Passes run back to back, also across macroblocks, so a frame macroblock takes
-33 x 68 = 2,244 cycles and a field macroblock 30 x 68 = 2,040, against the bound of
-2,400 and the 3,336 cycles that the video rate gives. The stream needs 545 words per
-macroblock and the unit accepts one a cycle, so the search, not the stream, sets the
-rate. The winner of one macroblock reaches the predictor register of the next within
-four cycles.
+44 x 68 = 2,992 cycles and a field macroblock 40 x 68 = 2,720. The statement of work
+bounds a macroblock at 3,150 cycles with 12 engines, against the 3,336 cycles that the
+video rate gives. The stream needs 545 words per macroblock and the unit accepts one
+a cycle outside the cycles in which the current buffer is read, so the search, not the
+stream, sets the rate. The winner of one macroblock reaches the predictor register of
+the next within four cycles.
