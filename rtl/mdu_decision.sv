@@ -1,0 +1,240 @@
+// -----------------------------------------------------------------------------
+// mdu_decision.sv : frame or field decision and descriptor queue
+// -----------------------------------------------------------------------------
+module mdu_decision (
+  input  logic          clk,
+  input  logic          rst_n,
+
+  // macroblock start
+  input  logic          mb_start,
+  input  logic [5:0]    mb_x,
+  input  logic [5:0]    mb_y,
+  input  logic          mb_first,
+  input  logic          mb_set,
+
+  // configuration sets
+  input  logic [1:0]    cfg_type0,
+  input  logic [1:0]    cfg_type1,
+
+  // final bests
+  input  logic          final_valid,
+  input  logic [15:0]   best_frame_cost,
+  input  logic [6:0]    best_frame_dx,
+  input  logic [5:0]    best_frame_dy,
+  input  logic          best_frame_polarity,
+  input  logic [15:0]   best_top_cost,
+  input  logic [6:0]    best_top_dx,
+  input  logic [5:0]    best_top_dy,
+  input  logic [15:0]   best_bottom_cost,
+  input  logic [6:0]    best_bottom_dx,
+  input  logic [5:0]    best_bottom_dy,
+  input  logic [2:0]    pred_latency,
+
+  // descriptor port
+  output logic          desc_valid,
+  input  logic          desc_ready,
+  output logic [127:0]  desc_data,
+  output logic          desc_done
+);
+
+  // Started macroblock
+  typedef struct packed {
+    logic [5:0] mb_x;
+    logic [5:0] mb_y;
+    logic       first;
+    logic       set;
+  } started_t;
+
+  // Vector slot without its zero bits
+  typedef struct packed {
+    logic [15:0] cost;
+    logic        polarity;
+    logic [5:0]  dy;
+    logic [6:0]  dx;
+  } slot_t;
+
+  // Descriptor without its zero bits
+  typedef struct packed {
+    slot_t      slot2;
+    slot_t      slot1;
+    slot_t      slot0;
+    logic       config_set;
+    logic [2:0] pred_latency;
+    logic       first;
+    logic       field_coded;
+    logic [1:0] picture_type;
+    logic [5:0] mb_y;
+    logic [5:0] mb_x;
+  } descriptor_t;
+
+  // ---------------------------------------------------------------------------
+  // Started macroblocks, in order
+  // ---------------------------------------------------------------------------
+
+  // One macroblock drains while the next is searched, so two entries suffice
+  started_t   started [2];
+  logic       started_write;
+  logic       started_read;
+  logic [1:0] started_count;
+  started_t   head;
+
+  always_ff @(posedge clk) begin
+    if (mb_start) begin
+      started[started_write] <= '{mb_x: mb_x, mb_y: mb_y, first: mb_first, set: mb_set};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      started_write <= 1'b0;
+      started_read  <= 1'b0;
+      started_count <= 2'd0;
+    end else begin
+      started_write <= started_write ^ mb_start;
+      started_read  <= started_read ^ final_valid;
+      started_count <= started_count + 2'(mb_start) - 2'(final_valid);
+    end
+  end
+
+  assign head = started[started_read];
+
+  // ---------------------------------------------------------------------------
+  // Decision and assembly
+  // ---------------------------------------------------------------------------
+
+  logic [1:0]  picture_type;
+  logic        field_picture;
+  logic        field_coded;
+  logic [6:0]  bottom_dy_next;
+  descriptor_t assembled;
+
+  assign picture_type   = head.set ? cfg_type1 : cfg_type0;
+  assign field_picture  = picture_type != 2'd0;
+  assign field_coded    = ~field_picture &
+                          ((17'(best_top_cost) + 17'(best_bottom_cost)) < 17'(best_frame_cost));
+  assign bottom_dy_next = {best_bottom_dy[5], best_bottom_dy} + 7'd1;
+
+  always_comb begin
+    assembled.mb_x           = head.mb_x;
+    assembled.mb_y           = head.mb_y;
+    assembled.picture_type   = picture_type;
+    assembled.field_coded    = field_coded;
+    assembled.first          = head.first;
+    assembled.pred_latency   = pred_latency;
+    assembled.config_set     = head.set;
+    assembled.slot0.dx       = best_frame_dx;
+    assembled.slot0.dy       = best_frame_dy;
+    assembled.slot0.polarity = field_picture & best_frame_polarity;
+    assembled.slot0.cost     = best_frame_cost;
+
+    // field vectors of the top and bottom loops
+    if (field_picture) begin
+      assembled.slot1 = '0;
+      assembled.slot2 = '0;
+    end else begin
+      assembled.slot1.dx       = best_top_dx;
+      assembled.slot1.dy       = {best_top_dy[5], best_top_dy[5:1]};
+      assembled.slot1.polarity = best_top_dy[0];
+      assembled.slot1.cost     = best_top_cost;
+      assembled.slot2.dx       = best_bottom_dx;
+      assembled.slot2.dy       = bottom_dy_next[6:1];
+      assembled.slot2.polarity = bottom_dy_next[0];
+      assembled.slot2.cost     = best_bottom_cost;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Queue of two and output register
+  // ---------------------------------------------------------------------------
+
+  descriptor_t queue [2];
+  logic        queue_write;
+  logic        queue_read;
+  logic [1:0]  queue_count;
+  logic        output_free;
+  logic        load_queued;
+  logic        load_assembled;
+  logic        queue_push;
+  descriptor_t output_descriptor;
+
+  assign output_free    = ~desc_valid | desc_ready;
+  assign load_queued    = output_free & (queue_count != 2'd0);
+  assign load_assembled = output_free & (queue_count == 2'd0) & final_valid;
+  assign queue_push     = final_valid & ~load_assembled;
+
+  always_ff @(posedge clk) begin
+    if (queue_push) begin
+      queue[queue_write] <= assembled;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_write <= 1'b0;
+      queue_read  <= 1'b0;
+      queue_count <= 2'd0;
+    end else begin
+      queue_write <= queue_write ^ queue_push;
+      queue_read  <= queue_read ^ load_queued;
+      queue_count <= queue_count + 2'(queue_push) - 2'(load_queued);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      desc_valid        <= 1'b0;
+      output_descriptor <= '0;
+    end else if (output_free) begin
+      if (load_queued) begin
+        desc_valid        <= 1'b1;
+        output_descriptor <= queue[queue_read];
+      end else if (load_assembled) begin
+        desc_valid        <= 1'b1;
+        output_descriptor <= assembled;
+      end else begin
+        desc_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      desc_done <= 1'b0;
+    end else begin
+      desc_done <= desc_valid & desc_ready;
+    end
+  end
+
+  assign desc_data = {output_descriptor.slot2.cost, 2'b00, output_descriptor.slot2.polarity,
+                      output_descriptor.slot2.dy, output_descriptor.slot2.dx,
+                      output_descriptor.slot1.cost, 2'b00, output_descriptor.slot1.polarity,
+                      output_descriptor.slot1.dy, output_descriptor.slot1.dx,
+                      output_descriptor.slot0.cost, 2'b00, output_descriptor.slot0.polarity,
+                      output_descriptor.slot0.dy, output_descriptor.slot0.dx,
+                      12'd0, output_descriptor.config_set, output_descriptor.pred_latency,
+                      output_descriptor.first, output_descriptor.field_coded,
+                      output_descriptor.picture_type, output_descriptor.mb_y,
+                      output_descriptor.mb_x};
+
+  // ---------------------------------------------------------------------------
+  // Capacity checks
+  // ---------------------------------------------------------------------------
+
+  /* verilator lint_off SYNCASYNCNET */
+  started_capacity : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    mb_start && !final_valid |-> started_count != 2'd2
+  );
+
+  started_order : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    final_valid |-> started_count != 2'd0
+  );
+
+  queue_capacity : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    queue_push && !load_queued |-> queue_count != 2'd2
+  );
+  /* verilator lint_on SYNCASYNCNET */
+
+endmodule

@@ -1,0 +1,599 @@
+// -----------------------------------------------------------------------------
+// mdu_predictor.sv : hybrid median vector predictor with neighbour bank
+// -----------------------------------------------------------------------------
+module mdu_predictor (
+  input  logic              clk,
+  input  logic              rst_n,
+
+  // macroblock start
+  input  logic              mb_start,
+  input  logic [5:0]        mb_x,
+  input  logic [5:0]        mb_y,
+  input  logic              mb_set,
+
+  // configuration sets
+  input  logic [1:0]        cfg_type0,
+  input  logic [1:0]        cfg_refdist0,
+  input  logic [6:0]        cfg_width0,
+  input  logic [5:0]        cfg_height0,
+  input  logic [1:0]        cfg_type1,
+  input  logic [1:0]        cfg_refdist1,
+  input  logic [6:0]        cfg_width1,
+  input  logic [5:0]        cfg_height1,
+
+  // final winner
+  input  logic              final_valid,
+  input  logic [15:0]       best_frame_cost,
+  input  logic [6:0]        best_frame_dx,
+  input  logic [5:0]        best_frame_dy,
+  input  logic              best_frame_polarity,
+  input  logic [15:0]       best_top_cost,
+  input  logic [6:0]        best_top_dx,
+  input  logic [5:0]        best_top_dy,
+  input  logic [15:0]       best_bottom_cost,
+  input  logic [6:0]        best_bottom_dx,
+  input  logic [5:0]        best_bottom_dy,
+
+  // candidate stream start, for the ordering check
+  input  logic              cand_valid,
+  input  logic              cand_first,
+
+  // predictor register: PF or PS, PT or PO, PB
+  output logic signed [9:0] pred0_x,
+  output logic signed [9:0] pred0_y,
+  output logic signed [9:0] pred1_x,
+  output logic signed [9:0] pred1_y,
+  output logic signed [9:0] pred2_x,
+  output logic signed [9:0] pred2_y,
+  output logic              pred_opposite_dominant,
+  output logic [2:0]        pred_latency
+);
+
+  // ---------------------------------------------------------------------------
+  // Types and arithmetic
+  // ---------------------------------------------------------------------------
+
+  // Quarter-unit vector
+  typedef struct packed {
+    logic signed [9:0] x;
+    logic signed [9:0] y;
+  } vector_t;
+
+  // Bank entry: the winner of one macroblock
+  typedef struct packed {
+    logic       field_coded;
+    logic       polarity;
+    logic [6:0] frame_dx;
+    logic [5:0] frame_dy;
+    logic [6:0] top_dx;
+    logic [5:0] top_dy;
+    logic [6:0] bottom_dx;
+    logic [5:0] bottom_dy;
+  } winner_t;
+
+  // Neighbour as each predictor sees it: channel 0 feeds PF or PS, 1 PT or PO, 2 PB
+  typedef struct packed {
+    vector_t [2:0] channel;
+    logic          opposite;
+  } neighbour_t;
+
+  function automatic logic signed [9:0] quarter(input logic [6:0] whole);
+    return {whole[6], whole, 2'b00};
+  endfunction
+
+  // (4 v SCALE_OPP) >> 8, taken as (v SCALE_OPP) >> 6
+  function automatic logic signed [9:0] scale_opposite(input logic signed [6:0] value,
+                                                       input logic [1:0]        refdist);
+    logic [7:0]         factor;
+    logic signed [17:0] product;
+    case (refdist)
+      2'd0:    factor = 8'd128;
+      2'd1:    factor = 8'd192;
+      2'd2:    factor = 8'd213;
+      default: factor = 8'd224;
+    endcase
+    product = 18'(value) * $signed({10'd0, factor});
+    return 10'(product >>> 6);
+  endfunction
+
+  // Same-field scaling of 4 v. Both products are formed at once and the zone
+  // picks one, because the zone compare in front of one multiplier would not
+  // fit the winner's stage. The offset is folded into the far product as
+  // 64 OFFSET with the sign of v.
+  function automatic logic signed [9:0] scale_same(input logic signed [6:0] value,
+                                                   input logic [1:0]        refdist,
+                                                   input logic              vertical);
+    logic [9:0]         near_factor;
+    logic [7:0]         far_factor;
+    logic [5:0]         zone;
+    logic [5:0]         offset;
+    logic signed [9:0]  quarter_value;
+    logic signed [9:0]  zone_value;
+    logic signed [17:0] offset_value;
+    logic signed [17:0] near_product;
+    logic signed [17:0] far_product;
+    logic               inner;
+    case (refdist)
+      2'd0: begin
+        near_factor = 10'd512;
+        far_factor  = 8'd219;
+        zone        = vertical ? 6'd8 : 6'd32;
+        offset      = vertical ? 6'd10 : 6'd37;
+      end
+      2'd1: begin
+        near_factor = 10'd341;
+        far_factor  = 8'd236;
+        zone        = vertical ? 6'd12 : 6'd48;
+        offset      = vertical ? 6'd5 : 6'd20;
+      end
+      2'd2: begin
+        near_factor = 10'd307;
+        far_factor  = 8'd242;
+        zone        = vertical ? 6'd13 : 6'd53;
+        offset      = vertical ? 6'd4 : 6'd14;
+      end
+      default: begin
+        near_factor = 10'd293;
+        far_factor  = 8'd245;
+        zone        = vertical ? 6'd14 : 6'd56;
+        offset      = vertical ? 6'd3 : 6'd11;
+      end
+    endcase
+    quarter_value = {value[6], value, 2'b00};
+    zone_value    = $signed({4'd0, zone});
+    inner         = (quarter_value < zone_value) && (quarter_value > -zone_value);
+    offset_value  = $signed({6'd0, offset, 6'd0});
+    near_product  = 18'(value) * $signed({8'd0, near_factor});
+    far_product   = 18'(value) * $signed({10'd0, far_factor}) +
+                    (value[6] ? -offset_value : offset_value);
+    return inner ? 10'(near_product >>> 6) : 10'(far_product >>> 6);
+  endfunction
+
+  // Winner as a neighbour of a macroblock of the given picture
+  function automatic neighbour_t form_neighbour(input winner_t    entry,
+                                                input logic       field_picture,
+                                                input logic       current_bottom,
+                                                input logic [1:0] refdist);
+    neighbour_t         result;
+    vector_t            frame_vector;
+    vector_t            top_vector;
+    vector_t            bottom_vector;
+    vector_t            average_vector;
+    vector_t            same_vector;
+    vector_t            opposite_vector;
+    logic signed [10:0] sum_x;
+    logic signed [10:0] sum_y;
+    logic               opposite;
+
+    frame_vector.x  = quarter(entry.frame_dx);
+    frame_vector.y  = quarter({entry.frame_dy[5], entry.frame_dy});
+    top_vector.x    = quarter(entry.top_dx);
+    top_vector.y    = quarter({entry.top_dy[5], entry.top_dy});
+    bottom_vector.x = quarter(entry.bottom_dx);
+    bottom_vector.y = quarter({entry.bottom_dy[5], entry.bottom_dy});
+
+    // frame pictures: average of a field-coded neighbour
+    sum_x            = 11'(top_vector.x) + 11'(bottom_vector.x) + 11'sd1;
+    sum_y            = 11'(top_vector.y) + 11'(bottom_vector.y) + 11'sd1;
+    average_vector.x = 10'(sum_x >>> 1);
+    average_vector.y = 10'(sum_y >>> 1);
+
+    // field pictures: scaling to the other polarity
+    same_vector.x     = scale_same(entry.frame_dx, refdist, 1'b0);
+    same_vector.y     = scale_same({entry.frame_dy[5], entry.frame_dy}, refdist, 1'b1);
+    opposite_vector.x = scale_opposite(entry.frame_dx, refdist);
+    opposite_vector.y = scale_opposite({entry.frame_dy[5], entry.frame_dy}, refdist);
+    opposite          = entry.polarity ^ current_bottom;
+
+    if (field_picture) begin
+      result.channel[0] = opposite ? same_vector : frame_vector;
+      result.channel[1] = opposite ? frame_vector : opposite_vector;
+      result.channel[2] = '0;
+      result.opposite   = opposite;
+    end else if (entry.field_coded) begin
+      result.channel[0] = average_vector;
+      result.channel[1] = top_vector;
+      result.channel[2] = bottom_vector;
+      result.opposite   = 1'b0;
+    end else begin
+      result.channel[0] = frame_vector;
+      result.channel[1] = frame_vector;
+      result.channel[2] = frame_vector;
+      result.opposite   = 1'b0;
+    end
+    return result;
+  endfunction
+
+  function automatic logic signed [9:0] median(input logic signed [9:0] a,
+                                               input logic signed [9:0] b,
+                                               input logic signed [9:0] c);
+    logic a_below_b;
+    logic a_below_c;
+    logic b_below_c;
+    a_below_b = a < b;
+    a_below_c = a < c;
+    b_below_c = b < c;
+    if (a_below_b != a_below_c) begin
+      return a;
+    end
+    if (b_below_c == a_below_b) begin
+      return b;
+    end
+    return c;
+  endfunction
+
+  function automatic logic signed [9:0] pull_back(input logic signed [9:0] value,
+                                                  input logic signed [9:0] lower,
+                                                  input logic signed [9:0] upper);
+    if (value < lower) begin
+      return lower;
+    end
+    if (value > upper) begin
+      return upper;
+    end
+    return value;
+  endfunction
+
+  // Bounds outside the 10-bit range never act on a 10-bit predictor
+  function automatic logic signed [9:0] saturate(input logic signed [14:0] value);
+    if (value < -15'sd512) begin
+      return -10'sd512;
+    end
+    if (value > 15'sd511) begin
+      return 10'sd511;
+    end
+    return 10'(value);
+  endfunction
+
+  function automatic logic [9:0] gap(input logic signed [9:0] a,
+                                     input logic signed [9:0] b);
+    logic signed [10:0] forward;
+    logic [9:0]         backward;
+    forward  = 11'(a) - 11'(b);
+    backward = 10'(b) - 10'(a);
+    return forward[10] ? backward : forward[9:0];
+  endfunction
+
+  function automatic logic [10:0] spread(input vector_t predictor,
+                                         input vector_t neighbour);
+    return 11'(gap(predictor.x, neighbour.x)) + 11'(gap(predictor.y, neighbour.y));
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Macroblock start
+  // ---------------------------------------------------------------------------
+
+  logic [5:0] current_x;
+  logic [5:0] current_y;
+  logic       current_set;
+  logic [5:0] previous_x;
+  logic [3:0] step;
+
+  always_ff @(posedge clk) begin
+    if (mb_start) begin
+      current_x   <= mb_x;
+      current_y   <= mb_y;
+      current_set <= mb_set;
+      previous_x  <= current_x;
+    end
+  end
+
+  // step 0 reads A, step 1 reads B, steps 2 and 3 form them
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step <= 4'd0;
+    end else begin
+      step <= {step[2:0], mb_start};
+    end
+  end
+
+  // Picture and position of the macroblock
+  logic [1:0]        current_type;
+  logic [1:0]        current_refdist;
+  logic [6:0]        current_width;
+  logic [5:0]        current_height;
+  logic              field_picture;
+  logic              current_bottom;
+  logic [1:0]        refdist;
+  logic              above_available;
+  logic              left_position;
+  logic [5:0]        b_address;
+  logic              b_from_winner;
+  logic signed [9:0] lower_x;
+  logic signed [9:0] upper_x;
+  logic signed [9:0] lower_y;
+  logic signed [9:0] upper_y;
+  logic              last_column;
+
+  assign current_type    = current_set ? cfg_type1 : cfg_type0;
+  assign current_refdist = current_set ? cfg_refdist1 : cfg_refdist0;
+  assign current_width   = current_set ? cfg_width1 : cfg_width0;
+  assign current_height  = current_set ? cfg_height1 : cfg_height0;
+  assign last_column     = ({1'b0, current_x} + 7'd1) == current_width;
+
+  always_ff @(posedge clk) begin
+    if (step[0]) begin
+      field_picture   <= current_type != 2'd0;
+      current_bottom  <= current_type == 2'd2;
+      refdist         <= current_refdist;
+      above_available <= current_y != 6'd0;
+      left_position   <= current_x != 6'd0;
+      b_address       <= last_column ? current_x - 6'd1 : current_x + 6'd1;
+      b_from_winner   <= (current_y != 6'd0) && (current_width == 7'd2) && (current_x == 6'd0);
+      lower_x         <= saturate(-15'sd60 - $signed({3'd0, current_x, 6'd0}));
+      upper_x         <= saturate($signed({2'd0, current_width, 6'd0}) -
+                                  $signed({3'd0, current_x, 6'd0}) - 15'sd4);
+      lower_y         <= saturate(-15'sd60 - $signed({3'd0, current_y, 6'd0}));
+      upper_y         <= saturate($signed({3'd0, current_height, 6'd0}) -
+                                  $signed({3'd0, current_y, 6'd0}) - 15'sd4);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Neighbour bank
+  // ---------------------------------------------------------------------------
+
+  // Reads happen only in steps 0 and 1. The winner write comes in stage 2,
+  // which starts only after both reads, and the next macroblock starts only
+  // after this one's first candidate, so the two never meet.
+  logic        read_a;
+  logic        read_b;
+  logic        bank_write;
+  logic [5:0]  bank_address;
+  logic [63:0] bank_write_data;
+  // bits 63 to 41 of the bank word are spare
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [63:0] bank_read_data;
+  /* verilator lint_on UNUSEDSIGNAL */
+  winner_t     bank_entry;
+  winner_t     winner_entry;
+
+  assign read_a       = step[0] & (current_y != 6'd0);
+  assign read_b       = step[1] & above_available;
+  assign bank_address = bank_write ? previous_x : (read_a ? current_x : b_address);
+
+  mdu_sram_64x64 u_neighbor_bank (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .enable     (read_a | read_b | bank_write),
+    .write      (bank_write),
+    .address    (bank_address),
+    .write_data (bank_write_data),
+    .read_data  (bank_read_data)
+  );
+
+  assign bank_entry = winner_t'(bank_read_data[$bits(winner_t)-1:0]);
+
+  // Row-above neighbours, formed while the macroblock is searched
+  neighbour_t neighbour_a;
+  neighbour_t neighbour_b;
+  neighbour_t above_formed;
+  neighbour_t winner_formed;
+  logic       start;
+  logic       has_winner;
+
+  assign above_formed = form_neighbour(bank_entry, field_picture, current_bottom, refdist);
+
+  always_ff @(posedge clk) begin
+    if (step[2]) begin
+      neighbour_a <= above_formed;
+    end
+  end
+
+  // with a width of 2, B of column 0 is the previous macroblock, not yet written
+  always_ff @(posedge clk) begin
+    if (step[3]) begin
+      neighbour_b <= above_formed;
+    end else if (start & b_from_winner & has_winner) begin
+      neighbour_b <= winner_formed;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Pipeline control
+  // ---------------------------------------------------------------------------
+
+  logic       mb_pending;
+  logic       neighbours_ready;
+  logic [1:0] open_count;
+  logic       winner_seen;
+  logic       stage1_valid;
+  logic       stage2_valid;
+  logic       stage3_valid;
+  logic       stage1_winner;
+  logic       stage2_winner;
+  logic       stage3_winner;
+  logic [2:0] elapsed;
+
+  // The previous macroblock's winner is in when only this one is open
+  assign start      = mb_pending & neighbours_ready & ((open_count == 2'd1) | final_valid);
+  assign has_winner = winner_seen | final_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mb_pending       <= 1'b0;
+      neighbours_ready <= 1'b0;
+      open_count       <= 2'd0;
+      winner_seen      <= 1'b0;
+      stage1_valid     <= 1'b0;
+      stage2_valid     <= 1'b0;
+      stage3_valid     <= 1'b0;
+      stage1_winner    <= 1'b0;
+      stage2_winner    <= 1'b0;
+      stage3_winner    <= 1'b0;
+      elapsed          <= 3'd0;
+    end else begin
+      mb_pending       <= mb_start | (mb_pending & ~start);
+      neighbours_ready <= step[3] | (neighbours_ready & ~start);
+      open_count       <= open_count + 2'(mb_start) - 2'(final_valid);
+      winner_seen      <= has_winner;
+      stage1_valid     <= start;
+      stage2_valid     <= stage1_valid;
+      stage3_valid     <= stage2_valid;
+      stage1_winner    <= start & has_winner;
+      stage2_winner    <= stage1_winner;
+      stage3_winner    <= stage2_winner;
+      if (final_valid) begin
+        elapsed <= 3'd1;
+      end else if (elapsed != 3'd7) begin
+        elapsed <= elapsed + 3'd1;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Stage 1: decision and scaling of the winner
+  // ---------------------------------------------------------------------------
+
+  logic       winner_field_coded;
+  neighbour_t neighbour_c;
+  logic       stage1_field_coded;
+  logic       left_available;
+
+  assign winner_field_coded = (17'(best_top_cost) + 17'(best_bottom_cost)) <
+                              17'(best_frame_cost);
+
+  assign winner_entry.field_coded = winner_field_coded;
+  assign winner_entry.polarity    = best_frame_polarity;
+  assign winner_entry.frame_dx    = best_frame_dx;
+  assign winner_entry.frame_dy    = best_frame_dy;
+  assign winner_entry.top_dx      = best_top_dx;
+  assign winner_entry.top_dy      = best_top_dy;
+  assign winner_entry.bottom_dx   = best_bottom_dx;
+  assign winner_entry.bottom_dy   = best_bottom_dy;
+
+  assign winner_formed = form_neighbour(winner_entry, field_picture, current_bottom, refdist);
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      neighbour_c        <= (left_position & has_winner) ? winner_formed : '0;
+      left_available     <= left_position & has_winner;
+      stage1_field_coded <= winner_field_coded;
+    end
+  end
+
+  // The bests hold until the next macroblock's first candidate, after the
+  // predictor register, so the write takes them straight from cost_select.
+  assign bank_write      = stage1_valid & stage1_winner;
+  assign bank_write_data = {{(64 - $bits(winner_t)){1'b0}}, stage1_field_coded,
+                            winner_entry[$bits(winner_t)-2:0]};
+
+  // ---------------------------------------------------------------------------
+  // Stage 2: median, dominance and pullback
+  // ---------------------------------------------------------------------------
+
+  vector_t [2:0] stage2_channel;
+  logic          stage2_opposite_dominant;
+
+  always_ff @(posedge clk) begin
+    if (stage1_valid) begin
+      for (int index = 0; index < 3; index++) begin
+        stage2_channel[index].x <= pull_back(above_available ?
+                                             median(neighbour_a.channel[index].x,
+                                                    neighbour_b.channel[index].x,
+                                                    neighbour_c.channel[index].x) :
+                                             neighbour_c.channel[index].x,
+                                             lower_x, upper_x);
+        stage2_channel[index].y <= pull_back(above_available ?
+                                             median(neighbour_a.channel[index].y,
+                                                    neighbour_b.channel[index].y,
+                                                    neighbour_c.channel[index].y) :
+                                             neighbour_c.channel[index].y,
+                                             lower_y, upper_y);
+      end
+      stage2_opposite_dominant <= above_available ?
+                                  ((neighbour_a.opposite & neighbour_b.opposite) |
+                                   (neighbour_a.opposite & neighbour_c.opposite) |
+                                   (neighbour_b.opposite & neighbour_c.opposite)) :
+                                  neighbour_c.opposite;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Stage 3: hybrid distances
+  // ---------------------------------------------------------------------------
+
+  vector_t [2:0] stage3_channel;
+  logic          stage3_opposite_dominant;
+  logic          stage3_hybrid;
+  logic [10:0]   stage3_spread_a [2];
+  logic [10:0]   stage3_spread_c [2];
+
+  always_ff @(posedge clk) begin
+    if (stage2_valid) begin
+      stage3_channel           <= stage2_channel;
+      stage3_opposite_dominant <= stage2_opposite_dominant;
+      stage3_hybrid            <= field_picture & above_available & left_available;
+      for (int index = 0; index < 2; index++) begin
+        stage3_spread_a[index] <= spread(stage2_channel[index], neighbour_a.channel[index]);
+        stage3_spread_c[index] <= spread(stage2_channel[index], neighbour_c.channel[index]);
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Stage 4: hybrid choice and predictor register
+  // ---------------------------------------------------------------------------
+
+  vector_t [2:0] predictor;
+
+  always_ff @(posedge clk) begin
+    if (stage3_valid) begin
+      for (int index = 0; index < 2; index++) begin
+        if (stage3_hybrid &&
+            ((stage3_spread_a[index] > 11'd32) || (stage3_spread_c[index] > 11'd32))) begin
+          predictor[index] <= (stage3_spread_a[index] <= stage3_spread_c[index]) ?
+                              neighbour_a.channel[index] : neighbour_c.channel[index];
+        end else begin
+          predictor[index] <= stage3_channel[index];
+        end
+      end
+      predictor[2]           <= stage3_channel[2];
+      pred_opposite_dominant <= stage3_opposite_dominant;
+    end
+  end
+
+  // Cycles from the final-best register to this load, 0 without a winner
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pred_latency <= 3'd0;
+    end else if (stage3_valid) begin
+      if (!stage3_winner) begin
+        pred_latency <= 3'd0;
+      end else if (elapsed == 3'd7) begin
+        pred_latency <= 3'd7;
+      end else begin
+        pred_latency <= elapsed + 3'd1;
+      end
+    end
+  end
+
+  assign pred0_x = predictor[0].x;
+  assign pred0_y = predictor[0].y;
+  assign pred1_x = predictor[1].x;
+  assign pred1_y = predictor[1].y;
+  assign pred2_x = predictor[2].x;
+  assign pred2_y = predictor[2].y;
+
+  // ---------------------------------------------------------------------------
+  // Ordering checks
+  // ---------------------------------------------------------------------------
+
+  /* verilator lint_off SYNCASYNCNET */
+  predictor_before_candidates : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    cand_valid && cand_first |-> !mb_pending && !stage1_valid && !stage2_valid && !stage3_valid
+  );
+
+  one_macroblock_pending : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    mb_start |-> !mb_pending
+  );
+
+  bank_read_or_write : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    !(bank_write && (read_a || read_b))
+  );
+  /* verilator lint_on SYNCASYNCNET */
+
+endmodule
