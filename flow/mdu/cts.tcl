@@ -47,12 +47,12 @@ set trunk_cell [[ord::get_db] findMaster sg13g2_buf_16]
 set steps [expr {max(1, int(ceil(hypot($centre_x - $start_x, $centre_y - $start_y) / ($trunk_step * $dbu))))}]
 set net $port_net
 for {set step 1} {$step <= $steps} {incr step} {
-    set buffer [odb::dbInst_create $block $trunk_cell "core_clk_trunk_$step"]
+    set buffer [odb::dbInst_create $block $trunk_cell "core_clk_trunk_buf_$step"]
     $buffer setLocation [expr {round($start_x + ($centre_x - $start_x) * $step / double($steps))}] \
                         [expr {round($start_y + ($centre_y - $start_y) * $step / double($steps))}]
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $net
-    set net [odb::dbNet_create $block "core_clk_trunk_$step"]
+    set net [odb::dbNet_create $block "core_clk_trunk_net_$step"]
     $net setSigType CLOCK
     [$buffer findITerm X] connect $net
 }
@@ -81,7 +81,10 @@ clock_tree_synthesis -clk_nets $roots -sink_clustering_size 8 -sink_clustering_m
     -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 # Bank clocks on the register tree
-# Each bank takes the leaf that clocks its own read register.
+# Each bank gets a twin of the leaf buffer that clocks its own read
+# register, fed from the same net and placed at the bank's clock pin, so the
+# bank and its register are clocked alike and the leaf keeps its load.
+set twin_index 0
 foreach {inst old} $bank_clocks {
     set prefix [string range [$inst getName] 0 end-[string length u_macro]]
     set leaf "NULL"
@@ -94,9 +97,22 @@ foreach {inst old} $bank_clocks {
     if {$leaf eq "NULL"} {
         error "[$inst getName]: no register of its wrapper on the tree"
     }
-    [$inst findITerm A_CLK] connect $leaf
-    puts "bank clock: [$inst getName] on [$leaf getName]"
+    set leaf_buffer [[$leaf getFirstOutput] getInst]
+    set twin [odb::dbInst_create $block [$leaf_buffer getMaster] "clkbuf_bank_$twin_index"]
+    [$twin findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+    set net [odb::dbNet_create $block "clknet_bank_$twin_index"]
+    $net setSigType CLOCK
+    [$twin findITerm X] connect $net
+    set pin [$inst findITerm A_CLK]
+    $pin connect $net
+    lassign [$pin getAvgXY] found x y
+    $twin setLocation $x [expr {$y + ([$inst getOrient] eq "MX" ? 4000 : -8000)}]
+    $twin setPlacementStatus PLACED
+    puts "bank clock: [$inst getName] on a twin of [$leaf_buffer getName]"
+    incr twin_index
 }
+global_connect
+detailed_placement
 
 # Constraints behind the tree
 # Port budgets now count from the registers' mean clock arrival.
@@ -108,6 +124,7 @@ set_propagated_clock [all_clocks]
 # The hold margin covers the banks' inputs, whose hold the slow tree at the
 # fast corner makes tight.
 estimate_parasitics -placement
+repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin 0.1
 detailed_placement

@@ -190,5 +190,32 @@ place_pins -hor_layers Metal3 -ver_layers Metal2 -corner_avoidance 20 -min_dista
 # Before the grid, so that the swapped cells get their supply pins joined.
 scan_swap
 
+# Read registers
+# Each bank's read registers stand in the half of the middle channel in
+# front of its pins, so the bank's 5.2 ns read keeps its short wire.
+foreach inst $macros {
+    set prefix [string range [$inst getName] 0 end-[string length u_macro]]
+    set box [$inst getBBox]
+    if {[$inst getOrient] eq "R0"} {
+        set y0 [expr {[$box yMin] - round($channel / 2 * $dbu)}]
+        set y1 [$box yMin]
+    } else {
+        set y0 [$box yMax]
+        set y1 [expr {[$box yMax] + round($channel / 2 * $dbu)}]
+    }
+    set region [odb::dbRegion_create $block "${prefix}read"]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [$box xMin] $y0 [$box xMax] $y1
+    set group [odb::dbGroup_create $region "${prefix}read"]
+    set count 0
+    foreach cell [$block getInsts] {
+        if {[string match $prefix* [$cell getName]] && ![[$cell getMaster] isBlock]} {
+            $group addInst $cell
+            incr count
+        }
+    }
+    puts "read registers: $count of [$inst getName] in the channel"
+}
+
 write_db  $flow_dir/1_floorplan.odb
 write_def $flow_dir/1_floorplan.def

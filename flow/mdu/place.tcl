@@ -19,7 +19,22 @@ global_placement -timing_driven -density $density
 scan_stitch $flow_dir/scan_chains.txt
 
 # Port buffers, then the limits of slew, load and fan-out
+# The command leaves out the inputs under case analysis, which switch all
+# the same, so these get theirs one by one.
 buffer_ports -inputs -outputs
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    set name [$bterm getName]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || $name in {core_clk fabric_clk}} continue
+    set loads [$net getITerms]
+    if {[llength $loads] == 1} {
+        set master [[[lindex $loads 0] getInst] getMaster]
+        if {[string match sg13g2_buf_* [$master getName]]} continue
+    }
+    regsub -all {[^A-Za-z0-9]} $name _ label
+    insert_buffer -buffer_cell sg13g2_buf_2 -net [$net getName] -buffer_name input_$label -net_name ${label}_buffered
+}
 estimate_parasitics -placement
 repair_design -case_ports
 detailed_placement

@@ -18,6 +18,7 @@ set_global_routing_layer_adjustment Metal2-Metal5 0.3
 global_route -congestion_report_file $flow_dir/5_route.congestion.rpt
 
 estimate_parasitics -global_routing
+repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin 0.1
 global_route -start_incremental
