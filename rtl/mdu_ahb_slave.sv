@@ -1,0 +1,177 @@
+// -----------------------------------------------------------------------------
+// mdu_ahb_slave.sv : AHB-Lite slave and software register file
+// -----------------------------------------------------------------------------
+module mdu_ahb_slave (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        test_enable,
+
+  // AHB-Lite, the size is not decoded
+  input  logic        ahb_hsel,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [7:0]  ahb_haddr,
+  input  logic [1:0]  ahb_htrans,
+  input  logic [31:0] ahb_hwdata,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic        ahb_hwrite,
+  input  logic        ahb_hready,
+  output logic [31:0] ahb_hrdata,
+  output logic        ahb_hreadyout,
+  output logic        ahb_hresp,
+
+  // software registers
+  output logic        commit,
+  output logic [15:0] software_lambda,
+  output logic [1:0]  software_type,
+  output logic [1:0]  software_refdist,
+  output logic [6:0]  software_width,
+  output logic [5:0]  software_height,
+
+  // status from the crossing
+  input  logic        status_busy,
+  input  logic        status_taken,
+  input  logic        status_need,
+  input  logic        status_error,
+  input  logic [7:0]  status_picture
+);
+
+  // Word addresses
+  localparam logic [5:0] ADDRESS_CTRL    = 6'h00;
+  localparam logic [5:0] ADDRESS_LAMBDA  = 6'h01;
+  localparam logic [5:0] ADDRESS_PICTURE = 6'h02;
+  localparam logic [5:0] ADDRESS_SIZE    = 6'h03;
+  localparam logic [5:0] ADDRESS_STATUS  = 6'h04;
+
+  // ---------------------------------------------------------------------------
+  // Address and data phases
+  // ---------------------------------------------------------------------------
+
+  // The slave's own ready keeps it from taking an address phase while it
+  // still shows the reset response.
+  logic       address_phase;
+  logic       write_phase;
+  logic       read_phase;
+  logic [5:0] data_address;
+
+  assign address_phase = ahb_hsel & ahb_htrans[1] & ahb_hready & ahb_hreadyout;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_phase  <= 1'b0;
+      read_phase   <= 1'b0;
+      data_address <= 6'd0;
+    end else begin
+      write_phase <= address_phase & ahb_hwrite;
+      read_phase  <= address_phase & ~ahb_hwrite;
+      if (address_phase) begin
+        data_address <= ahb_haddr[7:2];
+      end
+    end
+  end
+
+  // In reset the response is the first ERROR cycle, then one cycle of both
+  // high closes it, then every response is OKAY.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ahb_hreadyout <= 1'b0;
+      ahb_hresp     <= 1'b1;
+    end else begin
+      ahb_hreadyout <= ~(address_phase & ~ahb_hwrite);
+      ahb_hresp     <= ahb_hresp & ~ahb_hreadyout;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Software registers
+  // ---------------------------------------------------------------------------
+
+  logic write_lambda;
+  logic write_picture;
+  logic write_size;
+  logic lambda_clk;
+  logic picture_clk;
+  logic size_clk;
+
+  // The gates stay open during reset, so that a simulator that sees no
+  // reset edge at time zero still clocks the registers into their reset state.
+  assign write_lambda  = ~rst_n | (write_phase & (data_address == ADDRESS_LAMBDA));
+  assign write_picture = ~rst_n | (write_phase & (data_address == ADDRESS_PICTURE));
+  assign write_size    = ~rst_n | (write_phase & (data_address == ADDRESS_SIZE));
+  assign commit        = write_phase & (data_address == ADDRESS_CTRL) & ahb_hwdata[0];
+
+  mdu_clock_gate u_lambda_gate (
+    .clk         (clk),
+    .enable      (write_lambda),
+    .test_enable (test_enable),
+    .gated_clk   (lambda_clk)
+  );
+
+  mdu_clock_gate u_picture_gate (
+    .clk         (clk),
+    .enable      (write_picture),
+    .test_enable (test_enable),
+    .gated_clk   (picture_clk)
+  );
+
+  mdu_clock_gate u_size_gate (
+    .clk         (clk),
+    .enable      (write_size),
+    .test_enable (test_enable),
+    .gated_clk   (size_clk)
+  );
+
+  always_ff @(posedge lambda_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      software_lambda <= 16'd0;
+    end else begin
+      software_lambda <= ahb_hwdata[15:0];
+    end
+  end
+
+  always_ff @(posedge picture_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      software_type    <= 2'd0;
+      software_refdist <= 2'd0;
+    end else begin
+      software_type    <= ahb_hwdata[1:0];
+      software_refdist <= ahb_hwdata[5:4];
+    end
+  end
+
+  // reset value 45 by 36 macroblocks
+  always_ff @(posedge size_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      software_width  <= 7'd45;
+      software_height <= 6'd36;
+    end else begin
+      software_width  <= ahb_hwdata[6:0];
+      software_height <= ahb_hwdata[13:8];
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Read data, one wait state
+  // ---------------------------------------------------------------------------
+
+  logic [31:0] read_value;
+
+  always_comb begin
+    case (data_address)
+      ADDRESS_LAMBDA:  read_value = {16'd0, software_lambda};
+      ADDRESS_PICTURE: read_value = {26'd0, software_refdist, 2'd0, software_type};
+      ADDRESS_SIZE:    read_value = {18'd0, software_height, 1'b0, software_width};
+      ADDRESS_STATUS:  read_value = {16'd0, status_picture, 4'd0, status_error, status_need,
+                                     status_taken, status_busy};
+      default:         read_value = 32'd0;
+    endcase
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ahb_hrdata <= 32'd0;
+    end else if (read_phase) begin
+      ahb_hrdata <= read_value;
+    end
+  end
+
+endmodule
