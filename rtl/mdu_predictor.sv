@@ -81,18 +81,19 @@ module mdu_predictor (
     return {whole[6], whole, 2'b00};
   endfunction
 
-  // (4 v SCALE_OPP) >> 8, taken as (v SCALE_OPP) >> 6
-  function automatic logic signed [9:0] scale_opposite(input logic signed [6:0] value,
+  // (4 v SCALE_OPP) >> 8, taken as (v SCALE_OPP) >> 6. Whole-unit vectors lie
+  // within -24 to 23, so six bits carry v into the multiplier.
+  function automatic logic signed [9:0] scale_opposite(input logic signed [5:0] value,
                                                        input logic [1:0]        refdist);
     logic [7:0]         factor;
-    logic signed [17:0] product;
+    logic signed [15:0] product;
     case (refdist)
       2'd0:    factor = 8'd128;
       2'd1:    factor = 8'd192;
       2'd2:    factor = 8'd213;
       default: factor = 8'd224;
     endcase
-    product = 18'(value) * $signed({10'd0, factor});
+    product = 16'(value) * $signed({8'd0, factor});
     return 10'(product >>> 6);
   endfunction
 
@@ -100,18 +101,18 @@ module mdu_predictor (
   // picks one, because the zone compare in front of one multiplier would not
   // fit the winner's stage. The offset is folded into the far product as
   // 64 OFFSET with the sign of v.
-  function automatic logic signed [9:0] scale_same(input logic signed [6:0] value,
+  function automatic logic signed [9:0] scale_same(input logic signed [5:0] value,
                                                    input logic [1:0]        refdist,
                                                    input logic              vertical);
     logic [9:0]         near_factor;
     logic [7:0]         far_factor;
     logic [5:0]         zone;
     logic [5:0]         offset;
-    logic signed [9:0]  quarter_value;
-    logic signed [9:0]  zone_value;
-    logic signed [17:0] offset_value;
-    logic signed [17:0] near_product;
-    logic signed [17:0] far_product;
+    logic signed [7:0]  quarter_value;
+    logic signed [7:0]  zone_value;
+    logic signed [15:0] offset_value;
+    logic signed [15:0] near_product;
+    logic signed [15:0] far_product;
     logic               inner;
     case (refdist)
       2'd0: begin
@@ -139,13 +140,13 @@ module mdu_predictor (
         offset      = vertical ? 6'd3 : 6'd11;
       end
     endcase
-    quarter_value = {value[6], value, 2'b00};
-    zone_value    = $signed({4'd0, zone});
+    quarter_value = {value, 2'b00};
+    zone_value    = $signed({2'd0, zone});
     inner         = (quarter_value < zone_value) && (quarter_value > -zone_value);
-    offset_value  = $signed({6'd0, offset, 6'd0});
-    near_product  = 18'(value) * $signed({8'd0, near_factor});
-    far_product   = 18'(value) * $signed({10'd0, far_factor}) +
-                    (value[6] ? -offset_value : offset_value);
+    offset_value  = $signed({4'd0, offset, 6'd0});
+    near_product  = 16'(value) * $signed({6'd0, near_factor});
+    far_product   = 16'(value) * $signed({8'd0, far_factor}) +
+                    (value[5] ? -offset_value : offset_value);
     return inner ? 10'(near_product >>> 6) : 10'(far_product >>> 6);
   endfunction
 
@@ -179,10 +180,10 @@ module mdu_predictor (
     average_vector.y = 10'(sum_y >>> 1);
 
     // field pictures: scaling to the other polarity
-    same_vector.x     = scale_same(entry.frame_dx, refdist, 1'b0);
-    same_vector.y     = scale_same({entry.frame_dy[5], entry.frame_dy}, refdist, 1'b1);
-    opposite_vector.x = scale_opposite(entry.frame_dx, refdist);
-    opposite_vector.y = scale_opposite({entry.frame_dy[5], entry.frame_dy}, refdist);
+    same_vector.x     = scale_same(entry.frame_dx[5:0], refdist, 1'b0);
+    same_vector.y     = scale_same(entry.frame_dy, refdist, 1'b1);
+    opposite_vector.x = scale_opposite(entry.frame_dx[5:0], refdist);
+    opposite_vector.y = scale_opposite(entry.frame_dy, refdist);
     opposite          = entry.polarity ^ current_bottom;
 
     if (field_picture) begin
