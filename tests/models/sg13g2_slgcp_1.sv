@@ -1,0 +1,22 @@
+// -----------------------------------------------------------------------------
+// sg13g2_slgcp_1.sv : behavioural model of the kit's scan clock gate
+// -----------------------------------------------------------------------------
+module sg13g2_slgcp_1 (
+  output logic GCLK,
+  input  logic GATE,
+  input  logic CLK,
+  input  logic SCE
+);
+
+  logic enable_latch;
+
+  // transparent while the clock is low
+  always_latch begin
+    if (!CLK) begin
+      enable_latch = GATE | SCE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule
