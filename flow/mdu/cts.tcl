@@ -66,9 +66,11 @@ global_connect
 detailed_placement
 
 # Trees
-# Every tree is built from its own root: the trunk's end, the fabric clock
-# pin and each clock gate's output. Leaves keep to the fan-out limit of 8.
-set roots [list [$trunk_net getName] [[[$block findBTerm fabric_clk] getNet] getName]]
+# Every tree is built from its own root: each clock gate's output, the
+# fabric clock pin and the trunk's end. The gated trees come first, so that
+# the trunk's tree knows their delay when it balances the gates against its
+# registers. Leaves keep to the fan-out limit of 8.
+set roots {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
         set gated [[$inst findITerm GCLK] getNet]
@@ -77,6 +79,7 @@ foreach inst [$block getInsts] {
         }
     }
 }
+lappend roots [[[$block findBTerm fabric_clk] getNet] getName] [$trunk_net getName]
 clock_tree_synthesis -clk_nets $roots -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
     -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 

@@ -13,7 +13,7 @@ read_constraints
 # Global placement
 # The density leaves room in the wings for the tree and the repairs.
 set density 0.60
-global_placement -timing_driven -density $density
+global_placement -timing_driven -routability_driven -density $density
 
 # Scan chains by location, then the scan enable gets its buffer tree
 scan_stitch $flow_dir/scan_chains.txt
