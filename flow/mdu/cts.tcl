@@ -61,6 +61,16 @@ foreach iterm $sinks {
     $iterm disconnect
     $iterm connect $trunk_net
 }
+# Large clock gates stand at the trunk's end, so that their trees start
+# from the middle of their registers like the trunk's own.
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated ne "NULL" && [llength [$gated getITerms]] > 1000} {
+        $inst setLocation $centre_x [expr {$centre_y + 4000}]
+        puts "clock gate [$inst getName] moved to the trunk's end, [llength [$gated getITerms]] sinks"
+    }
+}
 puts "trunk: $steps buffers from [expr {$start_x / $dbu}] [expr {$start_y / $dbu}] to [expr {$centre_x / $dbu}] [expr {$centre_y / $dbu}]"
 global_connect
 detailed_placement
@@ -80,8 +90,11 @@ foreach inst [$block getInsts] {
     }
 }
 lappend roots [[[$block findBTerm fabric_clk] getNet] getName] [$trunk_net getName]
+# Skew and slew are bounded: unbounded, the builder spent 0.9 ns of skew
+# on data paths and left 0.54 ns edges at registers, far over the 150 ps
+# that sign-off allows at the typical corner.
 clock_tree_synthesis -clk_nets $roots -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-    -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+    -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -max_skew 0.1 -max_sink_slew 0.15
 
 # Bank clocks on the register tree
 # Each bank gets a twin of the leaf buffer that clocks its own read
