@@ -11,6 +11,7 @@ module mdu_ref_store (
   input  logic        read_polarity,
   input  logic [7:0]  read_address,
   input  logic [1:0]  read_index,
+  input  logic        read_shift,
 
   // loader writes
   input  logic        write,
@@ -31,6 +32,12 @@ module mdu_ref_store (
   logic [1:0]       data_bank;
   logic [1:0]       read_word;
   logic [1:0]       data_index;
+  logic             read_shift_1;
+  logic             data_shift;
+  logic [63:0]      data_word;
+  logic [63:0]      held_word;
+  logic [1:0]       held_index;
+  logic             held_shift;
 
   // bank selects, bank number = 2 * polarity + set
   always_comb begin
@@ -88,16 +95,33 @@ module mdu_ref_store (
 
   // bank of the data in the read registers, two cycles after the read
   always_ff @(posedge clk) begin
-    read_bank  <= {read_polarity, read_set};
-    data_bank  <= read_bank;
-    read_word  <= read_index;
-    data_index <= read_word;
-    ref_index  <= data_index;
+    read_bank    <= {read_polarity, read_set};
+    data_bank    <= read_bank;
+    read_word    <= read_index;
+    data_index   <= read_word;
+    read_shift_1 <= read_shift;
+    data_shift   <= read_shift_1;
   end
 
-  // polarity interleave mux and root register
+  // polarity interleave mux
+  assign data_word = bank_data[data_bank];
+
+  // word alignment and root register
+  // Every word waits one cycle in held_word. A shifted pass's window starts
+  // four bytes into its first bank word, so its word k leaves as the high
+  // half of bank word k and the low half of bank word k + 1. The last word of
+  // a row takes its high half from the next read, which holds pixels 28 to 31
+  // of the pass window, and no engine uses those.
   always_ff @(posedge clk) begin
-    ref_word <= bank_data[data_bank];
+    held_word  <= data_word;
+    held_index <= data_index;
+    held_shift <= data_shift;
+    ref_index  <= held_index;
+    if (held_shift) begin
+      ref_word <= {data_word[31:0], held_word[63:32]};
+    end else begin
+      ref_word <= held_word;
+    end
   end
 
 endmodule

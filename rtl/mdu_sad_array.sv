@@ -2,7 +2,7 @@
 // mdu_sad_array.sv : candidate engines and result chain
 // -----------------------------------------------------------------------------
 module mdu_sad_array #(
-  parameter int ENGINES = 16
+  parameter int ENGINES = 12
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
@@ -41,10 +41,11 @@ module mdu_sad_array #(
 );
 
   localparam int WING = ENGINES / 2;
+  localparam logic [4:0] LAST_CANDIDATE = 5'(2 * ENGINES - 1);
 
   // pass geometry of the search controller and the broadcast taps
-  if (ENGINES != 16) begin : g_engines_unsupported
-    $error("mdu_sad_array: the pass geometry is written for ENGINES = 16");
+  if ((ENGINES != 12) && (ENGINES != 16)) begin : g_engines_unsupported
+    $error("mdu_sad_array: the pass geometry is written for ENGINES = 12 or 16");
   end
 
   logic [29:0] chain [ENGINES];
@@ -54,6 +55,7 @@ module mdu_sad_array #(
 
   logic        unloading;
   logic [4:0]  unload_count;
+  logic        unload_east;
   logic        tag_set;
   logic        tag_field;
   logic        tag_polarity;
@@ -100,7 +102,7 @@ module mdu_sad_array #(
       unloading    <= 1'b1;
       unload_count <= 5'd0;
     end else if (unloading) begin
-      unloading    <= (unload_count != 5'd31);
+      unloading    <= (unload_count != LAST_CANDIDATE);
       unload_count <= unload_count + 5'd1;
     end
   end
@@ -117,8 +119,9 @@ module mdu_sad_array #(
     end
   end
 
-  assign shift_west = unloading & ~unload_count[4];
-  assign shift_east = unloading & unload_count[4];
+  assign unload_east = (unload_count >= 5'(ENGINES));
+  assign shift_west  = unloading & ~unload_east;
+  assign shift_east  = unloading & unload_east;
 
   // head register
   always_ff @(posedge clk or negedge rst_n) begin
@@ -129,7 +132,7 @@ module mdu_sad_array #(
     end else begin
       cand_valid    <= unloading;
       cand_first    <= unloading & tag_first & (unload_count == 5'd0);
-      cand_last     <= unloading & tag_last & (unload_count == 5'd31);
+      cand_last     <= unloading & tag_last & (unload_count == LAST_CANDIDATE);
     end
   end
 
@@ -139,7 +142,7 @@ module mdu_sad_array #(
     cand_polarity <= tag_polarity;
     cand_dx       <= tag_dx + {3'd0, unload_count[4:1]};
     cand_dy       <= tag_dy + {5'd0, unload_count[0]};
-    if (unload_count[4]) begin
+    if (unload_east) begin
       cand_sad_even[14:0] <= chain[WING][14:0];
       cand_sad_odd[14:0]  <= chain[WING][29:15];
     end else begin

@@ -2,7 +2,7 @@
 // mdu_search_ctrl.sv : pass sequencer and search datapath control
 // -----------------------------------------------------------------------------
 module mdu_search_ctrl #(
-  parameter int ENGINES = 16
+  parameter int ENGINES = 12
 ) (
   input  logic       clk,
   input  logic       rst_n,
@@ -49,6 +49,7 @@ module mdu_search_ctrl #(
   output logic       ref_read_polarity,
   output logic [7:0] ref_read_address,
   output logic [1:0] ref_read_index,
+  output logic       ref_read_shift,
 
   // current reads
   output logic       cur_read,
@@ -76,17 +77,19 @@ module mdu_search_ctrl #(
   output logic       engine_clk
 );
 
-  // The west wing's engines hand a pass's sums to the result chain 10 and
-  // 11 cycles after the pass's last slot leaves the sequencer, so the token
-  // starts the chain 11 cycles after that slot.
-  localparam logic [3:0] RESULT_DELAY = 4'd10;
+  // The west wing's engines hand a pass's sums to the result chain 12
+  // cycles after the pass's last slot leaves the sequencer, so the token
+  // starts the chain 12 cycles after that slot.
+  localparam int RESULT_DELAY = 11;
 
   // The engines keep their clock until the last candidate of a pass has
-  // left the head register, 44 cycles after the pass's last slot.
-  localparam logic [5:0] ENGINE_TAIL = 6'd46;
+  // left the head register, 2 ENGINES + 13 cycles after the pass's last slot.
+  localparam int ENGINE_TAIL = RESULT_DELAY + 2 * ENGINES + 4;
+
+  // Four groups of 12 or three of 16 engines cover dx -24 to 23.
+  localparam logic [1:0] LAST_GROUP = 2'(48 / ENGINES - 1);
 
   localparam logic [6:0] DX_FIRST  = -7'sd24;
-  localparam logic [6:0] DX_STEP   = 7'(ENGINES);
   localparam logic [5:0] DY_FRAME  = -6'sd11;
   localparam logic [5:0] DY_FIELD  = -6'sd5;
 
@@ -118,6 +121,7 @@ module mdu_search_ctrl #(
   logic [7:0] picture_number;
 
   // pass geometry
+  logic [5:0] group_byte;
   logic [6:0] dx0;
   logic [5:0] dy0;
   logic       reference_polarity;
@@ -128,7 +132,7 @@ module mdu_search_ctrl #(
   logic [2:0] bank_word;
 
   // slot control delay to the broadcast root
-  logic [4:0] slot_control [5];
+  logic [4:0] slot_control [6];
   logic       unload_next;
 
   // result token
@@ -142,7 +146,7 @@ module mdu_search_ctrl #(
   assign row_end      = pass_active & (row == 5'd16) & (word == 2'd3);
   assign last_dy_pair = picture_field ? 4'd4 : 4'd10;
   assign first_pass   = (dx_group == 2'd0) & (dy_pair == 4'd0) & ~opposite;
-  assign last_pass    = (dx_group == 2'd2) & (dy_pair == last_dy_pair) & (opposite | ~picture_field);
+  assign last_pass    = (dx_group == LAST_GROUP) & (dy_pair == last_dy_pair) & (opposite | ~picture_field);
 
   // macroblock start at a pass boundary
   assign credit           = (started_count != 2'd2);
@@ -186,7 +190,7 @@ module mdu_search_ctrl #(
         dy_pair  <= 4'd0;
         opposite <= 1'b0;
       end else if (next_pass) begin
-        if (dx_group != 2'd2) begin
+        if (dx_group != LAST_GROUP) begin
           dx_group <= dx_group + 2'd1;
         end else begin
           dx_group <= 2'd0;
@@ -256,8 +260,12 @@ module mdu_search_ctrl #(
   end
 
   // pass geometry
-  assign dx0 = DX_FIRST + 7'(dx_group) * DX_STEP;
-  assign dy0 = (picture_field ? DY_FIELD : DY_FRAME) + {1'b0, dy_pair, 1'b0};
+  // A group's window starts at byte ENGINES x group of the 64-pixel window
+  // line. At 12 engines groups 1 and 3 start four bytes into a bank word, and
+  // the reference store shifts their words into place.
+  assign group_byte = 6'(dx_group) * 6'(ENGINES);
+  assign dx0        = DX_FIRST + {1'b0, group_byte};
+  assign dy0        = (picture_field ? DY_FIELD : DY_FRAME) + {1'b0, dy_pair, 1'b0};
 
   // Frame row 16 + dy0 + row lies in polarity (row mod 2), field line row / 2.
   // A field pass reads window line 8 + dy0 + row of one polarity.
@@ -266,7 +274,7 @@ module mdu_search_ctrl #(
   assign field_line         = 5'd3 + {dy_pair, 1'b0} + row;
   assign bank_line          = picture_field ? field_line : frame_row[5:1];
   assign bank_polarity      = picture_field ? reference_polarity : frame_row[0];
-  assign bank_word          = {dx_group, 1'b0} + {1'b0, word};
+  assign bank_word          = group_byte[5:3] + {1'b0, word};
 
   // bank and current reads
   always_ff @(posedge clk or negedge rst_n) begin
@@ -283,32 +291,33 @@ module mdu_search_ctrl #(
       ref_read_set      <= search_set;
       ref_read_polarity <= bank_polarity;
       ref_read_address  <= {bank_line, bank_word};
-      cur_read          <= pass_active & ~row[4] & (word[0] ^ word[1]);
-      cur_read_address  <= {search_set, row[3:0], word[1]};
+      cur_read          <= pass_active & ~row[4] & word[1];
+      cur_read_address  <= {search_set, row[3:0], word[0]};
       set_release       <= row_end & last_pass;
     end
   end
 
-  // word index and current step follow the free-running word count
+  // word index, shift and current step follow the free-running word count
   always_ff @(posedge clk) begin
     ref_read_index <= word;
-    cur_step       <= word + 2'd1;
+    ref_read_shift <= group_byte[2];
+    cur_step       <= word;
   end
 
-  // Current reads fall in the cycles after words 1 and 2. A word that the
+  // Current reads fall in the cycles after words 2 and 3. A word that the
   // loader accepts in the next cycle is written one cycle later, which is a
-  // read cycle when this cycle is word 0 or 1.
-  assign cur_write_hold = pass_active & ~word[1];
+  // read cycle when this cycle is word 1 or 2.
+  assign cur_write_hold = pass_active & (word[0] ^ word[1]);
 
   // slot control, item = word of pass row = row
   // Upper candidates take current row r in items 0 and 1, lower candidates
   // row r - 1 in items 2 and 3. Rows -1 and 16 do not exist and add nothing.
-  // Five stages bring each slot to the broadcast root together with the
+  // Six stages bring each slot to the broadcast root together with the
   // current word of its item.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       unload_next <= 1'b0;
-      for (int stage = 0; stage < 5; stage++) begin
+      for (int stage = 0; stage < 6; stage++) begin
         slot_control[stage] <= 5'd0;
       end
     end else begin
@@ -318,17 +327,17 @@ module mdu_search_ctrl #(
                           word[1],
                           row[0] ^ word[1],
                           unload_next};
-      for (int stage = 1; stage < 5; stage++) begin
+      for (int stage = 1; stage < 6; stage++) begin
         slot_control[stage] <= slot_control[stage - 1];
       end
     end
   end
 
-  assign slot_add    = slot_control[4][4];
-  assign slot_half   = slot_control[4][3];
-  assign slot_lower  = slot_control[4][2];
-  assign slot_odd    = slot_control[4][1];
-  assign slot_unload = slot_control[4][0];
+  assign slot_add    = slot_control[5][4];
+  assign slot_half   = slot_control[5][3];
+  assign slot_lower  = slot_control[5][2];
+  assign slot_odd    = slot_control[5][1];
+  assign slot_unload = slot_control[5][0];
 
   // result token of the pass that ends
   always_ff @(posedge clk or negedge rst_n) begin
@@ -337,7 +346,7 @@ module mdu_search_ctrl #(
       result_start    <= 1'b0;
     end else begin
       if (row_end) begin
-        result_timer <= RESULT_DELAY;
+        result_timer <= 4'(RESULT_DELAY);
       end else if (result_timer != 4'd0) begin
         result_timer <= result_timer - 4'd1;
       end
@@ -358,13 +367,15 @@ module mdu_search_ctrl #(
   end
 
   // engine clock gate
+  // The engine clock runs throughout a reset, so the engine registers are
+  // reset also where the reset is already low when simulation starts.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       engine_tail   <= 6'd0;
-      engine_enable <= 1'b0;
+      engine_enable <= 1'b1;
     end else begin
       if (pass_active_next) begin
-        engine_tail <= ENGINE_TAIL;
+        engine_tail <= 6'(ENGINE_TAIL);
       end else if (engine_tail != 6'd0) begin
         engine_tail <= engine_tail - 6'd1;
       end
