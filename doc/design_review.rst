@@ -102,8 +102,9 @@ top-level testbench.
    * - R10
      - low
      - At 12 engines the groups start four bytes off the word grid.
-     - Capture taps of groups 1 and 3 shifted by four bytes. Built, since trial
-       synthesis chose 12 engines.
+     - Built, since trial synthesis chose 12 engines. The reference word of groups
+       1 and 3 is realigned by four bytes ahead of the broadcast root, which does the
+       same as shifted capture taps with one set of multiplexers.
      - every run compares winners and costs at all four groups against the model;
        array unit test on group 1
    * - S1

@@ -101,7 +101,9 @@ bound at 12 engines is 3,150 cycles per macroblock.
 A pass reads 17 reference rows of four words, one word a cycle, so it takes 68
 cycles. Its 12 engines need 27 pixels of each row. The four horizontal groups start
 at window pixels 0, 12, 24 and 36, so groups 1 and 3 start four bytes into their
-first word and their capture taps are shifted by four bytes. Engine e needs pixels e
+first word. For those passes the reference store joins the high half of one bank word
+with the low half of the next before the broadcast root, so the engines keep fixed
+capture taps and the shift costs 64 multiplexers once. Engine e needs pixels e
 to e + 15 of its group, which are complete after the second, third or fourth word of
 the row depending on e and on that shift, and the current word reaches each engine
 delayed to match. A single-port bank gives the one word a cycle that a pass needs.
