@@ -2,7 +2,7 @@
 // mdu.sv : macroblock decision unit, top level
 // -----------------------------------------------------------------------------
 module mdu #(
-  parameter int ENGINES = 16
+  parameter int ENGINES = 12
 ) (
   input  logic          core_clk,
   input  logic          fabric_clk,
