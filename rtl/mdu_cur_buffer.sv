@@ -3,7 +3,6 @@
 // -----------------------------------------------------------------------------
 module mdu_cur_buffer (
   input  logic        clk,
-  input  logic        rst_n,
 
   // search reads
   input  logic        read,
@@ -32,7 +31,6 @@ module mdu_cur_buffer (
 
   mdu_sram_64x64 u_bank (
     .clk        (clk),
-    .rst_n      (rst_n),
     .enable     (read | write),
     .write      (write),
     .address    (write ? write_address : read_address),

@@ -355,7 +355,6 @@ module mdu_predictor (
 
   mdu_sram_64x64 u_neighbor_bank (
     .clk        (clk),
-    .rst_n      (rst_n),
     .enable     (read_a | read_b | bank_write),
     .write      (bank_write),
     .address    (bank_address),

@@ -3,7 +3,6 @@
 // -----------------------------------------------------------------------------
 module mdu_ref_store (
   input  logic        clk,
-  input  logic        rst_n,
 
   // search reads
   input  logic        read,
@@ -34,6 +33,7 @@ module mdu_ref_store (
   logic [1:0]       data_index;
   logic             read_shift_1;
   logic             data_shift;
+  logic [63:0]      column_word [2];
   logic [63:0]      data_word;
   logic [63:0]      held_word;
   logic [1:0]       held_index;
@@ -55,7 +55,6 @@ module mdu_ref_store (
 
   mdu_sram_256x64 u_bank_top0 (
     .clk        (clk),
-    .rst_n      (rst_n),
     .enable     (bank_read[0] | bank_write[0]),
     .write      (bank_write[0]),
     .address    (bank_write[0] ? write_address : read_address),
@@ -65,7 +64,6 @@ module mdu_ref_store (
 
   mdu_sram_256x64 u_bank_top1 (
     .clk        (clk),
-    .rst_n      (rst_n),
     .enable     (bank_read[1] | bank_write[1]),
     .write      (bank_write[1]),
     .address    (bank_write[1] ? write_address : read_address),
@@ -75,7 +73,6 @@ module mdu_ref_store (
 
   mdu_sram_256x64 u_bank_bot0 (
     .clk        (clk),
-    .rst_n      (rst_n),
     .enable     (bank_read[2] | bank_write[2]),
     .write      (bank_write[2]),
     .address    (bank_write[2] ? write_address : read_address),
@@ -85,7 +82,6 @@ module mdu_ref_store (
 
   mdu_sram_256x64 u_bank_bot1 (
     .clk        (clk),
-    .rst_n      (rst_n),
     .enable     (bank_read[3] | bank_write[3]),
     .write      (bank_write[3]),
     .address    (bank_write[3] ? write_address : read_address),
@@ -104,7 +100,16 @@ module mdu_ref_store (
   end
 
   // polarity interleave mux
-  assign data_word = bank_data[data_bank];
+  // Each column first folds its own two banks into one word, so only one
+  // 64-bit word per column runs along the middle channel to the root.
+  always_comb begin
+    for (int polarity = 0; polarity < 2; polarity++) begin
+      column_word[polarity] = (bank_data[2 * polarity]     & {64{data_bank == {polarity[0], 1'b0}}})
+                            | (bank_data[2 * polarity + 1] & {64{data_bank == {polarity[0], 1'b1}}});
+    end
+  end
+
+  assign data_word = column_word[0] | column_word[1];
 
   // word alignment and root register
   // Every word waits one cycle in held_word. A shifted pass's window starts

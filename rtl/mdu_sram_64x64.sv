@@ -3,7 +3,6 @@
 // -----------------------------------------------------------------------------
 module mdu_sram_64x64 (
   input  logic        clk,
-  input  logic        rst_n,
   input  logic        enable,
   input  logic        write,
   input  logic [5:0]  address,
@@ -12,7 +11,6 @@ module mdu_sram_64x64 (
 );
 
   logic [63:0] macro_dout;
-  logic        read_pending;
 
   // BIST port tied off, A_DLY tied high as the macro's datasheet asks
   RM_IHPSG13_1P_64x64_c2_bm_bist u_macro (
@@ -35,19 +33,10 @@ module mdu_sram_64x64 (
     .A_BIST_BM   (64'd0)
   );
 
-  // read data registered in the cycle after the read
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      read_pending <= 1'b0;
-    end else begin
-      read_pending <= enable & ~write;
-    end
-  end
-
+  // The macro holds its output between reads, so the read register loads
+  // every cycle and no enable mux follows the macro's slow output.
   always_ff @(posedge clk) begin
-    if (read_pending) begin
-      read_data <= macro_dout;
-    end
+    read_data <= macro_dout;
   end
 
 endmodule
