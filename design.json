@@ -23,14 +23,36 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 7.407, "target_ns": 7.407},
-    {"port": "fabric_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "core_clk",
+      "period_ns": 7.407,
+      "target_ns": 7.407
+    },
+    {
+      "port": "fabric_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "fabric_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "fabric_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "mdu_tb",
-    "files": ["model/mdu_model_pkg.sv", "tb/mdu_tb.sv"],
+    "files": [
+      "model/mdu_model_pkg.sv",
+      "tb/mdu_tb_pkg.sv",
+      "tb/mdu_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
@@ -52,9 +74,23 @@
   },
   "spec": "doc/spec.rst",
   "model": "model/mdu_model_pkg.sv",
-  "macros": ["RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_1P_64x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "RM_IHPSG13_1P_64x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "Makefile", "sdc": ["constraints/mdu.func.sdc"]},
-  "goal": {"figure": "bench_mb_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/mdu.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_mb_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
