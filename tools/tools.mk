@@ -13,3 +13,7 @@ LAYOUT_RUN   = laypnr -exit
 
 # Equivalence of a layout netlist with the RTL
 EQUIV_RUN    = tools/equiv.sh
+
+# Simulation, and its netlist runs without the cells' timing blocks
+SIM_RUN         = poppy sim --threads 4 --build-threads 4
+SIM_NETLIST_RUN = $(SIM_RUN) -nospecify
