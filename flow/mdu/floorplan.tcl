@@ -33,11 +33,12 @@ foreach inst [$block getInsts] {
 }
 
 # Outline
-# A 4:1 core at the starting utilization. Once the outline is frozen, the
-# fixed size below replaces the estimate.
+# A 4:1 core at the starting utilization. The outline was frozen with the
+# RTL from the 12-engine netlist, so the fixed size below replaces the
+# estimate.
 set utilization 0.52
 set aspect      4.0
-set fixed_core  {}
+set fixed_core  {3072.00 767.34}
 
 set site_width 0.48
 set row_height 3.78
