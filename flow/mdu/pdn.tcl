@@ -26,10 +26,14 @@ add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 60.0 -offset 20.0 -
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # SRAM grids
-# The banks' supply pins run upright on Metal4. Metal5 straps cross them over
-# the whole bank and meet the TopMetal1 straps above.
-define_pdn_grid -name sram -macro -cells {RM_IHPSG13_1P_.*} -halo 2.0 -grid_over_boundary
-add_pdn_stripe -grid sram -layer Metal5 -width 2.0 -pitch 15.0 -offset 4.0
+# The banks' supply pins run upright on Metal4, VDD! over the lower 38.8 um
+# of the bank and VDDARRAY! above it. Metal5 straps cross them and meet the
+# TopMetal1 straps above. Starting with VDD, a pitch of 25 um is the widest
+# that still puts a VDD strap over both pins of the short bank in either
+# orientation, so the rest of Metal5 over the banks carries east-west
+# signals.
+define_pdn_grid -name sram -macro -cells {RM_IHPSG13_1P_.*} -halo 2.0 -grid_over_boundary -starts_with POWER
+add_pdn_stripe -grid sram -layer Metal5 -width 2.0 -pitch 25.0 -offset 4.0
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 

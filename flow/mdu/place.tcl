@@ -15,8 +15,32 @@ read_constraints
 set density 0.60
 global_placement -timing_driven -routability_driven -density $density
 
+# Read regions
+# The regions of the floorplan have seated each bank's read registers in
+# front of its pins. The legalizer keeps a region's rows for its own group,
+# which pushed the tie cells and buffers of the bank pins to the far side of
+# the bank, so the regions end here and the registers stay where they are.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+foreach group [$block getGroups] {
+    foreach inst [$group getInsts] {
+        $group removeInst $inst
+    }
+    odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+}
+
 # Scan chains by location, then the scan enable gets its buffer tree
 scan_stitch $flow_dir/scan_chains.txt
+
+# Tie cells
+# About 200 pins of every bank are tied off (A_BM, the BIST port, A_DLY).
+# Each pin gets its own tie cell next to it in the channel strip, so no
+# tie net leaves the strip in front of its bank.
+repair_tie_fanout -separation 2.0 sg13g2_tielo/L_LO
+repair_tie_fanout -separation 2.0 sg13g2_tiehi/L_HI
 
 # Port buffers, then the limits of slew, load and fan-out
 # The command leaves out the inputs under case analysis, which switch all
@@ -37,6 +61,30 @@ foreach bterm [$block getBTerms] {
 }
 estimate_parasitics -placement
 repair_design -case_ports
+
+# Cells on a bank pin
+# A tie cell or buffer that serves one bank pin alone moves to the channel
+# side of that pin before legalization.
+foreach bank [$block getInsts] {
+    if {![[$bank getMaster] isBlock]} continue
+    set box [$bank getBBox]
+    set pins_north [expr {[$bank getOrient] eq "MX"}]
+    set moved 0
+    foreach pin [$bank getITerms] {
+        set net [$pin getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 2} continue
+        foreach other [$net getITerms] {
+            set cell [$other getInst]
+            if {$cell eq $bank || [$cell getPlacementStatus] ne "PLACED"} continue
+            lassign [$cell getLocation] x y
+            if {$pins_north ? $y >= [$box yMax] : $y < [$box yMin]} continue
+            lassign [$pin getAvgXY] found pin_x pin_y
+            $cell setLocation $pin_x [expr {$pins_north ? [$box yMax] + round(6 * $dbu) : [$box yMin] - round(10 * $dbu)}]
+            incr moved
+        }
+    }
+    puts "bank pins: $moved cells of [$bank getName] moved to its channel side"
+}
 detailed_placement
 repair_timing -setup
 detailed_placement
