@@ -12,9 +12,15 @@ read_constraints
 set_propagated_clock [all_clocks]
 
 # Global route
-# Capacity is held a little below the tracks, which sped detailed routing
-# up on this kit.
-set_global_routing_layer_adjustment Metal2-Metal5 0.3
+# Capacity is held below the tracks on the lower layers, where the pins and
+# the cells' own wiring take tracks, which speeds detailed routing up.
+# Metal4 and Metal5 keep most of theirs, because the gaps between the bank
+# columns carry the north-south nets on Metal4 and the east-west nets over
+# the banks have only Metal5.
+set_global_routing_layer_adjustment Metal2 0.35
+set_global_routing_layer_adjustment Metal3 0.25
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.10
 global_route -congestion_report_file $flow_dir/5_route.congestion.rpt
 
 estimate_parasitics -global_routing
