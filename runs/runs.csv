@@ -1,0 +1,3 @@
+run,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
+01_first_flow,2026-12-22,global_route,-0.635,-42.17,0.100,10%,,1121226,16-engine synthesis then 12 engines; clock tree 0.95 ns trunk skew; global route overflow in the middle channel
+02_bank_pin_cells,2026-12-22,place,0.820,0.000,,,,1109557,new RTL; read regions pushed 1168 tie nets and pin buffers to the far side of the banks
