@@ -46,10 +46,12 @@ export TECH_LEF STDCELL_LEF MACRO_LEFS STDCELL_SLOW_LIB STDCELL_FAST_LIB STDCELL
 export MACRO_SLOW_LIBS MACRO_FAST_LIBS MACRO_TYP_LIBS RCX_RULES
 
 include tools/tools.mk
+include tests/tests.mk
+include tests/scan/scan.mk
 
 FLOW_LIB := flow/setup.tcl flow/scan.tcl
 
-.PHONY: all synth floorplan pdn place cts route gds views image ci-flow signoff check-flow check-floorplan equiv early clean FORCE
+.PHONY: all ci synth floorplan pdn place cts route gds views image ci-flow signoff check-flow check-floorplan equiv early clean FORCE
 all: route
 
 # Content stamps
@@ -143,10 +145,17 @@ equiv: $(FLOW_DIR)/3_place.odb
 early: $(FLOW_DIR)/3_place.odb
 	signoff run signoff/$(DESIGN_TOP).toml --early $(FLOW_DIR)/3_place.def
 
-ci-flow: place check-flow equiv early check-floorplan
+ci-flow: place check-flow equiv early check-floorplan scan-sim xcheck
 
 signoff: gds views
 	signoff run signoff/$(DESIGN_TOP).toml
 
 clean:
 	rm -rf $(FLOW_DIR)
+
+# Checks of every landing
+# Sources, bench, coverage and mutants, then the flow through global
+# placement with its own checks, the scan flush and the reset check.
+ci:
+	signoff run signoff/mdu.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_function
+	$(MAKE) ci-flow THREADS=8

@@ -2,6 +2,7 @@
 # tests.mk : project checks outside the sign-off command
 # -----------------------------------------------------------------------------
 
+PDK_ROOT   ?= /opt/pdk
 TEST_DIR   := $(BUILD)/tests
 SRAM_MODEL := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 SIM_MODELS := $(SRAM_MODEL)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
