@@ -47,3 +47,11 @@ scheme = "reset"
 from   = ["core_rst_n", "fabric_rst_n"]
 modes  = ["func"]
 reason = "asynchronous resets released through their own two-stage synchronizers"
+
+# =============================================================================
+# Planted faults for the project's own checks
+# =============================================================================
+[[fault]]
+patch   = "tests/faults/unreset_hreadyout.patch"
+command = "make xcheck"
+says    = "XCHECK FAIL"
