@@ -77,24 +77,29 @@ detailed_placement
 
 # Trees
 # Every tree is built from its own root: each clock gate's output, the
-# fabric clock pin and the trunk's end. The gated trees come first, so that
-# the trunk's tree knows their delay when it balances the gates against its
-# registers. Leaves keep to the fan-out limit of 8.
-set roots {}
+# fabric clock pin and the trunk's end. The gated trees are built first, in
+# a call of their own, so that the trees of the trunk and of the fabric
+# clock, built second, find them standing and balance each gate by the time
+# behind it. Built in one call,
+# the gated trees were left out of the balance and the engines' registers
+# were clocked 1.8 ns after the rest. Leaves keep to the fan-out limit of 8.
+set gated_roots {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
         set gated [[$inst findITerm GCLK] getNet]
         if {$gated ne "NULL"} {
-            lappend roots [$gated getName]
+            lappend gated_roots [$gated getName]
         }
     }
 }
-lappend roots [[[$block findBTerm fabric_clk] getNet] getName] [$trunk_net getName]
 # Skew and slew are bounded: unbounded, the builder spent 0.9 ns of skew
 # on data paths and left 0.54 ns edges at registers, far over the 150 ps
-# that sign-off allows at the typical corner.
-clock_tree_synthesis -clk_nets $roots -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-    -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -max_skew 0.1 -max_sink_slew 0.15
+# that sign-off allows at the typical corner. The skew limit holds the
+# builder's reserve for routing (about 0.1 ns) and the tree's own.
+set tree_options {-sink_clustering_size 8 -sink_clustering_max_diameter 60
+    -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -max_skew 0.15 -max_sink_slew 0.15}
+clock_tree_synthesis -clk_nets $gated_roots {*}$tree_options
+clock_tree_synthesis -clk_nets [list [$trunk_net getName] [[[$block findBTerm fabric_clk] getNet] getName]] {*}$tree_options
 
 # Bank clocks on the register tree
 # Each bank gets a twin of the leaf buffer that clocks its own read
