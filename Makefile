@@ -51,8 +51,8 @@ include tests/scan/scan.mk
 
 FLOW_LIB := flow/setup.tcl flow/scan.tcl
 
-.PHONY: all ci synth floorplan pdn place cts route gds views image ci-flow signoff check-flow check-floorplan equiv early clean FORCE
-all: route
+.PHONY: all ci synth floorplan pdn place cts grt route eco gds views image ci-flow signoff check-flow check-floorplan check-clock equiv early clean FORCE
+all: gds views image
 
 # Content stamps
 # A stamp holds the hash of a stage's inputs and its settings. It is written
@@ -81,7 +81,9 @@ STAGE_1_floorplan := flow/mdu/floorplan.tcl $(SYNTH_NETLIST)
 STAGE_2_pdn       := flow/mdu/pdn.tcl       $(FLOW_DIR)/1_floorplan.odb
 STAGE_3_place     := flow/mdu/place.tcl     $(FLOW_DIR)/2_pdn.odb
 STAGE_4_cts       := flow/mdu/cts.tcl       $(FLOW_DIR)/3_place.odb
-STAGE_5_route     := flow/mdu/route.tcl     $(FLOW_DIR)/4_cts.odb
+STAGE_5_grt       := flow/mdu/grt.tcl       $(FLOW_DIR)/4_cts.odb
+STAGE_6_route     := flow/mdu/route.tcl     $(FLOW_DIR)/5_grt.odb
+STAGE_7_eco       := flow/mdu/eco.tcl       $(FLOW_DIR)/6_route.odb
 
 define layout_stage
 $(FLOW_DIR)/$(1).stamp: FORCE | $(lastword $(STAGE_$(1)))
@@ -91,18 +93,20 @@ $(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).stamp
 	STAGE_IN=$(lastword $(STAGE_$(1))) $$(LAYOUT_RUN) $(firstword $(STAGE_$(1))) > $(FLOW_DIR)/$(1).log 2>&1 \
 	    || { tail -40 $(FLOW_DIR)/$(1).log; exit 1; }
 endef
-$(foreach stage,1_floorplan 2_pdn 3_place 4_cts 5_route,$(eval $(call layout_stage,$(stage))))
+$(foreach stage,1_floorplan 2_pdn 3_place 4_cts 5_grt 6_route 7_eco,$(eval $(call layout_stage,$(stage))))
 
 floorplan: $(FLOW_DIR)/1_floorplan.odb
 pdn:       $(FLOW_DIR)/2_pdn.odb
 place:     $(FLOW_DIR)/3_place.odb
 cts:       $(FLOW_DIR)/4_cts.odb
-route:     $(FLOW_DIR)/5_route.odb
+grt:       $(FLOW_DIR)/5_grt.odb
+route:     $(FLOW_DIR)/6_route.odb
+eco:       $(FLOW_DIR)/7_eco.odb
 
 # GDS
 # The routed DEF is merged with the cells' and banks' own layouts.
 GDS_OUT := $(FLOW_DIR)/$(DESIGN_TOP).final.gds
-$(GDS_OUT): $(FLOW_DIR)/5_route.odb scripts/merge_gds.py
+$(GDS_OUT): $(FLOW_DIR)/7_eco.odb scripts/merge_gds.py
 	klayout -zz -r scripts/merge_gds.py -rd tech=$(PLATFORM)/sg13g2.lyt -rd map_file=$(PLATFORM)/sg13g2.map \
 	    -rd lefs="$(TECH_LEF) $(STDCELL_LEF) $(MACRO_LEFS)" -rd layouts="$(STDCELL_GDS) $(MACRO_GDS)" \
 	    -rd def_file=$(FLOW_DIR)/$(DESIGN_TOP).final.def -rd top=$(DESIGN_TOP) -rd out=$@ > $(FLOW_DIR)/gds.log 2>&1 \
@@ -112,7 +116,7 @@ gds: $(GDS_OUT)
 
 # Hand-off views: abstract, netlist, constraints, and Liberty and SPEF by corner
 VIEW_DIR := $(BUILD)/views
-$(VIEW_DIR)/$(DESIGN_TOP).%.lib: $(FLOW_DIR)/5_route.odb flow/mdu/views.tcl
+$(VIEW_DIR)/$(DESIGN_TOP).%.lib: $(FLOW_DIR)/7_eco.odb flow/mdu/views.tcl
 	@mkdir -p $(VIEW_DIR)
 	STAGE_IN=$< VIEW_CORNER=$* VIEW_DIR=$(VIEW_DIR) $(LAYOUT_RUN) flow/mdu/views.tcl > $(VIEW_DIR)/$*.log 2>&1 \
 	    || { tail -20 $(VIEW_DIR)/$*.log; exit 1; }
@@ -121,7 +125,7 @@ views: $(foreach corner,slow fast typ,$(VIEW_DIR)/$(DESIGN_TOP).$(corner).lib)
 
 # Picture of the routed layout
 IMAGE := $(BUILD)/layout.png
-$(IMAGE): $(FLOW_DIR)/5_route.odb scripts/layout_image.tcl
+$(IMAGE): $(FLOW_DIR)/7_eco.odb scripts/layout_image.tcl
 	QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(TECH_LEF) $(STDCELL_LEF) $(MACRO_LEFS)" \
 	    IMAGE_DEF=$(FLOW_DIR)/$(DESIGN_TOP).final.def IMAGE_OUT=$@ openroad -no_init -exit scripts/layout_image.tcl > $(BUILD)/image.log 2>&1
 
@@ -137,6 +141,13 @@ check-floorplan: $(FLOW_DIR)/3_place.odb
 	    || { tail -40 $(FLOW_DIR)/check_floorplan.log; exit 1; }
 	@grep -E "^(pass|FAIL)" $(FLOW_DIR)/check_floorplan.log
 
+# Clock arrival at the port registers, on the tree or the routed design
+CLOCK_STAGE ?= 7_eco
+check-clock: $(FLOW_DIR)/$(CLOCK_STAGE).odb
+	STAGE_IN=$< $(LAYOUT_RUN) scripts/check_clock_skew.tcl > $(FLOW_DIR)/check_clock_$(CLOCK_STAGE).log 2>&1 \
+	    || { grep -E "^(pass|FAIL|clock skew)" $(FLOW_DIR)/check_clock_$(CLOCK_STAGE).log || tail -20 $(FLOW_DIR)/check_clock_$(CLOCK_STAGE).log; exit 1; }
+	@grep -E "^(pass|FAIL|clock skew)" $(FLOW_DIR)/check_clock_$(CLOCK_STAGE).log
+
 # Equivalence of the placed netlist with the RTL
 equiv: $(FLOW_DIR)/3_place.odb
 	$(EQUIV_RUN) $(FLOW_DIR)/3_place.v $(FLOW_DIR)/equiv
@@ -146,6 +157,8 @@ early: $(FLOW_DIR)/3_place.odb
 	signoff run signoff/$(DESIGN_TOP).toml --early $(FLOW_DIR)/3_place.def
 
 ci-flow: place check-flow equiv early check-floorplan scan-sim xcheck
+	$(MAKE) check-clock CLOCK_STAGE=4_cts
+	$(MAKE) check-cases
 
 signoff: gds views
 	signoff run signoff/$(DESIGN_TOP).toml

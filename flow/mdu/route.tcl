@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# route.tcl : global and detailed routing, fill, extraction
+# route.tcl : detailed routing and extracted timing
 # -----------------------------------------------------------------------------
 
 source flow/setup.tcl
@@ -11,47 +11,17 @@ set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 
-# Global route
-# Capacity is held below the tracks on the lower layers, where the pins and
-# the cells' own wiring take tracks, which speeds detailed routing up.
-# Metal4 and Metal5 keep most of theirs, because the gaps between the bank
-# columns carry the north-south nets on Metal4 and the east-west nets over
-# the banks have only Metal5.
-set_global_routing_layer_adjustment Metal2 0.35
-set_global_routing_layer_adjustment Metal3 0.25
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.10
-global_route -congestion_report_file $flow_dir/5_route.congestion.rpt
+# Detailed route, on the guides of the global-route stage
+detailed_route -output_drc $flow_dir/6_route.drc.rpt
+check_antennas -report_file $flow_dir/6_route.antenna.rpt
 
-estimate_parasitics -global_routing
-repair_design
-repair_timing -setup
-repair_timing -hold -hold_margin 0.1
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $flow_dir/5_route.congestion.rpt
-
-repair_antennas sg13g2_antennanp
-global_connect
-
-# Fill before detailed routing
-# Fill cells only: the decap cells break rule M1.b beside routed wires.
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-global_connect
-check_placement -verbose
-
-# Detailed route
-detailed_route -output_drc $flow_dir/5_route.drc.rpt
-check_antennas -report_file $flow_dir/5_route.antenna.rpt
-
-write_db  $flow_dir/5_route.odb
-write_def $flow_dir/$design.final.def
-write_verilog $flow_dir/$design.final.v
+write_db  $flow_dir/6_route.odb
+write_def $flow_dir/6_route.def
 
 # Timing on extracted wires
 extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -max -digits 3
-report_checks -path_delay max -scenes slow -fields {slew fanout} -digits 3 > $flow_dir/5_route.worst.rpt
-report_checks -path_delay min -scenes fast -fields {slew fanout} -digits 3 > $flow_dir/5_route.hold.rpt
+report_checks -path_delay max -scenes slow -fields {slew fanout} -digits 3 > $flow_dir/6_route.worst.rpt
+report_checks -path_delay min -scenes fast -fields {slew fanout} -digits 3 > $flow_dir/6_route.hold.rpt

@@ -1,0 +1,44 @@
+# -----------------------------------------------------------------------------
+# eco.tcl : last repairs on the routed design, on extracted wires
+# -----------------------------------------------------------------------------
+# The routed design is timed on extracted parasitics. Cells are sized and
+# buffers added where setup or hold still fails, or a limit is broken; each
+# round routes the changed nets again, extracts again and is taken back if
+# it makes matters worse. The hold margin covers the gap between these
+# estimates and the sign-off extraction at the fast corner.
+
+source flow/setup.tcl
+
+load_stage $::env(STAGE_IN)
+set_wire_values
+set_layers
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+
+extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+puts "before the repairs"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+repair_routed_timing -extract_args [list -ext_model_file $::env(RCX_RULES)] \
+    -setup_margin 0.05 -hold_margin 0.05
+global_connect
+check_placement -verbose
+check_antennas -report_file $flow_dir/7_eco.antenna.rpt
+set faults [check_wiring]
+if {$faults} {
+    error "eco: $faults wiring faults after the repairs"
+}
+
+write_db  $flow_dir/7_eco.odb
+write_def $flow_dir/$design.final.def
+write_verilog $flow_dir/$design.final.v
+
+extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+puts "after the repairs"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -max -digits 3
+report_checks -path_delay max -scenes slow -fields {slew fanout} -digits 3 > $flow_dir/7_eco.worst.rpt
+report_checks -path_delay min -scenes fast -fields {slew fanout} -digits 3 > $flow_dir/7_eco.hold.rpt
