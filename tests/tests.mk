@@ -21,3 +21,28 @@ xcheck: $(TEST_DIR)/xcheck.f
 	$(SIM_RUN) -f $< --top mdu_xcheck_tb --seed 1 > $(TEST_DIR)/xcheck.log 2>&1 || { tail -5 $(TEST_DIR)/xcheck.log; exit 1; }
 	@grep "XCHECK" $(TEST_DIR)/xcheck.log
 	@grep -q "XCHECK PASS" $(TEST_DIR)/xcheck.log
+
+# Bad inputs for the project's own checks
+# Each case spoils a copy of the design in memory, or a constraint file, and
+# the check it names must then fail. A case that passes its check fails here.
+CASES_FLOW      := macro_off_grid macro_overlap supply_open grid_cut
+CASES_SDC       := unconstrained unmatched
+CASES_FLOORPLAN := cell_in_halo chain_broken gap_filled layers_high macro_moved \
+                   macro_turned outline_tall pin_moved supply_top_metal2
+CASES_CLOCK     := port_register_late
+
+.PHONY: check-cases
+check-cases: $(FLOW_DIR)/3_place.odb $(FLOW_DIR)/4_cts.odb
+	@mkdir -p $(TEST_DIR)
+	@set -e; for c in $(CASES_FLOW); do \
+	    CHECK_CASE=tests/cases/$$c.tcl tests/expect_fail.sh $$c $(TEST_DIR)/case_$$c.log $(MAKE) -s check-flow; done
+	@set -e; for c in $(CASES_SDC); do \
+	    tests/expect_fail.sh $$c $(TEST_DIR)/case_$$c.log $(MAKE) -s check-flow SDC_FUNC=tests/cases/$$c.func.sdc; done
+	@set -e; for c in $(CASES_FLOORPLAN); do \
+	    CHECK_CASE=tests/cases/$$c.tcl tests/expect_fail.sh $$c $(TEST_DIR)/case_$$c.log $(MAKE) -s check-floorplan; done
+	@set -e; for c in $(CASES_CLOCK); do \
+	    CHECK_CASE=tests/cases/$$c.tcl tests/expect_fail.sh $$c $(TEST_DIR)/case_$$c.log $(MAKE) -s check-clock CLOCK_STAGE=4_cts; done
+	@tclsh tests/cases/scan_flop_bypassed.tcl $(FLOW_DIR)/3_place.v $(TEST_DIR)/scan_bypassed.v
+	@tests/expect_fail.sh scan_flop_bypassed $(TEST_DIR)/case_scan_flop_bypassed.log \
+	    $(MAKE) -s scan-sim SCAN_NETLIST=$(TEST_DIR)/scan_bypassed.v
+	@echo "cases: every check failed on its bad input"
