@@ -48,6 +48,33 @@ from   = ["core_rst_n", "fabric_rst_n"]
 modes  = ["func"]
 reason = "asynchronous resets released through their own two-stage synchronizers"
 
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_config_cdc.request", "u_config_cdc.acknowledge", "u_config_cdc.need",
+          "u_config_cdc.status_request", "u_config_cdc.status_acknowledge"]
+modes  = ["func"]
+reason = "four-phase handshake bits of the configuration and status transfers, each into a two-stage synchronizer of the receiving clock"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_config_cdc.holding"]
+to     = ["u_config_cdc.received"]
+modes  = ["func"]
+reason = "configuration words held in the fabric domain while the request is high; the core captures them through a clock gate enabled by the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_config_cdc.status_holding"]
+to     = ["u_config_cdc.status_error", "u_config_cdc.status_picture", "u_config_cdc.status_taken"]
+modes  = ["func"]
+reason = "status words held in the core domain while the status request is high; the fabric captures them through a clock gate enabled by the synchronized status request"
+
+# =============================================================================
+# Decks
+# =============================================================================
+[decks]
+extra_rules = false
+
 # =============================================================================
 # Planted faults for the project's own checks
 # =============================================================================
