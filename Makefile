@@ -51,7 +51,7 @@ include tests/scan/scan.mk
 
 FLOW_LIB := flow/setup.tcl flow/scan.tcl
 
-.PHONY: all ci synth floorplan pdn place cts grt route eco gds views image ci-flow signoff check-flow check-floorplan check-clock equiv early clean FORCE
+.PHONY: all ci synth floorplan pdn place cts grt route eco gds views image ci-flow signoff check-flow check-floorplan check-clock report-paths scan-sim-final equiv early clean FORCE
 all: gds views image
 
 # Content stamps
@@ -160,7 +160,13 @@ ci-flow: place check-flow equiv early check-floorplan scan-sim xcheck
 	$(MAKE) check-clock CLOCK_STAGE=4_cts
 	$(MAKE) check-cases
 
-signoff: gds views
+# Scan flush of the final netlist, on the chains stitched at placement
+scan-sim-final: $(FLOW_DIR)/7_eco.odb
+	$(MAKE) scan-sim SCAN_NETLIST=$(FLOW_DIR)/$(DESIGN_TOP).final.v
+
+# Everything from a clean checkout: layout, views, the project's own checks
+# of the final layout, then the sign-off command
+signoff: gds views image check-clock report-paths scan-sim-final xcheck
 	signoff run signoff/$(DESIGN_TOP).toml
 
 clean:
@@ -172,3 +178,8 @@ clean:
 ci:
 	signoff run signoff/mdu.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_function
 	$(MAKE) ci-flow THREADS=8
+
+# Worst cost-loop and predictor paths of the final layout
+report-paths: $(FLOW_DIR)/7_eco.odb
+	STAGE_IN=$< $(LAYOUT_RUN) scripts/report_paths.tcl > $(FLOW_DIR)/paths.log 2>&1 || { grep FAIL $(FLOW_DIR)/paths.log || tail -20 $(FLOW_DIR)/paths.log; exit 1; }
+	@grep -E "^u_(cost_select|predictor):" $(FLOW_DIR)/paths.log

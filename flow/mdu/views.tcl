@@ -1,26 +1,43 @@
 # -----------------------------------------------------------------------------
 # views.tcl : abstract, timing model, parasitics and constraints of one corner
 # -----------------------------------------------------------------------------
+# Each corner is written in a session of its own that loads only that
+# corner's libraries: with several corners loaded, a timing model can take
+# another corner's clock-to-output delays and hide hold misses at the level
+# above.
 
-source flow/setup.tcl
-
-load_stage $::env(STAGE_IN)
-set_wire_values
-set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
-
-set corner $::env(VIEW_CORNER)
-set views  $::env(VIEW_DIR)
+set design  $::env(DESIGN_TOP)
+set corner  $::env(VIEW_CORNER)
+set views   $::env(VIEW_DIR)
+set_thread_count $::env(THREADS)
 file mkdir $views
 
-# Parasitics and timing of this corner alone
-# With several corners in one session a model can take another corner's
-# delays, so each corner gets a session of its own.
+read_liberty $::env(STDCELL_[string toupper $corner]_LIB)
+foreach lib $::env(MACRO_[string toupper $corner]_LIBS) {
+    read_liberty $lib
+}
+read_db $::env(STAGE_IN)
+
+# The model holds the block's own arcs. The constraints' driving cell would
+# be counted into every input arc and the clock's latency, so it is left out
+# while they are read, and the inputs are taken as ideal edges; the level
+# above adds its own drivers.
+set ::clock_tree_built 1
+rename set_driving_cell constraints_set_driving_cell
+proc set_driving_cell {args} {}
+read_sdc $::env(SDC_FUNC)
+rename set_driving_cell {}
+rename constraints_set_driving_cell set_driving_cell
+set_propagated_clock [all_clocks]
+set_input_transition 0.0 [all_inputs]
+
+# Parasitics of the routed wires, by the kit's extraction rules. The rules
+# are the nominal ones for every corner; sign-off extracts its slow and fast
+# corners about 11 % either side.
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $views/$design.$corner.spef
-read_spef -corner $corner $views/$design.$corner.spef
-write_timing_model -corner $corner -library_name ${design}_$corner $views/$design.$corner.lib
+read_spef $views/$design.$corner.spef
+write_timing_model -library_name ${design}_$corner $views/$design.$corner.lib
 
 # Corner-free views, once
 if {$corner eq "slow"} {
@@ -28,3 +45,4 @@ if {$corner eq "slow"} {
     write_verilog $views/$design.v
     write_sdc -map_hpins $views/$design.sdc
 }
+puts "views: $corner written to $views"

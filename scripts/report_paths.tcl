@@ -1,0 +1,46 @@
+# -----------------------------------------------------------------------------
+# report_paths.tcl : worst cost-loop and predictor paths of a layout
+# -----------------------------------------------------------------------------
+# The cost loop ends at the decision registers of u_cost_select, the
+# predictor at the registers of u_predictor. Neither has an exception; the
+# worst path into each is written to build/flow/paths.UNIT.rpt at the slow
+# corner, on extracted wires for a routed layout.
+
+source flow/setup.tcl
+
+load_stage $::env(STAGE_IN)
+set_wire_values
+set_layers
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+if {[string match {*[67]_*} [file tail $::env(STAGE_IN)]]} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+} else {
+    estimate_parasitics -placement
+}
+
+set missing 0
+foreach unit {u_cost_select u_predictor} {
+    set ends [get_pins -quiet $unit*/D]
+    if {![llength $ends]} {
+        puts "FAIL $unit: no register inputs"
+        incr missing
+        continue
+    }
+    set report $flow_dir/paths.$unit.rpt
+    report_checks -path_delay max -scenes slow -to $ends -fields {slew fanout} -digits 3 > $report
+    set file [open $report]
+    set text [read $file]
+    close $file
+    if {![regexp {Startpoint: (\S+)} $text -> start] || ![regexp {Endpoint: (\S+)} $text -> end] \
+            || ![regexp {\n\s*(-?[0-9.]+)\s+slack \((MET|VIOLATED)\)} $text -> slack state]} {
+        puts "FAIL $unit: no path in $report"
+        incr missing
+        continue
+    }
+    puts "$unit: [llength $ends] register inputs, worst slack $slack ns ($state), $start -> $end"
+}
+if {$missing} {
+    exit 1
+}
