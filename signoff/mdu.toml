@@ -40,6 +40,24 @@ stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
 
 # =============================================================================
+# Netlist structure
+# =============================================================================
+[[allow]]
+what   = "constant_output"
+names  = ["desc_data[20]", "desc_data[21]", "desc_data[22]", "desc_data[23]", "desc_data[24]", "desc_data[25]",
+          "desc_data[26]", "desc_data[27]", "desc_data[28]", "desc_data[29]", "desc_data[30]", "desc_data[31]",
+          "desc_data[46]", "desc_data[47]", "desc_data[78]", "desc_data[79]", "desc_data[110]", "desc_data[111]"]
+reason = "reserved descriptor bits, zero by the descriptor layout: bits 31:20 and bits 15:14 of each vector slot"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hsize", "ahb_htrans[0]", "ahb_hwdata[16]", "ahb_hwdata[17]",
+          "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]",
+          "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]",
+          "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "AHB-Lite inputs that a word-wide register file with no wait on writes doesn't decode: byte address bits, transfer size, the sequential bit of HTRANS, and write data above bit 15, where no register has a bit"
+
+# =============================================================================
 # Clock-domain crossings
 # =============================================================================
 [[crossing]]
