@@ -59,6 +59,16 @@ The engines' clock is gated while no pass runs, and the configuration sets and t
 AHB register file are clocked through gates that open only on a write. All gates
 are the kit's scan clock gate, held open by ``test_mode`` or ``scan_en``.
 
+``core_clk`` enters on the west edge. A trunk of strong buffers carries it to the
+centre of its registers, about 1,000 um in, and the tree spreads from there into
+both wings. The engine clock gate stands at the trunk's end, so that its tree of
+about 4,700 registers starts from the same point. The gated trees are built before
+the trunk's tree, which then balances each gate by the delay behind it. Each bank's
+clock pin hangs on a copy of the leaf buffer that clocks its read register, so a
+bank and its read register are clocked alike. A register on a port path must stand
+within 300 ps of its clock's mean arrival (500 ps for a bank), and every register
+clock pin must see an edge of at most 150 ps at the typical corner.
+
 4 Memories
 ==========
 
