@@ -5,4 +5,4 @@ foreach lef $::env(IMAGE_LEFS) {
     read_lef $lef
 }
 read_def $::env(IMAGE_DEF)
-save_image -resolution 1.5 $::env(IMAGE_OUT)
+save_image -resolution 2.0 $::env(IMAGE_OUT)
