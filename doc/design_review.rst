@@ -76,8 +76,10 @@ top-level testbench.
      - Bottom row mirrored so both rows face one 80 um middle channel holding the
        read registers, the loader, the mux and the broadcast root; 60 um column
        gaps.
-     - global route of the first floorplan: net lengths, overflow at the array's
-       ends and gaps, layout picture
+     - global and detailed route of the routed block (run 04): no overflow of
+       the tracks, 0 router markers, layout picture; the bank reads met by
+       +0.578 ns at sign-off. Net lengths from the read registers to the root
+       were not measured
    * - R7
      - medium
      - Software writes the type and then the size. A picture start between the two
