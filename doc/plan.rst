@@ -194,4 +194,6 @@ Every flip-flop is a scan flip-flop. Eight chains run from ``scan_in[i]`` to
 ``scan_out[i]``, each within one clock domain, and none ends on a synchronizer's first
 stage. Chains 0 to 6 hold the ``core_clk`` flip-flops, balanced to within 10%, and
 chain 7 holds every ``fabric_clk`` flip-flop. Chains are stitched by location after
-the first global placement, and a scan-shift simulation flushes every chain.
+the first global placement, and a scan-shift simulation flushes every chain. No chain
+changes clock, so none needs a lockup latch. Shift-mode hold across the gated and
+free branches of the tree is met at sign-off.
