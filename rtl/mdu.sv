@@ -223,6 +223,7 @@ module mdu #(
 
   mdu_ref_store u_ref_store (
     .clk            (core_clk),
+    .rst_n          (core_reset_n),
     .read           (ref_read),
     .read_set       (ref_read_set),
     .read_polarity  (ref_read_polarity),
@@ -240,6 +241,7 @@ module mdu #(
 
   mdu_cur_buffer u_cur_buffer (
     .clk           (core_clk),
+    .rst_n         (core_reset_n),
     .read          (cur_read),
     .read_address  (cur_read_address),
     .step          (cur_step),

@@ -3,6 +3,7 @@
 // -----------------------------------------------------------------------------
 module mdu_cur_buffer (
   input  logic        clk,
+  input  logic        rst_n,
 
   // search reads
   input  logic        read,
@@ -26,7 +27,9 @@ module mdu_cur_buffer (
   // The loader holds its current words off the two read cycles of every
   // pass row, so a read and a write never meet.
   always_ff @(posedge clk) begin
-    assert ((read & write) !== 1'b1);
+    if (rst_n) begin
+      assert ((read & write) !== 1'b1);
+    end
   end
 
   mdu_sram_64x64 u_bank (

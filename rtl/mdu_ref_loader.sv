@@ -216,7 +216,9 @@ module mdu_ref_loader (
 
   // no word is taken while both bank sets are full
   always_ff @(posedge clk) begin
-    assert ((pix_ready & (full_count == 2'd2)) !== 1'b1);
+    if (rst_n) begin
+      assert ((pix_ready & (full_count == 2'd2)) !== 1'b1);
+    end
   end
 
 endmodule

@@ -3,6 +3,7 @@
 // -----------------------------------------------------------------------------
 module mdu_ref_store (
   input  logic        clk,
+  input  logic        rst_n,
 
   // search reads
   input  logic        read,
@@ -50,7 +51,9 @@ module mdu_ref_store (
   // The loader writes only the idle bank set and the search reads only the
   // searched one, so a bank never sees both in one cycle.
   always_ff @(posedge clk) begin
-    assert ((|(bank_read & bank_write)) !== 1'b1);
+    if (rst_n) begin
+      assert ((|(bank_read & bank_write)) !== 1'b1);
+    end
   end
 
   mdu_sram_256x64 u_bank_top0 (

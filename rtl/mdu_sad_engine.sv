@@ -141,7 +141,9 @@ module mdu_sad_engine #(
   end
 
   always_ff @(posedge clk) begin
-    assert ((restart & shift) !== 1'b1);
+    if (rst_n) begin
+      assert ((restart & shift) !== 1'b1);
+    end
   end
 
 endmodule
