@@ -156,7 +156,7 @@ equiv: $(FLOW_DIR)/3_place.odb
 early: $(FLOW_DIR)/3_place.odb
 	signoff run signoff/$(DESIGN_TOP).toml --early $(FLOW_DIR)/3_place.def
 
-ci-flow: place check-flow equiv early check-floorplan scan-sim xcheck
+ci-flow: place check-flow equiv early check-floorplan scan-sim xcheck bench-random
 	$(MAKE) check-clock CLOCK_STAGE=4_cts
 	$(MAKE) check-cases
 
@@ -166,7 +166,7 @@ scan-sim-final: $(FLOW_DIR)/7_eco.odb
 
 # Everything from a clean checkout: layout, views, the project's own checks
 # of the final layout, then the sign-off command
-signoff: gds views image check-clock report-paths scan-sim-final xcheck
+signoff: gds views image check-clock report-paths scan-sim-final xcheck bench-random
 	signoff run signoff/$(DESIGN_TOP).toml
 
 clean:

@@ -100,3 +100,8 @@ extra_rules = false
 patch   = "tests/faults/unreset_hreadyout.patch"
 command = "make xcheck"
 says    = "XCHECK FAIL"
+
+[[fault]]
+patch   = "tests/faults/unguarded_engine_assertion.patch"
+command = "make bench-random"
+says    = "BENCH-RANDOM FAIL"

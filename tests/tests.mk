@@ -46,3 +46,27 @@ check-cases: $(FLOW_DIR)/3_place.odb $(FLOW_DIR)/4_cts.odb
 	@tests/expect_fail.sh scan_flop_bypassed $(TEST_DIR)/case_scan_flop_bypassed.log \
 	    $(MAKE) -s scan-sim SCAN_NETLIST=$(TEST_DIR)/scan_bypassed.v
 	@echo "cases: every check failed on its bad input"
+
+# Bench from a random start
+# Every bench run again, with the design's registers and memories starting
+# from random values instead of zeros, so that no assertion or output may
+# depend on a state that reset has not yet set. Four draws a run.
+RANDOM_STARTS := 6 11 29 99
+.PHONY: bench-random
+bench-random:
+	@mkdir -p $(TEST_DIR)
+	@failed=0; \
+	for start in $(RANDOM_STARTS); do \
+	  python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' | \
+	  while read -r plusargs; do \
+	    name=$$(echo "$$plusargs" | tr -d '+' | tr ' =' '_-'); \
+	    log=$(TEST_DIR)/random_$${name}_$$start.log; \
+	    if $(SIM_RUN) -f tb/mdu_tb.f --top mdu_tb --seed 1 $(SIM_RANDOM_START)$$start \
+	         $$plusargs > $$log 2>&1 && [ "$$(tail -1 $$log)" = "BENCH PASS" ]; then \
+	      echo "BENCH-RANDOM pass $$plusargs start $$start"; \
+	    else \
+	      echo "BENCH-RANDOM FAIL $$plusargs start $$start ($$log)"; grep -m2 -E "ERROR|Error|FAIL" $$log; exit 1; \
+	    fi; \
+	  done || failed=1; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "BENCH-RANDOM FAIL"; exit 1; fi; echo "BENCH-RANDOM PASS"

@@ -15,5 +15,8 @@ LAYOUT_RUN   = laypnr -exit
 EQUIV_RUN    = tools/equiv.sh
 
 # Simulation, and its netlist runs without the cells' timing blocks
-SIM_RUN         = poppy sim --threads 4 --build-threads 4
-SIM_NETLIST_RUN = $(SIM_RUN) -nospecify
+SIM_RUN          = poppy sim --threads 4 --build-threads 4
+SIM_NETLIST_RUN  = $(SIM_RUN) -nospecify
+
+# Random start of the design's state; the draw's number follows
+SIM_RANDOM_START = --two-state-module $(DESIGN_TOP) --two-state=random:
