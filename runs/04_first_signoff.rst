@@ -99,7 +99,16 @@ The hold figure at sign-off is in the shift mode (``scan_in[0]`` into a scan
 input); the functional mode holds by 91 ps. The clock check puts the core
 clock's port registers within 104 ps of their mean and the fabric clock's within
 25 ps, and the worst clock edge at a register is 53 ps at the typical corner.
-Static drop is 0.88 mV on VDD (0.074%), power on the workload run 105.6 mW.
+Static drop is 0.88 mV on VDD (0.074%), power on the workload run 105.6 mW. The
+worst cost-loop and predictor paths of the final layout carry no exception
+(``make report-paths``, slow corner, extracted):
+
+.. code-block:: text
+
+   u_cost_select: 89 register inputs, worst slack 1.305 ns (MET),
+       u_mv_cost.term_sad_even[0]$_DFF_P_ -> u_cost_select.best_top_dy[1]$_DFFE_PP_
+   u_predictor: 547 register inputs, worst slack 0.625 ns (MET),
+       u_predictor.u_neighbor_bank.u_macro -> u_predictor.u_neighbor_bank.read_data[30]$_DFF_P_
 
 4 Not checked
 =============
