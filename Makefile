@@ -51,7 +51,7 @@ include tests/scan/scan.mk
 
 FLOW_LIB := flow/setup.tcl flow/scan.tcl
 
-.PHONY: all ci synth floorplan pdn place cts grt route eco gds views image ci-flow signoff check-flow check-floorplan check-clock report-paths scan-sim-final equiv early clean FORCE
+.PHONY: all ci synth floorplan pdn place cts grt route eco gds views image ci-flow signoff check-flow check-floorplan check-clock check-views check-views-case report-paths scan-sim-final equiv early clean FORCE
 all: gds views image
 
 # Content stamps
@@ -123,6 +123,17 @@ $(VIEW_DIR)/$(DESIGN_TOP).%.lib: $(FLOW_DIR)/7_eco.odb flow/mdu/views.tcl
 
 views: $(foreach corner,slow fast typ,$(VIEW_DIR)/$(DESIGN_TOP).$(corner).lib)
 
+# The views against each other and the layout, and once on a spoiled copy
+check-views: views
+	python3 scripts/check_views.py $(VIEW_DIR) $(DESIGN_TOP) $(FLOW_DIR)/$(DESIGN_TOP).final.def signoff/$(DESIGN_TOP).toml
+
+check-views-case: views
+	@rm -rf $(BUILD)/tests/bad_views && mkdir -p $(BUILD)/tests/bad_views
+	@cp $(VIEW_DIR)/$(DESIGN_TOP).* $(BUILD)/tests/bad_views/
+	@sed -i -f tests/cases/view_pin_renamed.sed $(BUILD)/tests/bad_views/$(DESIGN_TOP).fast.lib
+	@tests/expect_fail.sh view_pin_renamed $(BUILD)/tests/case_view_pin_renamed.log \
+	    python3 scripts/check_views.py $(BUILD)/tests/bad_views $(DESIGN_TOP) $(FLOW_DIR)/$(DESIGN_TOP).final.def signoff/$(DESIGN_TOP).toml
+
 # Picture of the routed layout
 IMAGE := $(BUILD)/layout.png
 $(IMAGE): $(FLOW_DIR)/7_eco.odb scripts/layout_image.tcl
@@ -166,7 +177,7 @@ scan-sim-final: $(FLOW_DIR)/7_eco.odb
 
 # Everything from a clean checkout: layout, views, the project's own checks
 # of the final layout, then the sign-off command
-signoff: gds views image check-clock report-paths scan-sim-final xcheck bench-random
+signoff: gds views image check-views check-views-case check-clock report-paths scan-sim-final xcheck bench-random
 	signoff run signoff/$(DESIGN_TOP).toml
 
 clean:
