@@ -72,3 +72,24 @@ proc set_layers {} {
 proc read_constraints {} {
     read_sdc $::env(SDC_FUNC)
 }
+
+# Open a stage after the clock tree, with the functional constraints on the
+# propagated tree
+proc load_clocked_stage {from} {
+    load_stage $from
+    set_wire_values
+    set_layers
+    set ::clock_tree_built 1
+    read_constraints
+    set_propagated_clock [all_clocks]
+}
+
+# Slack of a stage, and its worst setup and hold paths
+proc report_stage {name} {
+    global flow_dir
+    report_worst_slack -max -digits 3
+    report_worst_slack -min -digits 3
+    report_tns -max -digits 3
+    report_checks -path_delay max -scenes slow -fields {slew fanout} -digits 3 > $flow_dir/$name.worst.rpt
+    report_checks -path_delay min -scenes fast -fields {slew fanout} -digits 3 > $flow_dir/$name.hold.rpt
+}

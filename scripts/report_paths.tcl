@@ -8,12 +8,7 @@
 
 source flow/setup.tcl
 
-load_stage $::env(STAGE_IN)
-set_wire_values
-set_layers
-set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
+load_clocked_stage $::env(STAGE_IN)
 if {[string match {*[67]_*} [file tail $::env(STAGE_IN)]]} {
     extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
 } else {

@@ -153,11 +153,7 @@ check_placement -verbose
 
 estimate_parasitics -placement
 report_clock_skew
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-report_tns -max -digits 3
-report_checks -path_delay max -scenes slow -fields {slew fanout} -digits 3 > $flow_dir/4_cts.worst.rpt
-report_checks -path_delay min -scenes fast -fields {slew fanout} -digits 3 > $flow_dir/4_cts.hold.rpt
+report_stage 4_cts
 
 write_db  $flow_dir/4_cts.odb
 write_def $flow_dir/4_cts.def

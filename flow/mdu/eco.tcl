@@ -9,12 +9,7 @@
 
 source flow/setup.tcl
 
-load_stage $::env(STAGE_IN)
-set_wire_values
-set_layers
-set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
+load_clocked_stage $::env(STAGE_IN)
 
 extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
 puts "before the repairs"
@@ -37,8 +32,4 @@ write_verilog $flow_dir/$design.final.v
 
 extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
 puts "after the repairs"
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-report_tns -max -digits 3
-report_checks -path_delay max -scenes slow -fields {slew fanout} -digits 3 > $flow_dir/7_eco.worst.rpt
-report_checks -path_delay min -scenes fast -fields {slew fanout} -digits 3 > $flow_dir/7_eco.hold.rpt
+report_stage 7_eco

@@ -4,12 +4,7 @@
 
 source flow/setup.tcl
 
-load_stage $::env(STAGE_IN)
-set_wire_values
-set_layers
-set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
+load_clocked_stage $::env(STAGE_IN)
 
 # Global route
 # Capacity is held below the tracks on the lower layers, where the pins and
@@ -44,11 +39,7 @@ global_connect
 check_placement -verbose
 
 estimate_parasitics -global_routing
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-report_tns -max -digits 3
-report_checks -path_delay max -scenes slow -fields {slew fanout} -digits 3 > $flow_dir/5_grt.worst.rpt
-report_checks -path_delay min -scenes fast -fields {slew fanout} -digits 3 > $flow_dir/5_grt.hold.rpt
+report_stage 5_grt
 
 write_db  $flow_dir/5_grt.odb
 write_def $flow_dir/5_grt.def
