@@ -77,7 +77,7 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.stamp
 synth: $(SYNTH_NETLIST)
 
 # Layout stages: name, script, database before it
-STAGE_1_floorplan := flow/mdu/floorplan.tcl $(SYNTH_NETLIST)
+STAGE_1_floorplan := flow/mdu/floorplan.tcl constraints/mdu.pins $(SYNTH_NETLIST)
 STAGE_2_pdn       := flow/mdu/pdn.tcl       $(FLOW_DIR)/1_floorplan.odb
 STAGE_3_place     := flow/mdu/place.tcl     $(FLOW_DIR)/2_pdn.odb
 STAGE_4_cts       := flow/mdu/cts.tcl       $(FLOW_DIR)/3_place.odb

@@ -68,6 +68,41 @@ proc set_layers {} {
     set_routing_layers -signal Metal2-Metal5 -clock Metal3-Metal5
 }
 
+# Written pin order
+# Returns {name edge layer position} for every pin of the order file, the
+# position in um along the edge from the die's lower-left corner.
+proc read_pin_order {path} {
+    set pins {}
+    set handle [open $path]
+    foreach line [split [read $handle] "\n"] {
+        set line [string trim $line]
+        if {$line eq "" || [string index $line 0] eq "#"} continue
+        set names [lassign $line group edge layer start pitch]
+        if {$edge ni {north south west east} || ![string is double -strict $start] ||
+            ![string is double -strict $pitch] || ![llength $names]} {
+            error "pin order: unreadable line '$line'"
+        }
+        set index 0
+        foreach name $names {
+            if {[regexp {^(\w+)\[(\d+):(\d+)\]$} $name -> bus first last]} {
+                set step [expr {$last >= $first ? 1 : -1}]
+                set bits {}
+                for {set bit $first} {$bit != $last + $step} {incr bit $step} {
+                    lappend bits "$bus\[$bit\]"
+                }
+            } else {
+                set bits [list $name]
+            }
+            foreach bit $bits {
+                lappend pins [list $bit $edge $layer [format %.3f [expr {$start + $index * $pitch}]]]
+                incr index
+            }
+        }
+    }
+    close $handle
+    return $pins
+}
+
 # Constraints of the functional mode
 proc read_constraints {} {
     read_sdc $::env(SDC_FUNC)

@@ -35,7 +35,10 @@ proc judge {name ok detail} {
 # Targets
 set utilization_range {0.46 0.60}
 set aspect_target      4.0
-set aspect_tolerance   0.03
+set die_area_most      2426000
+set core_size          {3094.56 756.00}
+set site_width         0.48
+set row_height         3.78
 set halo_least         2.0
 set column_gap_range   {55.0 65.0}
 set channel_range      {75.0 90.0}
@@ -67,9 +70,18 @@ set utilization [expr {$cell_area / ($core_width * $core_height)}]
 lassign $utilization_range low high
 judge utilization [expr {$utilization >= $low && $utilization <= $high}] \
     [format "%.1f %% of the core, target %.0f to %.0f %%" [expr {100 * $utilization}] [expr {100 * $low}] [expr {100 * $high}]]
-set aspect [expr {$core_width / $core_height}]
-judge outline [expr {abs($aspect - $aspect_target) <= $aspect_tolerance * $aspect_target}] \
-    [format "core %.2f x %.2f um, aspect %.3f, target %.1f" $core_width $core_height $aspect $aspect_target]
+set die_width  [um [$die dx]]
+set die_height [um [$die dy]]
+set aspect [expr {$die_width / $die_height}]
+set aspect_low  [expr {($die_width - $site_width) / ($die_height + $row_height)}]
+set aspect_high [expr {($die_width + $site_width) / ($die_height - $row_height)}]
+judge outline [expr {$aspect_low <= $aspect_target && $aspect_target <= $aspect_high}] \
+    [format "die %.2f x %.2f um, aspect %.4f, %.1f within one row and one site" $die_width $die_height $aspect $aspect_target]
+set die_area [expr {$die_width * $die_height}]
+judge die_area [expr {$die_area <= $die_area_most}] \
+    [format "die %.0f um2, at most %.0f um2" $die_area $die_area_most]
+judge core_size [expr {abs($core_width - [lindex $core_size 0]) < 0.005 && abs($core_height - [lindex $core_size 1]) < 0.005}] \
+    [format "core %.2f x %.2f um, fixed %.2f x %.2f um" $core_width $core_height {*}$core_size]
 
 # Macro array
 # Found by name: the west column holds the top-field banks, the centre the
@@ -172,12 +184,21 @@ set gap_density [expr {$gap_area / $gap_total}]
 judge column_gap_density [expr {$gap_density <= $gap_density_most}] \
     [format "%.1f %% of the gaps, at most %.0f %%" [expr {100 * $gap_density}] [expr {100 * $gap_density_most}]]
 
-# Pin sides
-# The pixel stream on the north edge above the array, the descriptor on the
-# south edge at the centre, all other signals on the west edge. Supply pins
-# are the TopMetal1 straps.
+# Pins
+# Each signal pin stands on the edge, layer and position of the written pin
+# order, the pixel stream on the north edge above the array, the descriptor
+# on the south edge at the centre, all other signals on the west edge.
+# Supply pins are the TopMetal1 straps.
+set written {}
+foreach pin [read_pin_order constraints/mdu.pins] {
+    lassign $pin name edge layer position
+    dict set written $name [list $edge $layer $position]
+}
 set misplaced {}
+set unwritten {}
+set disordered {}
 set supply_layers {}
+set placed {}
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
     foreach bpin [$bterm getBPins] {
@@ -193,13 +214,18 @@ foreach bterm [$block getBTerms] {
             set y [expr {([$box yMin] + [$box yMax]) / 2}]
             if {$y >= [$die yMax] - $dbu} {
                 set edge north
+                set position [um [expr {$x - [$die xMin]}]]
             } elseif {$y <= [$die yMin] + $dbu} {
                 set edge south
+                set position [um [expr {$x - [$die xMin]}]]
             } elseif {$x <= [$die xMin] + $dbu} {
                 set edge west
+                set position [um [expr {$y - [$die yMin]}]]
             } else {
                 set edge east
+                set position [um [expr {$y - [$die yMin]}]]
             }
+            dict set placed $name 1
             if {[string match pix_* $name]} {
                 set ok [expr {$edge eq "north" && $x > $array_left && $x < $array_right}]
             } elseif {[string match desc_* $name]} {
@@ -210,11 +236,30 @@ foreach bterm [$block getBTerms] {
             if {!$ok} {
                 lappend misplaced "$name ($edge)"
             }
+            if {![dict exists $written $name]} {
+                lappend unwritten $name
+            } else {
+                lassign [dict get $written $name] written_edge written_layer written_position
+                if {$edge ne $written_edge || $layer ne $written_layer || abs($position - $written_position) > 0.005} {
+                    lappend disordered [format "%s at %s %s %.3f, written %s %s %.3f" \
+                        $name $edge $layer $position $written_edge $written_layer $written_position]
+                }
+            }
         }
     }
 }
 judge pin_sides [expr {[llength $misplaced] == 0}] \
     "[llength $misplaced] pins off their edge[expr {[llength $misplaced] ? ": [lrange $misplaced 0 4]" : ""}]"
+set absent {}
+foreach name [dict keys $written] {
+    if {![dict exists $placed $name]} {
+        lappend absent $name
+    }
+}
+judge pin_order_names [expr {[llength $unwritten] == 0 && [llength $absent] == 0}] \
+    "[dict size $written] pins written, [llength $unwritten] ports not written[expr {[llength $unwritten] ? " ([lrange $unwritten 0 4])" : ""}], [llength $absent] written pins not placed[expr {[llength $absent] ? " ([lrange $absent 0 4])" : ""}]"
+judge pin_order [expr {[llength $disordered] == 0}] \
+    "[llength $disordered] pins off their written edge, layer or position[expr {[llength $disordered] ? ": [join [lrange $disordered 0 3] {; }]" : ""}]"
 judge supply_pins [expr {$supply_layers eq [list $supply_pin_layer]}] "supply pins on $supply_layers"
 
 # Routing layers

@@ -27,8 +27,8 @@ xcheck: $(TEST_DIR)/xcheck.f
 # the check it names must then fail. A case that passes its check fails here.
 CASES_FLOW      := macro_off_grid macro_overlap supply_open grid_cut
 CASES_SDC       := unconstrained unmatched
-CASES_FLOORPLAN := cell_in_halo chain_broken gap_filled layers_high macro_moved \
-                   macro_turned outline_tall pin_moved supply_top_metal2
+CASES_FLOORPLAN := cell_in_halo chain_broken die_tall gap_filled layers_high macro_moved \
+                   macro_turned outline_tall pin_moved pins_swapped supply_top_metal2
 CASES_CLOCK     := port_register_late
 
 .PHONY: check-cases

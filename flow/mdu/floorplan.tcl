@@ -33,12 +33,13 @@ foreach inst [$block getInsts] {
 }
 
 # Outline
-# A 4:1 core at the starting utilization. The outline was frozen with the
+# A 4:1 die at the starting utilization. The outline was frozen with the
 # RTL from the 12-engine netlist, so the fixed size below replaces the
-# estimate.
+# estimate: 200 rows of 6,447 sites, whose die with the margins is
+# 3114.72 x 778.68 um.
 set utilization 0.52
 set aspect      4.0
-set fixed_core  {3072.00 767.34}
+set fixed_core  {3094.56 756.00}
 
 set site_width 0.48
 set row_height 3.78
@@ -163,29 +164,28 @@ foreach left [lrange $column_x 0 1] right [lrange $column_x 1 2] {
 }
 
 # Pins
-# The pixel stream enters on the north edge above the current-macroblock
-# bank, the descriptor leaves the south edge at the centre, and the AHB
-# slave, clocks, resets and test pins take the west edge.
-set centre_x [expr {$die_width / 2}]
-set pixel_pins {}
-set descriptor_pins {}
-set west_pins {}
+# Every pin stands where the written pin order puts it, so that the order
+# does not follow the netlist.
+set pin_depth 0.72
+set pin_width 0.20
+foreach pin [read_pin_order constraints/mdu.pins] {
+    lassign $pin name edge layer position
+    if {[$block findBTerm $name] eq "NULL"} {
+        error "pin order: $name is no port of $design"
+    }
+    switch $edge {
+        north { set location [list $position $die_height]; set size [list $pin_width $pin_depth] }
+        south { set location [list $position 0.0];         set size [list $pin_width $pin_depth] }
+        west  { set location [list 0.0 $position];         set size [list $pin_depth $pin_width] }
+        east  { set location [list $die_width $position];  set size [list $pin_depth $pin_width] }
+    }
+    place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
+}
 foreach bterm [$block getBTerms] {
-    set name [$bterm getName]
-    if {[$bterm getSigType] in {POWER GROUND}} continue
-    if {[string match pix_* $name]} {
-        lappend pixel_pins $name
-    } elseif {[string match desc_* $name]} {
-        lappend descriptor_pins $name
-    } else {
-        lappend west_pins $name
+    if {[$bterm getSigType] ni {POWER GROUND} && ![llength [$bterm getBPins]]} {
+        error "pin order: [$bterm getName] has no place"
     }
 }
-set pin_span 160.0
-set_io_pin_constraint -pin_names $pixel_pins      -region top:[expr {$centre_x - $pin_span}]-[expr {$centre_x + $pin_span}]
-set_io_pin_constraint -pin_names $descriptor_pins -region bottom:[expr {$centre_x - $pin_span}]-[expr {$centre_x + $pin_span}]
-set_io_pin_constraint -pin_names $west_pins       -region left:*
-place_pins -hor_layers Metal3 -ver_layers Metal2 -corner_avoidance 20 -min_distance 2 -min_distance_in_tracks
 
 # Scan flip-flops
 # Before the grid, so that the swapped cells get their supply pins joined.
