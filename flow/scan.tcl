@@ -97,6 +97,25 @@ proc first_stage {inst clock} {
     return 0
 }
 
+# A flip-flop whose output reaches a port, directly or through buffers
+proc drives_port {inst} {
+    set todo [list [[$inst findITerm Q] getNet]]
+    while {[llength $todo]} {
+        set todo [lassign $todo net]
+        if {$net eq "NULL"} continue
+        if {[llength [$net getBTerms]]} {
+            return 1
+        }
+        foreach iterm [$net getITerms] {
+            set master [[[$iterm getInst] getMaster] getName]
+            if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|inv)_} $master]} {
+                lappend todo [[[$iterm getInst] findITerm [expr {[string match *inv* $master] ? "Y" : "X"}]] getNet]
+            }
+        }
+    }
+    return 0
+}
+
 # Remove a net that nothing reads, with the ties and buffers that drive
 # only it
 proc drop_unread {net} {
@@ -173,14 +192,15 @@ proc scan_stitch {report} {
     foreach chain $chains {
         set clock [expr {$index < 7 ? "core_clk" : "fabric_clk"}]
 
-        # A chain must not end on a synchronizer's first stage: the last
-        # flip-flop that is none moves to the end.
+        # A chain must not end on a synchronizer's first stage, nor on a
+        # flip-flop that drives an output, which scan_out would join: the
+        # last flip-flop that is neither moves to the end.
         set last [expr {[llength $chain] - 1}]
-        while {$last >= 0 && [first_stage [lindex $chain $last] $clock]} {
+        while {$last >= 0 && ([first_stage [lindex $chain $last] $clock] || [drives_port [lindex $chain $last]])} {
             incr last -1
         }
         if {$last < 0} {
-            error "chain $index: every flip-flop is a synchronizer's first stage"
+            error "chain $index: no flip-flop can end it"
         }
         set chain [concat [lreplace $chain $last $last] [list [lindex $chain $last]]]
 
