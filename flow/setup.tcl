@@ -105,7 +105,15 @@ proc read_pin_order {path} {
 
 # Constraints of the functional mode
 proc read_constraints {} {
-    read_sdc $::env(SDC_FUNC)
+    read_sdc -mode func $::env(SDC_FUNC)
+}
+
+# Shift mode beside the functional one, at the fast corner, so that hold
+# repair sees the scan paths that case analysis hides in functional mode
+proc read_shift_mode {} {
+    read_sdc -mode shift $::env(SDC_SHIFT)
+    define_scene shift_fast -mode shift -liberty [list $::env(STDCELL_FAST_LIB) {*}$::env(MACRO_FAST_LIBS)]
+    set_propagated_clock [all_clocks]
 }
 
 # Open a stage after the clock tree, with the functional constraints on the
@@ -116,7 +124,7 @@ proc load_clocked_stage {from} {
     set_layers
     set ::clock_tree_built 1
     read_constraints
-    set_propagated_clock [all_clocks]
+    read_shift_mode
 }
 
 # Slack of a stage, and its worst setup and hold paths

@@ -104,21 +104,33 @@ clock_tree_synthesis -clk_nets [list [$trunk_net getName] [[[$block findBTerm fa
 # Bank clocks on the register tree
 # Each bank gets a twin of the leaf buffer that clocks its own read
 # register, fed from the same net and placed at the bank's clock pin, so the
-# bank and its register are clocked alike and the leaf keeps its load.
+# bank and its register are clocked alike and the leaf keeps its load. The
+# twin goes under a branch that still has room within the fanout limit of 8.
+proc sink_count {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr count
+        }
+    }
+    return $count
+}
 set twin_index 0
 foreach {inst old} $bank_clocks {
     set prefix [string range [$inst getName] 0 end-[string length u_macro]]
-    set leaf "NULL"
+    set leaf_buffer "NULL"
     foreach other [$block getInsts] {
-        if {[string match $prefix* [$other getName]] && [$other findITerm CLK] ne "NULL"} {
-            set leaf [[$other findITerm CLK] getNet]
+        if {![string match $prefix* [$other getName]] || [$other findITerm CLK] eq "NULL"} continue
+        set driver [[[$other findITerm CLK] getNet] getFirstOutput]
+        if {$driver eq "NULL"} continue
+        if {[sink_count [[[$driver getInst] findITerm A] getNet]] < 8} {
+            set leaf_buffer [$driver getInst]
             break
         }
     }
-    if {$leaf eq "NULL"} {
-        error "[$inst getName]: no register of its wrapper on the tree"
+    if {$leaf_buffer eq "NULL"} {
+        error "[$inst getName]: no register of its wrapper under a branch with room"
     }
-    set leaf_buffer [[$leaf getFirstOutput] getInst]
     set twin [odb::dbInst_create $block [$leaf_buffer getMaster] "clkbuf_bank_$twin_index"]
     [$twin findITerm A] connect [[$leaf_buffer findITerm A] getNet]
     set net [odb::dbNet_create $block "clknet_bank_$twin_index"]
@@ -139,7 +151,7 @@ detailed_placement
 # Port budgets now count from the registers' mean clock arrival.
 set ::clock_tree_built 1
 read_constraints
-set_propagated_clock [all_clocks]
+read_shift_mode
 
 # Repair
 # The hold margin covers the banks' inputs, whose hold the slow tree at the
