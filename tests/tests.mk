@@ -45,7 +45,41 @@ check-cases: $(FLOW_DIR)/3_place.odb $(FLOW_DIR)/4_cts.odb
 	@tclsh tests/cases/scan_flop_bypassed.tcl $(FLOW_DIR)/3_place.v $(TEST_DIR)/scan_bypassed.v
 	@tests/expect_fail.sh scan_flop_bypassed $(TEST_DIR)/case_scan_flop_bypassed.log \
 	    $(MAKE) -s scan-sim SCAN_NETLIST=$(TEST_DIR)/scan_bypassed.v
+	@$(MAKE) -s check-cases-bench
 	@echo "cases: every check failed on its bad input"
+
+# Bad inputs of the bench
+# A case is a file of plusargs for one run, which must fail on the check
+# named beside it and not only on another.
+CASES_BENCH := sweep_early
+CHECK_sweep_early := no test-mode core reset of the sweep met
+
+.PHONY: check-cases-bench
+check-cases-bench:
+	@mkdir -p $(TEST_DIR)
+	@set -e; for c in $(CASES_BENCH); do \
+	    tests/expect_fail.sh $$c $(TEST_DIR)/case_$$c.log $(MAKE) -s bench BENCH_ARGS="-f tests/cases/$$c.f"; done
+	@set -e; $(foreach c,$(CASES_BENCH),grep -q "$(CHECK_$(c))" $(TEST_DIR)/case_$(c).log || \
+	    { echo "FAIL case $(c): the run failed, but not on '$(CHECK_$(c))'"; exit 1; };)
+
+# Bench in the simulator
+# Every run of the bench once, or the one run whose plusargs BENCH_ARGS
+# gives. A run passes when its last line is BENCH PASS.
+BENCH_ARGS ?=
+.PHONY: bench
+bench:
+	@mkdir -p $(TEST_DIR)
+	@if [ -n '$(BENCH_ARGS)' ]; then echo '$(BENCH_ARGS)'; \
+	 else python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'; fi | \
+	while read -r plusargs; do \
+	  name=$$(echo "$$plusargs" | tr -d '+' | tr ' /=' '__-'); \
+	  log=$(TEST_DIR)/bench_$${name}.log; \
+	  if $(SIM_RUN) -f tb/mdu_tb.f --top mdu_tb --seed 1 $$plusargs > $$log 2>&1 && [ "$$(tail -1 $$log)" = "BENCH PASS" ]; then \
+	    echo "BENCH pass $$plusargs"; grep -E "^(FIGURE|workload )" $$log || true; \
+	  else \
+	    echo "BENCH FAIL $$plusargs ($$log)"; grep -m3 -E "ERROR|Error|FAIL" $$log; exit 1; \
+	  fi; \
+	done
 
 # Bench from a random start
 # Every bench run again, with the design's registers and memories starting
