@@ -218,5 +218,26 @@ foreach inst $macros {
     puts "read registers: $count of [$inst getName] in the channel"
 }
 
+# Cost loops, predictor and decision
+# Their registers stand in the south centre between the engine wings, at
+# the head of the result chain and in front of the descriptor pins. The
+# neighbour bank's read registers keep their place in the channel.
+set decision_half_width 350.0
+set decision_box [list [expr {round(($core_llx + $core_width / 2 - $decision_half_width) * $dbu)}] [expr {round($core_lly * $dbu)}] \
+                      [expr {round(($core_llx + $core_width / 2 + $decision_half_width) * $dbu)}] [expr {round(($array_bottom - 20.0) * $dbu)}]]
+set region [odb::dbRegion_create $block decision]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region {*}$decision_box
+set group [odb::dbGroup_create $region decision]
+set count 0
+foreach cell [$block getInsts] {
+    if {[regexp {^u_(mv_cost|cost_select|predictor|decision)\.} [$cell getName]] && ![[$cell getMaster] isBlock] &&
+        [$cell getGroup] eq "NULL"} {
+        $group addInst $cell
+        incr count
+    }
+}
+puts "decision: $count cells in the south centre"
+
 write_db  $flow_dir/1_floorplan.odb
 write_def $flow_dir/1_floorplan.def
