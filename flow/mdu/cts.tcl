@@ -157,7 +157,25 @@ read_shift_mode
 # The hold margin covers the banks' inputs, whose hold the slow tree at the
 # fast corner makes tight.
 estimate_parasitics -placement
+
 repair_design
+
+# Clock-gate test enables
+# Test controls are constant in both modes, so the repairs see no edge on
+# their nets and leave any driver, however weak, while sign-off holds them
+# to the slew limit all the same. Each net into a gate's SCE pin gets a
+# strong driver, kept from later resizing.
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_slgcp_* [[$inst getMaster] getName]]} continue
+    set driver [[[$inst findITerm SCE] getNet] getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set cell [$driver getInst]
+    if {[regexp {^sg13g2_(inv|buf)_[124]$} [[$cell getMaster] getName] -> kind]} {
+        replace_cell $cell sg13g2_${kind}_8
+        $cell setDoNotTouch 1
+        puts "test enable: [$cell getName] now sg13g2_${kind}_8, into [$inst getName]"
+    }
+}
 repair_timing -setup
 repair_timing -hold -hold_margin 0.1
 detailed_placement
