@@ -51,7 +51,7 @@ include tests/scan/scan.mk
 
 FLOW_LIB := flow/setup.tcl flow/scan.tcl
 
-.PHONY: all ci synth floorplan pdn place cts grt route eco gds views image ci-flow signoff check-flow check-floorplan check-clock check-views check-views-case report-paths scan-sim-final equiv early clean FORCE
+.PHONY: all ci synth floorplan pdn place cts grt route eco gds views image placement-image ci-flow signoff check-flow check-floorplan check-clock check-views check-views-case report-paths scan-sim-final equiv early clean FORCE
 all: gds views image
 
 # Content stamps
@@ -114,25 +114,61 @@ $(GDS_OUT): $(FLOW_DIR)/7_eco.odb scripts/merge_gds.py
 
 gds: $(GDS_OUT)
 
-# Hand-off views: abstract, netlist, constraints, and Liberty and SPEF by corner
-VIEW_DIR := $(BUILD)/views
+# Hand-off views
+# One folder holds them all: the merged GDS, the final netlist with its scan
+# chains, the abstract, the written pin order, each mode's hand-off
+# constraints, and a timing model and SPEF for each corner.
+VIEW_DIR   := $(BUILD)/views
+VIEW_FILES := $(foreach corner,slow fast typ,$(VIEW_DIR)/$(DESIGN_TOP).$(corner).lib) \
+              $(VIEW_DIR)/$(DESIGN_TOP).gds $(VIEW_DIR)/$(DESIGN_TOP).v $(VIEW_DIR)/$(DESIGN_TOP).pins \
+              $(VIEW_DIR)/$(DESIGN_TOP).func.sdc $(VIEW_DIR)/$(DESIGN_TOP).shift.sdc
+
 $(VIEW_DIR)/$(DESIGN_TOP).%.lib: $(FLOW_DIR)/7_eco.odb flow/mdu/views.tcl
 	@mkdir -p $(VIEW_DIR)
 	STAGE_IN=$< VIEW_CORNER=$* VIEW_DIR=$(VIEW_DIR) $(LAYOUT_RUN) flow/mdu/views.tcl > $(VIEW_DIR)/$*.log 2>&1 \
 	    || { tail -20 $(VIEW_DIR)/$*.log; exit 1; }
 
-views: $(foreach corner,slow fast typ,$(VIEW_DIR)/$(DESIGN_TOP).$(corner).lib)
+$(VIEW_DIR)/$(DESIGN_TOP).gds: $(GDS_OUT)
+	@mkdir -p $(VIEW_DIR)
+	cp $< $@
 
-# The views against each other and the layout, and once on a spoiled copy
+# The eco stage writes the final netlist beside its database
+$(VIEW_DIR)/$(DESIGN_TOP).v: $(FLOW_DIR)/7_eco.odb
+	@mkdir -p $(VIEW_DIR)
+	cp $(FLOW_DIR)/$(DESIGN_TOP).final.v $@
+
+$(VIEW_DIR)/$(DESIGN_TOP).pins: constraints/$(DESIGN_TOP).pins
+	@mkdir -p $(VIEW_DIR)
+	cp $< $@
+
+$(VIEW_DIR)/$(DESIGN_TOP).%.sdc: constraints/handoff/$(DESIGN_TOP).%.sdc
+	@mkdir -p $(VIEW_DIR)
+	cp $< $@
+
+views: $(VIEW_FILES)
+
+# Every view against the others, the layout and the pin order; the hand-off
+# constraints are read on the netlist by the static timing tool
+STA ?= sta
+CHECK_VIEWS = env STA="$(STA)" python3 scripts/check_views.py
 check-views: views
-	python3 scripts/check_views.py $(VIEW_DIR) $(DESIGN_TOP) $(FLOW_DIR)/$(DESIGN_TOP).final.def signoff/$(DESIGN_TOP).toml
+	$(CHECK_VIEWS) $(VIEW_DIR) $(DESIGN_TOP) $(FLOW_DIR)/$(DESIGN_TOP).final.def signoff/$(DESIGN_TOP).toml
 
-check-views-case: views
-	@rm -rf $(BUILD)/tests/bad_views && mkdir -p $(BUILD)/tests/bad_views
-	@cp $(VIEW_DIR)/$(DESIGN_TOP).* $(BUILD)/tests/bad_views/
-	@sed -i -f tests/cases/view_pin_renamed.sed $(BUILD)/tests/bad_views/$(DESIGN_TOP).fast.lib
-	@tests/expect_fail.sh view_pin_renamed $(BUILD)/tests/case_view_pin_renamed.log \
-	    python3 scripts/check_views.py $(BUILD)/tests/bad_views $(DESIGN_TOP) $(FLOW_DIR)/$(DESIGN_TOP).final.def signoff/$(DESIGN_TOP).toml
+# Each case spoils one view in a copy of the folder whose other views are
+# links, after the real views have passed.
+VIEW_CASES := view_pin_renamed:$(DESIGN_TOP).fast.lib view_pins_swapped:$(DESIGN_TOP).lef \
+              view_budget_removed:$(DESIGN_TOP).func.sdc
+check-views-case: check-views
+	@set -e; for pair in $(VIEW_CASES); do \
+	    name=$${pair%%:*}; view=$${pair#*:}; folder=$(BUILD)/tests/bad_views_$$name; \
+	    rm -rf $$folder && mkdir -p $$folder; \
+	    for file in $(abspath $(VIEW_DIR))/$(DESIGN_TOP).*; do ln -s $$file $$folder/; done; \
+	    rm $$folder/$$view && sed -f tests/cases/$$name.sed $(VIEW_DIR)/$$view > $$folder/$$view; \
+	    if cmp -s $(VIEW_DIR)/$$view $$folder/$$view; then echo "FAIL case $$name: $$view unchanged"; exit 1; fi; \
+	    tests/expect_fail.sh $$name $(BUILD)/tests/case_$$name.log \
+	        $(CHECK_VIEWS) $$folder $(DESIGN_TOP) $(FLOW_DIR)/$(DESIGN_TOP).final.def signoff/$(DESIGN_TOP).toml; \
+	done
+	@echo "cases: the views check failed on every spoiled view"
 
 # Picture of the routed layout
 IMAGE := $(BUILD)/layout.png
@@ -141,6 +177,17 @@ $(IMAGE): $(FLOW_DIR)/7_eco.odb scripts/layout_image.tcl
 	    IMAGE_DEF=$(FLOW_DIR)/$(DESIGN_TOP).final.def IMAGE_OUT=$@ openroad -no_init -exit scripts/layout_image.tcl > $(BUILD)/image.log 2>&1
 
 image: $(IMAGE)
+
+# Picture of the placed cells by unit
+PLACEMENT_DEF   := $(FLOW_DIR)/3_place.def
+PLACEMENT_IMAGE := $(BUILD)/placement.png
+$(PLACEMENT_IMAGE): $(FLOW_DIR)/3_place.odb scripts/placement_image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(TECH_LEF) $(STDCELL_LEF) $(MACRO_LEFS)" \
+	    IMAGE_DEF=$(PLACEMENT_DEF) IMAGE_OUT=$@ openroad -gui -no_init -exit scripts/placement_image.tcl > $(BUILD)/placement_image.log 2>&1 \
+	    || { tail -20 $(BUILD)/placement_image.log; exit 1; }
+	@grep -E "^unit" $(BUILD)/placement_image.log
+
+placement-image: $(PLACEMENT_IMAGE)
 
 # Checks of the placed design
 check-flow: $(FLOW_DIR)/3_place.odb

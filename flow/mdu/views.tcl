@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# views.tcl : abstract, timing model, parasitics and constraints of one corner
+# views.tcl : abstract, timing model and parasitics of one corner
 # -----------------------------------------------------------------------------
 # Each corner is written in a session of its own that loads only that
 # corner's libraries: with several corners loaded, a timing model can take
@@ -39,10 +39,10 @@ write_spef $views/$design.$corner.spef
 read_spef $views/$design.$corner.spef
 write_timing_model -library_name ${design}_$corner $views/$design.$corner.lib
 
-# Corner-free views, once
+# Abstract, once
+# The netlist view is a copy of the final netlist and the constraints are
+# the written hand-off files, both placed by make.
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $views/$design.lef
-    write_verilog $views/$design.v
-    write_sdc -map_hpins $views/$design.sdc
 }
 puts "views: $corner written to $views"
