@@ -11,8 +11,8 @@ MDU design plan
 
 The MDU is one flat hard block in IHP SG13G2 that makes the integer motion search
 and the frame or field decision for an SD interlaced encoder. It runs at 135 MHz,
-five times the 27 MHz video clock, holds six single-port SRAM macros and about
-31,000 standard cells, and sits in a 4:1 strip between the frame-store fetch unit
+five times the 27 MHz video clock, holds six single-port SRAM macros and 37,103
+standard cells in its frozen netlist, and sits in a 4:1 strip between the frame-store fetch unit
 (north) and the quarter-pel refinement stage (south). Its function is given in the
 MDU functional specification and its ports and registers in the MDU interface.
 
@@ -33,10 +33,11 @@ Pixel inputs                3.3 ns input delay; ``pix_ready`` 3.3 ns output dela
 Descriptor                  3.0 ns output delay; ``desc_ready`` 3.0 ns input delay
 AHB-Lite                    5.5 ns input and output delay
 Modes                       functional; scan shift at 25 MHz on both clocks
-Outline                     4:1, 52% starting utilization, fixed at RTL freeze
+Outline                     4:1 die, 52% starting utilization, fixed at RTL freeze
+Die area                    2,426,000 um2 at most
 Layers                      signals Metal1 to Metal5; grid Metal5 and TopMetal1
 Static IR drop              3% of the supply on each rail
-Cycles per macroblock       2,400 at most
+Cycles per macroblock       3,150 at most at 12 engines
 Predictor latency           4 cycles at most
 ==========================  ====================================================
 
@@ -74,14 +75,14 @@ clock pin must see an edge of at most 150 ps at the typical corner.
 
 The table lists the six macros and their use.
 
-==========================  =====  ==========================  ===================
-Instance                    Size   Macro                       Use
-==========================  =====  ==========================  ===================
-``u_bank_top0``, ``top1``   256x64 RM_IHPSG13_1P_256x64        top-field windows
-``u_bank_bot0``, ``bot1``   256x64 RM_IHPSG13_1P_256x64        bottom-field windows
-``u_cur_buffer/u_bank``     64x64  RM_IHPSG13_1P_64x64         two current macroblocks
-``u_neighbor_bank``         64x64  RM_IHPSG13_1P_64x64         row-above vectors
-==========================  =====  ==========================  ===================
+==========================  ======  ==========================  =======================
+Instance                    Size    Macro                       Use
+==========================  ======  ==========================  =======================
+``u_bank_top0``, ``top1``   256x64  RM_IHPSG13_1P_256x64        top-field windows
+``u_bank_bot0``, ``bot1``   256x64  RM_IHPSG13_1P_256x64        bottom-field windows
+``u_cur_buffer/u_bank``     64x64   RM_IHPSG13_1P_64x64         two current macroblocks
+``u_neighbor_bank``         64x64   RM_IHPSG13_1P_64x64         row-above vectors
+==========================  ======  ==========================  =======================
 
 One window of one field is 32 lines of 64 pixels, 2,048 bytes, which fills one
 256x64 bank. The two banks of a polarity alternate by macroblock: one is searched
@@ -125,6 +126,18 @@ Interlaced frame    1,056      4 x 11 = 44    2,992    3,150   158
 Field, two fields   960        2 x 4 x 5      2,720    3,150   430
 ==================  =========  =============  =======  ======  =========
 
+The sustained-workload run of the testbench measures the same figures, six frame
+and six field macroblocks back to back, as the table shows. Cycles per macroblock
+are counted between successive descriptors, so the first frame macroblock after
+reset has no count.
+
+===================  ===========  ==================  ======  ==========  ===================  =====
+Macroblocks          Counted      Cycles, worst       Bound   Video rate  Predictor, worst     Bound
+===================  ===========  ==================  ======  ==========  ===================  =====
+Frame (6)            5            2,992 (mean 2,992)  3,150   3,336       4 cycles             4
+Field (6)            6            2,720 (mean 2,720)  3,150   3,336       4 cycles             4
+===================  ===========  ==================  ======  ==========  ===================  =====
+
 The video rate leaves about 3,336 cycles for one macroblock. A 480i frame has 1,350
 macroblocks at 29.97 frames a second, 40,460 a second against 135 million cycles, and
 a 576i frame has 1,620 at 25, which gives 3,333.
@@ -156,11 +169,23 @@ period.
 7 Floorplan
 ===========
 
-The six macros cover 4 x 93,180 + 2 x 50,489 = 473,700 um2. With about 700,000
-um2 of standard cells (the row registers and pipeline included) the 52% starting
-utilization gives a core of (700,000 + 473,700) / 0.52 = 2.26 mm2, which at 4:1 is
-about 3,000 x 750 um. The outline is fixed at RTL freeze from the synthesized area
-by the same formula.
+The outline follows from the frozen netlist. Synthesis gives 37,103 cells, whose
+standard cells cover 741,110 um2 once every flip-flop is counted at the size of its
+scan twin, and the six macros cover 4 x 93,180 + 2 x 50,489 = 473,700 um2. At the
+52% starting utilization the core needs (741,110 + 473,700) / 0.52 = 2,336,173 um2.
+The die, not the core, must be 4:1, because the abstract gives the die as the
+block's size. The core keeps a margin of 10.08 um (21 sites) on the east and west
+and 11.34 um (three rows) on the north and south, so a core of 200 rows of 3.78 um
+is 756.00 um tall, the die 778.68 um tall and, at 4:1, 3,114.72 um wide. That
+leaves a core of 6,447 sites, 3,094.56 um, and a utilization of 51.9%.
+
+==========================  ====================  ==================
+Item                        Core                  Die
+==========================  ====================  ==================
+Size (um)                   3,094.56 x 756.00     3,114.72 x 778.68
+Area (um2)                  2,339,487             2,425,370
+Aspect                      4.09                  4.00
+==========================  ====================  ==================
 
 The macros stand in a two-by-three array in the north centre. No signal layer
 crosses an SRAM from north to south, so the top row is unrotated with its pins
@@ -176,8 +201,52 @@ broadcast words to the engines. The array is 3 x 784.5 + 2 x 60 = 2,473 um wide 
 The engines fill the band south of the array in two wings of six, ordered outward
 from the centre. The cost loops, the vector-cost unit, the predictor and the decision
 sit in the south centre between the wings, where the descriptor pins leave the south
-edge. The AHB slave, the crossings and the clock, reset and test pins are at the west
-edge.
+edge. An inclusive region 700 um wide holds their registers there, because the
+placer left alone had put them in the south-west with every engine east of them.
+With the region, engines 0 to 5 form the east wing and 6 to 11 the west wing, each
+ordered outward from the centre. The AHB slave, the crossings and the clock, reset
+and test pins are at the west edge.
+
+The figure shows the placement of run 05 by unit.
+
+.. figure:: images/mdu_placement.png
+   :width: 900
+
+   Standard cells of the legalized placement before the clock tree, coloured by
+   unit, with the six banks labelled, drawn by ``scripts/placement_image.tcl``
+   through ``make placement-image``. Gates that synthesis left unnamed take the
+   unit of the named cells they connect to.
+
+7.1 Pins
+--------
+
+Every pin stands where the pin order file (``constraints/mdu.pins``) puts it, so
+the order does not change with the netlist. Each bus runs in bit order from west
+to east or from south to north at a fixed pitch, and the file is handed over with
+the other views. The table gives the groups.
+
+=================  ======  =======  ==========  ================================
+Group              Edge    Layer    Pitch (um)  Pins, in order
+=================  ======  =======  ==========  ================================
+Pixel stream       north   Metal2   2.88        ``pix_valid``, ``pix_ready``,
+                                                ``pix_last``, ``pix_kind[0:1]``,
+                                                ``pix_data[0:63]``
+Descriptor         south   Metal2   1.92        ``desc_valid``, ``desc_ready``,
+                                                ``desc_data[0:127]``
+Test               west    Metal3   2.52        ``scan_en``, ``test_mode``,
+                                                ``scan_in[0:7]``, ``scan_out[0:7]``
+Clocks and resets  west    Metal3   5.04        ``fabric_rst_n``, ``fabric_clk``,
+                                                ``core_rst_n``, ``core_clk``
+AHB-Lite           west    Metal3   2.52        control, ``ahb_haddr[0:7]``,
+                                                ``ahb_hwdata[0:31]``, responses,
+                                                ``ahb_hrdata[0:31]``
+=================  ======  =======  ==========  ================================
+
+The pixel pins are centred above the loader, from x = 1,459.20 to 1,655.04 um,
+and the descriptor pins at the centre of the south edge, from x = 1,433.28 to
+1,680.96 um. On the west edge the test pins start at y = 300.09 um, the clocks and
+resets at 360.15 um and the AHB-Lite pins at 390.39 um, so ``core_clk`` enters at
+375.27 um, close to the middle of the height where its trunk starts.
 
 8 Power grid
 ============
