@@ -51,7 +51,7 @@ include tests/scan/scan.mk
 
 FLOW_LIB := flow/setup.tcl flow/scan.tcl
 
-.PHONY: all ci synth floorplan pdn place cts grt route eco gds views image placement-image ci-flow signoff check-flow check-floorplan check-clock check-views check-views-case report-paths scan-sim-final equiv early clean FORCE
+.PHONY: drc-extra all ci synth floorplan pdn place cts grt route eco gds views image placement-image ci-flow signoff check-flow check-floorplan check-clock check-views check-views-case report-paths scan-sim-final equiv early clean FORCE
 all: gds views image
 
 # Content stamps
@@ -241,3 +241,12 @@ ci:
 report-paths: $(FLOW_DIR)/7_eco.odb
 	STAGE_IN=$< $(LAYOUT_RUN) scripts/report_paths.tcl > $(FLOW_DIR)/paths.log 2>&1 || { grep FAIL $(FLOW_DIR)/paths.log || tail -20 $(FLOW_DIR)/paths.log; exit 1; }
 	@grep -E "^u_(cost_select|predictor):" $(FLOW_DIR)/paths.log
+
+# The kit's extra DRC rules, once on a closed layout
+# A copy of the sign-off configuration with the extra rules on, run for
+# the drc check alone. It takes over an hour and is no part of CI.
+drc-extra: gds
+	@mkdir -p $(BUILD)/signoff
+	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/$(DESIGN_TOP).toml > $(BUILD)/signoff/$(DESIGN_TOP).extra_rules.toml
+	@grep -q '^extra_rules = true$$' $(BUILD)/signoff/$(DESIGN_TOP).extra_rules.toml || { echo "FAIL drc-extra: no extra_rules setting to turn on"; exit 1; }
+	signoff run $(BUILD)/signoff/$(DESIGN_TOP).extra_rules.toml --only drc --out $(BUILD)/signoff/drc_extra
