@@ -51,7 +51,7 @@ include tests/scan/scan.mk
 
 FLOW_LIB := flow/setup.tcl flow/scan.tcl
 
-.PHONY: drc-extra all ci synth floorplan pdn place cts grt route eco gds views image placement-image ci-flow signoff check-flow check-floorplan check-clock check-views check-views-case report-paths scan-sim-final equiv early clean FORCE
+.PHONY: drc-extra report-paths-signoff all ci synth floorplan pdn place cts grt route eco gds views image placement-image ci-flow signoff check-flow check-floorplan check-clock check-views check-views-case report-paths scan-sim-final equiv early clean FORCE
 all: gds views image
 
 # Content stamps
@@ -240,7 +240,13 @@ ci:
 # Worst cost-loop and predictor paths of the final layout
 report-paths: $(FLOW_DIR)/7_eco.odb
 	STAGE_IN=$< $(LAYOUT_RUN) scripts/report_paths.tcl > $(FLOW_DIR)/paths.log 2>&1 || { grep FAIL $(FLOW_DIR)/paths.log || tail -20 $(FLOW_DIR)/paths.log; exit 1; }
-	@grep -E "^u_(cost_select|predictor):" $(FLOW_DIR)/paths.log
+	@grep -E "^(parasitics|u_(cost_select|predictor)[.a-z]*):" $(FLOW_DIR)/paths.log
+
+# The same paths on the slow-corner parasitics of the last sign-off run
+SIGNOFF_SPEF := $(BUILD)/signoff/$(DESIGN_TOP)/parasitics/slow_1p08V_125C.spef
+report-paths-signoff: $(FLOW_DIR)/7_eco.odb
+	@test -f $(SIGNOFF_SPEF) || { echo "FAIL report-paths-signoff: no $(SIGNOFF_SPEF); run the sign-off first"; exit 1; }
+	$(MAKE) report-paths PATHS_SPEF=$(SIGNOFF_SPEF)
 
 # The kit's extra DRC rules, once on a closed layout
 # A copy of the sign-off configuration with the extra rules on, run for

@@ -9,15 +9,31 @@
 source flow/setup.tcl
 
 load_clocked_stage $::env(STAGE_IN)
-if {[string match {*[67]_*} [file tail $::env(STAGE_IN)]]} {
+if {[info exists ::env(PATHS_SPEF)] && $::env(PATHS_SPEF) ne ""} {
+    read_spef -corner slow $::env(PATHS_SPEF)
+    puts "parasitics: $::env(PATHS_SPEF)"
+} elseif {[string match {*[67]_*} [file tail $::env(STAGE_IN)]]} {
     extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
 } else {
     estimate_parasitics -placement
 }
 
+# The predictor's own pipeline leaves out the neighbour bank's read, which
+# the bank's clock-to-output decides.
+set groups {
+    u_cost_select      u_cost_select*/D      {}
+    u_predictor        u_predictor*/D        {}
+    u_predictor.stages u_predictor*/D        u_predictor.u_neighbor_bank*
+}
+
 set missing 0
-foreach unit {u_cost_select u_predictor} {
-    set ends [get_pins -quiet $unit*/D]
+foreach {unit pattern skip} $groups {
+    set ends {}
+    foreach pin [get_pins -quiet $pattern] {
+        if {$skip eq "" || ![string match $skip [get_full_name $pin]]} {
+            lappend ends $pin
+        }
+    }
     if {![llength $ends]} {
         puts "FAIL $unit: no register inputs"
         incr missing
