@@ -135,10 +135,27 @@ The whole run ended as follows:
    PASS  faults       2 of 2 items passed, 252 s
    SIGNOFF PASS mdu: 30 passed; not applicable: frozen, rebuilt, levels, record
 
-4 Not checked
+4 Extra DRC rules
+=================
+
+The whole run leaves the kit's extra DRC rules out, as a release of this size
+does. They ran once on the closed layout with ``make drc-extra``, which runs the
+drc check alone on a copy of the configuration with the rules on
+(``--out build/signoff/drc_extra``). All 862 rules passed with no marker, in
+28 minutes:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1666 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x64_c2_bm_bist,
+           RM_IHPSG13_1P_64x64_c2_bm_bist (the kit's)
+           note: density was not checked
+
+No marker lay in the block's own wiring. The SRAM macros are black boxes to the
+deck, so their insides were not checked.
+
+5 Not checked
 =============
 
-The kit's extra DRC rules and density were left out of this run, as the
-configuration does for a design of this size. The drop figure assumes every
-TopMetal1 pin shape as an ideal feed; the chip's real feed points were not
-analysed.
+The density rules were not run. The drop figure assumes every TopMetal1 pin
+shape as an ideal feed, and the chip's real feed points were not analysed.

@@ -1,0 +1,331 @@
+.. -----------------------------------------------------------------------------
+.. integration.rst : integration notes of the MDU hard block
+.. -----------------------------------------------------------------------------
+
+=======================
+MDU integration notes
+=======================
+
+1 Block
+=======
+
+The MDU is one flat hard block in IHP SG13G2 with two clocks, ``core_clk`` at
+135 MHz and ``fabric_clk`` at 100 MHz, six single-port SRAM macros and 46,881 placed
+cells. Release 1.0 is the layout built at commit 3061a39 and signed off in run 05
+(SIGNOFF PASS, recorded at commit eac1519). Every figure in these notes comes from
+run 05, either from its sign-off report or from the views and checks of the same
+layout. The function is given in the MDU functional specification and the ports and
+registers in the MDU interface.
+
+The chip team receives the views below, all made from the run 05 layout.
+
+========================================================  ===================================
+View                                                      Content
+========================================================  ===================================
+``mdu.gds``                                               layout, kit cells and macros merged
+``mdu.v``                                                 final netlist, scan chains included
+``mdu.lef``                                               abstract with pins and blockages
+``mdu.slow.lib``, ``mdu.typ.lib``, ``mdu.fast.lib``       timing model of one corner each
+``mdu.slow.spef``, ``mdu.typ.spef``, ``mdu.fast.spef``    parasitics of the routed wires
+``mdu.pins``                                              pin order by edge, layer and pitch
+``mdu.func.sdc``, ``mdu.shift.sdc``                       port budgets of each mode
+========================================================  ===================================
+
+2 Outline and abstract
+======================
+
+The die is 3,114.72 x 778.68 um, a 4:1 rectangle of 2,425,370 um2, and the core
+inside it is 3,094.56 x 756.00 um. The block fits the strip between the frame-store
+fetch unit on its north edge and the refinement stage on its south edge.
+
+``mdu.lef`` gives the size, the 303 signal pins with their antenna data, the two
+supply pins and one blockage on each of Metal1 to TopMetal1 that covers the whole
+die. The chip can therefore route over the block on TopMetal2 only. The layers are
+used as the table shows, with the routed signal wire of run 05.
+
+==========  ======================================  ===================
+Layer       Use in the block                        Signal wire (um)
+==========  ======================================  ===================
+Metal1      cell pins, supply rails                 0
+Metal2      signals, north and south pins           621,478
+Metal3      signals, west pins                      1,056,677
+Metal4      signals, SRAM supply pins               532,514
+Metal5      signals, supply straps over the SRAMs   1,058,505
+TopMetal1   supply straps, the block's supply pins  0
+TopMetal2   not used, reserved for the chip         0
+==========  ======================================  ===================
+
+3 Pins
+======
+
+``mdu.pins`` is the hand-off pin file, and the placement follows it exactly. The
+floorplan check of the run 05 placement found 303 pins written, none missing and
+none off its written edge, layer or position. Each pin is a 0.20 x 0.72 um shape at
+the die edge. Positions are pin centres in um from the die's lower-left corner,
+rising in x on the north and south edges and in y on the west edge. The groups are
+listed below.
+
+=================  =====  ======  ========  =====  ====  ======================================
+Group              Edge   Layer   First     Pitch  Pins  Order
+=================  =====  ======  ========  =====  ====  ======================================
+Pixel stream       north  Metal2  1,459.20  2.88   69    ``pix_valid``, ``pix_ready``,
+                                                         ``pix_last``, ``pix_kind[0:1]``,
+                                                         ``pix_data[0:63]``
+Descriptor         south  Metal2  1,433.28  1.92   130   ``desc_valid``, ``desc_ready``,
+                                                         ``desc_data[0:127]``
+Test               west   Metal3  300.09    2.52   18    ``scan_en``, ``test_mode``,
+                                                         ``scan_in[0:7]``, ``scan_out[0:7]``
+Clocks and resets  west   Metal3  360.15    5.04   4     ``fabric_rst_n``, ``fabric_clk``,
+                                                         ``core_rst_n``, ``core_clk``
+AHB-Lite           west   Metal3  390.39    2.52   82    ``ahb_hsel``, ``ahb_htrans[0:1]``,
+                                                         ``ahb_hwrite``, ``ahb_hsize[0:2]``,
+                                                         ``ahb_hready``, ``ahb_haddr[0:7]``,
+                                                         ``ahb_hwdata[0:31]``,
+                                                         ``ahb_hreadyout``, ``ahb_hresp``,
+                                                         ``ahb_hrdata[0:31]``
+=================  =====  ======  ========  =====  ====  ======================================
+
+The last pixel pin stands at x = 1,655.04 um, the last descriptor pin at 1,680.96 um
+and the last AHB-Lite pin at y = 594.51 um. Metal2 pins sit on the 0.48 um track
+grid and Metal3 pins on the 0.42 um grid offset by 0.21 um.
+
+``desc_data`` bits 20 to 31, 46, 47, 78, 79, 110 and 111 are reserved and always
+zero (the MDU functional specification, section 6). ``ahb_haddr[1:0]``,
+``ahb_hsize``, ``ahb_htrans[0]`` and ``ahb_hwdata[31:16]`` are not read (the MDU
+interface, section 2.3). These ports are connected as usual.
+
+4 Supply
+========
+
+The block has one supply, VDD and VSS, at 1.2 V nominal. The SRAMs' array supply is
+tied to VDD inside the block. The supply pins are the TopMetal1 straps of the
+block's grid, which run north to south over the full height, with VDD and VSS
+alternating 30 um apart. The table gives them as ``mdu.lef`` lists them.
+
+=====  ===============================  =====  =====  =============  ===========
+Net    Straps                           Width  Pitch  First centre   LEF shapes
+=====  ===============================  =====  =====  =============  ===========
+VDD    52 full height, 2 short pieces   4.0    60.0   x = 30.08      158
+VSS    51 full height                   4.0    60.0   x = 60.08      153
+=====  ===============================  =====  =====  =============  ===========
+
+Widths, pitches and positions are in um. Each full strap is listed as the strap and
+a 1.64 um stub at each die edge. The two short VDD pieces lie at x = 1,965 to
+1,969 um inside the SRAM array. Below TopMetal1 the grid has Metal1 rails along
+every cell row and Metal5 straps over the six SRAMs, which cross their Metal4 supply
+pins.
+
+The chip must feed the block from TopMetal2, with straps that cross the TopMetal1
+straps and TopVia2 cuts onto both nets. TopMetal2 carries nothing of the block.
+
+The sign-off of run 05 analysed the static drop with each rail fed as an ideal
+source over all of its pin shapes, VDD over its 158 and VSS over its 153. That
+stands for a feed along the whole length of every strap. On the sustained workload,
+at the typical corner and 101.4 mW, the drop was as follows.
+
+=====  ========  =======  ========================
+Rail   Drop (%)  mV       Worst point (um)
+=====  ========  =======  ========================
+VDD    0.074     0.889    2,799.36, 400.26
+VSS    0.061     0.737    16.56, 367.05
+=====  ========  =======  ========================
+
+The specification allows 3% on each rail. A chip feed with fewer points than the
+analysed one will drop more. The drop with the chip's real feed points was not
+analysed, and the drops of the block and of the chip's grid add.
+
+5 Clocks
+========
+
+``core_clk`` enters on the west edge at y = 375.27 um and ``fabric_clk`` at
+365.19 um. Inside, five strong buffers carry ``core_clk`` from its pin to the mean
+position of its registers, (1,609, 349) um, and the tree spreads from there into
+both wings. The engines' clock gate, with 4,682 registers behind it, stands at the
+trunk's end. ``fabric_clk`` has a tree of its own from its pin. The pins load the
+chip's tree with 52 fF (``core_clk``) and 10 fF (``fabric_clk``) in
+``mdu.slow.lib``.
+
+The insertion delay of each clock is given below by corner. The sign-off figure is
+the mean clock arrival at the port registers in run 05. The model figures are the
+earliest and latest clock tree path in the run 05 timing models at zero input slew.
+
+==============  ======  ==================  ===================
+Clock           Corner  Sign-off (ns)       Model (ns)
+==============  ======  ==================  ===================
+``core_clk``    slow    2.407               2.072 to 2.440
+``core_clk``    typ     1.533               1.350 to 1.574
+``core_clk``    fast    1.039               0.944 to 1.126
+``fabric_clk``  slow    0.871               0.806 to 0.827
+``fabric_clk``  typ     0.554               0.515 to 0.538
+``fabric_clk``  fast    0.377               0.357 to 0.372
+==============  ======  ==================  ===================
+
+The port registers of each clock are clocked close to their mean. The table gives
+the largest distance of a port register's clock arrival from the mean. Sign-off
+counts 405 ``core_clk`` and 76 ``fabric_clk`` port registers in functional mode, and
+14 and 2 in shift mode. The project's clock check of the same layout counts 414 and
+79 in functional mode and estimates its wires rather than extracting them, so its
+means are later (2.576 ns for ``core_clk`` at slow).
+
+==============  ======  ==============  ===============  ==============
+Clock           Corner  Sign-off, func  Sign-off, shift  Clock check
+==============  ======  ==============  ===============  ==============
+``core_clk``    slow    0.133           0.169            0.182
+``core_clk``    typ     0.061           0.140            0.156
+``core_clk``    fast    0.042           0.114            0.125
+``fabric_clk``  slow    0.011           0.008            0.008
+``fabric_clk``  typ     0.010           0.009            0.008
+``fabric_clk``  fast    0.006           0.006            0.007
+==============  ======  ==============  ===============  ==============
+
+Figures are in ns. The MDU design plan, section 3, sets a target of 0.300 ns. The
+largest, 0.169 ns, is the run's port skew figure. The clock slew at every register
+clock pin was at most 53.5 ps at the typical corner.
+
+``fabric_clk`` is asynchronous to ``core_clk``. Configuration and status cross
+between them by four-phase handshakes through two-stage synchronizers (the MDU
+interface, section 5). The chip has no timing relation to balance between the two
+clocks and must not relate them in its constraints.
+
+6 Resets
+========
+
+``core_rst_n`` and ``fabric_rst_n`` are active low. Each is asserted asynchronously
+and released by a two-stage synchronizer clocked by its own domain, so the release
+takes effect at the second edge of that clock after the pin rises. The clock must
+therefore run for the block to leave reset. The chip may assert and release either
+reset at any time and in any order, because each reset alone returns only its own
+domain to idle (the MDU interface, section 4). The table gives the ports during and
+after each reset.
+
+================  ======================================  ======================================
+Reset             While asserted                          After release
+================  ======================================  ======================================
+``core_rst_n``    ``pix_ready`` and ``desc_valid`` are    Words are accepted while ``pix_ready``
+                  low. Words and descriptors in flight    is high and dropped up to a header
+                  are lost, and the configuration sets    with ``first`` set. No picture starts
+                  are cleared.                            before a configuration set arrives.
+``fabric_rst_n``  No address phase is captured.           One more ERROR cycle follows, in which
+                  ``ahb_hreadyout`` is low and            an address phase is captured, and then
+                  ``ahb_hresp`` high.                     OKAY. Software registers are at their
+                                                          reset values, and the core keeps its
+                                                          configuration.
+================  ======================================  ======================================
+
+After a core reset the core asks for a configuration set. The fabric side answers
+with the last committed set if one was committed since the last fabric reset.
+Otherwise software must commit a set before the first picture can run. In test mode
+``test_mode`` bypasses both synchronizers, so the reset pins reach the flip-flops
+directly.
+
+7 Port timing and models
+========================
+
+The hand-off constraints ``mdu.func.sdc`` and ``mdu.shift.sdc`` give the budgets
+that the block was signed off with. They count from the clock edge at the block's
+registers and keep the clocks ideal. The budgets are listed below, with the output
+loads that were assumed. In the block's own analysis every input was driven by
+``sg13g2_buf_2``.
+
+===============  ============================  ===========  ========  ========  ======
+Interface        Ports                         Clock        In (ns)   Out (ns)  Load
+===============  ============================  ===========  ========  ========  ======
+Pixel stream     ``pix_*``                     core_clk     3.3       3.3       10 fF
+Descriptor       ``desc_*``                    core_clk     3.0       3.0       10 fF
+AHB-Lite         ``ahb_*``                     fabric_clk   5.5       5.5       20 fF
+Scan, shift      ``scan_in``, ``scan_out``     both         10.0      10.0      20 fF
+                 (chain 7 on ``fabric_clk``)
+===============  ============================  ===========  ========  ========  ======
+
+The figures are maximum delays outside the block. Every minimum delay is 0.0 ns, so
+for hold an input may change no earlier than the clock edge at the block's
+registers, and an output changes no earlier than that edge. The resets have no
+budget. A maximum delay of one period of their own clock bounds them inside the
+block, and their hold check is cut. In functional use ``scan_en``, ``test_mode`` and
+``scan_in`` are held low and ``scan_out`` is not timed.
+
+The chip times the block with the Liberty models, which carry the insertion delay of
+section 5. Each model holds one corner and must be read in a timing run of its own,
+since with several corners loaded a model can take another corner's clock-to-output
+delays and hide hold misses. Setup is checked with ``mdu.slow.lib`` and hold with
+``mdu.fast.lib``. The models were written without driving cells and with ideal input
+edges, so the chip adds its own drivers. They leave out the path exceptions that
+name an endpoint, so ``scan_out`` should stay untimed at the chip in functional use.
+The chip's tree must reach each clock pin of the block earlier than the chip's own
+registers by the model's insertion delay, so that the block's registers and the
+chip's are clocked together. The budgets above then hold as written, including the
+hold budget of 0.0 ns relative to the registers' clock.
+
+The models and the three SPEF views use the kit's nominal extraction rules at every
+corner. The sign-off of run 05 scaled wire capacitance by 1.12 at slow and 0.88 at
+fast. Its worst slacks by mode and corner are listed below.
+
+=====  ======  ==========  =========
+Mode   Corner  Setup (ns)  Hold (ns)
+=====  ======  ==========  =========
+func   slow    +0.576      +0.216
+func   typ     +2.286      +0.136
+func   fast    +2.962      +0.089
+shift  slow    +28.131     +0.285
+shift  typ     +28.726     +0.184
+shift  fast    +29.057     +0.104
+=====  ======  ==========  =========
+
+The worst functional hold path is a port path, ``pix_data[47]`` into the pixel
+register at the fast corner, so the minimum budget of 0.0 ns must be met at the
+chip.
+
+8 Test
+======
+
+Every flip-flop is a scan flip-flop. Eight chains run from ``scan_in[i]`` to
+``scan_out[i]``, each within one clock, so none needs a lockup latch. The chains of
+the run 05 placement are listed below, 7,242 flip-flops in all.
+
+=========  ==============  ===========
+Chains     Clock           Flip-flops
+=========  ==============  ===========
+0 to 6     ``core_clk``    1,016 each
+7          ``fabric_clk``  130
+=========  ==============  ===========
+
+The chains were stitched by location, and their order is that of ``mdu.v``. Shift
+runs at 25 MHz on both clocks with ``scan_en`` and ``test_mode`` high. In test mode
+every clock gate is open and the reset synchronizers are bypassed, so both resets
+must stay high while the chains shift. The scan ports take 10 ns of the 40 ns shift
+period. Sign-off timed the functional and shift modes only. Capture, with
+``test_mode`` high and ``scan_en`` low, is not timed as a mode of its own.
+
+The SRAMs' BIST ports are tied off inside their wrappers. ``A_BIST_EN`` and every
+other ``A_BIST_`` input are tied low, so the functional port always drives the
+macro. No BIST signal reaches a block pin, so the arrays have no test access beyond
+their functional use.
+
+9 Power
+=======
+
+Sign-off measured power on the testbench's sustained workload, six frame and six
+field macroblocks back to back in a run of 258,824 ns, in functional mode at the
+typical corner (1.20 V, 25 C). Activity annotated all 165,665 pins. It came from a
+run without cell delays, so glitch power is left out. The split is given below.
+
+=================  ==========  =================  ==========
+By kind            mW          By group           mW
+=================  ==========  =================  ==========
+Internal           76.16       Clock              31.20
+Switching          25.26       Sequential         52.19
+Leakage            0.012       Combinational      13.95
+\                              Macro              4.10
+Total              101.44      Total              101.44
+=================  ==========  =================  ==========
+
+The workload used 26,255 nJ. The macro figure rests on the kit's SRAM Liberty views.
+
+10 Not analysed
+===============
+
+Release 1.0 was not analysed for the static drop with the chip's real TopMetal2
+feed points, nor checked against the kit's density rules. The kit's extra DRC rules
+ran once on the run 05 layout, outside the sign-off run, and found no marker. DRC
+and LVS treat the SRAM macros as black boxes. The scan capture cycle is not timed
+as a mode of its own.
