@@ -46,6 +46,7 @@ check-cases: $(FLOW_DIR)/3_place.odb $(FLOW_DIR)/4_cts.odb
 	@tests/expect_fail.sh scan_flop_bypassed $(TEST_DIR)/case_scan_flop_bypassed.log \
 	    $(MAKE) -s scan-sim SCAN_NETLIST=$(TEST_DIR)/scan_bypassed.v
 	@$(MAKE) -s check-cases-bench
+	@$(MAKE) -s check-cases-power
 	@echo "cases: every check failed on its bad input"
 
 # Bad inputs of the bench
@@ -104,3 +105,33 @@ bench-random:
 	  done || failed=1; \
 	done; \
 	if [ $$failed -ne 0 ]; then echo "BENCH-RANDOM FAIL"; exit 1; fi; echo "BENCH-RANDOM PASS"
+
+# Enable counts of the register groups
+# The workload run of the bench again, with a second top that counts the
+# cycles in which each register group loads (tests/power/mdu_enable_duty.sv).
+# The counts set the clock-gating plan; doc/plan.rst gives them.
+.PHONY: power-profile
+power-profile:
+	@mkdir -p $(TEST_DIR)
+	$(SIM_RUN) -f tb/mdu_tb.f tests/power/mdu_enable_duty.sv --top mdu_tb --top mdu_enable_duty \
+	    --seed 1 +test=workload > $(TEST_DIR)/power_profile.log 2>&1 || { tail -5 $(TEST_DIR)/power_profile.log; exit 1; }
+	@test "$$(grep -c '^DUTY ' $(TEST_DIR)/power_profile.log)" -ge 20 || { echo "FAIL power-profile: no enable counts"; exit 1; }
+	@grep -q "^BENCH PASS" $(TEST_DIR)/power_profile.log || { echo "FAIL power-profile: the workload run failed"; exit 1; }
+	@grep "^DUTY " $(TEST_DIR)/power_profile.log
+
+# Power of the sign-off workload by kind, unit and register group, from the
+# instance table of the last whole sign-off run (or POWER_TABLE)
+POWER_TABLE ?= $(BUILD)/signoff/$(DESIGN_TOP)/power/instances.tsv
+.PHONY: power-breakdown
+power-breakdown: power-profile
+	@test -f $(POWER_TABLE) || { echo "FAIL power-breakdown: no $(POWER_TABLE); run the sign-off first"; exit 1; }
+	python3 scripts/power_breakdown.py $(POWER_TABLE) $(TEST_DIR)/power_profile.log
+
+# Bad instance tables of the power breakdown: one without the power column,
+# one with a flip-flop that belongs to no register group
+CASES_POWER := power_no_total power_flop_ungrouped
+.PHONY: check-cases-power
+check-cases-power:
+	@mkdir -p $(TEST_DIR)
+	@set -e; for c in $(CASES_POWER); do \
+	    tests/expect_fail.sh $$c $(TEST_DIR)/case_$$c.log python3 scripts/power_breakdown.py tests/cases/$$c.tsv; done
