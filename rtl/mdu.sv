@@ -224,6 +224,7 @@ module mdu #(
   mdu_ref_store u_ref_store (
     .clk            (core_clk),
     .rst_n          (core_reset_n),
+    .test_enable    (test_enable),
     .read           (ref_read),
     .read_set       (ref_read_set),
     .read_polarity  (ref_read_polarity),
@@ -242,6 +243,7 @@ module mdu #(
   mdu_cur_buffer u_cur_buffer (
     .clk           (core_clk),
     .rst_n         (core_reset_n),
+    .test_enable   (test_enable),
     .read          (cur_read),
     .read_address  (cur_read_address),
     .step          (cur_step),
@@ -276,6 +278,7 @@ module mdu #(
   logic       result_first;
   logic       result_last;
   logic       engine_clk;
+  logic       engine_enable;
 
   logic [ENGINES-1:0][63:0] engine_ref_word;
   logic [ENGINES-1:0][1:0]  engine_ref_index;
@@ -349,7 +352,8 @@ module mdu #(
     .result_dy         (result_dy),
     .result_first      (result_first),
     .result_last       (result_last),
-    .engine_clk        (engine_clk)
+    .engine_clk        (engine_clk),
+    .engine_enable     (engine_enable)
   );
 
   mdu_broadcast #(
@@ -379,7 +383,10 @@ module mdu #(
     .ENGINES (ENGINES)
   ) u_sad_array (
     .clk              (engine_clk),
+    .free_clk         (core_clk),
     .rst_n            (core_reset_n),
+    .test_enable      (test_enable),
+    .engine_enable    (engine_enable),
     .engine_ref_word  (engine_ref_word),
     .engine_ref_index (engine_ref_index),
     .engine_cur_word  (engine_cur_word),
@@ -450,6 +457,7 @@ module mdu #(
   mdu_mv_cost u_mv_cost (
     .clk                    (core_clk),
     .rst_n                  (core_reset_n),
+    .test_enable            (test_enable),
     .cand_valid             (cand_valid),
     .cand_first             (cand_first),
     .cand_last              (cand_last),
@@ -489,6 +497,7 @@ module mdu #(
   mdu_cost_select u_cost_select (
     .clk                 (core_clk),
     .rst_n               (core_reset_n),
+    .test_enable         (test_enable),
     .term_valid          (term_valid),
     .term_first          (term_first),
     .term_last           (term_last),
@@ -518,6 +527,7 @@ module mdu #(
   mdu_predictor u_predictor (
     .clk                    (core_clk),
     .rst_n                  (core_reset_n),
+    .test_enable            (test_enable),
     .mb_start               (mb_start),
     .mb_x                   (mb_x),
     .mb_y                   (mb_y),
@@ -556,6 +566,7 @@ module mdu #(
   mdu_decision u_decision (
     .clk                 (core_clk),
     .rst_n               (core_reset_n),
+    .test_enable         (test_enable),
     .mb_start            (mb_start),
     .mb_x                (mb_x),
     .mb_y                (mb_y),

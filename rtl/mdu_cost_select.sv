@@ -4,6 +4,7 @@
 module mdu_cost_select (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
 
   // priced candidate stream
   input  logic        term_valid,
@@ -62,8 +63,21 @@ module mdu_cost_select (
   assign replace_bottom = term_valid & ~term_field &
                           (term_first | below_best(term_sad_odd, term_bottom, best_bottom_cost));
 
+  // The bests can change only while a candidate is valid, in about a third
+  // of the cycles, so they stand behind one clock gate opened by term_valid.
+  // The replace conditions stay as the registers' enables: they come late in
+  // the cycle, from the cost adders, and a clock gate's enable is due earlier.
+  logic best_clk;
+
+  mdu_clock_gate u_best_gate (
+    .clk         (clk),
+    .enable      (term_valid),
+    .test_enable (test_enable),
+    .gated_clk   (best_clk)
+  );
+
   // Frame loop, the field loop on field pictures
-  always_ff @(posedge clk) begin
+  always_ff @(posedge best_clk) begin
     if (replace_frame) begin
       best_frame_cost     <= saturated_cost(term_sad_sum, term_frame);
       best_frame_dx       <= term_dx;
@@ -73,7 +87,7 @@ module mdu_cost_select (
   end
 
   // Top field loop
-  always_ff @(posedge clk) begin
+  always_ff @(posedge best_clk) begin
     if (replace_top) begin
       best_top_cost <= saturated_cost(term_sad_even, term_top);
       best_top_dx   <= term_dx;
@@ -82,7 +96,7 @@ module mdu_cost_select (
   end
 
   // Bottom field loop
-  always_ff @(posedge clk) begin
+  always_ff @(posedge best_clk) begin
     if (replace_bottom) begin
       best_bottom_cost <= saturated_cost(term_sad_odd, term_bottom);
       best_bottom_dx   <= term_dx;

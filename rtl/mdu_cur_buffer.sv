@@ -4,6 +4,7 @@
 module mdu_cur_buffer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
 
   // search reads
   input  logic        read,
@@ -33,12 +34,13 @@ module mdu_cur_buffer (
   end
 
   mdu_sram_64x64 u_bank (
-    .clk        (clk),
-    .enable     (read | write),
-    .write      (write),
-    .address    (write ? write_address : read_address),
-    .write_data (write_data),
-    .read_data  (read_data)
+    .clk         (clk),
+    .test_enable (test_enable),
+    .enable      (read | write),
+    .write       (write),
+    .address     (write ? write_address : read_address),
+    .write_data  (write_data),
+    .read_data   (read_data)
   );
 
   // word sequence of a pass row
@@ -47,22 +49,47 @@ module mdu_cur_buffer (
   // because the read register already holds half 1 when step 2 comes.
   always_ff @(posedge clk) begin
     case (step)
-      2'd0: begin
-        cur_word   <= read_data;
-        next_half0 <= read_data;
-      end
-      2'd1: begin
-        cur_word <= read_data;
-      end
-      2'd2: begin
-        cur_word  <= row_half0;
-        row_half0 <= next_half0;
-      end
-      default: begin
-        cur_word  <= row_half1;
-        row_half1 <= read_data;
-      end
+      2'd0, 2'd1: cur_word <= read_data;
+      2'd2:       cur_word <= row_half0;
+      default:    cur_word <= row_half1;
     endcase
+  end
+
+  // Each holding register loads in one step of four, behind a clock gate
+  // opened by that step.
+  logic [2:0] half_clk;
+
+  mdu_clock_gate u_next_half0_gate (
+    .clk         (clk),
+    .enable      (step == 2'd0),
+    .test_enable (test_enable),
+    .gated_clk   (half_clk[0])
+  );
+
+  mdu_clock_gate u_row_half0_gate (
+    .clk         (clk),
+    .enable      (step == 2'd2),
+    .test_enable (test_enable),
+    .gated_clk   (half_clk[1])
+  );
+
+  mdu_clock_gate u_row_half1_gate (
+    .clk         (clk),
+    .enable      (step == 2'd3),
+    .test_enable (test_enable),
+    .gated_clk   (half_clk[2])
+  );
+
+  always_ff @(posedge half_clk[0]) begin
+    next_half0 <= read_data;
+  end
+
+  always_ff @(posedge half_clk[1]) begin
+    row_half0 <= next_half0;
+  end
+
+  always_ff @(posedge half_clk[2]) begin
+    row_half1 <= read_data;
   end
 
 endmodule

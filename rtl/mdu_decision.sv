@@ -4,6 +4,7 @@
 module mdu_decision (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          test_enable,
 
   // macroblock start
   input  logic          mb_start,
@@ -78,10 +79,24 @@ module mdu_decision (
   logic [1:0] started_count;
   started_t   head;
 
-  always_ff @(posedge clk) begin
-    if (mb_start) begin
-      started[started_write] <= '{mb_x: mb_x, mb_y: mb_y, first: mb_first, set: mb_set};
+  // Each entry loads once a macroblock, behind a clock gate of its own.
+  for (genvar entry = 0; entry < 2; entry++) begin : g_started
+    logic started_clk;
+
+    mdu_clock_gate u_started_gate (
+      .clk         (clk),
+      .enable      (mb_start & (started_write == 1'(entry))),
+      .test_enable (test_enable),
+      .gated_clk   (started_clk)
+    );
+
+    started_t value;
+
+    always_ff @(posedge started_clk) begin
+      value <= '{mb_x: mb_x, mb_y: mb_y, first: mb_first, set: mb_set};
     end
+
+    assign started[entry] = value;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -162,10 +177,25 @@ module mdu_decision (
   assign load_assembled = output_free & (queue_count == 2'd0) & final_valid;
   assign queue_push     = final_valid & ~load_assembled;
 
-  always_ff @(posedge clk) begin
-    if (queue_push) begin
-      queue[queue_write] <= assembled;
+  // Each entry loads only when a descriptor waits for the output register,
+  // behind a clock gate of its own.
+  for (genvar entry = 0; entry < 2; entry++) begin : g_queue
+    logic queue_clk;
+
+    mdu_clock_gate u_queue_gate (
+      .clk         (clk),
+      .enable      (queue_push & (queue_write == 1'(entry))),
+      .test_enable (test_enable),
+      .gated_clk   (queue_clk)
+    );
+
+    descriptor_t value;
+
+    always_ff @(posedge queue_clk) begin
+      value <= assembled;
     end
+
+    assign queue[entry] = value;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -182,18 +212,29 @@ module mdu_decision (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      desc_valid        <= 1'b0;
-      output_descriptor <= '0;
+      desc_valid <= 1'b0;
     end else if (output_free) begin
-      if (load_queued) begin
-        desc_valid        <= 1'b1;
-        output_descriptor <= queue[queue_read];
-      end else if (load_assembled) begin
-        desc_valid        <= 1'b1;
-        output_descriptor <= assembled;
-      end else begin
-        desc_valid <= 1'b0;
-      end
+      desc_valid <= load_queued | load_assembled;
+    end
+  end
+
+  // The output register loads once a macroblock, behind a clock gate.
+  logic output_clk;
+
+  mdu_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (load_queued | load_assembled),
+    .test_enable (test_enable),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      output_descriptor <= '0;
+    end else if (load_queued) begin
+      output_descriptor <= queue[queue_read];
+    end else begin
+      output_descriptor <= assembled;
     end
   end
 

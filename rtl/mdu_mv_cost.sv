@@ -4,6 +4,7 @@
 module mdu_mv_cost (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               test_enable,
 
   // candidate stream
   input  logic               cand_valid,
@@ -122,7 +123,19 @@ module mdu_mv_cost (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Each stage's registers are read only while the stage is valid, so each
+  // stage has a clock gate opened by the valid bit in front of it: the
+  // candidates flow in about a third of the cycles.
+  logic distance_clk;
+
+  mdu_clock_gate u_distance_gate (
+    .clk         (clk),
+    .enable      (cand_valid),
+    .test_enable (test_enable),
+    .gated_clk   (distance_clk)
+  );
+
+  always_ff @(posedge distance_clk) begin
     distance_first    <= cand_first;
     distance_last     <= cand_last;
     distance_set      <= cand_set;
@@ -166,7 +179,16 @@ module mdu_mv_cost (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic bits_clk;
+
+  mdu_clock_gate u_bits_gate (
+    .clk         (clk),
+    .enable      (distance_valid),
+    .test_enable (test_enable),
+    .gated_clk   (bits_clk)
+  );
+
+  always_ff @(posedge bits_clk) begin
     bits_first    <= distance_first;
     bits_last     <= distance_last;
     bits_set      <= distance_set;
@@ -197,7 +219,16 @@ module mdu_mv_cost (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic term_clk;
+
+  mdu_clock_gate u_term_gate (
+    .clk         (clk),
+    .enable      (bits_valid),
+    .test_enable (test_enable),
+    .gated_clk   (term_clk)
+  );
+
+  always_ff @(posedge term_clk) begin
     term_first    <= bits_first;
     term_last     <= bits_last;
     term_field    <= bits_field;

@@ -4,6 +4,7 @@
 module mdu_predictor (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              test_enable,
 
   // macroblock start
   input  logic              mb_start,
@@ -264,19 +265,30 @@ module mdu_predictor (
   // Macroblock start
   // ---------------------------------------------------------------------------
 
+  // The predictor works once a macroblock. Each of its register groups
+  // loads in one cycle of about 3,000 and has a clock gate of its own, opened
+  // only by the group's load condition (all groups together: 0.3% of the
+  // cycles of the bench's workload run).
   logic [5:0] current_x;
   logic [5:0] current_y;
   logic       current_set;
   logic [5:0] previous_x;
   logic [3:0] step;
 
-  always_ff @(posedge clk) begin
-    if (mb_start) begin
-      current_x   <= mb_x;
-      current_y   <= mb_y;
-      current_set <= mb_set;
-      previous_x  <= current_x;
-    end
+  logic start_clk;
+
+  mdu_clock_gate u_start_gate (
+    .clk         (clk),
+    .enable      (mb_start),
+    .test_enable (test_enable),
+    .gated_clk   (start_clk)
+  );
+
+  always_ff @(posedge start_clk) begin
+    current_x   <= mb_x;
+    current_y   <= mb_y;
+    current_set <= mb_set;
+    previous_x  <= current_x;
   end
 
   // step 0 reads A, step 1 reads B, steps 2 and 3 form them
@@ -312,22 +324,29 @@ module mdu_predictor (
   assign current_height  = current_set ? cfg_height1 : cfg_height0;
   assign last_column     = ({1'b0, current_x} + 7'd1) == current_width;
 
-  always_ff @(posedge clk) begin
-    if (step[0]) begin
-      field_picture   <= current_type != 2'd0;
-      current_bottom  <= current_type == 2'd2;
-      refdist         <= current_refdist;
-      above_available <= current_y != 6'd0;
-      left_position   <= current_x != 6'd0;
-      b_address       <= last_column ? current_x - 6'd1 : current_x + 6'd1;
-      b_from_winner   <= (current_y != 6'd0) && (current_width == 7'd2) && (current_x == 6'd0);
-      lower_x         <= saturate(-15'sd60 - $signed({3'd0, current_x, 6'd0}));
-      upper_x         <= saturate($signed({2'd0, current_width, 6'd0}) -
-                                  $signed({3'd0, current_x, 6'd0}) - 15'sd4);
-      lower_y         <= saturate(-15'sd60 - $signed({3'd0, current_y, 6'd0}));
-      upper_y         <= saturate($signed({3'd0, current_height, 6'd0}) -
-                                  $signed({3'd0, current_y, 6'd0}) - 15'sd4);
-    end
+  logic position_clk;
+
+  mdu_clock_gate u_position_gate (
+    .clk         (clk),
+    .enable      (step[0]),
+    .test_enable (test_enable),
+    .gated_clk   (position_clk)
+  );
+
+  always_ff @(posedge position_clk) begin
+    field_picture   <= current_type != 2'd0;
+    current_bottom  <= current_type == 2'd2;
+    refdist         <= current_refdist;
+    above_available <= current_y != 6'd0;
+    left_position   <= current_x != 6'd0;
+    b_address       <= last_column ? current_x - 6'd1 : current_x + 6'd1;
+    b_from_winner   <= (current_y != 6'd0) && (current_width == 7'd2) && (current_x == 6'd0);
+    lower_x         <= saturate(-15'sd60 - $signed({3'd0, current_x, 6'd0}));
+    upper_x         <= saturate($signed({2'd0, current_width, 6'd0}) -
+                                $signed({3'd0, current_x, 6'd0}) - 15'sd4);
+    lower_y         <= saturate(-15'sd60 - $signed({3'd0, current_y, 6'd0}));
+    upper_y         <= saturate($signed({3'd0, current_height, 6'd0}) -
+                                $signed({3'd0, current_y, 6'd0}) - 15'sd4);
   end
 
   // ---------------------------------------------------------------------------
@@ -354,12 +373,13 @@ module mdu_predictor (
   assign bank_address = bank_write ? previous_x : (read_a ? current_x : b_address);
 
   mdu_sram_64x64 u_neighbor_bank (
-    .clk        (clk),
-    .enable     (read_a | read_b | bank_write),
-    .write      (bank_write),
-    .address    (bank_address),
-    .write_data (bank_write_data),
-    .read_data  (bank_read_data)
+    .clk         (clk),
+    .test_enable (test_enable),
+    .enable      (read_a | read_b | bank_write),
+    .write       (bank_write),
+    .address     (bank_address),
+    .write_data  (bank_write_data),
+    .read_data   (bank_read_data)
   );
 
   assign bank_entry = winner_t'(bank_read_data[$bits(winner_t)-1:0]);
@@ -374,17 +394,33 @@ module mdu_predictor (
 
   assign above_formed = form_neighbour(bank_entry, field_picture, current_bottom, refdist);
 
-  always_ff @(posedge clk) begin
-    if (step[2]) begin
-      neighbour_a <= above_formed;
-    end
+  logic neighbour_a_clk;
+
+  mdu_clock_gate u_neighbour_a_gate (
+    .clk         (clk),
+    .enable      (step[2]),
+    .test_enable (test_enable),
+    .gated_clk   (neighbour_a_clk)
+  );
+
+  always_ff @(posedge neighbour_a_clk) begin
+    neighbour_a <= above_formed;
   end
 
   // with a width of 2, B of column 0 is the previous macroblock, not yet written
-  always_ff @(posedge clk) begin
+  logic neighbour_b_clk;
+
+  mdu_clock_gate u_neighbour_b_gate (
+    .clk         (clk),
+    .enable      (step[3] | (start & b_from_winner & has_winner)),
+    .test_enable (test_enable),
+    .gated_clk   (neighbour_b_clk)
+  );
+
+  always_ff @(posedge neighbour_b_clk) begin
     if (step[3]) begin
       neighbour_b <= above_formed;
-    end else if (start & b_from_winner & has_winner) begin
+    end else begin
       neighbour_b <= winner_formed;
     end
   end
@@ -464,12 +500,19 @@ module mdu_predictor (
 
   assign winner_formed = form_neighbour(winner_entry, field_picture, current_bottom, refdist);
 
-  always_ff @(posedge clk) begin
-    if (start) begin
-      neighbour_c        <= (left_position & has_winner) ? winner_formed : '0;
-      left_available     <= left_position & has_winner;
-      stage1_field_coded <= winner_field_coded;
-    end
+  logic stage1_clk;
+
+  mdu_clock_gate u_stage1_gate (
+    .clk         (clk),
+    .enable      (start),
+    .test_enable (test_enable),
+    .gated_clk   (stage1_clk)
+  );
+
+  always_ff @(posedge stage1_clk) begin
+    neighbour_c        <= (left_position & has_winner) ? winner_formed : '0;
+    left_available     <= left_position & has_winner;
+    stage1_field_coded <= winner_field_coded;
   end
 
   // The bests hold until the next macroblock's first candidate, after the
@@ -485,28 +528,35 @@ module mdu_predictor (
   vector_t [2:0] stage2_channel;
   logic          stage2_opposite_dominant;
 
-  always_ff @(posedge clk) begin
-    if (stage1_valid) begin
-      for (int index = 0; index < 3; index++) begin
-        stage2_channel[index].x <= pull_back(above_available ?
-                                             median(neighbour_a.channel[index].x,
-                                                    neighbour_b.channel[index].x,
-                                                    neighbour_c.channel[index].x) :
-                                             neighbour_c.channel[index].x,
-                                             lower_x, upper_x);
-        stage2_channel[index].y <= pull_back(above_available ?
-                                             median(neighbour_a.channel[index].y,
-                                                    neighbour_b.channel[index].y,
-                                                    neighbour_c.channel[index].y) :
-                                             neighbour_c.channel[index].y,
-                                             lower_y, upper_y);
-      end
-      stage2_opposite_dominant <= above_available ?
-                                  ((neighbour_a.opposite & neighbour_b.opposite) |
-                                   (neighbour_a.opposite & neighbour_c.opposite) |
-                                   (neighbour_b.opposite & neighbour_c.opposite)) :
-                                  neighbour_c.opposite;
+  logic stage2_clk;
+
+  mdu_clock_gate u_stage2_gate (
+    .clk         (clk),
+    .enable      (stage1_valid),
+    .test_enable (test_enable),
+    .gated_clk   (stage2_clk)
+  );
+
+  always_ff @(posedge stage2_clk) begin
+    for (int index = 0; index < 3; index++) begin
+      stage2_channel[index].x <= pull_back(above_available ?
+                                           median(neighbour_a.channel[index].x,
+                                                  neighbour_b.channel[index].x,
+                                                  neighbour_c.channel[index].x) :
+                                           neighbour_c.channel[index].x,
+                                           lower_x, upper_x);
+      stage2_channel[index].y <= pull_back(above_available ?
+                                           median(neighbour_a.channel[index].y,
+                                                  neighbour_b.channel[index].y,
+                                                  neighbour_c.channel[index].y) :
+                                           neighbour_c.channel[index].y,
+                                           lower_y, upper_y);
     end
+    stage2_opposite_dominant <= above_available ?
+                                ((neighbour_a.opposite & neighbour_b.opposite) |
+                                 (neighbour_a.opposite & neighbour_c.opposite) |
+                                 (neighbour_b.opposite & neighbour_c.opposite)) :
+                                neighbour_c.opposite;
   end
 
   // ---------------------------------------------------------------------------
@@ -519,15 +569,22 @@ module mdu_predictor (
   logic [10:0]   stage3_spread_a [2];
   logic [10:0]   stage3_spread_c [2];
 
-  always_ff @(posedge clk) begin
-    if (stage2_valid) begin
-      stage3_channel           <= stage2_channel;
-      stage3_opposite_dominant <= stage2_opposite_dominant;
-      stage3_hybrid            <= field_picture & above_available & left_available;
-      for (int index = 0; index < 2; index++) begin
-        stage3_spread_a[index] <= spread(stage2_channel[index], neighbour_a.channel[index]);
-        stage3_spread_c[index] <= spread(stage2_channel[index], neighbour_c.channel[index]);
-      end
+  logic stage3_clk;
+
+  mdu_clock_gate u_stage3_gate (
+    .clk         (clk),
+    .enable      (stage2_valid),
+    .test_enable (test_enable),
+    .gated_clk   (stage3_clk)
+  );
+
+  always_ff @(posedge stage3_clk) begin
+    stage3_channel           <= stage2_channel;
+    stage3_opposite_dominant <= stage2_opposite_dominant;
+    stage3_hybrid            <= field_picture & above_available & left_available;
+    for (int index = 0; index < 2; index++) begin
+      stage3_spread_a[index] <= spread(stage2_channel[index], neighbour_a.channel[index]);
+      stage3_spread_c[index] <= spread(stage2_channel[index], neighbour_c.channel[index]);
     end
   end
 
@@ -537,20 +594,27 @@ module mdu_predictor (
 
   vector_t [2:0] predictor;
 
-  always_ff @(posedge clk) begin
-    if (stage3_valid) begin
-      for (int index = 0; index < 2; index++) begin
-        if (stage3_hybrid &&
-            ((stage3_spread_a[index] > 11'd32) || (stage3_spread_c[index] > 11'd32))) begin
-          predictor[index] <= (stage3_spread_a[index] <= stage3_spread_c[index]) ?
-                              neighbour_a.channel[index] : neighbour_c.channel[index];
-        end else begin
-          predictor[index] <= stage3_channel[index];
-        end
+  logic predictor_clk;
+
+  mdu_clock_gate u_predictor_gate (
+    .clk         (clk),
+    .enable      (stage3_valid),
+    .test_enable (test_enable),
+    .gated_clk   (predictor_clk)
+  );
+
+  always_ff @(posedge predictor_clk) begin
+    for (int index = 0; index < 2; index++) begin
+      if (stage3_hybrid &&
+          ((stage3_spread_a[index] > 11'd32) || (stage3_spread_c[index] > 11'd32))) begin
+        predictor[index] <= (stage3_spread_a[index] <= stage3_spread_c[index]) ?
+                            neighbour_a.channel[index] : neighbour_c.channel[index];
+      end else begin
+        predictor[index] <= stage3_channel[index];
       end
-      predictor[2]           <= stage3_channel[2];
-      pred_opposite_dominant <= stage3_opposite_dominant;
     end
+    predictor[2]           <= stage3_channel[2];
+    pred_opposite_dominant <= stage3_opposite_dominant;
   end
 
   // Cycles from the final-best register to this load, 0 without a winner

@@ -4,6 +4,7 @@
 module mdu_ref_store (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
 
   // search reads
   input  logic        read,
@@ -57,39 +58,43 @@ module mdu_ref_store (
   end
 
   mdu_sram_256x64 u_bank_top0 (
-    .clk        (clk),
-    .enable     (bank_read[0] | bank_write[0]),
-    .write      (bank_write[0]),
-    .address    (bank_write[0] ? write_address : read_address),
-    .write_data (write_data),
-    .read_data  (bank_data[0])
+    .clk         (clk),
+    .test_enable (test_enable),
+    .enable      (bank_read[0] | bank_write[0]),
+    .write       (bank_write[0]),
+    .address     (bank_write[0] ? write_address : read_address),
+    .write_data  (write_data),
+    .read_data   (bank_data[0])
   );
 
   mdu_sram_256x64 u_bank_top1 (
-    .clk        (clk),
-    .enable     (bank_read[1] | bank_write[1]),
-    .write      (bank_write[1]),
-    .address    (bank_write[1] ? write_address : read_address),
-    .write_data (write_data),
-    .read_data  (bank_data[1])
+    .clk         (clk),
+    .test_enable (test_enable),
+    .enable      (bank_read[1] | bank_write[1]),
+    .write       (bank_write[1]),
+    .address     (bank_write[1] ? write_address : read_address),
+    .write_data  (write_data),
+    .read_data   (bank_data[1])
   );
 
   mdu_sram_256x64 u_bank_bot0 (
-    .clk        (clk),
-    .enable     (bank_read[2] | bank_write[2]),
-    .write      (bank_write[2]),
-    .address    (bank_write[2] ? write_address : read_address),
-    .write_data (write_data),
-    .read_data  (bank_data[2])
+    .clk         (clk),
+    .test_enable (test_enable),
+    .enable      (bank_read[2] | bank_write[2]),
+    .write       (bank_write[2]),
+    .address     (bank_write[2] ? write_address : read_address),
+    .write_data  (write_data),
+    .read_data   (bank_data[2])
   );
 
   mdu_sram_256x64 u_bank_bot1 (
-    .clk        (clk),
-    .enable     (bank_read[3] | bank_write[3]),
-    .write      (bank_write[3]),
-    .address    (bank_write[3] ? write_address : read_address),
-    .write_data (write_data),
-    .read_data  (bank_data[3])
+    .clk         (clk),
+    .test_enable (test_enable),
+    .enable      (bank_read[3] | bank_write[3]),
+    .write       (bank_write[3]),
+    .address     (bank_write[3] ? write_address : read_address),
+    .write_data  (write_data),
+    .read_data   (bank_data[3])
   );
 
   // bank of the data in the read registers, two cycles after the read

@@ -4,8 +4,11 @@
 module mdu_sad_array #(
   parameter int ENGINES = 12
 ) (
-  input  logic                     clk,
+  input  logic                     clk,            // engine clock
+  input  logic                     free_clk,       // core clock ahead of the engine gate
   input  logic                     rst_n,
+  input  logic                     test_enable,
+  input  logic                     engine_enable,  // the engine gate's enable, for a check
 
   // broadcast
   input  logic [ENGINES-1:0][63:0] engine_ref_word,
@@ -77,19 +80,22 @@ module mdu_sad_array #(
     mdu_sad_engine #(
       .OFFSET (engine)
     ) u_engine (
-      .clk       (clk),
-      .rst_n     (rst_n),
-      .ref_word  (engine_ref_word[engine]),
-      .ref_index (engine_ref_index[engine]),
-      .cur_word  (engine_cur_word[engine]),
-      .add       (engine_add[engine]),
-      .half      (engine_half[engine]),
-      .lower     (engine_lower[engine]),
-      .odd       (engine_odd[engine]),
-      .unload    (engine_unload[engine]),
-      .shift     ((engine < WING) ? shift_west : shift_east),
-      .chain_in  (chain_end[engine]),
-      .chain_out (chain[engine])
+      .clk           (clk),
+      .free_clk      (free_clk),
+      .rst_n         (rst_n),
+      .test_enable   (test_enable),
+      .engine_enable (engine_enable),
+      .ref_word    (engine_ref_word[engine]),
+      .ref_index   (engine_ref_index[engine]),
+      .cur_word    (engine_cur_word[engine]),
+      .add         (engine_add[engine]),
+      .half        (engine_half[engine]),
+      .lower       (engine_lower[engine]),
+      .odd         (engine_odd[engine]),
+      .unload      (engine_unload[engine]),
+      .shift       ((engine < WING) ? shift_west : shift_east),
+      .chain_in    (chain_end[engine]),
+      .chain_out   (chain[engine])
     );
   end
 
@@ -107,16 +113,24 @@ module mdu_sad_array #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (result_start) begin
-      tag_set      <= result_set;
-      tag_field    <= result_field;
-      tag_polarity <= result_polarity;
-      tag_dx       <= result_dx;
-      tag_dy       <= result_dy;
-      tag_first    <= result_first;
-      tag_last     <= result_last;
-    end
+  // The pass's tag loads once a pass, behind a clock gate of its own.
+  logic tag_clk;
+
+  mdu_clock_gate u_tag_gate (
+    .clk         (free_clk),
+    .enable      (result_start),
+    .test_enable (test_enable),
+    .gated_clk   (tag_clk)
+  );
+
+  always_ff @(posedge tag_clk) begin
+    tag_set      <= result_set;
+    tag_field    <= result_field;
+    tag_polarity <= result_polarity;
+    tag_dx       <= result_dx;
+    tag_dy       <= result_dy;
+    tag_first    <= result_first;
+    tag_last     <= result_last;
   end
 
   assign unload_east = (unload_count >= 5'(ENGINES));
@@ -136,7 +150,19 @@ module mdu_sad_array #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The candidate's fields are read only while cand_valid is high, which
+  // follows unloading by one cycle; their clock gate opens only while the
+  // wings unload, in about a third of the cycles.
+  logic cand_clk;
+
+  mdu_clock_gate u_cand_gate (
+    .clk         (free_clk),
+    .enable      (unloading),
+    .test_enable (test_enable),
+    .gated_clk   (cand_clk)
+  );
+
+  always_ff @(posedge cand_clk) begin
     cand_set      <= tag_set;
     cand_field    <= tag_field;
     cand_polarity <= tag_polarity;
@@ -148,6 +174,14 @@ module mdu_sad_array #(
     end else begin
       cand_sad_even[14:0] <= chain[0][14:0];
       cand_sad_odd[14:0]  <= chain[0][29:15];
+    end
+  end
+
+  // The tag and candidate gates take the free clock, like the engines' sum
+  // and chain gates, and must open only while the engine gate is open.
+  always_ff @(posedge free_clk) begin
+    if (rst_n) begin
+      assert ((~engine_enable & (unloading | result_start)) !== 1'b1);
     end
   end
 

@@ -4,8 +4,11 @@
 module mdu_sad_engine #(
   parameter int OFFSET = 0
 ) (
-  input  logic        clk,
+  input  logic        clk,            // engine clock, behind the engine gate
+  input  logic        free_clk,       // core clock ahead of the engine gate
   input  logic        rst_n,
+  input  logic        test_enable,
+  input  logic        engine_enable,  // the engine gate's enable, for a check
 
   // broadcast
   input  logic [63:0] ref_word,
@@ -112,29 +115,53 @@ module mdu_sad_engine #(
 
   // accumulators: upper even, upper odd, lower even, lower odd
   // An unload hands the sums to the result chain and restarts them, and the
-  // first add of the next pass can fall into the same cycle.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int index = 0; index < 4; index++) begin
-        sum[index] <= 15'd0;
-      end
-    end else begin
-      for (int index = 0; index < 4; index++) begin
-        if (accumulate[index]) begin
-          sum[index] <= (restart ? 15'd0 : sum[index]) + {4'b0, row_sum};
-        end else if (restart) begin
-          sum[index] <= 15'd0;
-        end
+  // first add of the next pass can fall into the same cycle. Each sum has a
+  // clock gate of its own, open only when it adds or restarts: a sum adds in
+  // about a quarter of the engine's cycles (workload run of the bench), and
+  // a clocked register that holds costs about as much as one that changes.
+  logic [3:0] sum_clk;
+
+  for (genvar index = 0; index < 4; index++) begin : g_sum
+    mdu_clock_gate u_sum_gate (
+      .clk         (free_clk),
+      .enable      (accumulate[index] | restart),
+      .test_enable (test_enable),
+      .gated_clk   (sum_clk[index])
+    );
+
+    logic [14:0] accumulator;
+
+    always_ff @(posedge sum_clk[index] or negedge rst_n) begin
+      if (!rst_n) begin
+        accumulator <= 15'd0;
+      end else if (accumulate[index]) begin
+        accumulator <= (restart ? 15'd0 : accumulator) + {4'b0, row_sum};
+      end else begin
+        accumulator <= 15'd0;
       end
     end
+
+    assign sum[index] = accumulator;
   end
 
   // result chain: upper slot toward the centre, then lower slot
-  always_ff @(posedge clk) begin
+  // The chain moves in about a fifth of the engine's cycles: once when the
+  // sums are handed over, and while the wing unloads. Its clock gate opens
+  // only then.
+  logic chain_clk;
+
+  mdu_clock_gate u_chain_gate (
+    .clk         (free_clk),
+    .enable      (restart | shift),
+    .test_enable (test_enable),
+    .gated_clk   (chain_clk)
+  );
+
+  always_ff @(posedge chain_clk) begin
     if (restart) begin
       chain_out  <= {sum[1], sum[0]};
       lower_slot <= {sum[3], sum[2]};
-    end else if (shift) begin
+    end else begin
       chain_out  <= lower_slot;
       lower_slot <= chain_in;
     end
@@ -143,6 +170,17 @@ module mdu_sad_engine #(
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert ((restart & shift) !== 1'b1);
+    end
+  end
+
+  // The gates of the sums and the chain take the free clock, so their
+  // registers stand no deeper in the clock tree than the engine's others.
+  // They must then open only while the engine gate is open, as they would
+  // behind it. The engine gate stays open until the last candidate of a pass
+  // has left the head register, by which time every such enable is low.
+  always_ff @(posedge free_clk) begin
+    if (rst_n) begin
+      assert ((~engine_enable & (|accumulate | restart | shift)) !== 1'b1);
     end
   end
 

@@ -73,8 +73,9 @@ module mdu_search_ctrl #(
   output logic       result_first,
   output logic       result_last,
 
-  // engine clock
-  output logic       engine_clk
+  // engine clock and its enable
+  output logic       engine_clk,
+  output logic       engine_enable
 );
 
   // The west wing's engines hand a pass's sums to the result chain 12
@@ -140,7 +141,6 @@ module mdu_search_ctrl #(
 
   // engine clock
   logic [5:0] engine_tail;
-  logic       engine_enable;
 
   // pass position
   assign row_end      = pass_active & (row == 5'd16) & (word == 2'd3);

@@ -3,6 +3,7 @@
 // -----------------------------------------------------------------------------
 module mdu_sram_64x64 (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        enable,
   input  logic        write,
   input  logic [5:0]  address,
@@ -33,9 +34,24 @@ module mdu_sram_64x64 (
     .A_BIST_BM   (64'd0)
   );
 
-  // The macro holds its output between reads, so the read register loads
-  // every cycle and no enable mux follows the macro's slow output.
+  // The macro holds its output between reads, so no enable mux follows its
+  // slow output. The read register loads only in the cycle after a read,
+  // behind a clock gate, and holds the same word as the macro between reads.
+  logic reading;
+  logic read_clk;
+
   always_ff @(posedge clk) begin
+    reading <= enable & ~write;
+  end
+
+  mdu_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (reading),
+    .test_enable (test_enable),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     read_data <= macro_dout;
   end
 
