@@ -83,12 +83,31 @@ detailed_placement
 # behind it. Built in one call,
 # the gated trees were left out of the balance and the engines' registers
 # were clocked 1.8 ns after the rest. Leaves keep to the fan-out limit of 8.
-set gated_roots {}
+# A gate behind another gate needs its own tree standing before the tree of
+# the gate in front of it is built, so the gates are taken level by level,
+# the deepest first. Today every gate takes a free clock (level 0): the
+# engines' sum, chain and candidate gates sit ahead of the engine gate, which
+# kept them one gate shallower, and the mean clock arrival at the port
+# registers 0.46 ns earlier at the slow corner, than behind it.
+proc gate_level {inst} {
+    set level 0
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set front [$driver getInst]
+        if {![string match sg13g2_slgcp_* [[$front getMaster] getName]]} break
+        incr level
+        set net [[$front findITerm CLK] getNet]
+    }
+    return $level
+}
+set gated_levels {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
         set gated [[$inst findITerm GCLK] getNet]
         if {$gated ne "NULL"} {
-            lappend gated_roots [$gated getName]
+            dict lappend gated_levels [gate_level $inst] [$gated getName]
         }
     }
 }
@@ -97,15 +116,72 @@ foreach inst [$block getInsts] {
 # that sign-off allows at the typical corner. The skew limit holds the
 # builder's reserve for routing (about 0.1 ns) and the tree's own.
 set tree_options {-sink_clustering_size 8 -sink_clustering_max_diameter 60
-    -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -max_skew 0.15 -max_sink_slew 0.15}
-clock_tree_synthesis -clk_nets $gated_roots {*}$tree_options
+    -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+    -max_skew 0.15 -max_sink_slew 0.15}
+foreach level [lsort -integer -decreasing [dict keys $gated_levels]] {
+    puts "clock gates at level $level: [llength [dict get $gated_levels $level]]"
+    clock_tree_synthesis -clk_nets [dict get $gated_levels $level] {*}$tree_options
+}
 clock_tree_synthesis -clk_nets [list [$trunk_net getName] [[[$block findBTerm fabric_clk] getNet] getName]] {*}$tree_options
 
+# Leaf drivers sized to their load
+# The tree builder drives every sink cluster from its strongest buffer.
+# Eight clock pins within 60 um need far less: the sign-off power table of
+# the first 1.1 layout gave 1,501 leaf buffers of size 16, about 9 uW each
+# in internal power alone, 14 mW in all. Each leaf that drives only
+# register or clock-gate clock pins gets the smallest buffer that keeps its
+# edge: size 4 for a cluster of up to 120 um of half-perimeter, size 8
+# beyond. All leaves slow alike by some tens of picoseconds, so the balance
+# holds; the bank twins below copy the leaves as they then are.
+set leaf_cells [dict create]
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} continue
+    if {[[$inst getMaster] getName] ne "sg13g2_buf_16"} continue
+    set net [[$inst findITerm X] getNet]
+    set clock_pins 0
+    set other 0
+    set box [odb::Rect]
+    $box mergeInit
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set master [[[$iterm getInst] getMaster] getName]
+        if {[string match sg13g2_sdf* $master] || [string match sg13g2_slgcp_* $master]} {
+            incr clock_pins
+            lassign [$iterm getAvgXY] found x y
+            $box merge [odb::Rect "" $x $y $x $y]
+        } else {
+            incr other
+        }
+    }
+    if {$other > 0 || $clock_pins == 0} continue
+    set span [expr {double([$box dx] + [$box dy]) / $dbu}]
+    set cell [expr {$span <= 120.0 ? "sg13g2_buf_4" : "sg13g2_buf_8"}]
+    replace_cell $inst $cell
+    dict incr leaf_cells $cell
+}
+puts "leaf drivers resized: $leaf_cells"
+
 # Bank clocks on the register tree
-# Each bank gets a twin of the leaf buffer that clocks its own read
-# register, fed from the same net and placed at the bank's clock pin, so the
-# bank and its register are clocked alike and the leaf keeps its load. The
-# twin goes under a branch that still has room within the fanout limit of 8.
+# Each bank gets a twin of a leaf buffer that clocks its wrapper's
+# registers on the free clock (the read-gate flag and the gate itself), fed
+# from the same net and placed at the bank's clock pin, so the bank and its
+# wrapper are clocked alike and the leaf keeps its load. The read register,
+# behind the wrapper's read gate, is clocked later, which the bank's long
+# access time covers. The twin goes under a branch that still has room
+# within the fanout limit of 8.
+proc behind_gate {net} {
+    # true when the clock net is fed, through buffers, by a clock gate
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { return 0 }
+        set cell [$driver getInst]
+        set master [[$cell getMaster] getName]
+        if {[string match sg13g2_slgcp_* $master]} { return 1 }
+        if {[$cell findITerm A] eq "NULL"} { return 0 }
+        set net [[$cell findITerm A] getNet]
+    }
+    return 0
+}
 proc sink_count {net} {
     set count 0
     foreach iterm [$net getITerms] {
@@ -121,6 +197,9 @@ foreach {inst old} $bank_clocks {
     set leaf_buffer "NULL"
     foreach other [$block getInsts] {
         if {![string match $prefix* [$other getName]] || [$other findITerm CLK] eq "NULL"} continue
+        # the read register stands behind the wrapper's read gate; the bank
+        # takes the free clock of the wrapper's other registers
+        if {[behind_gate [[$other findITerm CLK] getNet]]} continue
         set driver [[[$other findITerm CLK] getNet] getFirstOutput]
         if {$driver eq "NULL"} continue
         if {[sink_count [[[$driver getInst] findITerm A] getNet]] < 8} {
