@@ -11,8 +11,9 @@ MDU design plan
 
 The MDU is one flat hard block in IHP SG13G2 that makes the integer motion search
 and the frame or field decision for an SD interlaced encoder. It runs at 135 MHz,
-five times the 27 MHz video clock, holds six single-port SRAM macros and 37,103
-standard cells in its frozen netlist, and sits in a 4:1 strip between the frame-store fetch unit
+five times the 27 MHz video clock, holds six single-port SRAM macros and 33,558
+standard cells in the synthesized netlist of release 1.1 (37,103 at the RTL freeze
+of release 1.0, from which the outline was derived), and sits in a 4:1 strip between the frame-store fetch unit
 (north) and the quarter-pel refinement stage (south). Its function is given in the
 MDU functional specification and its ports and registers in the MDU interface.
 
@@ -57,16 +58,20 @@ clocked by its own domain. ``test_mode`` bypasses both synchronizers, so the tes
 controls the resets directly during scan.
 
 The engines' clock is gated while no pass runs, and the configuration sets and the
-AHB register file are clocked through gates that open only on a write. All gates
-are the kit's scan clock gate, held open by ``test_mode`` or ``scan_en``.
+AHB register file are clocked through gates that open only on a write. Since
+release 1.1, every register group that holds its value has a gate of its own next
+to it (section 10): 97 gates in all. All gates are the kit's scan clock gate, held
+open by ``test_mode`` or ``scan_en``.
 
 ``core_clk`` enters on the west edge. A trunk of strong buffers carries it to the
 centre of its registers, about 1,000 um in, and the tree spreads from there into
 both wings. The engine clock gate stands at the trunk's end, so that its tree of
-about 4,700 registers starts from the same point. The gated trees are built before
-the trunk's tree, which then balances each gate by the delay behind it. Each bank's
-clock pin hangs on a copy of the leaf buffer that clocks its read register, so a
-bank and its read register are clocked alike. A register on a port path must stand
+about 3,200 registers starts from the same point. The gated trees are built before
+the trunk's tree, which then balances each gate by the delay behind it, and each
+leaf buffer is then sized to the clock pins it drives. Each bank's clock pin hangs
+on a copy of a leaf buffer that clocks its wrapper's free registers, so a bank and
+its wrapper are clocked alike; the read register behind the wrapper's read gate is
+clocked later, which the bank's access time covers. A register on a port path must stand
 within 300 ps of its clock's mean arrival (500 ps for a bank), and every register
 clock pin must see an edge of at most 150 ps at the typical corner.
 
@@ -266,3 +271,74 @@ chain 7 holds every ``fabric_clk`` flip-flop. Chains are stitched by location af
 the first global placement, and a scan-shift simulation flushes every chain. No chain
 changes clock, so none needs a lockup latch. Shift-mode hold across the gated and
 free branches of the tree is met at sign-off.
+
+10 Power and clock gating
+=========================
+
+Release 1.0 drew 101.4 mW on the locked workload at the typical corner (sign-off
+power check of run 05). ``make power-breakdown`` splits the check's instance table
+by kind, by unit and by register group, beside the share of cycles in which each
+group loads on the bench's workload run (``make power-profile``, which counts each
+group's enable). The 1.0 table by kind:
+
+==========================  ======  =======  ======
+Kind                        Cells   mW       Share
+==========================  ======  =======  ======
+Flip-flops                  7,242   52.19    51.5%
+Clock buffers               1,726   31.18    30.7%
+Logic gates                 30,839  10.34    10.2%
+Banks                       6       4.10     4.0%
+Buffers and delay cells     5,803   3.61     3.6%
+Clock gates                 9       0.02     0.0%
+==========================  ======  =======  ======
+
+A flip-flop that is clocked and holds its value draws about 5 uW, nearly as much
+as one that changes (about 9 uW), and one behind a closed gate a fraction of a
+microwatt. Release 1.0 had one gate over the engines and broadcast, which is open
+in 98% of the cycles, and every other register that holds did so through a
+recirculating multiplexer on a running clock. The plan gates each group that holds
+with the design's scan-aware clock gate, placed next to its registers and opened
+only by the group's own load condition, and drops the multiplexer. A gate's enable
+is a register or a short decode of registers, so the gating check at the gate's
+clock pin has most of the cycle. The best registers are the exception: their
+replace conditions come late from the cost adders, so one gate opened by
+``term_valid`` stands in front of them and the conditions stay as enables. The
+engines' sum and chain gates take the core clock ahead of the engine gate, so that
+their registers stand no deeper in the tree; assertions check that their enables
+are low whenever the engine gate is closed.
+
+The expected saving of a group is its flip-flops' power less about 0.3 uW each,
+times the share of cycles in which it does not load. The table gives 1.0's power of
+each group, the load share, the expected saving and the saving measured on the first
+1.1 layout that met timing (sign-off power and timing run before closure).
+
+================================  =====  ========  ======  ========  ========
+Register group                    Flops  1.0 mW    Loads   Expected  Measured
+================================  =====  ========  ======  ========  ========
+Engine accumulators (48 gates)    720    4.02      23.1%   2.92      2.23
+Engine result chains (12 gates)   720    4.28      18.8%   3.30      3.10
+Array tag and candidate (2)       67     0.41      34.6%   0.26      0.22
+Predictor (8 gates)               506    2.58      0.3%    2.42      2.45
+Predictor bank read register (1)  41     0.22      0.03%   0.21      0.20
+Decision started entries (2)      30     0.16      0.03%   0.15      0.15
+Decision descriptor queue (2)     220    1.28      0.0%    1.21      1.27
+Decision output register (1)      110    0.57      0.03%   0.53      0.57
+Vector-cost pipeline (3)          324    1.95      34.6%   1.21      1.05
+Best registers (1)                88     0.46      34.6%   0.28      0.30
+Current row registers (3)         192    1.10      25.0%   0.78      0.54
+Current bank read register (1)    64     0.53      46.2%   0.28      0.10
+Reference bank registers (4)      256    1.44      23.8%   1.04      0.82
+**All 88 gates**                  3,338  19.00             14.60     13.00
+================================  =====  ========  ======  ========  ========
+
+The row registers, adder tree and broadcast of the engines (3,168 flip-flops,
+28 mW) change in most cycles and stay on the engine gate alone. The loader's pixel
+registers are port registers and stay ungated.
+
+The first 1.1 layout also showed where the clock buffers' power went: the tree
+builder drives every sink cluster from a size-16 buffer, and 1,501 of them drew
+14 mW of internal power alone. Each leaf buffer that drives only clock pins is now
+sized to its load (size 4, or size 8 for a cluster wider than 120 um), which cut
+the clock buffers from 28.9 to 14.3 mW with the balance intact. The goal of 1.1 is
+86 mW at most on the locked workload at the typical corner, a goal of the project's
+sign-off configuration; runs/07 gives the figure of the release.
