@@ -94,6 +94,15 @@ reason = "status words held in the core domain while the status request is high;
 extra_rules = false
 
 # =============================================================================
+# Goals of the project
+# =============================================================================
+# Release 1.1: the sustained workload at most 15% below release 1.0's
+# 101.4 mW at the typical corner (run 05)
+[[goal]]
+figure = "power_mw"
+max = 86
+
+# =============================================================================
 # Planted faults for the project's own checks
 # =============================================================================
 [[fault]]
