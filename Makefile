@@ -51,7 +51,7 @@ include tests/scan/scan.mk
 
 FLOW_LIB := flow/setup.tcl flow/scan.tcl
 
-.PHONY: drc-extra report-paths-signoff all ci synth floorplan pdn place cts grt route eco gds views image placement-image ci-flow signoff check-flow check-floorplan check-clock check-views check-views-case report-paths scan-sim-final equiv early clean FORCE
+.PHONY: drc-extra report-paths-signoff report-insertion report-insertion-signoff all ci synth floorplan pdn place cts grt route eco gds views image placement-image ci-flow signoff check-flow check-floorplan check-clock check-views check-views-case report-paths scan-sim-final equiv early clean FORCE
 all: gds views image
 
 # Content stamps
@@ -247,6 +247,22 @@ SIGNOFF_SPEF := $(BUILD)/signoff/$(DESIGN_TOP)/parasitics/slow_1p08V_125C.spef
 report-paths-signoff: $(FLOW_DIR)/7_eco.odb
 	@test -f $(SIGNOFF_SPEF) || { echo "FAIL report-paths-signoff: no $(SIGNOFF_SPEF); run the sign-off first"; exit 1; }
 	$(MAKE) report-paths PATHS_SPEF=$(SIGNOFF_SPEF)
+
+# Core clock insertion delay by part of the tree: trunk, branches, gates and
+# leaves, by corner, on the final layout or on the tree of INSERTION_STAGE
+INSERTION_STAGE    ?= 7_eco
+INSERTION_SPEF_DIR ?=
+INSERTION_LOG      := $(FLOW_DIR)/insertion_$(INSERTION_STAGE).log
+report-insertion: $(FLOW_DIR)/$(INSERTION_STAGE).odb
+	STAGE_IN=$< INSERTION_SPEF_DIR=$(INSERTION_SPEF_DIR) $(LAYOUT_RUN) scripts/report_insertion.tcl > $(INSERTION_LOG) 2>&1 \
+	    || { grep FAIL $(INSERTION_LOG) || tail -20 $(INSERTION_LOG); exit 1; }
+	@grep -E "^(parasitics|group|all|ports|west|east|insertion)" $(INSERTION_LOG)
+
+# The same on the three corners' parasitics of the last sign-off run
+SIGNOFF_PARASITICS ?= $(BUILD)/signoff/$(DESIGN_TOP)/parasitics
+report-insertion-signoff: $(FLOW_DIR)/7_eco.odb
+	@test -d $(SIGNOFF_PARASITICS) || { echo "FAIL report-insertion-signoff: no $(SIGNOFF_PARASITICS); run the sign-off first"; exit 1; }
+	$(MAKE) report-insertion INSERTION_STAGE=7_eco INSERTION_SPEF_DIR=$(SIGNOFF_PARASITICS)
 
 # The kit's extra DRC rules, once on a closed layout
 # A copy of the sign-off configuration with the extra rules on, run for
