@@ -30,6 +30,7 @@ CASES_SDC       := unconstrained unmatched
 CASES_FLOORPLAN := cell_in_halo chain_broken die_tall gap_filled layers_high macro_moved \
                    macro_turned outline_tall pin_moved pins_swapped supply_top_metal2
 CASES_CLOCK     := port_register_late
+CASES_INSERTION := register_off_trunk
 
 .PHONY: check-cases
 check-cases: $(FLOW_DIR)/3_place.odb $(FLOW_DIR)/4_cts.odb
@@ -42,6 +43,8 @@ check-cases: $(FLOW_DIR)/3_place.odb $(FLOW_DIR)/4_cts.odb
 	    CHECK_CASE=tests/cases/$$c.tcl tests/expect_fail.sh $$c $(TEST_DIR)/case_$$c.log $(MAKE) -s check-floorplan; done
 	@set -e; for c in $(CASES_CLOCK); do \
 	    CHECK_CASE=tests/cases/$$c.tcl tests/expect_fail.sh $$c $(TEST_DIR)/case_$$c.log $(MAKE) -s check-clock CLOCK_STAGE=4_cts; done
+	@set -e; for c in $(CASES_INSERTION); do \
+	    CHECK_CASE=tests/cases/$$c.tcl tests/expect_fail.sh $$c $(TEST_DIR)/case_$$c.log $(MAKE) -s report-insertion INSERTION_STAGE=4_cts; done
 	@tclsh tests/cases/scan_flop_bypassed.tcl $(FLOW_DIR)/3_place.v $(TEST_DIR)/scan_bypassed.v
 	@tests/expect_fail.sh scan_flop_bypassed $(TEST_DIR)/case_scan_flop_bypassed.log \
 	    $(MAKE) -s scan-sim SCAN_NETLIST=$(TEST_DIR)/scan_bypassed.v

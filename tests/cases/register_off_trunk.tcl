@@ -1,0 +1,12 @@
+# -----------------------------------------------------------------------------
+# register_off_trunk.tcl : a descriptor register clocked straight from the pin
+# -----------------------------------------------------------------------------
+# Its clock path has no trunk, so the insertion report must fail on it.
+set block  [ord::get_db_block]
+set victim [$block findInst {u_decision.output_descriptor[14]$_DFFE_PP0P_}]
+if {$victim eq "NULL"} {
+    error "case: the descriptor register is not in this layout"
+}
+set clock_pin [$victim findITerm CLK]
+$clock_pin disconnect
+$clock_pin connect [[$block findBTerm core_clk] getNet]
