@@ -63,12 +63,9 @@ proc set_wire_values {} {
 
 # Routing layers
 # Signals and clocks keep to Metal1 to Metal5. TopMetal1 carries the grid
-# and TopMetal2 is the chip's. The clock nets above the leaves keep to
-# Metal4 and Metal5, whose resistance is under half of Metal3's. The tree
-# builder prices these nets on the layers that they may take, and with
-# Metal3 among them it gave the long branches into the wings more levels.
+# and TopMetal2 is the chip's.
 proc set_layers {} {
-    set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
+    set_routing_layers -signal Metal2-Metal5 -clock Metal3-Metal5
 }
 
 # Written pin order
