@@ -258,10 +258,13 @@ report-insertion: $(FLOW_DIR)/$(INSERTION_STAGE).odb
 	    || { grep FAIL $(INSERTION_LOG) || tail -20 $(INSERTION_LOG); exit 1; }
 	@grep -E "^(parasitics|group|all|ports|west|east|insertion)" $(INSERTION_LOG)
 
-# The same on the three corners' parasitics of the last sign-off run
+# The same on the three corners' parasitics of the last sign-off run. A
+# layout rebuilt after that run no longer matches them.
 SIGNOFF_PARASITICS ?= $(BUILD)/signoff/$(DESIGN_TOP)/parasitics
 report-insertion-signoff: $(FLOW_DIR)/7_eco.odb
 	@test -d $(SIGNOFF_PARASITICS) || { echo "FAIL report-insertion-signoff: no $(SIGNOFF_PARASITICS); run the sign-off first"; exit 1; }
+	@for spef in $(SIGNOFF_PARASITICS)/*.spef; do test $$spef -nt $(FLOW_DIR)/$(DESIGN_TOP).final.def \
+	    || { echo "FAIL report-insertion-signoff: $$spef is older than the layout; run the sign-off again"; exit 1; }; done
 	$(MAKE) report-insertion INSERTION_STAGE=7_eco INSERTION_SPEF_DIR=$(SIGNOFF_PARASITICS)
 
 # The kit's extra DRC rules, once on a closed layout
