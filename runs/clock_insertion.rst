@@ -33,9 +33,9 @@ Leaf        1       0.150 (0.142 + 0.008)     0.096   0.066
 Sum                 2.407                     1.533   1.039
 ==========  ======  ========================  ======  ======
 
-Two thirds of the flip-flops sit behind the engine clock gate, which costs them
-0.204 ns at the slow corner. The groups that the port budgets and the wings
-concern come out alike, as the table below shows.
+Two thirds of the flip-flops sit behind a clock gate, nearly all of them behind the
+engine gate, which costs them 0.204 ns at the slow corner. The groups that the port
+budgets and the wings concern come out alike, as the table below shows.
 
 =======================  =========  ======  ======  ======  ===============
 Group                    Registers  Slow    Typ     Fast    Branch levels
@@ -106,23 +106,25 @@ current-macroblock bank in the middle of the top row: the loader's word register
 and the current buffer's registers in the pocket that this shorter bank leaves
 below the north channel, and the bank's read registers in the middle channel. The
 branch nets that reach them cross the top bank row, which blocks Metal4, so they
-run through the 60 um column gaps, and kept off Metal3 they took long detours. The setting also changed the timing-driven placement, whose virtual
-tree is priced the same way: the placed wire length rose by 2.4% and the routed one
-by 6%.
+run through the 60 um column gaps, and kept off Metal3 they took long detours.
+The setting also changed the timing-driven placement, whose virtual tree is priced
+the same way: the placed wire length rose by 2.4% and the routed one by 6%.
 
 3 Outcome
 =========
 
 The trial does not help, and commit b8f891f takes it back. Insertion fell by
 0.151 ns at the slow corner (6%), 0.097 ns at typical and 0.072 ns at fast, but the
-middle channel's clock nets were left to detours, the skew doubled and setup
-failed. The baseline layout rebuilt after it is the same to the byte.
+clock nets around the current-macroblock bank were left to detours, the skew
+doubled and setup failed. The baseline layout rebuilt after it is the same to the
+byte.
 
 The clock nets that cross the top bank row are the tree's weak point: leaves above
 and below the current-macroblock bank hang on branches from the other side of it,
 which the router has to lead through the column gaps. Any change to the branches or
-the trunk moves these nets and should be judged on them first. The trunk, the second part, is the next candidate: five stages over
-1,617 um where a line of fewer stages with its first buffer at the pin would do.
+the trunk moves these nets and should be judged on them first. The trunk, the
+second part, is the next candidate: its five stages take 0.82 ns over 1,617 um, the
+first of them 0.13 ns late from the pin's driver.
 
 Only the timing group of sign-off ran for either layout. Its sdc check fails on the
 limits of the capture mode, which has no constraints yet ("[[timing.clock]]

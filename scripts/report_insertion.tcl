@@ -147,7 +147,9 @@ proc clock_path {iterm} {
         } else {
             set part branches
         }
-        set stages [linsert $stages 0 [list $name $part "$name/[[$input getMTerm] getName]" "$name/[[$driver getMTerm] getName]"]]
+        set input_pin  "$name/[[$input getMTerm] getName]"
+        set output_pin "$name/[[$driver getMTerm] getName]"
+        set stages [linsert $stages 0 [list $name $part $input_pin $output_pin]]
         set net [$input getNet]
         set first 0
     }
@@ -281,7 +283,8 @@ dict for {group members} $groups {
             foreach part $parts {
                 lassign [dict get $sums $part] levels cell wire
                 lassign [dict get $split $part] add_levels add_cell add_wire
-                dict set sums $part [list [expr {$levels + $add_levels}] [expr {$cell + $add_cell}] [expr {$wire + $add_wire}]]
+                dict set sums $part [list [expr {$levels + $add_levels}] \
+                    [expr {$cell + $add_cell}] [expr {$wire + $add_wire}]]
                 if {$add_levels || $add_wire != 0.0} {
                     dict set seen $part 1
                 }
