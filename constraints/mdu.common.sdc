@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# mdu.common.sdc : drivers, loads, derates, resets and crossings
+# mdu.common.sdc : drivers, loads, derates and the budgets' reference
 # -----------------------------------------------------------------------------
 
 # Drivers and loads
@@ -18,21 +18,3 @@ set_timing_derate -late  1.05 -net_delay
 source /opt/signoff/sdc.tcl
 set core_side   [at_mean_arrival core_clk]
 set fabric_side [at_mean_arrival fabric_clk]
-
-# Resets
-# Both resets are asserted asynchronously and released through a synchronizer
-# in their own domain, so they carry a bound in place of a port budget and have
-# no hold check.
-set_max_delay -ignore_clock_latency -from [get_ports core_rst_n]   $core_period
-set_false_path -hold                -from [get_ports core_rst_n]
-set_max_delay -ignore_clock_latency -from [get_ports fabric_rst_n] $fabric_period
-set_false_path -hold                -from [get_ports fabric_rst_n]
-
-# Clock-domain crossings
-# Configuration and status cross by a four-phase handshake through two-stage
-# synchronizers. The held words must settle within one period of the receiving
-# clock, well before the synchronized request enables their capture.
-set_max_delay -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]   $core_period
-set_false_path -hold                -from [get_clocks fabric_clk] -to [get_clocks core_clk]
-set_max_delay -ignore_clock_latency -from [get_clocks core_clk]   -to [get_clocks fabric_clk] $fabric_period
-set_false_path -hold                -from [get_clocks core_clk]   -to [get_clocks fabric_clk]

@@ -24,6 +24,7 @@ set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports {scan_in[*]}]
 
 source [file join [file dirname [info script]] mdu.common.sdc]
+source [file join [file dirname [info script]] mdu.async.sdc]
 
 # Pixel stream, core_clk
 set pixel_inputs [get_ports {pix_valid pix_data[*] pix_kind[*] pix_last}]

@@ -26,6 +26,7 @@ foreach port {pix_valid pix_data[*] pix_kind[*] pix_last desc_ready ahb_hsel ahb
 }
 
 source [file join [file dirname [info script]] mdu.common.sdc]
+source [file join [file dirname [info script]] mdu.async.sdc]
 
 # Scan inputs and outputs, one chain per bit, chain 7 on fabric_clk
 set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
