@@ -21,6 +21,20 @@ sdc  = ["constraints/mdu.func.sdc"]
 name = "shift"
 sdc  = ["constraints/mdu.shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc  = ["constraints/mdu.capture.sdc"]
+
+# =============================================================================
+# Tester timing in capture
+# =============================================================================
+# One timing set of the tester for every port, that of the scan ports in shift
+[[timing.port]]
+name      = "*"
+modes     = ["capture"]
+input_ns  = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
 # =============================================================================
 # Macros
 # =============================================================================
@@ -70,7 +84,7 @@ reason = "asynchronous resets released through their own two-stage synchronizers
 scheme = "synchroniser"
 from   = ["u_config_cdc.request", "u_config_cdc.acknowledge", "u_config_cdc.need",
           "u_config_cdc.status_request", "u_config_cdc.status_acknowledge"]
-modes  = ["func"]
+modes  = ["func", "capture"]
 reason = "four-phase handshake bits of the configuration and status transfers, each into a two-stage synchronizer of the receiving clock"
 
 [[crossing]]
@@ -86,6 +100,21 @@ from   = ["u_config_cdc.status_holding"]
 to     = ["u_config_cdc.status_error", "u_config_cdc.status_picture", "u_config_cdc.status_taken"]
 modes  = ["func"]
 reason = "status words held in the core domain while the status request is high; the fabric captures them through a clock gate enabled by the synchronized status request"
+
+# In capture test_mode bypasses the reset synchronizers and holds every clock
+# gate open, so the resets reach the flip-flops directly and no gate qualifies
+# the held words
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "fabric_rst_n"]
+modes  = ["capture"]
+reason = "the reset synchronizers are bypassed in test mode; the tester drives each reset against its own clock, and the capture constraints time its release at every flip-flop by recovery and removal"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_config_cdc.holding", "u_config_cdc.status_holding"]
+modes  = ["capture"]
+reason = "the tester pulses core_clk and fabric_clk in separate capture cycles, so a held word is still while the other clock captures it; the capture constraints time these paths over one period for setup and hold"
 
 # =============================================================================
 # Decks
