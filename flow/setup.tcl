@@ -116,6 +116,14 @@ proc read_shift_mode {} {
     set_propagated_clock [all_clocks]
 }
 
+# Capture mode beside them, at the fast corner, so that hold repair also sees
+# the reset releases that test_mode passes straight to the flip-flops
+proc read_capture_mode {} {
+    read_sdc -mode capture $::env(SDC_CAPTURE)
+    define_scene capture_fast -mode capture -liberty [list $::env(STDCELL_FAST_LIB) {*}$::env(MACRO_FAST_LIBS)]
+    set_propagated_clock [all_clocks]
+}
+
 # Open a stage after the clock tree, with the functional constraints on the
 # propagated tree
 proc load_clocked_stage {from} {
@@ -125,6 +133,7 @@ proc load_clocked_stage {from} {
     set ::clock_tree_built 1
     read_constraints
     read_shift_mode
+    read_capture_mode
 }
 
 # Slack of a stage, and its worst setup and hold paths

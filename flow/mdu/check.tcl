@@ -40,6 +40,8 @@ foreach query {get_ports get_pins get_cells get_nets get_clocks} {
 read_sdc -mode func $::env(SDC_FUNC)
 read_sdc -mode shift $::env(SDC_SHIFT)
 define_scene shift_slow -mode shift -liberty [list $::env(STDCELL_SLOW_LIB) {*}$::env(MACRO_SLOW_LIBS)]
+read_sdc -mode capture $::env(SDC_CAPTURE)
+define_scene capture_slow -mode capture -liberty [list $::env(STDCELL_SLOW_LIB) {*}$::env(MACRO_SLOW_LIBS)]
 foreach query {get_ports get_pins get_cells get_nets get_clocks} {
     rename $query {}
     rename matched_$query $query
@@ -49,12 +51,13 @@ foreach miss $unmatched {
 }
 puts "check constraints: [llength $unmatched] queries match nothing"
 
-# Unconstrained endpoints, clocks and delays, in both modes
-# The resets are asynchronous and carry a set_max_delay in place of an input
-# delay, so check_setup lists them, and only them, as inputs without one.
+# Unconstrained endpoints, clocks and delays, in every mode
+# In func and shift the resets are asynchronous and carry a set_max_delay in
+# place of an input delay, so check_setup lists them, and only them, as inputs
+# without one.
 set asynchronous_inputs {core_rst_n fabric_rst_n}
 estimate_parasitics -placement
-foreach mode {func shift} {
+foreach mode {func shift capture} {
     set_mode $mode
     set report $flow_dir/check_setup.$mode.rpt
     check_setup -verbose > $report

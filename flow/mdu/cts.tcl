@@ -231,6 +231,7 @@ detailed_placement
 set ::clock_tree_built 1
 read_constraints
 read_shift_mode
+read_capture_mode
 
 # Repair
 # The hold margin covers the banks' inputs, whose hold the slow tree at the
