@@ -118,11 +118,13 @@ gds: $(GDS_OUT)
 # Hand-off views
 # One folder holds them all: the merged GDS, the final netlist with its scan
 # chains, the abstract, the written pin order, each mode's hand-off
-# constraints, and a timing model and SPEF for each corner.
+# constraints (functional, scan shift and scan capture), and a timing model
+# and SPEF for each corner.
 VIEW_DIR   := $(BUILD)/views
 VIEW_FILES := $(foreach corner,slow fast typ,$(VIEW_DIR)/$(DESIGN_TOP).$(corner).lib) \
               $(VIEW_DIR)/$(DESIGN_TOP).gds $(VIEW_DIR)/$(DESIGN_TOP).v $(VIEW_DIR)/$(DESIGN_TOP).pins \
-              $(VIEW_DIR)/$(DESIGN_TOP).func.sdc $(VIEW_DIR)/$(DESIGN_TOP).shift.sdc
+              $(VIEW_DIR)/$(DESIGN_TOP).func.sdc $(VIEW_DIR)/$(DESIGN_TOP).shift.sdc \
+              $(VIEW_DIR)/$(DESIGN_TOP).capture.sdc
 
 $(VIEW_DIR)/$(DESIGN_TOP).%.lib: $(FLOW_DIR)/7_eco.odb flow/mdu/views.tcl
 	@mkdir -p $(VIEW_DIR)
@@ -158,7 +160,7 @@ check-views: views
 # Each case spoils one view in a copy of the folder whose other views are
 # links, after the real views have passed.
 VIEW_CASES := view_pin_renamed:$(DESIGN_TOP).fast.lib view_pins_swapped:$(DESIGN_TOP).lef \
-              view_budget_removed:$(DESIGN_TOP).func.sdc
+              view_budget_removed:$(DESIGN_TOP).func.sdc view_removal_unchecked:$(DESIGN_TOP).capture.sdc
 check-views-case: check-views
 	@set -e; for pair in $(VIEW_CASES); do \
 	    name=$${pair%%:*}; view=$${pair#*:}; folder=$(BUILD)/tests/bad_views_$$name; \

@@ -186,11 +186,22 @@ foreach {port value} $::env(HANDOFF_CASES) {
 # Every input is a clock, held by case analysis, a reset bound by a maximum
 # delay with no hold check, or has a budget for both setup and hold. Every
 # output has both budgets. Every input has a driver and every output a load.
+# A reset timed against its clock has both budgets and keeps its removal
+# check, so no exception may start from it.
 set resets $::env(HANDOFF_RESETS)
+set reset_timing $::env(HANDOFF_RESET_TIMING)
+judge [expr {$reset_timing in {bounded clocked}}] "resets taken as '$reset_timing', bounded or clocked"
 foreach reset $resets {
-    judge [expr {[has set_max_delay $reset] && [has set_false_path $reset]}] \
-        "reset $reset bounded by a maximum delay and free of hold"
+    if {$reset_timing eq "clocked"} {
+        judge [expr {[has set_input_delay $reset max] && [has set_input_delay $reset min] &&
+                     ![has set_max_delay $reset] && ![has set_false_path $reset]}] \
+            "reset $reset timed against its clock by recovery and removal"
+    } else {
+        judge [expr {[has set_max_delay $reset] && [has set_false_path $reset]}] \
+            "reset $reset bounded by a maximum delay and free of hold"
+    }
 }
+set bounded_resets [expr {$reset_timing eq "clocked" ? {} : $resets}]
 
 set open_inputs {}
 set undriven {}
@@ -201,7 +212,7 @@ foreach port [all_inputs] {
     if {![has set_driving_cell $name]} {
         lappend undriven $name
     }
-    if {$name in $clock_ports || [has set_case_analysis $name] || $name in $resets} {
+    if {$name in $clock_ports || [has set_case_analysis $name] || $name in $bounded_resets} {
         continue
     }
     if {![has set_input_delay $name max] || ![has set_input_delay $name min]} {
@@ -230,8 +241,8 @@ judge [expr {![llength $unloaded]}] "$outputs outputs, [llength $unloaded] witho
 # =============================================================================
 # Timing setup
 # =============================================================================
-# The resets carry a maximum delay in place of an input delay, so they alone
-# may be listed as inputs without one.
+# Bounded resets carry a maximum delay in place of an input delay, so they
+# alone may be listed as inputs without one.
 sta::redirect_string_begin
 set stopped [catch {check_setup -verbose} message]
 set said [sta::redirect_string_end]
@@ -244,7 +255,7 @@ foreach line [split $said \n] {
         if {![string match "*input ports missing set_input_delay*" $line]} {
             lappend faults $line
         }
-    } elseif {[string match "*input ports missing set_input_delay*" $heading] && [string trim $line] ni [concat $resets {""}]} {
+    } elseif {[string match "*input ports missing set_input_delay*" $heading] && [string trim $line] ni [concat $bounded_resets {""}]} {
         lappend faults "input without delay: [string trim $line]"
     }
 }

@@ -42,7 +42,13 @@ TOLERANCE = 0.01
 
 # Test controls held by case analysis in each mode
 MODE_CASES = {"func": {"scan_en": "0", "test_mode": "0"},
-              "shift": {"scan_en": "1", "test_mode": "1"}}
+              "shift": {"scan_en": "1", "test_mode": "1"},
+              "capture": {"scan_en": "0", "test_mode": "1"}}
+
+# The resets are bounded as asynchronous inputs where their synchronizers
+# work, and timed against their own clock in capture, where the tester drives
+# them past the bypassed synchronizers
+RESET_TIMING = {"func": "bounded", "shift": "bounded", "capture": "clocked"}
 
 # Cell pins that drive a net, and the one-input cells a chain may pass
 OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "L_HI", "L_LO"}
@@ -394,11 +400,12 @@ for mode in modes:
     judge(exceptions > 0 and not bare, f"{mode} constraints: {exceptions} exceptions, {len(bare)} without a reason"
           + sample(bare))
     cases = MODE_CASES.get(mode)
-    judge(cases is not None, f"{mode} constraints: test controls of the mode known")
+    judge(cases is not None and mode in RESET_TIMING, f"{mode} constraints: test controls and reset timing of the mode known")
 
     environment = dict(os.environ, DESIGN_TOP=design, HANDOFF_MODE=mode, HANDOFF_SDC=path,
                        HANDOFF_NETLIST=f"{view_dir}/{design}.v", HANDOFF_LIBS=" ".join(libraries),
-                       HANDOFF_RESETS=" ".join(resets), HANDOFF_CLOCKS=" ".join(clocks),
+                       HANDOFF_RESETS=" ".join(resets), HANDOFF_RESET_TIMING=RESET_TIMING.get(mode, ""),
+                       HANDOFF_CLOCKS=" ".join(clocks),
                        HANDOFF_CASES=" ".join(f"{port} {value}" for port, value in (cases or {}).items()))
     command = os.environ.get("STA", "sta").split() + ["-no_init", "-no_splash", "-exit",
                                                       os.path.join(script_dir, "check_handoff_sdc.tcl")]
