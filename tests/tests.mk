@@ -27,6 +27,7 @@ xcheck: $(TEST_DIR)/xcheck.f
 # the check it names must then fail. A case that passes its check fails here.
 CASES_FLOW      := macro_off_grid macro_overlap supply_open grid_cut
 CASES_SDC       := unconstrained unmatched
+CASES_CAPTURE   := reset_untimed
 CASES_FLOORPLAN := cell_in_halo chain_broken die_tall gap_filled layers_high macro_moved \
                    macro_turned outline_tall pin_moved pins_swapped supply_top_metal2
 CASES_CLOCK     := port_register_late
@@ -39,6 +40,8 @@ check-cases: $(FLOW_DIR)/3_place.odb $(FLOW_DIR)/4_cts.odb
 	    CHECK_CASE=tests/cases/$$c.tcl tests/expect_fail.sh $$c $(TEST_DIR)/case_$$c.log $(MAKE) -s check-flow; done
 	@set -e; for c in $(CASES_SDC); do \
 	    tests/expect_fail.sh $$c $(TEST_DIR)/case_$$c.log $(MAKE) -s check-flow SDC_FUNC=tests/cases/$$c.func.sdc; done
+	@set -e; for c in $(CASES_CAPTURE); do \
+	    tests/expect_fail.sh $$c $(TEST_DIR)/case_$$c.log $(MAKE) -s check-flow SDC_CAPTURE=tests/cases/$$c.capture.sdc; done
 	@set -e; for c in $(CASES_FLOORPLAN); do \
 	    CHECK_CASE=tests/cases/$$c.tcl tests/expect_fail.sh $$c $(TEST_DIR)/case_$$c.log $(MAKE) -s check-floorplan; done
 	@set -e; for c in $(CASES_CLOCK); do \

@@ -54,11 +54,12 @@ puts "check constraints: [llength $unmatched] queries match nothing"
 # Unconstrained endpoints, clocks and delays, in every mode
 # In func and shift the resets are asynchronous and carry a set_max_delay in
 # place of an input delay, so check_setup lists them, and only them, as inputs
-# without one.
-set asynchronous_inputs {core_rst_n fabric_rst_n}
+# without one. Capture times them against their clock, so there they need one.
+set asynchronous_inputs {func {core_rst_n fabric_rst_n} shift {core_rst_n fabric_rst_n} capture {}}
 estimate_parasitics -placement
 foreach mode {func shift capture} {
     set_mode $mode
+    set exempt [dict get $asynchronous_inputs $mode]
     set report $flow_dir/check_setup.$mode.rpt
     check_setup -verbose > $report
     set stream [open $report]
@@ -72,7 +73,7 @@ foreach mode {func shift capture} {
             if {![string match "*input ports missing set_input_delay*" $line]} {
                 lappend faults $line
             }
-        } elseif {[string match "*missing set_input_delay*" $heading] && [string trim $line] ni $asynchronous_inputs} {
+        } elseif {[string match "*missing set_input_delay*" $heading] && [string trim $line] ni $exempt} {
             lappend faults "input without delay: [string trim $line]"
         }
     }
