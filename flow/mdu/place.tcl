@@ -42,6 +42,161 @@ scan_stitch $flow_dir/scan_chains.txt
 repair_tie_fanout -separation 2.0 sg13g2_tielo/L_LO
 repair_tie_fanout -separation 2.0 sg13g2_tiehi/L_HI
 
+# Spare cells
+# Clusters of spare gates for a metal-only change stand among the logic
+# they may have to mend, about one for every 1,400 logic cells around
+# them: eight in each engine wing, seven in the south centre, three in the
+# loader channel and one at the AHB slave, which shares it with the west
+# end of the west wing. Each cluster stands at the register nearest the
+# middle of an equal share, from west to east, of its area's registers.
+# They are made after the chains, so that no chain takes a spare
+# flip-flop.
+set spare_cells {
+    sg13g2_inv_2     3
+    sg13g2_buf_2     2
+    sg13g2_nand2_1   2
+    sg13g2_nor2_1    2
+    sg13g2_a21oi_1   1
+    sg13g2_a22oi_1   1
+    sg13g2_o21ai_1   1
+    sg13g2_mux2_1    2
+    sg13g2_sdfrbpq_1 1
+}
+set spare_areas {
+    east    8 {^u_sad_array\.g_engine\\?\[[0-5]\\?\]}
+    west    8 {^u_sad_array\.g_engine\\?\[([6-9]|1[01])\\?\]}
+    south   7 {^u_(mv_cost|cost_select|predictor|decision)\.}
+    channel 3 {^u_(ref_loader|ref_store|cur_buffer|broadcast|search_ctrl)\.}
+    ahb     1 {^u_ahb_slave\.}
+}
+
+# The loader channel is the array's span above its lower edge, and only
+# the channel's registers count there.
+set array_x0 [[$block getDieArea] xMax]
+set array_x1 0
+set array_y0 [[$block getDieArea] yMax]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        set array_x0 [expr {min($array_x0, [$box xMin])}]
+        set array_x1 [expr {max($array_x1, [$box xMax])}]
+        set array_y0 [expr {min($array_y0, [$box yMin])}]
+    }
+}
+set registers {}
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+    lassign [$inst getLocation] x y
+    set in_channel [expr {$x >= $array_x0 && $x <= $array_x1 && $y >= $array_y0}]
+    foreach {area clusters pattern} $spare_areas {
+        if {[regexp $pattern [$inst getName]] && $in_channel == ($area eq "channel")} {
+            dict lappend registers $area [list $x $y]
+            break
+        }
+    }
+}
+
+set tie_cell   [[ord::get_db] findMaster sg13g2_tielo]
+set tie_loads  8
+set row_height [expr {round(3.78 * $dbu)}]
+set site_width [expr {round(0.48 * $dbu)}]
+set core       [$block getCoreArea]
+set spare_count 0
+foreach {area clusters pattern} $spare_areas {
+    set points [lsort -integer -index 0 [dict get $registers $area]]
+    for {set index 0} {$index < $clusters} {incr index} {
+        set share [lrange $points [expr {$index * [llength $points] / $clusters}] \
+                                  [expr {($index + 1) * [llength $points] / $clusters - 1}]]
+        set xs [lsort -integer [lmap point $share {lindex $point 0}]]
+        set ys [lsort -integer [lmap point $share {lindex $point 1}]]
+        set middle_x [lindex $xs [expr {[llength $xs] / 2}]]
+        set middle_y [lindex $ys [expr {[llength $ys] / 2}]]
+        set nearest ""
+        foreach point $share {
+            set distance [expr {hypot([lindex $point 0] - $middle_x, [lindex $point 1] - $middle_y)}]
+            if {$nearest eq "" || $distance < $nearest} {
+                set nearest $distance
+                lassign $point centre_x centre_y
+            }
+        }
+        set cluster $area$index
+
+        set gates {}
+        set flops {}
+        foreach {master_name count} $spare_cells {
+            set master [[ord::get_db] findMaster $master_name]
+            regsub {^sg13g2_(.*)_[0-9]+$} $master_name {\1} kind
+            for {set copy 0} {$copy < $count} {incr copy} {
+                set inst [odb::dbInst_create $block $master spare_${cluster}_${kind}_$copy]
+                if {[$master isSequential]} {
+                    lappend flops $inst
+                } else {
+                    lappend gates $inst
+                }
+            }
+        }
+
+        # Every input is tied low, at most eight pins to a tie cell. The
+        # gates and their ties are held through every repair. The
+        # flip-flop and its own tie stay free, because the tree builder
+        # stops on a flip-flop that may not be touched, and its clock pin
+        # is tied, so the tree does not take it as a sink.
+        set ties {}
+        foreach group [list $gates $flops] held {1 0} {
+            set pins {}
+            foreach inst $group {
+                foreach iterm [$inst getITerms] {
+                    if {[$iterm isInputSignal]} {
+                        lappend pins $iterm
+                    }
+                }
+            }
+            for {set first 0} {$first < [llength $pins]} {incr first $tie_loads} {
+                set tie [odb::dbInst_create $block $tie_cell spare_${cluster}_tie_[llength $ties]]
+                set net [odb::dbNet_create $block spare_${cluster}_low_[llength $ties]]
+                [$tie findITerm L_LO] connect $net
+                foreach iterm [lrange $pins $first [expr {$first + $tie_loads - 1}]] {
+                    $iterm connect $net
+                }
+                lappend ties $tie
+                if {$held} {
+                    $tie setDoNotTouch 1
+                }
+            }
+            if {$held} {
+                foreach inst $group {
+                    $inst setDoNotTouch 1
+                }
+            }
+        }
+
+        # Two rows side by side at the cluster's place; legalization moves
+        # them and their neighbours apart.
+        set cells [concat $flops $gates $ties]
+        set width 0
+        foreach inst $cells {
+            incr width [[$inst getMaster] getWidth]
+        }
+        set start_x [expr {max([$core xMin], $centre_x - $width / 4) / $site_width * $site_width}]
+        set x $start_x
+        set y [expr {[$core yMin] + ($centre_y - [$core yMin]) / $row_height * $row_height}]
+        foreach inst $cells {
+            if {$x - $start_x > $width / 2} {
+                set x $start_x
+                incr y $row_height
+            }
+            $inst setLocation $x $y
+            $inst setPlacementStatus PLACED
+            incr x [[$inst getMaster] getWidth]
+        }
+        incr spare_count [expr {[llength $gates] + [llength $flops]}]
+        puts [format "spares: cluster %-9s at %7.1f %6.1f, %d gates, %d flip-flop, %d ties" $cluster \
+            [expr {$centre_x / double($dbu)}] [expr {$centre_y / double($dbu)}] [llength $gates] [llength $flops] [llength $ties]]
+    }
+}
+global_connect
+puts "spares: $spare_count cells in [expr {[llength $spare_areas] / 3}] areas"
+
 # Port buffers, then the limits of slew, load and fan-out
 # The command leaves out the inputs under case analysis, which switch all
 # the same, so these get theirs one by one.
