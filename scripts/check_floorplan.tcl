@@ -48,6 +48,13 @@ set chain_count        8
 set chain_balance      0.10
 set top_signal_layer   Metal5
 set supply_pin_layer   TopMetal1
+set spare_clusters     {east 8 west 8 south 7 channel 3 ahb 1}
+set spare_set          {inv 3 buf 2 nand2 2 nor2 2 a21oi 1 a22oi 1 o21ai 1 mux2 2 sdfrbpq 1}
+set spare_share_range  {0.8 1.5}
+set spare_spread_most  100.0
+set spare_load_range   {0.67 1.5}
+set south_half_width   350.0
+set ahb_reach          150.0
 
 set die  [$block getDieArea]
 set core [$block getCoreArea]
@@ -367,8 +374,170 @@ set shortest [tcl::mathfunc::min {*}$lengths]
 set longest  [tcl::mathfunc::max {*}$lengths]
 judge chain_balance [expr {$shortest > 0 && ($longest - $shortest) <= $chain_balance * $shortest}] \
     "core chains from $shortest to $longest flip-flops, within [expr {round(100 * $chain_balance)}] %"
-judge chain_cover [expr {$chained == [dict size $scan_flops]}] \
-    "$chained of [dict size $scan_flops] scan flip-flops in the chains"
+set spare_flops [llength [lsearch -all [dict keys $scan_flops] spare_*]]
+set design_flops [expr {[dict size $scan_flops] - $spare_flops}]
+judge chain_cover [expr {$chained == $design_flops}] \
+    "$chained of $design_flops scan flip-flops in the chains, $spare_flops spare flip-flops apart"
+
+# Spare cells
+# Clusters named spare_AREAn. Each holds the set above, with every input on
+# a tie cell of its own cluster, the gates and their ties held from repair
+# and the flip-flop free, out of every chain. Each cluster lies in its area
+# within a small square, and each area's clusters serve about as many
+# logic cells as the others', each logic cell counted at its nearest
+# cluster.
+set spares {}
+set logic_cells {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set master_name [$master getName]
+    if {[regexp {^spare_([a-z]+[0-9]+)_([a-z0-9]+)_[0-9]+$} [$inst getName] -> cluster kind]} {
+        dict lappend spares $cluster [list $inst $kind]
+    } elseif {![$master isBlock] && ![$master isFiller] && ![regexp {^sg13g2_(tie|buf|dlygate)} $master_name]} {
+        lappend logic_cells $inst
+    }
+}
+set complete {}
+set broken {}
+set unheld {}
+set untied {}
+set chained_spares {}
+set spread {}
+set astray {}
+set centres {}
+set spare_count 0
+dict for {cluster members} $spares {
+    set counts {}
+    set x0 [$die xMax]
+    set y0 [$die yMax]
+    set x1 0
+    set y1 0
+    foreach member $members {
+        lassign $member inst kind
+        dict incr counts $kind
+        set box [$inst getBBox]
+        set x0 [expr {min($x0, [$box xMin])}]
+        set y0 [expr {min($y0, [$box yMin])}]
+        set x1 [expr {max($x1, [$box xMax])}]
+        set y1 [expr {max($y1, [$box yMax])}]
+        if {$kind eq "tie"} {
+            set for_flop 0
+            set net [[$inst findITerm L_LO] getNet]
+            if {$net ne "NULL"} {
+                foreach iterm [$net getITerms] {
+                    if {[[[$iterm getInst] getMaster] isSequential]} {
+                        set for_flop 1
+                    }
+                }
+            }
+            if {[$inst isDoNotTouch] == $for_flop} {
+                lappend unheld [$inst getName]
+            }
+            continue
+        }
+        if {[$inst isDoNotTouch] != ($kind ne "sdfrbpq")} {
+            lappend unheld [$inst getName]
+        }
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set net [$iterm getNet]
+            set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+            if {$driver eq "NULL" || ![string match sg13g2_tielo [[[$driver getInst] getMaster] getName]] ||
+                ![string match spare_${cluster}_tie_* [[$driver getInst] getName]]} {
+                lappend untied "[$inst getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+        if {$kind eq "sdfrbpq" && [dict get $scan_flops [$inst getName]]} {
+            lappend chained_spares [$inst getName]
+        }
+        incr spare_count
+    }
+    set missing {}
+    foreach {kind count} $spare_set {
+        set found [expr {[dict exists $counts $kind] ? [dict get $counts $kind] : 0}]
+        if {$found != $count} {
+            lappend missing "$found $kind"
+        }
+    }
+    if {[llength $missing] || ![dict exists $counts tie]} {
+        lappend broken "$cluster ([join $missing {, }])"
+        continue
+    }
+    regexp {^([a-z]+)} $cluster -> area
+    dict lappend complete $area $cluster
+    if {[um [expr {$x1 - $x0}]] > $spare_spread_most || [um [expr {$y1 - $y0}]] > $spare_spread_most} {
+        lappend spread [format "%s %.0f x %.0f um" $cluster [um [expr {$x1 - $x0}]] [um [expr {$y1 - $y0}]]]
+    }
+    set x [expr {($x0 + $x1) / 2}]
+    set y [expr {($y0 + $y1) / 2}]
+    set in_channel [expr {$x >= $array_left && $x <= $array_right && $y >= $array_bottom}]
+    set south_edge [expr {round($south_half_width * $dbu)}]
+    switch $area {
+        channel { set inside $in_channel }
+        south   { set inside [expr {!$in_channel && abs($x - $centre) <= $south_edge}] }
+        east    { set inside [expr {!$in_channel && $x > $centre + $south_edge}] }
+        west    { set inside [expr {!$in_channel && $x < $centre - $south_edge}] }
+        ahb     { set inside [expr {$x - [$core xMin] <= $ahb_reach * $dbu}] }
+        default { set inside 0 }
+    }
+    if {!$inside} {
+        lappend astray [format "%s at %.0f %.0f um" $cluster [um $x] [um $y]]
+    }
+    lappend centres $area $x $y
+}
+foreach {area target} $spare_clusters {
+    set found [expr {[dict exists $complete $area] ? [llength [dict get $complete $area]] : 0}]
+    judge spare_clusters_$area [expr {$found == $target}] \
+        "$found complete clusters, target $target[expr {$found ? ": [lsort -dictionary [dict get $complete $area]]" : ""}]"
+}
+foreach area [dict keys $complete] {
+    if {![dict exists $spare_clusters $area]} {
+        judge spare_clusters_$area 0 "[llength [dict get $complete $area]] clusters in an area with no target"
+    }
+}
+judge spare_sets [expr {[llength $broken] == 0}] \
+    "[llength $broken] clusters short of their set[expr {[llength $broken] ? ": [lrange $broken 0 4]" : ""}]"
+judge spare_held [expr {[llength $unheld] == 0}] \
+    "[llength $unheld] spares held or free against their kind[expr {[llength $unheld] ? ": [lrange $unheld 0 4]" : ""}]"
+judge spare_tied [expr {[llength $untied] == 0 && [llength $chained_spares] == 0}] \
+    "[llength $untied] spare inputs off their cluster's tie cells, [llength $chained_spares] spare flip-flops in a chain[expr {[llength $untied] ? ": [lrange $untied 0 4]" : ""}]"
+judge spare_places [expr {[llength $spread] == 0 && [llength $astray] == 0}] \
+    "[llength $spread] clusters wider than $spare_spread_most um, [llength $astray] outside their area[expr {[llength $spread] + [llength $astray] ? ": [lrange [concat $spread $astray] 0 4]" : ""}]"
+set share [expr {100.0 * $spare_count / max(1, [llength $logic_cells])}]
+lassign $spare_share_range low high
+judge spare_share [expr {$share >= $low && $share <= $high}] \
+    [format "%d spares, %.2f %% of %d logic cells, target %.1f to %.1f %%" $spare_count $share [llength $logic_cells] $low $high]
+
+set served {}
+foreach inst $logic_cells {
+    lassign [$inst getLocation] x y
+    set nearest ""
+    foreach {area centre_x centre_y} $centres {
+        set distance [expr {hypot($x - $centre_x, $y - $centre_y)}]
+        if {$nearest eq "" || $distance < $nearest} {
+            set nearest $distance
+            set nearest_area $area
+        }
+    }
+    if {$nearest ne ""} {
+        dict incr served $nearest_area
+    }
+}
+set mean [expr {double([llength $logic_cells]) / max(1, [llength $centres] / 3)}]
+lassign $spare_load_range low high
+set loads {}
+set uneven {}
+dict for {area cells} $served {
+    set clusters [llength [dict get $complete $area]]
+    set load [expr {$cells / double($clusters) / $mean}]
+    lappend loads [format "%s %.0f" $area [expr {$cells / double($clusters)}]]
+    if {$load < $low || $load > $high} {
+        lappend uneven $area
+    }
+}
+judge spare_load [expr {[llength $centres] && [llength $uneven] == 0}] \
+    [format "logic cells a cluster by area, %s, mean %.0f, each within %.2f to %.2f times the mean" \
+        [join $loads {, }] $mean $low $high]
 
 if {$failed} {
     puts "check_floorplan: $failed targets missed"

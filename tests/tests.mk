@@ -29,7 +29,8 @@ CASES_FLOW      := macro_off_grid macro_overlap supply_open grid_cut
 CASES_SDC       := unconstrained unmatched
 CASES_CAPTURE   := reset_untimed
 CASES_FLOORPLAN := cell_in_halo chain_broken die_tall gap_filled layers_high macro_moved \
-                   macro_turned outline_tall pin_moved pins_swapped supply_top_metal2
+                   macro_turned outline_tall pin_moved pins_swapped spare_cluster_missing \
+                   supply_top_metal2
 CASES_CLOCK     := port_register_late
 CASES_INSERTION := register_off_trunk
 

@@ -55,7 +55,20 @@ puts "check constraints: [llength $unmatched] queries match nothing"
 # In func and shift the resets are asynchronous and carry a set_max_delay in
 # place of an input delay, so check_setup lists them, and only them, as inputs
 # without one. Capture times them against their clock, so there they need one.
+# The spare flip-flops have their clock pins tied low, so it lists them, and
+# only them, as unclocked.
 set asynchronous_inputs {func {core_rst_n fabric_rst_n} shift {core_rst_n fabric_rst_n} capture {}}
+proc spare_clock {pin} {
+    set inst [[ord::get_db_block] findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    if {$inst eq "NULL" || ![string match spare_* [$inst getName]] || [$inst findITerm CLK] eq "NULL"} {
+        return 0
+    }
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+        return 0
+    }
+    string match sg13g2_tie* [[[[$net getFirstOutput] getInst] getMaster] getName]
+}
 estimate_parasitics -placement
 foreach mode {func shift capture} {
     set_mode $mode
@@ -70,11 +83,13 @@ foreach mode {func shift capture} {
     foreach line $lines {
         if {[string match Warning:* $line]} {
             set heading $line
-            if {![string match "*input ports missing set_input_delay*" $line]} {
+            if {![string match "*input ports missing set_input_delay*" $line] && ![string match "*unclocked register/latch pin*" $line]} {
                 lappend faults $line
             }
         } elseif {[string match "*missing set_input_delay*" $heading] && [string trim $line] ni $exempt} {
             lappend faults "input without delay: [string trim $line]"
+        } elseif {[string match "*unclocked register/latch pin*" $heading] && ![spare_clock [string trim $line]]} {
+            lappend faults "unclocked register pin: [string trim $line]"
         }
     }
     foreach fault $faults {
