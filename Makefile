@@ -52,7 +52,7 @@ include tests/scan/scan.mk
 
 FLOW_LIB := flow/setup.tcl flow/scan.tcl
 
-.PHONY: drc-extra report-paths-signoff report-insertion report-insertion-signoff all ci synth floorplan pdn place cts grt route eco gds views image placement-image ci-flow signoff check-flow check-floorplan check-clock check-views check-views-case report-paths scan-sim-final equiv early clean FORCE
+.PHONY: drc-extra report-paths-signoff report-insertion report-insertion-signoff all ci synth floorplan pdn place cts grt route eco gds views image placement-image spares-list ci-flow signoff check-flow check-floorplan check-clock check-views check-views-case report-paths scan-sim-final equiv early clean FORCE
 all: gds views image
 
 # Content stamps
@@ -191,6 +191,15 @@ $(PLACEMENT_IMAGE): $(FLOW_DIR)/3_place.odb scripts/placement_image.tcl
 	@grep -E "^unit" $(BUILD)/placement_image.log
 
 placement-image: $(PLACEMENT_IMAGE)
+
+# List of the spare cells, from the final layout
+# The list is committed. A fresh one from the same layout is the same file,
+# so after this target git shows no change to it.
+SPARES_LIST := doc/spares.csv
+spares-list: $(FLOW_DIR)/7_eco.odb scripts/list_spares.tcl
+	STAGE_IN=$< SPARES_OUT=$(SPARES_LIST) $(LAYOUT_RUN) scripts/list_spares.tcl > $(FLOW_DIR)/spares_list.log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/spares_list.log; exit 1; }
+	@grep -E "^spares" $(FLOW_DIR)/spares_list.log
 
 # Checks of the placed design
 check-flow: $(FLOW_DIR)/3_place.odb
