@@ -15,13 +15,15 @@ set text [read $file]
 close $file
 
 # Scan flip-flops and the scan data pins that read each net
+# A spare flip-flop drives nothing and is in no chain.
 set flops {}
 set readers {}
 set pattern {sg13g2_sdfrbpq_\d\s+(\S+)\s*\(([^;]*)\);}
 foreach {range name_range body_range} [regexp -all -indices -inline $pattern $text] {
     set body [string range $text {*}$body_range]
-    regexp {\.Q\(([^()]*)\)} $body -> q_net
-    regexp {\.SCD\(([^()]*)\)} $body -> scd_net
+    if {![regexp {\.Q\(([^()]*)\)} $body -> q_net] || ![regexp {\.SCD\(([^()]*)\)} $body -> scd_net]} {
+        continue
+    }
     set q_net [string trim $q_net]
     set scd_net [string trim $scd_net]
     dict lappend readers $scd_net [llength $flops]
