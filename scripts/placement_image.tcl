@@ -20,6 +20,7 @@ set groups {
      3 "#ff00ff" "cost, compare, predictor, decision" {u_mv_cost u_cost_select u_predictor u_decision}
      2 "#00ffff" "AHB slave, crossings"               {u_ahb_slave u_config_cdc u_core_reset_sync u_fabric_reset_sync}
     -1 "#a0a0a4" "search control, buffers, others"    {u_search_ctrl}
+     4 "#ff0000" "spare cells, ringed by cluster"     {}
 }
 
 proc unit_of_name {name} {
@@ -104,9 +105,29 @@ dict for {inst group} $unit {
     }
 }
 foreach {group color text prefixes} $groups {
+    if {$group == 4} continue
     puts [format "unit %-42s cells %6d" $text [expr {[dict exists $counts $group] ? [dict get $counts $group] : 0}]]
 }
 puts [format "unit %-42s cells %6d" "unreached gates" [dict size $open]]
+
+# Spare cells
+# Too small to see at this scale alone, so each cluster gets a ring at the
+# middle of its cells as well.
+set clusters {}
+foreach inst [$block getInsts] {
+    if {[regexp {^spare_([a-z]+[0-9]+)_} [$inst getName] -> cluster]} {
+        gui::highlight_inst [$inst getName] 4
+        lassign [$inst getLocation] x y
+        dict lappend clusters $cluster [list $x $y]
+    }
+}
+dict for {cluster points} $clusters {
+    set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / double([llength $points]) / $dbu}]
+    set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / double([llength $points]) / $dbu}]
+    add_label -position [list $x $y] -anchor center -color "#ff0000" -size 28 "\u25cb"
+}
+puts [format "unit %-42s cells %6d in %d clusters" "spare cells and their ties" \
+    [tcl::mathop::+ 0 {*}[lmap {cluster points} $clusters {llength $points}]] [dict size $clusters]]
 
 # Display
 # Instances only: no layers, tracks, rows or pin markers.
