@@ -70,27 +70,38 @@ set spare_areas {
     ahb     1 {^u_ahb_slave\.}
 }
 
-# The loader channel is the array's span above its lower edge, and only
-# the channel's registers count there.
-set array_x0 [[$block getDieArea] xMax]
-set array_x1 0
-set array_y0 [[$block getDieArea] yMax]
+# The loader channel is the middle channel between the two rows of banks.
+# Only its own registers count there, and no register within the array's
+# span counts for another area.
+set array_x0   [[$block getDieArea] xMax]
+set array_x1   0
+set array_y0   [[$block getDieArea] yMax]
+set channel_y0 0
+set channel_y1 [[$block getDieArea] yMax]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         set box [$inst getBBox]
         set array_x0 [expr {min($array_x0, [$box xMin])}]
         set array_x1 [expr {max($array_x1, [$box xMax])}]
         set array_y0 [expr {min($array_y0, [$box yMin])}]
+        if {[$inst getOrient] eq "MX"} {
+            set channel_y0 [expr {max($channel_y0, [$box yMax])}]
+        } else {
+            set channel_y1 [expr {min($channel_y1, [$box yMin])}]
+        }
     }
 }
 set registers {}
 foreach inst [$block getInsts] {
     if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
     lassign [$inst getLocation] x y
-    set in_channel [expr {$x >= $array_x0 && $x <= $array_x1 && $y >= $array_y0}]
+    set in_array [expr {$x >= $array_x0 && $x <= $array_x1 && $y >= $array_y0}]
+    set in_channel [expr {$in_array && $y >= $channel_y0 && $y < $channel_y1}]
     foreach {area clusters pattern} $spare_areas {
-        if {[regexp $pattern [$inst getName]] && $in_channel == ($area eq "channel")} {
-            dict lappend registers $area [list $x $y]
+        if {[regexp $pattern [$inst getName]]} {
+            if {$area eq "channel" ? $in_channel : !$in_array} {
+                dict lappend registers $area [list $x $y]
+            }
             break
         }
     }
