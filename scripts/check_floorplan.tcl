@@ -114,6 +114,8 @@ set array {
     {*u_bank_bot0*u_macro         *u_bank_bot1*u_macro}
 }
 set column_edges {}
+set channel_low  0
+set channel_high [$die yMax]
 foreach column $array {
     lassign $column upper_name lower_name
     set upper [macro $upper_name]
@@ -123,6 +125,8 @@ foreach column $array {
     set upper_box [$upper getBBox]
     set lower_box [$lower getBBox]
     set channel [um [expr {[$upper_box yMin] - [$lower_box yMax]}]]
+    set channel_low  [expr {max($channel_low, [$lower_box yMax])}]
+    set channel_high [expr {min($channel_high, [$upper_box yMin])}]
     lassign $channel_range low high
     judge channel [expr {$channel >= $low && $channel <= $high}] \
         [format "%.2f um between [$upper getName] and [$lower getName], target %.0f to %.0f" $channel $low $high]
@@ -383,6 +387,7 @@ judge chain_cover [expr {$chained == $design_flops}] \
 # Clusters named spare_AREAn. Each holds the set above, with every input on
 # a tie cell of its own cluster, the gates and their ties held from repair
 # and the flip-flop free, out of every chain. Each cluster lies in its area
+# (the loader channel is the middle channel between the rows of banks)
 # within a small square, and each area's clusters serve about as many
 # logic cells as the others', each logic cell counted at its nearest
 # cluster.
@@ -470,13 +475,13 @@ dict for {cluster members} $spares {
     }
     set x [expr {($x0 + $x1) / 2}]
     set y [expr {($y0 + $y1) / 2}]
-    set in_channel [expr {$x >= $array_left && $x <= $array_right && $y >= $array_bottom}]
+    set in_array [expr {$x >= $array_left && $x <= $array_right && $y >= $array_bottom}]
     set south_edge [expr {round($south_half_width * $dbu)}]
     switch $area {
-        channel { set inside $in_channel }
-        south   { set inside [expr {!$in_channel && abs($x - $centre) <= $south_edge}] }
-        east    { set inside [expr {!$in_channel && $x > $centre + $south_edge}] }
-        west    { set inside [expr {!$in_channel && $x < $centre - $south_edge}] }
+        channel { set inside [expr {$in_array && $y >= $channel_low && $y <= $channel_high}] }
+        south   { set inside [expr {!$in_array && abs($x - $centre) <= $south_edge}] }
+        east    { set inside [expr {!$in_array && $x > $centre + $south_edge}] }
+        west    { set inside [expr {!$in_array && $x < $centre - $south_edge}] }
         ahb     { set inside [expr {$x - [$core xMin] <= $ahb_reach * $dbu}] }
         default { set inside 0 }
     }
