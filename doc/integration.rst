@@ -321,7 +321,69 @@ Total              101.44      Total              101.44
 
 The workload used 26,255 nJ. The macro figure rests on the kit's SRAM Liberty views.
 
-10 Not analysed
+10 Spare cells
+==============
+
+The layout carries 405 spare cells for a metal-only change, in 27 clusters of 15,
+about 1% of the 37,854 logic cells of the placed design. They were added by the
+placement stage at commit b32810b and are not part of release 1.0. Every cluster
+holds the same cells, listed below.
+
+====================  ================================  ===========  =====
+Cell                  Function                          Per cluster  Total
+====================  ================================  ===========  =====
+``sg13g2_inv_2``      inverter                          3            81
+``sg13g2_buf_2``      buffer                            2            54
+``sg13g2_nand2_1``    2-input NAND                      2            54
+``sg13g2_nor2_1``     2-input NOR                       2            54
+``sg13g2_a21oi_1``    AND-OR-invert, 2-1                1            27
+``sg13g2_a22oi_1``    AND-OR-invert, 2-2                1            27
+``sg13g2_o21ai_1``    OR-AND-invert, 2-1                1            27
+``sg13g2_mux2_1``     2:1 multiplexer                   2            54
+``sg13g2_sdfrbpq_1``  scan flip-flop with reset         1            27
+====================  ================================  ===========  =====
+
+Every input is tied low through five ``sg13g2_tielo`` cells of the same cluster,
+eight pins at most to each, and every output is open. The tied reset holds each
+spare flip-flop at 0. The gates and their four tie cells are marked dont_touch, so
+that no repair of the flow sizes or removes them. The flip-flop and its own tie
+cell are left free, and its clock pin is tied, so it is no sink of the clock tree
+and stands in no scan chain.
+
+The clusters stand among the logic in proportion to it. Each stands at a register
+of its area, and each logic cell counted at its nearest cluster gives each area
+the figures below. A cluster's place is the mean of its cells' lower-left corners
+in the final layout, in um from the die's lower-left corner.
+
+=================================  ========  ====================  =================
+Area                               Clusters  Logic cells each      x range of
+                                             (placed design)       the clusters
+=================================  ========  ====================  =================
+West wing, engines 6 to 11         8         1,371                 61 to 840
+South centre, cost to decision     7         1,444                 1,224 to 1,870
+East wing, engines 0 to 5          8         1,484                 2,285 to 3,050
+Loader channel, between the rows   3         1,199                 669 to 2,448
+AHB slave, west edge               1         1,312                 27
+=================================  ========  ====================  =================
+
+``doc/spares.csv`` lists every spare and tie cell with its cluster, cell, place,
+orientation and dont_touch mark. It is written from the final layout by ``make
+spares-list``, and a fresh list from the same layout is the same file, so after
+that target ``git diff --exit-code doc/spares.csv`` shows no change. The floorplan
+check counts the complete clusters of each area on the placed design.
+
+A metal-only change takes the nearest spare of the right kind from the list. The
+database refuses to connect or disconnect a pin of a dont_touch cell, so the change
+first clears that mark on the spare (``setDoNotTouch 0``). The inputs that the
+change uses leave the tie net, and the others stay on it. A spare flip-flop
+needs its clock pin on a leaf clock net with room under the fan-out limit of 8,
+its ``RESET_B`` on its domain's reset net, and ``SCE`` and ``SCD`` left tied, so
+that the chains stay as they are and the new register is not scanned. The
+changed nets are then routed again with global_route -start_incremental, the
+edits, odb::dbWire_destroy on each changed net, global_route -end_incremental and
+detailed_route. No cell moves, so only the metal and via layers change.
+
+11 Not analysed
 ===============
 
 Release 1.0 was not analysed for the static drop with the chip's real TopMetal2

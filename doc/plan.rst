@@ -212,7 +212,8 @@ With the region, engines 0 to 5 form the east wing and 6 to 11 the west wing, ea
 ordered outward from the centre. The AHB slave, the crossings and the clock, reset
 and test pins are at the west edge.
 
-The figure shows the placement of run 05 by unit.
+The figure shows the placement by unit, built at commit b32810b, which added the
+spare cells of section 7.2 to the flow of run 05.
 
 .. figure:: images/mdu_placement.png
    :width: 900
@@ -220,7 +221,8 @@ The figure shows the placement of run 05 by unit.
    Standard cells of the legalized placement before the clock tree, coloured by
    unit, with the six banks labelled, drawn by ``scripts/placement_image.tcl``
    through ``make placement-image``. Gates that synthesis left unnamed take the
-   unit of the named cells they connect to.
+   unit of the named cells they connect to. Spare cells are red, and each
+   cluster of them is ringed.
 
 7.1 Pins
 --------
@@ -252,6 +254,52 @@ and the descriptor pins at the centre of the south edge, from x = 1,433.28 to
 1,680.96 um. On the west edge the test pins start at y = 300.09 um, the clocks and
 resets at 360.15 um and the AHB-Lite pins at 390.39 um, so ``core_clk`` enters at
 375.27 um, close to the middle of the height where its trunk starts.
+
+7.2 Spare cells
+---------------
+
+Spare cells let a later fix change the metal layers alone. They come to about 1%
+of the logic cells. The placed design has 37,854 logic cells, buffers, delay and
+tie cells apart, so 1% is 379 cells, and clusters of 15 give 25 to 26 of them. A
+cluster holds three inverters, two buffers, two NAND2, two NOR2, one each of
+a21oi, a22oi and o21ai, two 2:1 multiplexers and one scan flip-flop. Apart from
+the exclusive-OR gates of the adders, these are the gates that synthesis uses
+most. The inputs are tied low, eight pins to a tie cell, so a cluster has five
+tie cells and takes 234 um2.
+
+The clusters follow the logic, so that a fix finds a spare near the gates it
+changes. Each logic cell is counted at its nearest cluster, and the count of each
+area is divided by its clusters. The table gives the outcome of the placement at
+commit b32810b, where the mean is 1,402 cells a cluster.
+
+================================  ========  ============  =======
+Area                              Clusters  Logic cells   Of mean
+                                            a cluster
+================================  ========  ============  =======
+West wing, engines 6 to 11        8         1,371         0.98
+East wing, engines 0 to 5         8         1,484         1.06
+South centre, cost to decision    7         1,444         1.03
+Loader channel                    3         1,199         0.86
+AHB slave, west edge              1         1,312         0.94
+================================  ========  ============  =======
+
+The AHB slave and its crossings have 720 cells, less than half a cluster's share,
+but they hold the only logic of ``fabric_clk``, and their cluster also serves the
+west end of the west wing. The loader channel is the middle channel between the
+two rows of banks. It is narrow, and cells near its ends are nearer a wing
+cluster, so three clusters serve it. They stand among the read registers, the
+polarity mux and the broadcast root, and none in the 40 um north channel. That
+gives 27 clusters and 405 spare cells, 1.07% of the logic cells. Each cluster
+stands at the register nearest the middle of an equal share of its area's
+registers, taken from west to east, so the clusters spread along each area as its
+registers do.
+
+The clusters are made after the chains are stitched, so no chain takes a spare
+flip-flop. The gates and their tie cells are marked dont_touch and kept through
+every repair. The flip-flop is left free, because the tree builder stops on a
+flip-flop that it may not touch, and its clock pin is tied, so the tree does not
+take it as a sink. The floorplan check holds the clusters of each area, their
+cells and ties, their places and their share of the logic.
 
 8 Power grid
 ============
