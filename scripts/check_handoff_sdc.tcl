@@ -242,7 +242,20 @@ judge [expr {![llength $unloaded]}] "$outputs outputs, [llength $unloaded] witho
 # Timing setup
 # =============================================================================
 # Bounded resets carry a maximum delay in place of an input delay, so they
-# alone may be listed as inputs without one.
+# alone may be listed as inputs without one. The spare flip-flops have their clock
+# pins on tie cells, so they alone may be listed as unclocked.
+proc spare_clock {name} {
+    set pin [get_pins -quiet $name]
+    if {![llength $pin] || ![string match spare_* [get_name [get_cells -of_objects $pin]]]} {
+        return 0
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
+        if {[string match sg13g2_tie* [get_property [get_cells -of_objects $driver] ref_name]]} {
+            return 1
+        }
+    }
+    return 0
+}
 sta::redirect_string_begin
 set stopped [catch {check_setup -verbose} message]
 set said [sta::redirect_string_end]
@@ -252,11 +265,13 @@ set heading ""
 foreach line [split $said \n] {
     if {[string match Warning* $line]} {
         set heading $line
-        if {![string match "*input ports missing set_input_delay*" $line]} {
+        if {![string match "*input ports missing set_input_delay*" $line] && ![string match "*unclocked register/latch pin*" $line]} {
             lappend faults $line
         }
     } elseif {[string match "*input ports missing set_input_delay*" $heading] && [string trim $line] ni [concat $bounded_resets {""}]} {
         lappend faults "input without delay: [string trim $line]"
+    } elseif {[string match "*unclocked register/latch pin*" $heading] && [string trim $line] ne "" && ![spare_clock [string trim $line]]} {
+        lappend faults "unclocked register pin: [string trim $line]"
     }
 }
 judge [expr {![llength $faults]}] "check_setup: [llength $faults] faults[sample $faults]"

@@ -151,8 +151,11 @@ if netlist:
         for pin, net in pins.items():
             if pin in OUTPUT_PINS:
                 driver[net] = (cell, name, pins)
+    # A spare flip-flop has its clock pin on a tie cell and stands in no chain.
     chained = 0
-    flops = sum(1 for cell, name, pins in instances if "SCD" in pins)
+    spares = sum(1 for cell, name, pins in instances if "SCD" in pins and name.startswith("spare_")
+                 and driver.get(pins.get("CLK"), ("",))[0].startswith("sg13g2_tie"))
+    flops = sum(1 for cell, name, pins in instances if "SCD" in pins) - spares
     for chain in range(CHAINS):
         net, length, fault = f"scan_out[{chain}]", 0, None
         seen = set()
@@ -172,7 +175,8 @@ if netlist:
         chained += length
         judge(fault is None and length > 0, f"netlist view: chain {chain} from scan_in[{chain}] to "
               f"scan_out[{chain}], {length} flip-flops" + (f" (broken: {fault})" if fault else ""))
-    judge(chained == flops, f"netlist view: {chained} of {flops} scan flip-flops on the chains")
+    judge(chained == flops, f"netlist view: {chained} of {flops} scan flip-flops on the chains, "
+          f"{spares} spare flip-flops apart")
 
 # =============================================================================
 # Die
