@@ -218,12 +218,14 @@ module mdu_decision (
     end
   end
 
-  // The output register loads once a macroblock, behind a clock gate.
+  // The output register loads once a macroblock, behind a clock gate, which
+  // stays open during reset so that a simulator that sees no reset edge at
+  // time zero still clears the register.
   logic output_clk;
 
   mdu_clock_gate u_output_gate (
     .clk         (clk),
-    .enable      (load_queued | load_assembled),
+    .enable      (load_queued | load_assembled | ~rst_n),
     .test_enable (test_enable),
     .gated_clk   (output_clk)
   );

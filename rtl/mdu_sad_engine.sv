@@ -122,9 +122,11 @@ module mdu_sad_engine #(
   logic [3:0] sum_clk;
 
   for (genvar index = 0; index < 4; index++) begin : g_sum
+    // The gate stays open during reset, so that a simulator that sees no
+    // reset edge at time zero still clears the sum.
     mdu_clock_gate u_sum_gate (
       .clk         (free_clk),
-      .enable      (accumulate[index] | restart),
+      .enable      (accumulate[index] | restart | ~rst_n),
       .test_enable (test_enable),
       .gated_clk   (sum_clk[index])
     );
