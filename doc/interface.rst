@@ -161,6 +161,30 @@ fabric raises no new REQ until it sees ACK low. The holding registers change onl
 while REQ and ACK are both low. REQ and ACK reset to their idle values, so a reset
 alone starts no transfer.
 
+The steps of a crossing fall on the clock edges in the table below, for a commit
+made while REQ and ACK are both low. Edges are counted from the ``fabric_clk`` edge
+that takes the address phase of the CTRL write. Each synchronizer has two stages, so
+the other domain sees a level after its own second edge that follows the change. A
+STATUS read returns the bits as they stand after the edge that takes its address
+phase.
+
+===========================================  ==========  =============================
+Step                                         Clock       Edge
+===========================================  ==========  =============================
+COMMIT taken, STATUS.BUSY reads 1            fabric_clk  1st after the address phase
+Holding registers loaded, REQ rises          fabric_clk  2nd after the address phase
+Received set copied, ACK rises, NEED falls   core_clk    3rd after REQ rises (edge C)
+STATUS.NEED reads 0                          fabric_clk  2nd after edge C
+REQ falls, STATUS.BUSY reads 0               fabric_clk  3rd after edge C
+ACK falls                                    core_clk    3rd after REQ falls
+A waiting commit raises REQ                  fabric_clk  3rd after ACK falls
+===========================================  ==========  =============================
+
+The received set is written once for each REQ, at edge C. While a second commit
+waits, STATUS.BUSY stays high until the second crossing ends. The edges are those of
+the RTL. In silicon a level that changes close to an edge of the receiving clock may
+be seen one edge later.
+
 When the core takes a set at a picture start it copies the received set into the
 one of its two configuration sets that is not in use and marks it current. Every pass
 carries the index of its set, so the last macroblock of one picture and the first of
