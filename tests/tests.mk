@@ -113,6 +113,36 @@ bench-random:
 	done; \
 	if [ $$failed -ne 0 ]; then echo "BENCH-RANDOM FAIL"; exit 1; fi; echo "BENCH-RANDOM PASS"
 
+# Crossing bench in the simulator
+# The project's own bench beside the locked one, with the runs that sign-off
+# takes from [[extra_bench]] in the sign-off configuration. A run passes when
+# its last line is BENCH PASS.
+CROSSING_TOP := mdu_crossing_tb
+
+$(TEST_DIR)/crossing.f: design.json FORCE
+	@mkdir -p $(@D)
+	@{ echo +define+FUNCTIONAL; for f in $(SIM_MODELS) $(RTL_FILES) tests/crossing/$(CROSSING_TOP).sv; do echo $$f; done; } > $@
+
+$(TEST_DIR)/crossing.runs: signoff/$(DESIGN_TOP).toml FORCE
+	@mkdir -p $(@D)
+	@python3 -c 'import sys, tomllib; \
+	  benches = tomllib.load(open(sys.argv[1], "rb")).get("extra_bench", []); \
+	  print("\n".join(run for bench in benches if bench["top"] == sys.argv[2] for run in bench["plusargs"]))' \
+	  signoff/$(DESIGN_TOP).toml $(CROSSING_TOP) > $@
+	@test -s $@ || { echo "BENCH-CROSSING FAIL: no run of $(CROSSING_TOP) in signoff/$(DESIGN_TOP).toml"; exit 1; }
+
+.PHONY: bench-crossing
+bench-crossing: $(TEST_DIR)/crossing.f $(TEST_DIR)/crossing.runs
+	@while read -r plusargs; do \
+	  name=$$(echo "$$plusargs" | tr -d '+' | tr ' /=' '__-'); \
+	  log=$(TEST_DIR)/crossing_$${name}.log; \
+	  if $(SIM_RUN) -f $(TEST_DIR)/crossing.f --top $(CROSSING_TOP) --seed 1 $$plusargs > $$log 2>&1 && [ "$$(tail -1 $$log)" = "BENCH PASS" ]; then \
+	    echo "BENCH-CROSSING pass $$plusargs"; \
+	  else \
+	    echo "BENCH-CROSSING FAIL $$plusargs ($$log)"; grep -m3 -E "ERROR|Error|FAIL" $$log; exit 1; \
+	  fi; \
+	done < $(TEST_DIR)/crossing.runs
+
 # Enable counts of the register groups
 # The workload run of the bench again, with a second top that counts the
 # cycles in which each register group loads (tests/power/mdu_enable_duty.sv).
