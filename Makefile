@@ -226,7 +226,7 @@ equiv: $(FLOW_DIR)/3_place.odb
 early: $(FLOW_DIR)/3_place.odb
 	signoff run signoff/$(DESIGN_TOP).toml --early $(FLOW_DIR)/3_place.def
 
-ci-flow: place check-flow equiv early check-floorplan scan-sim xcheck bench-random
+ci-flow: place check-flow equiv early check-floorplan scan-sim xcheck bench-random bench-crossing
 	$(MAKE) check-clock CLOCK_STAGE=4_cts
 	$(MAKE) check-cases
 
@@ -236,7 +236,8 @@ scan-sim-final: $(FLOW_DIR)/7_eco.odb
 
 # Everything from a clean checkout: layout, views, the project's own checks
 # of the final layout, then the sign-off command
-signoff: gds views image check-views check-views-case check-clock report-paths scan-sim-final xcheck bench-random
+signoff: gds views image check-views check-views-case check-clock report-paths scan-sim-final xcheck bench-random \
+         bench-crossing
 	signoff run signoff/$(DESIGN_TOP).toml
 
 clean:
@@ -244,7 +245,8 @@ clean:
 
 # Checks of every landing
 # Sources, bench, coverage and mutants, then the flow through global
-# placement with its own checks, the scan flush and the reset check.
+# placement with its own checks, the scan flush, the reset check and the
+# crossing bench.
 ci:
 	signoff run signoff/mdu.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_function
 	$(MAKE) ci-flow THREADS=8

@@ -117,6 +117,16 @@ modes  = ["capture"]
 reason = "the tester pulses core_clk and fabric_clk in separate capture cycles, so a held word is still while the other clock captures it; the capture constraints time these paths over one period for setup and hold"
 
 # =============================================================================
+# Benches of the project beside the locked one
+# =============================================================================
+# Edge timing of the configuration crossing and the sets that pictures take,
+# from the interface description, section 5
+[[extra_bench]]
+top      = "mdu_crossing_tb"
+files    = ["tests/crossing/mdu_crossing_tb.sv"]
+plusargs = ["+test=handshake", "+test=pictures"]
+
+# =============================================================================
 # Decks
 # =============================================================================
 [decks]
