@@ -153,3 +153,8 @@ says    = "XCHECK FAIL"
 patch   = "tests/faults/unguarded_engine_assertion.patch"
 command = "make bench-random"
 says    = "BENCH-RANDOM FAIL"
+
+[[fault]]
+patch   = "tests/faults/late_set_capture.patch"
+command = "make bench-crossing"
+says    = "BENCH-CROSSING FAIL"
