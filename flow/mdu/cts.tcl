@@ -71,6 +71,26 @@ foreach inst [$block getInsts] {
         puts "clock gate [$inst getName] moved to the trunk's end, [llength [$gated getITerms]] sinks"
     }
 }
+# Every other gate stands at the centre of its registers. The placer left
+# some gates by their enable logic, up to 450 um from the registers they
+# clock, where the gated tree would run the whole way on the clock's wires.
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated eq "NULL" || [llength [$gated getITerms]] > 1000} continue
+    set count 0
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm [$gated getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lassign [[$iterm getInst] getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr count
+    }
+    if {$count == 0} continue
+    $inst setLocation [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]
+}
 puts "trunk: $steps buffers from [expr {$start_x / $dbu}] [expr {$start_y / $dbu}] to [expr {$centre_x / $dbu}] [expr {$centre_y / $dbu}]"
 global_connect
 detailed_placement
