@@ -26,7 +26,9 @@ foreach inst [$block getInsts] {
 # Trunk
 # core_clk enters on the west edge. A line of strong buffers carries it to
 # the middle of its registers, from where the tree spreads into both wings
-# alike.
+# alike. The first buffer stands at the pin: one a fifth of the way in left
+# the chip's driver 320 um of wire to push, 0.13 ns of the insertion delay
+# at the slow corner.
 set port_net [[$block findBTerm core_clk] getNet]
 set sinks [$port_net getITerms]
 set sum_x 0.0
@@ -48,8 +50,9 @@ set steps [expr {max(1, int(ceil(hypot($centre_x - $start_x, $centre_y - $start_
 set net $port_net
 for {set step 1} {$step <= $steps} {incr step} {
     set buffer [odb::dbInst_create $block $trunk_cell "core_clk_trunk_buf_$step"]
-    $buffer setLocation [expr {round($start_x + ($centre_x - $start_x) * $step / double($steps))}] \
-                        [expr {round($start_y + ($centre_y - $start_y) * $step / double($steps))}]
+    set share [expr {$steps > 1 ? ($step - 1) / double($steps - 1) : 1.0}]
+    $buffer setLocation [expr {round($start_x + ($centre_x - $start_x) * $share)}] \
+                        [expr {round($start_y + ($centre_y - $start_y) * $share)}]
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $net
     set net [odb::dbNet_create $block "core_clk_trunk_net_$step"]
