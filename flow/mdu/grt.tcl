@@ -22,9 +22,14 @@ global_route -congestion_report_file $flow_dir/5_grt.congestion.rpt
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
+# Hold is not repaired here. Global routing puts some clock nets far longer
+# than they are routed: the pixel registers in the north channel were
+# clocked 0.43 ns late at the fast corner on its wires, against their
+# routed arrival, and the repair strung four delay cells, 2.8 ns at the slow
+# corner, in front of each, which then bound setup. Hold is repaired on the
+# tree stage's estimates and, last, on the extracted routed design.
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin 0.1
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_dir/5_grt.congestion.rpt
