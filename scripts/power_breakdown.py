@@ -59,6 +59,7 @@ GROUPS = [
     ("AHB slave", r"^u_ahb_slave\.", None),
     ("configuration crossing", r"^u_config_cdc\.", None),
     ("reset synchronizers", r"^u_(core|fabric)_reset_sync\.", None),
+    ("spare flip-flops", r"^spare_", None),
 ]
 
 
