@@ -10,14 +10,16 @@ MDU integration notes
 =======
 
 The MDU is one flat hard block in IHP SG13G2 with two clocks, ``core_clk`` at
-135 MHz and ``fabric_clk`` at 100 MHz, six single-port SRAM macros and 46,881 placed
-cells. Release 1.0 is the layout built at commit 3061a39 and signed off in run 05
-(SIGNOFF PASS, recorded at commit eac1519). Every figure in these notes comes from
-run 05, either from its sign-off report or from the views and checks of the same
-layout. The function is given in the MDU functional specification and the ports and
-registers in the MDU interface.
+135 MHz and ``fabric_clk`` at 100 MHz, six single-port SRAM macros and 44,131 placed
+cells. Release 1.1 is the layout built by the scripts of commit cfd5b65 and signed
+off in run 07 (SIGNOFF PASS, recorded at commit 67f27aa). It drops into the chip
+where release 1.0 stands: the same die, pin order, layers, supply pins, port budgets
+and function, cycle for cycle. Every figure in these notes comes from run 07, either
+from its sign-off report or from the views and checks of the same layout, unless
+release 1.0 (run 05) is named. The function is given in the MDU functional
+specification and the ports and registers in the MDU interface.
 
-The chip team receives the views below, all made from the run 05 layout.
+The chip team receives the views below, all made from the run 07 layout.
 
 ========================================================  ===================================
 View                                                      Content
@@ -28,7 +30,7 @@ View                                                      Content
 ``mdu.slow.lib``, ``mdu.typ.lib``, ``mdu.fast.lib``       timing model of one corner each
 ``mdu.slow.spef``, ``mdu.typ.spef``, ``mdu.fast.spef``    parasitics of the routed wires
 ``mdu.pins``                                              pin order by edge, layer and pitch
-``mdu.func.sdc``, ``mdu.shift.sdc``                       port budgets of each mode
+``mdu.func.sdc``, ``mdu.shift.sdc``, ``mdu.capture.sdc``  port budgets of each mode
 ========================================================  ===================================
 
 2 Outline and abstract
@@ -41,16 +43,16 @@ fetch unit on its north edge and the refinement stage on its south edge.
 ``mdu.lef`` gives the size, the 303 signal pins with their antenna data, the two
 supply pins and one blockage on each of Metal1 to TopMetal1 that covers the whole
 die. The chip can therefore route over the block on TopMetal2 only. The layers are
-used as the table shows, with the routed signal wire of run 05.
+used as the table shows, with the routed signal wire of run 07.
 
 ==========  ======================================  ===================
 Layer       Use in the block                        Signal wire (um)
 ==========  ======================================  ===================
 Metal1      cell pins, supply rails                 0
-Metal2      signals, north and south pins           621,478
-Metal3      signals, west pins                      1,056,677
-Metal4      signals, SRAM supply pins               532,514
-Metal5      signals, supply straps over the SRAMs   1,058,505
+Metal2      signals, north and south pins           606,722
+Metal3      signals, west pins                      1,087,678
+Metal4      signals, SRAM supply pins               548,511
+Metal5      signals, supply straps over the SRAMs   1,207,993
 TopMetal1   supply straps, the block's supply pins  0
 TopMetal2   not used, reserved for the chip         0
 ==========  ======================================  ===================
@@ -59,7 +61,7 @@ TopMetal2   not used, reserved for the chip         0
 ======
 
 ``mdu.pins`` is the hand-off pin file, and the placement follows it exactly. The
-floorplan check of the run 05 placement found 303 pins written, none missing and
+floorplan check of the run 07 placement found 303 pins written, none missing and
 none off its written edge, layer or position. Each pin is a 0.20 x 0.72 um shape at
 the die edge. Positions are pin centres in um from the die's lower-left corner,
 rising in x on the north and south edges and in y on the west edge. The groups are
@@ -118,16 +120,16 @@ pins.
 The chip must feed the block from TopMetal2, with straps that cross the TopMetal1
 straps and TopVia2 cuts onto both nets. TopMetal2 carries nothing of the block.
 
-The sign-off of run 05 analysed the static drop with each rail fed as an ideal
+The sign-off of run 07 analysed the static drop with each rail fed as an ideal
 source over all of its pin shapes, VDD over its 158 and VSS over its 153. That
 stands for a feed along the whole length of every strap. On the sustained workload,
-at the typical corner and 101.4 mW, the drop was as follows.
+at the typical corner and 74.2 mW, the drop was as follows.
 
 =====  ========  =======  ========================
 Rail   Drop (%)  mV       Worst point (um)
 =====  ========  =======  ========================
-VDD    0.074     0.889    2,799.36, 400.26
-VSS    0.061     0.737    16.56, 367.05
+VDD    0.064     0.769    304.30, 422.87
+VSS    0.049     0.585    2,670.12, 336.04
 =====  ========  =======  ========================
 
 The specification allows 3% on each rail. A chip feed with fewer points than the
@@ -138,49 +140,61 @@ analysed, and the drops of the block and of the chip's grid add.
 ========
 
 ``core_clk`` enters on the west edge at y = 375.27 um and ``fabric_clk`` at
-365.19 um. Inside, five strong buffers carry ``core_clk`` from its pin to the mean
-position of its registers, (1,609, 349) um, and the tree spreads from there into
-both wings. The engines' clock gate, with 4,682 registers behind it, stands at the
-trunk's end. ``fabric_clk`` has a tree of its own from its pin. The pins load the
-chip's tree with 52 fF (``core_clk``) and 10 fF (``fabric_clk``) in
-``mdu.slow.lib``.
+365.19 um. Inside, five strong buffers carry ``core_clk`` from its pin, where the
+first stands, to the mean position of its registers, (1,561, 413) um, and the tree
+spreads from there into both wings. The engines' clock gate, with about 3,200
+registers behind it, stands at the trunk's end. Since release 1.1 each register
+group that holds its value has a clock gate of its own next to it, 97 gates in all,
+each fed from the free clock, so no register stands behind two gates. ``fabric_clk``
+has a tree of its own from its pin. The pins load the chip's tree with 19 fF
+(``core_clk``) and 34 fF (``fabric_clk``) in ``mdu.slow.lib``.
 
 The insertion delay of each clock is given below by corner. The sign-off figure is
-the mean clock arrival at the port registers in run 05. The model figures are the
-earliest and latest clock tree path in the run 05 timing models at zero input slew.
+the mean clock arrival over all registers of the clock in run 07 (the port
+registers of ``core_clk`` average 2.398, 1.531 and 1.038 ns at slow, typical and
+fast). The model figures are the earliest and latest clock tree path in the run 07
+timing models at zero input slew; the earliest reaches the clock gates' own clock
+pins, which stand higher in the tree than the registers. Release 1.0's sign-off
+figures were 2.407, 1.533 and 1.039 ns for ``core_clk``.
 
 ==============  ======  ==================  ===================
 Clock           Corner  Sign-off (ns)       Model (ns)
 ==============  ======  ==================  ===================
-``core_clk``    slow    2.407               2.072 to 2.440
-``core_clk``    typ     1.533               1.350 to 1.574
-``core_clk``    fast    1.039               0.944 to 1.126
-``fabric_clk``  slow    0.871               0.806 to 0.827
-``fabric_clk``  typ     0.554               0.515 to 0.538
-``fabric_clk``  fast    0.377               0.357 to 0.372
+``core_clk``    slow    2.328               1.415 to 2.423
+``core_clk``    typ     1.480               0.961 to 1.662
+``core_clk``    fast    1.000               0.684 to 1.216
+``fabric_clk``  slow    0.846               0.608 to 0.746
+``fabric_clk``  typ     0.528               0.392 to 0.483
+``fabric_clk``  fast    0.346               0.267 to 0.329
 ==============  ======  ==================  ===================
 
-The port registers of each clock are clocked close to their mean. The table gives
-the largest distance of a port register's clock arrival from the mean. Sign-off
-counts 405 ``core_clk`` and 76 ``fabric_clk`` port registers in functional mode, and
-14 and 2 in shift mode. The project's clock check of the same layout counts 414 and
-79 in functional mode and estimates its wires rather than extracting them, so its
-means are later (2.576 ns for ``core_clk`` at slow).
+At the slow corner the mean ``core_clk`` path splits into the trunk (0.72 ns), the
+branches into the wings (1.16 ns), the clock gates (0.24 ns, on 93% of the paths)
+and the leaf buffers (0.15 ns), on the flow's extraction (``make
+report-insertion``).
 
-==============  ======  ==============  ===============  ==============
-Clock           Corner  Sign-off, func  Sign-off, shift  Clock check
-==============  ======  ==============  ===============  ==============
-``core_clk``    slow    0.133           0.169            0.182
-``core_clk``    typ     0.061           0.140            0.156
-``core_clk``    fast    0.042           0.114            0.125
-``fabric_clk``  slow    0.011           0.008            0.008
-``fabric_clk``  typ     0.010           0.009            0.008
-``fabric_clk``  fast    0.006           0.006            0.007
-==============  ======  ==============  ===============  ==============
+The port registers of each clock are clocked close to their mean. The table gives
+the largest distance of a port register's clock arrival from the mean, at sign-off.
+Sign-off counts 185 ``core_clk`` and 76 ``fabric_clk`` port registers in functional
+mode, 14 and 2 in shift mode, and 1,332 and 97 in capture mode, where every
+register that a reset pin reaches is one. The project's clock check of the same
+layout counts 193 and 79 in functional mode and estimates its wires rather than
+extracting them.
+
+==============  ======  ==============  ===============  ================  ==============
+Clock           Corner  Sign-off, func  Sign-off, shift  Sign-off, capt.   Clock check
+==============  ======  ==============  ===============  ================  ==============
+``core_clk``    slow    0.158           0.152            0.286             0.094
+``core_clk``    typ     0.132           0.128            0.228             0.078
+``core_clk``    fast    0.116           0.113            0.178             0.064
+``fabric_clk``  slow    0.052           0.030            0.052             0.053
+``fabric_clk``  typ     0.037           0.022            0.037             0.036
+``fabric_clk``  fast    0.024           0.015            0.024             0.023
+==============  ======  ==============  ===============  ================  ==============
 
 Figures are in ns. The MDU design plan, section 3, sets a target of 0.300 ns. The
-largest, 0.169 ns, is the run's port skew figure. The clock slew at every register
-clock pin was at most 53.5 ps at the typical corner.
+largest, 0.286 ns in capture, is the run's port skew figure. The clock slew at every
+register clock pin was at most 52.5 ps at the typical corner.
 
 ``fabric_clk`` is asynchronous to ``core_clk``. Configuration and status cross
 between them by four-phase handshakes through two-stage synchronizers (the MDU
@@ -235,6 +249,8 @@ Descriptor       ``desc_*``                    core_clk     3.0       3.0       
 AHB-Lite         ``ahb_*``                     fabric_clk   5.5       5.5       20 fF
 Scan, shift      ``scan_in``, ``scan_out``     both         10.0      10.0      20 fF
                  (chain 7 on ``fabric_clk``)
+Capture          every port, the resets too    its own      10.0      10.0      10 to
+                                                                                20 fF
 ===============  ============================  ===========  ========  ========  ======
 
 The figures are maximum delays outside the block. Every minimum delay is 0.0 ns, so
@@ -257,35 +273,40 @@ chip's are clocked together. The budgets above then hold as written, including t
 hold budget of 0.0 ns relative to the registers' clock.
 
 The models and the three SPEF views use the kit's nominal extraction rules at every
-corner. The sign-off of run 05 scaled wire capacitance by 1.12 at slow and 0.88 at
+corner. The sign-off of run 07 scaled wire capacitance by 1.12 at slow and 0.88 at
 fast. Its worst slacks by mode and corner are listed below.
 
-=====  ======  ==========  =========
-Mode   Corner  Setup (ns)  Hold (ns)
-=====  ======  ==========  =========
-func   slow    +0.576      +0.216
-func   typ     +2.286      +0.136
-func   fast    +2.962      +0.089
-shift  slow    +28.131     +0.285
-shift  typ     +28.726     +0.184
-shift  fast    +29.057     +0.104
-=====  ======  ==========  =========
+========  ======  ==========  =========
+Mode      Corner  Setup (ns)  Hold (ns)
+========  ======  ==========  =========
+func      slow    +0.754      +0.275
+func      typ     +2.103      +0.154
+func      fast    +2.874      +0.079
+shift     slow    +27.934     +0.254
+shift     typ     +28.693     +0.148
+shift     fast    +29.118     +0.077
+capture   slow    +24.236     +0.254
+capture   typ     +26.340     +0.148
+capture   fast    +27.544     +0.077
+========  ======  ==========  =========
 
-The worst functional hold path is a port path, ``pix_data[47]`` into the pixel
-register at the fast corner, so the minimum budget of 0.0 ns must be met at the
-chip.
+The worst functional hold path is a port path, ``ahb_hwdata[4]`` into the AHB
+slave's lambda register at the fast corner, so the minimum budget of 0.0 ns must be
+met at the chip.
 
 8 Test
 ======
 
 Every flip-flop is a scan flip-flop. Eight chains run from ``scan_in[i]`` to
 ``scan_out[i]``, each within one clock, so none needs a lockup latch. The chains of
-the run 05 placement are listed below, 7,242 flip-flops in all.
+the run 07 placement are listed below, 7,248 flip-flops in all; the 27 spare
+flip-flops (section 10) stand in no chain.
 
 =========  ==============  ===========
 Chains     Clock           Flip-flops
 =========  ==============  ===========
-0 to 6     ``core_clk``    1,016 each
+0          ``core_clk``    1,016
+1 to 6     ``core_clk``    1,017 each
 7          ``fabric_clk``  130
 =========  ==============  ===========
 
@@ -293,8 +314,34 @@ The chains were stitched by location, and their order is that of ``mdu.v``. Shif
 runs at 25 MHz on both clocks with ``scan_en`` and ``test_mode`` high. In test mode
 every clock gate is open and the reset synchronizers are bypassed, so both resets
 must stay high while the chains shift. The scan ports take 10 ns of the 40 ns shift
-period. Sign-off timed the functional and shift modes only. Capture, with
-``test_mode`` high and ``scan_en`` low, is not timed as a mode of its own.
+period.
+
+Capture runs at 25 MHz on both clocks with ``test_mode`` high and ``scan_en`` low,
+and is a timed mode of its own since release 1.1 (``mdu.capture.sdc``). Every
+clock gate is held open by its test enable, so every register captures, and the
+reset pins reach the flip-flops directly, so their release is timed by recovery
+and removal at every flip-flop against the pin's own clock. The tester's timing
+set is that of shift: every input, the resets included, changes at most 10 ns
+after the clock edge and never before it, and every output is strobed 10 ns
+before the next edge.
+
+The test program must pulse ``core_clk`` and ``fabric_clk`` in separate capture
+cycles, never in the same one. The two trees are built apart and not balanced
+against each other, which their asynchronous crossings never need in functional
+use. With one clock a capture cycle, a path between the clocks is launched by its
+own clock's last edge, at least one tester cycle before the other clock captures,
+and its own clock pulses again at the earliest one cycle after the capture. The
+capture constraints therefore keep the setup check of one period on these paths
+and move their hold check back by one cycle (two multicycle lines, one each way).
+These two lines are the only exceptions of the mode, and they rest on this rule of
+the test program, not on a proof in the design. A program that pulses both clocks
+in one cycle would need the paths between them masked.
+
+Every clock gate's test enable is ``test_mode`` or ``scan_en``, so in capture the
+gates are open whatever their functional enables say, and a stuck-at fault in the
+logic of a gate's functional enable cannot be seen by a scan pattern. A test enable
+driven by ``scan_en`` alone would expose that logic; release 1.1 keeps 1.0's
+choice.
 
 The SRAMs' BIST ports are tied off inside their wrappers. ``A_BIST_EN`` and every
 other ``A_BIST_`` input are tied low, so the functional port always drives the
@@ -306,28 +353,33 @@ their functional use.
 
 Sign-off measured power on the testbench's sustained workload, six frame and six
 field macroblocks back to back in a run of 258,824 ns, in functional mode at the
-typical corner (1.20 V, 25 C). Activity annotated all 165,665 pins. It came from a
-run without cell delays, so glitch power is left out. The split is given below.
+typical corner (1.20 V, 25 C). Activity annotated all 154,580 pins. It came from a
+run without cell delays, so glitch power is left out. The split is given below,
+with release 1.0's figures (run 05) beside it.
 
-=================  ==========  =================  ==========
-By kind            mW          By group           mW
-=================  ==========  =================  ==========
-Internal           76.16       Clock              31.20
-Switching          25.26       Sequential         52.19
-Leakage            0.012       Combinational      13.95
-\                              Macro              4.10
-Total              101.44      Total              101.44
-=================  ==========  =================  ==========
+=================  ========  ========  =================  ========  ========
+By kind            1.1 mW    1.0 mW    By group           1.1 mW    1.0 mW
+=================  ========  ========  =================  ========  ========
+Internal           51.89     76.16     Clock              16.01     31.20
+Switching          22.30     25.26     Sequential         39.57     52.19
+Leakage            0.011     0.012     Combinational      14.51     13.95
+\                                      Macro              4.10      4.10
+Total              74.20     101.44    Total              74.20     101.44
+=================  ========  ========  =================  ========  ========
 
-The workload used 26,255 nJ. The macro figure rests on the kit's SRAM Liberty views.
+The workload used 19,205 nJ (26,255 in release 1.0). The macro figure rests on the
+kit's SRAM Liberty views. The saving comes from the clock gates on the register
+groups that hold their value and from leaf clock buffers sized to their load; the
+MDU design plan, section 10, gives each group's share. Power depends on the
+workload: a block that idles between pictures draws less, one that searches
+without a break about this figure.
 
 10 Spare cells
 ==============
 
 The layout carries 405 spare cells for a metal-only change, in 27 clusters of 15,
-about 1% of the 37,854 logic cells of the placed design. They were added by the
-placement stage at commit b32810b and are not part of release 1.0. Every cluster
-holds the same cells, listed below.
+1.17% of the 34,593 logic cells of the placed design. They are new in release
+1.1; release 1.0 has none. Every cluster holds the same cells, listed below.
 
 ====================  ================================  ===========  =====
 Cell                  Function                          Per cluster  Total
@@ -359,11 +411,11 @@ in the final layout, in um from the die's lower-left corner.
 Area                               Clusters  Logic cells each      x range of
                                              (placed design)       the clusters
 =================================  ========  ====================  =================
-West wing, engines 6 to 11         8         1,371                 61 to 840
-South centre, cost to decision     7         1,444                 1,224 to 1,870
-East wing, engines 0 to 5          8         1,484                 2,285 to 3,050
-Loader channel, between the rows   3         1,199                 669 to 2,448
-AHB slave, west edge               1         1,312                 27
+West wing, engines 6 to 11         8         1,421                 59 to 844
+South centre, cost to decision     7         1,084                 1,246 to 1,862
+East wing, engines 0 to 5          8         1,416                 2,292 to 3,053
+Loader channel, between the rows   3         1,128                 638 to 2,449
+AHB slave, west edge               1         927                   38
 =================================  ========  ====================  =================
 
 ``doc/spares.csv`` lists every spare and tie cell with its cluster, cell, place,
@@ -386,8 +438,8 @@ detailed_route. No cell moves, so only the metal and via layers change.
 11 Not analysed
 ===============
 
-Release 1.0 was not analysed for the static drop with the chip's real TopMetal2
+Release 1.1 was not analysed for the static drop with the chip's real TopMetal2
 feed points, nor checked against the kit's density rules. The kit's extra DRC rules
-ran once on the run 05 layout, outside the sign-off run, and found no marker. DRC
-and LVS treat the SRAM macros as black boxes. The scan capture cycle is not timed
-as a mode of its own.
+ran once on release 1.0's layout (run 05), outside the sign-off run, and found no
+marker; they were not run again on release 1.1. DRC and LVS treat the SRAM macros
+as black boxes. No metal-only change with the spare cells has been tried.

@@ -11,7 +11,7 @@ MDU design plan
 
 The MDU is one flat hard block in IHP SG13G2 that makes the integer motion search
 and the frame or field decision for an SD interlaced encoder. It runs at 135 MHz,
-five times the 27 MHz video clock, holds six single-port SRAM macros and 33,558
+five times the 27 MHz video clock, holds six single-port SRAM macros and 33,668
 standard cells in the synthesized netlist of release 1.1 (37,103 at the RTL freeze
 of release 1.0, from which the outline was derived), and sits in a 4:1 strip between the frame-store fetch unit
 (north) and the quarter-pel refinement stage (south). Its function is given in the
@@ -259,28 +259,29 @@ resets at 360.15 um and the AHB-Lite pins at 390.39 um, so ``core_clk`` enters a
 ---------------
 
 Spare cells let a later fix change the metal layers alone. They come to about 1%
-of the logic cells. The placed design has 37,854 logic cells, buffers, delay and
-tie cells apart, so 1% is 379 cells, and clusters of 15 give 25 to 26 of them. A
-cluster holds three inverters, two buffers, two NAND2, two NOR2, one each of
-a21oi, a22oi and o21ai, two 2:1 multiplexers and one scan flip-flop. Apart from
-the exclusive-OR gates of the adders, these are the gates that synthesis uses
-most. The inputs are tied low, eight pins to a tie cell, so a cluster has five
-tie cells and takes 234 um2.
+of the logic cells. The placed design of release 1.1 has 34,593 logic cells,
+buffers, delay and tie cells apart, so 1% is 346 cells, and clusters of 15 give 23
+to 24 of them; the plan keeps the 27 clusters that were sized on the netlist before
+the clock gates (37,854 logic cells), 1.17% now. A cluster holds three inverters,
+two buffers, two NAND2, two NOR2, one each of a21oi, a22oi and o21ai, two 2:1
+multiplexers and one scan flip-flop. Apart from the exclusive-OR gates of the
+adders, these are the gates that synthesis uses most. The inputs are tied low,
+eight pins to a tie cell, so a cluster has five tie cells and takes 234 um2.
 
 The clusters follow the logic, so that a fix finds a spare near the gates it
 changes. Each logic cell is counted at its nearest cluster, and the count of each
-area is divided by its clusters. The table gives the outcome of the placement at
-commit b32810b, where the mean is 1,402 cells a cluster.
+area is divided by its clusters. The table gives the outcome of the run 07
+placement, where the mean is 1,281 cells a cluster.
 
 ================================  ========  ============  =======
 Area                              Clusters  Logic cells   Of mean
                                             a cluster
 ================================  ========  ============  =======
-West wing, engines 6 to 11        8         1,371         0.98
-East wing, engines 0 to 5         8         1,484         1.06
-South centre, cost to decision    7         1,444         1.03
-Loader channel                    3         1,199         0.86
-AHB slave, west edge              1         1,312         0.94
+West wing, engines 6 to 11        8         1,421         1.11
+East wing, engines 0 to 5         8         1,416         1.11
+South centre, cost to decision    7         1,084         0.85
+Loader channel                    3         1,128         0.88
+AHB slave, west edge              1         927           0.72
 ================================  ========  ============  =======
 
 The AHB slave and its crossings have 720 cells, less than half a cluster's share,
@@ -289,7 +290,8 @@ west end of the west wing. The loader channel is the middle channel between the
 two rows of banks. It is narrow, and cells near its ends are nearer a wing
 cluster, so three clusters serve it. They stand among the read registers, the
 polarity mux and the broadcast root, and none in the 40 um north channel. That
-gives 27 clusters and 405 spare cells, 1.07% of the logic cells. Each cluster
+gives 27 clusters and 405 spare cells, 1.07% of the logic cells before the gates and
+1.17% of release 1.1's. Each cluster
 stands at the register nearest the middle of an equal share of its area's
 registers, taken from west to east, so the clusters spread along each area as its
 registers do.
