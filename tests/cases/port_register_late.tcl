@@ -4,7 +4,15 @@
 # About 0.5 ns late at the slow corner, past the 300 ps that a port register
 # may stand from the clock's mean arrival.
 set block  [ord::get_db_block]
-set victim [$block findInst {u_decision.output_descriptor[14]$_DFFE_PP0P_}]
+# The register is found by its RTL name, whatever suffix synthesis gives it
+# and whether or not its brackets are escaped.
+set victim "NULL"
+foreach inst [$block getInsts] {
+    if {[string match {u_decision.output_descriptor\[14\]*} [string map {\\ {}} [$inst getName]]]} {
+        set victim $inst
+        break
+    }
+}
 if {$victim eq "NULL"} {
     error "case: the descriptor register is not in this layout"
 }

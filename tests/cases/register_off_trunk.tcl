@@ -3,7 +3,15 @@
 # -----------------------------------------------------------------------------
 # Its clock path has no trunk, so the insertion report must fail on it.
 set block  [ord::get_db_block]
-set victim [$block findInst {u_decision.output_descriptor[14]$_DFFE_PP0P_}]
+# The register is found by its RTL name, whatever suffix synthesis gives it
+# and whether or not its brackets are escaped.
+set victim "NULL"
+foreach inst [$block getInsts] {
+    if {[string match {u_decision.output_descriptor\[14\]*} [string map {\\ {}} [$inst getName]]]} {
+        set victim $inst
+        break
+    }
+}
 if {$victim eq "NULL"} {
     error "case: the descriptor register is not in this layout"
 }
