@@ -12,7 +12,8 @@ MDU integration notes
 The MDU is one flat hard block in IHP SG13G2 with two clocks, ``core_clk`` at
 135 MHz and ``fabric_clk`` at 100 MHz, six single-port SRAM macros and 44,131 placed
 cells. Release 1.1 is the layout built by the scripts of commit cfd5b65 and signed
-off in run 07 (SIGNOFF PASS, recorded at commit 67f27aa). It drops into the chip
+off in run 07 (SIGNOFF PASS, recorded at commit 67f27aa), released as commit
+426c3d9 and signed off again by the release run 08. It drops into the chip
 where release 1.0 stands: the same die, pin order, layers, supply pins, port budgets
 and function, cycle for cycle. Every figure in these notes comes from run 07, either
 from its sign-off report or from the views and checks of the same layout, unless
