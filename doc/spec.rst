@@ -307,6 +307,17 @@ Field     field       E_p + O_p      PS or PO   all 960, both polarities
 
 Each loop keeps the first lowest cost in scan order and the candidate that gave it.
 
+The field loops of a frame picture never reach the ceiling of 65535. Their SAD covers
+8 lines of 16 pixels and is at most 8 x 16 x 255 = 32,640. Their predictor PT or PB is
+a whole-pixel vector inside the search range of section 3.1, because it is formed from
+whole-pixel winners of the same picture (section 4.2) or is zero, and the median and
+the pullback keep it so. The candidate at the predictor then has 2 vector bits, and
+with LAMBDA at most 65535 the lowest cost of such a loop is at most
+
+.. code-block:: none
+
+   32,640 + ((65535 x 2) >> 4) = 40,831
+
 5.3 Decision
 ------------
 
@@ -322,7 +333,8 @@ the field loop's vector and its reference polarity.
 One descriptor leaves per macroblock, in the order the macroblocks arrived. Its
 fields are listed below. Each vector slot holds dx in bits 6:0 and dy in bits 12:7,
 both in two's complement, the reference polarity in bit 13 and the cost in bits 31:16.
-Bits 15:14 of a slot and bits 31:20 of the descriptor are zero.
+Bits 15:14 of a slot and bits 31:20 of the descriptor are zero, except bit 46 from
+release 1.2 on.
 
 =========  ====================  =================================================
 Bits       Field                 Content
@@ -337,6 +349,8 @@ Bits       Field                 Content
 19         ``config_set``        index of the configuration set used
 63:32      slot 0                frame: frame loop, dy in frame lines, polarity 0;
                                  field: field loop, dy in field lines
+46         ``cost_ceiling``      from release 1.2 on: 1 when the cost of slot 0 is
+                                 65535; 0 otherwise
 95:64      slot 1                frame: top-field loop as (dx, field line offset,
                                  reference polarity) of section 3.2; field: zero
 127:96     slot 2                frame: bottom-field loop, as slot 1; field: zero
@@ -345,6 +359,14 @@ Bits       Field                 Content
 ``pred_latency`` is measured from the final winner of the macroblock before, in
 stream order, also across a picture boundary. It is 0 for the first macroblock after
 a core reset. The polarity bits are absolute, 0 for the top field.
+
+From release 1.2 on, ``cost_ceiling`` (bit 14 of slot 0) marks a slot 0 cost of 65535,
+whether the minimum of section 5.2 clipped it or the loop's lowest cost equals 65535
+exactly. Every candidate of the loop then costs 65535, and the slot holds the first
+one in scan order. The flag covers the frame loop of a frame picture and the field
+loop of a field picture. Slots 1 and 2 carry no flag, so bits 78 and 110 stay zero. On
+a frame picture their costs stay within the bound of section 5.2, and on a field
+picture they are zero. Before release 1.2, bit 46 is zero.
 
 The core's set index is 0 after a core reset and changes at every picture start, so
 the first picture after a core reset uses set 1 and later pictures alternate.
