@@ -1,0 +1,175 @@
+# -----------------------------------------------------------------------------
+# mdu_eco.toml : sign-off configuration of release 1.2's metal-only change
+# -----------------------------------------------------------------------------
+include = "signoff/mdu.limits.toml"
+design = "build/eco/design.json"
+patience = 3
+
+[files]
+synth = "build/eco/mdu.synth.v"
+def   = "build/eco/mdu.final.def"
+gds   = "build/eco/mdu.final.gds"
+
+# =============================================================================
+# Frozen layout
+# =============================================================================
+# The change is wiring on 1.1's cells: every cell, pin and the outline stay,
+# and the masks above Via2 are 1.1's.
+[frozen]
+start  = "build/flow/mdu.final.def"
+keep   = ["base_layers", "pins", "pin_order", "outline"]
+layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1"]
+reason = "release 1.2 goes onto 1.1's base layers with new masks from Metal1 to Via2 only"
+
+# =============================================================================
+# Modes
+# =============================================================================
+[[mode]]
+name = "func"
+sdc  = ["constraints/mdu.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/mdu.shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/mdu.capture.sdc"]
+
+# =============================================================================
+# Tester timing in capture
+# =============================================================================
+# One timing set of the tester for every port, that of the scan ports in shift
+[[timing.port]]
+name      = "*"
+modes     = ["capture"]
+input_ns  = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+# =============================================================================
+# Macros
+# =============================================================================
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+# =============================================================================
+# Scan inserted by the layout flow
+# =============================================================================
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
+
+# =============================================================================
+# Netlist structure
+# =============================================================================
+[[allow]]
+what   = "constant_output"
+names  = ["desc_data[20]", "desc_data[21]", "desc_data[22]", "desc_data[23]", "desc_data[24]", "desc_data[25]",
+          "desc_data[26]", "desc_data[27]", "desc_data[28]", "desc_data[29]", "desc_data[30]", "desc_data[31]",
+          "desc_data[47]", "desc_data[78]", "desc_data[79]", "desc_data[110]", "desc_data[111]"]
+reason = "reserved descriptor bits, zero by the descriptor layout: bits 31:20, bit 15 of each vector slot and bit 14 of slots 1 and 2"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hsize", "ahb_htrans[0]", "ahb_hwdata[16]", "ahb_hwdata[17]",
+          "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]",
+          "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]",
+          "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "AHB-Lite inputs that a word-wide register file with no wait on writes doesn't decode: byte address bits, transfer size, the sequential bit of HTRANS, and write data above bit 15, where no register has a bit"
+
+# =============================================================================
+# Clock-domain crossings
+# =============================================================================
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "fabric_rst_n"]
+modes  = ["func"]
+reason = "asynchronous resets released through their own two-stage synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_config_cdc.request", "u_config_cdc.acknowledge", "u_config_cdc.need",
+          "u_config_cdc.status_request", "u_config_cdc.status_acknowledge"]
+modes  = ["func", "capture"]
+reason = "four-phase handshake bits of the configuration and status transfers, each into a two-stage synchronizer of the receiving clock"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_config_cdc.holding"]
+to     = ["u_config_cdc.received"]
+modes  = ["func"]
+reason = "configuration words held in the fabric domain while the request is high; the core captures them through a clock gate enabled by the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_config_cdc.status_holding"]
+to     = ["u_config_cdc.status_error", "u_config_cdc.status_picture", "u_config_cdc.status_taken"]
+modes  = ["func"]
+reason = "status words held in the core domain while the status request is high; the fabric captures them through a clock gate enabled by the synchronized status request"
+
+# In capture test_mode bypasses the reset synchronizers and holds every clock
+# gate open, so the resets reach the flip-flops directly and no gate qualifies
+# the held words
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "fabric_rst_n"]
+modes  = ["capture"]
+reason = "the reset synchronizers are bypassed in test mode; the tester drives each reset against its own clock, and the capture constraints time its release at every flip-flop by recovery and removal"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_config_cdc.holding", "u_config_cdc.status_holding"]
+modes  = ["capture"]
+reason = "the tester pulses core_clk and fabric_clk in separate capture cycles, so a held word is still while the other clock captures it; the capture constraints time these paths over one period for setup and hold"
+
+# =============================================================================
+# Benches of the project beside the locked one
+# =============================================================================
+# Edge timing of the configuration crossing and the sets that pictures take,
+# from the interface description, section 5
+[[extra_bench]]
+top      = "mdu_crossing_tb"
+files    = ["tests/crossing/mdu_crossing_tb.sv"]
+plusargs = ["+test=handshake", "+test=pictures"]
+
+# =============================================================================
+# Decks
+# =============================================================================
+[decks]
+extra_rules = false
+
+# =============================================================================
+# Goals of the change
+# =============================================================================
+# A metal-only change: no cell added, moved or resized
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+# Release 1.1's power goal still holds
+[[goal]]
+figure = "power_mw"
+max = 86
+
+# =============================================================================
+# Planted fault of the change
+# =============================================================================
+# The decode without cost bit 0 differs only at costs 65,534 and 65,535,
+# which the patched bench's directed cases reach
+[[fault]]
+patch = "tests/faults/eco_cost_bit0.patch"
+build = "make -s eco-source"
+fails = "bench"
