@@ -384,13 +384,37 @@ judge chain_cover [expr {$chained == $design_flops}] \
     "$chained of $design_flops scan flip-flops in the chains, $spare_flops spare flip-flops apart"
 
 # Spare cells
-# Clusters named spare_AREAn. Each holds the set above, with every input on
-# a tie cell of its own cluster, the gates and their ties held from repair
-# and the flip-flop free, out of every chain. Each cluster lies in its area
-# (the loader channel is the middle channel between the rows of banks)
-# within a small square, and each area's clusters serve about as many
-# logic cells as the others', each logic cell counted at its nearest
-# cluster.
+# Clusters named spare_AREAn. Each holds the set above. A free spare has
+# every input on a tie cell of its own cluster and its output open, the
+# gates and their ties held from repair and the flip-flop free, out of
+# every chain. Each cluster lies in its area (the loader channel is the
+# middle channel between the rows of banks) within a small square, and
+# each area's clusters serve about as many logic cells as the others',
+# each logic cell counted at its nearest cluster.
+#
+# A spare is in use when its output drives a load. Its unused inputs may
+# stay tied, and a metal-only change clears its hold to connect it, so
+# the hold is not judged. SPARES_USED gives the spares in use by cluster
+# (south3:8 south4:8), none when it is not set.
+proc net_ends {net} {
+    set drivers 0
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            incr drivers
+        } elseif {[$iterm isInputSignal]} {
+            incr loads
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        switch [$bterm getIoType] {
+            INPUT   { incr drivers }
+            OUTPUT  { incr loads }
+        }
+    }
+    list $drivers $loads
+}
+
 set spares {}
 set logic_cells {}
 foreach inst [$block getInsts] {
@@ -407,6 +431,9 @@ set broken {}
 set unheld {}
 set untied {}
 set chained_spares {}
+set half_connected {}
+set used_spares {}
+set free_spares {}
 set spread {}
 set astray {}
 set centres {}
@@ -440,6 +467,61 @@ dict for {cluster members} $spares {
             }
             continue
         }
+        incr spare_count
+
+        set loaded 0
+        set shorted 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isOutputSignal] || $net eq "NULL"} continue
+            lassign [net_ends $net] drivers loads
+            if {$loads} {
+                set loaded 1
+            }
+            if {$drivers > 1} {
+                set shorted 1
+            }
+        }
+        set open 0
+        set moved 0
+        set undriven 0
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL"} {
+                incr open
+                continue
+            }
+            if {[lindex [net_ends $net] 0] == 0} {
+                incr undriven
+            }
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne "sg13g2_tielo"} {
+                incr moved
+            }
+        }
+        set faults {}
+        if {!$loaded && $open + $moved} {
+            lappend faults "no load, [expr {$open + $moved}] inputs off the ties"
+        }
+        if {$loaded && $open} {
+            lappend faults "in use, $open inputs open"
+        }
+        if {$undriven} {
+            lappend faults "$undriven inputs on undriven nets"
+        }
+        if {$shorted} {
+            lappend faults "output on a driven net"
+        }
+        if {[llength $faults]} {
+            lappend half_connected "[$inst getName] ([join $faults {, }])"
+        }
+        if {$loaded} {
+            dict lappend used_spares $cluster [string range [$inst getName] [string length spare_${cluster}_] end]
+            continue
+        }
+        dict incr free_spares $cluster
+
         if {[$inst isDoNotTouch] != ($kind ne "sdfrbpq")} {
             lappend unheld [$inst getName]
         }
@@ -455,7 +537,6 @@ dict for {cluster members} $spares {
         if {$kind eq "sdfrbpq" && [dict get $scan_flops [$inst getName]]} {
             lappend chained_spares [$inst getName]
         }
-        incr spare_count
     }
     set missing {}
     foreach {kind count} $spare_set {
@@ -506,6 +587,49 @@ judge spare_held [expr {[llength $unheld] == 0}] \
     "[llength $unheld] spares held or free against their kind[expr {[llength $unheld] ? ": [lrange $unheld 0 4]" : ""}]"
 judge spare_tied [expr {[llength $untied] == 0 && [llength $chained_spares] == 0}] \
     "[llength $untied] spare inputs off their cluster's tie cells, [llength $chained_spares] spare flip-flops in a chain[expr {[llength $untied] ? ": [lrange $untied 0 4]" : ""}]"
+judge spare_connected [expr {[llength $half_connected] == 0}] \
+    "[llength $half_connected] spares half connected[expr {[llength $half_connected] ? ": [join [lrange $half_connected 0 4] {; }]" : ""}]"
+
+# Spares in use against SPARES_USED
+set expected {}
+set unread {}
+if {[info exists ::env(SPARES_USED)]} {
+    foreach entry [regexp -all -inline {\S+} $::env(SPARES_USED)] {
+        if {[regexp {^([a-z]+[0-9]+):([0-9]+)$} $entry -> cluster count] && ![dict exists $expected $cluster]} {
+            dict set expected $cluster $count
+        } else {
+            lappend unread $entry
+        }
+    }
+}
+set used_total   0
+set free_total   0
+set wanted_total 0
+set differ       0
+foreach cluster [lsort -dictionary -unique [concat [dict keys $spares] [dict keys $expected]]] {
+    set names  [expr {[dict exists $used_spares $cluster] ? [dict get $used_spares $cluster] : {}}]
+    set free   [expr {[dict exists $free_spares $cluster] ? [dict get $free_spares $cluster] : 0}]
+    set wanted [expr {[dict exists $expected $cluster] ? [dict get $expected $cluster] : 0}]
+    incr used_total [llength $names]
+    incr free_total $free
+    incr wanted_total $wanted
+    if {[llength $names] == 0 && $wanted == 0} continue
+    if {[llength $names] != $wanted} {
+        incr differ
+    }
+    judge spare_used_$cluster [expr {[llength $names] == $wanted}] \
+        "[llength $names] used, $free free, expected $wanted[expr {[llength $names] ? ": [lsort -dictionary $names]" : ""}]"
+}
+if {![info exists ::env(SPARES_USED)]} {
+    set source "SPARES_USED not set"
+} elseif {[string trim $::env(SPARES_USED)] eq ""} {
+    set source "SPARES_USED empty"
+} else {
+    set source "SPARES_USED [string trim $::env(SPARES_USED)]"
+}
+judge spare_used [expr {$differ == 0 && [llength $unread] == 0}] \
+    "$used_total used and $free_total free spares in [dict size $spares] clusters, expected $wanted_total ($source)[expr {[llength $unread] ? ", unread: $unread" : ""}]"
+
 judge spare_places [expr {[llength $spread] == 0 && [llength $astray] == 0}] \
     "[llength $spread] clusters wider than $spare_spread_most um, [llength $astray] outside their area[expr {[llength $spread] + [llength $astray] ? ": [lrange [concat $spread $astray] 0 4]" : ""}]"
 set share [expr {100.0 * $spare_count / max(1, [llength $logic_cells])}]
