@@ -7,7 +7,7 @@ ECO_SRC     := $(ECO_DIR)/src
 ECO_PATCHES ?= eco/rtl.patch eco/model.patch eco/bench.patch
 ECO_DESIGN  := $(ECO_DIR)/design.json
 
-.PHONY: ci-eco signoff-eco eco-source eco-synth eco-flag eco-route eco-layout eco-gds eco-views eco-check-views eco-compare-gds eco-check-cases-gds eco-drc-extra eco-report-flag eco-image
+.PHONY: ci-eco signoff-eco eco-source eco-synth eco-flag eco-route eco-layout eco-gds eco-views eco-check-views eco-compare-gds eco-check-cases-gds eco-drc-extra eco-report-flag eco-report-paths eco-image
 
 # Patched sources
 # A copy of the frozen RTL, model and bench with the patches of eco/
@@ -179,6 +179,14 @@ eco-report-flag: $(ECO_DIR)/4_final.odb
 	@tests/expect_fail.sh port_constant $(TEST_DIR)/case_port_constant.log \
 	    env REPORT_PORT='desc_data[47]' $(REPORT_PORT_RUN)
 
+# Worst cost-loop and predictor paths of the change, on its sign-off run's
+# slow parasitics
+eco-report-paths: $(ECO_DIR)/4_final.odb
+	@test -f $(ECO_PARASITICS)/slow_1p08V_125C.spef || { echo "FAIL eco-report-paths: no $(ECO_PARASITICS); run the change's sign-off first"; exit 1; }
+	STAGE_IN=$< FLOW_DIR=$(ECO_DIR) PATHS_SPEF=$(ECO_PARASITICS)/slow_1p08V_125C.spef $(LAYOUT_RUN) scripts/report_paths.tcl \
+	    > $(ECO_DIR)/paths.log 2>&1 || { grep FAIL $(ECO_DIR)/paths.log || tail -20 $(ECO_DIR)/paths.log; exit 1; }
+	@grep -E "^(parasitics|u_(cost_select|predictor)[.a-z]*):" $(ECO_DIR)/paths.log
+
 # Spare list of the ECO
 # The list of the final layout, each spare in use marked with the net that
 # it drives.
@@ -289,7 +297,7 @@ signoff-eco: eco-source
 	$(MAKE) scan-sim SCAN_NETLIST=$(ECO_DIR)/$(DESIGN_TOP).final.v SCAN_DIR=$(BUILD)/scan_eco
 	$(MAKE) xcheck RTL_FILES="$(ECO_RTL_FILES)" TEST_DIR=$(ECO_TEST_DIR)
 	signoff run signoff/mdu_eco.toml
-	$(MAKE) eco-report-flag
+	$(MAKE) eco-report-flag eco-report-paths
 
 # Picture of the change
 # The south centre of the final layout, from the output register to the
@@ -299,7 +307,7 @@ $(ECO_IMAGE): $(ECO_DIR)/4_final.odb scripts/eco_image.tcl
 	QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(TECH_LEF) $(STDCELL_LEF) $(MACRO_LEFS)" \
 	    IMAGE_DEF=$(ECO_DIR)/$(DESIGN_TOP).final.def IMAGE_OUT=$@ \
 	    IMAGE_NET_LISTS="$(ECO_DIR)/nets_route.txt $(ECO_DIR)/nets_tap.txt" \
-	    IMAGE_AREA="1456 0 1892 245" IMAGE_RESOLUTION=0.25 \
+	    IMAGE_AREA="1456 0 1892 245" IMAGE_RESOLUTION=0.35 \
 	    openroad -gui -no_init -exit scripts/eco_image.tcl > $(BUILD)/image_eco.log 2>&1 \
 	    || { tail -20 $(BUILD)/image_eco.log; exit 1; }
 	@grep -E "^image" $(BUILD)/image_eco.log
