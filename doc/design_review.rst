@@ -138,3 +138,64 @@ top-level testbench.
      - The core raises a synchronized NEED level after its reset, and the fabric
        repeats the normal handshake with the last committed set.
      - ``+test=ahb``, ``+test=core_reset``
+
+2 Release 1.2
+=============
+
+Release 1.2 adds the ``cost_ceiling`` flag as a metal-only change of release 1.1
+(MDU functional specification, section 6). Its plan had one reading against the
+statement of work and the released design, which found the five cases below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - E1
+     - high
+     - The locked bench's lambda-65535 cases give slot costs of 65,535, 40,831 and
+       65,280 only, so a flag decoded from 15 of the 16 cost bits passes it.
+     - The patched bench adds directed cases at 65,534 (lambda 2032), 65,535
+       (lambda 2040) and clipped (lambda 2048), on frame and field pictures, with
+       reference pixels 0, current pixels 255 and a zero predictor.
+     - ``+test=ties`` of the patched bench; the planted fault
+       ``eco_cost_bit0`` (cost bit 0 left out of the decode) fails it in the
+       ECO's sign-off
+   * - E2
+     - medium
+     - The field loops of a frame picture cost at most 40,831, so flags on slots 1
+       and 2 could never be 1 and would spend spare gates on constants.
+     - Slot 0 alone carries the flag; the functional specification, section 5.2,
+       states the bound, and bits 78 and 110 stay zero.
+     - the patched model stops a run whose field-loop best cost exceeds the bound,
+       on every run; bad input ``field_cost_high`` (``make
+       eco-check-cases-bench``)
+   * - E3
+     - low
+     - A 16-input AND takes 15 two-input gates, more than one cluster's 9.
+     - The flag takes the two south-centre clusters nearest the registers and the
+       pin, chosen by the change's script from the layout.
+     - run 09 lists each spare with its cluster and function;
+       ``doc/spares_1_2.csv`` marks them; the floorplan check counts used and
+       free spares per cluster, with bad input ``spare_half_connected``
+   * - E4
+     - medium
+     - A registered flag would add an unchained flip-flop and an unmatched
+       register to equivalence.
+     - The flag is decoded from the output register and not registered.
+     - sign-off slack of ``desc_data[46]`` at slow and fast in run 09;
+       equivalence of the ECO netlist with the patched RTL's synthesis
+   * - E5
+     - high
+     - The stock incremental route moves neighbouring wires and clock trunks on
+       every layer, so masks above Via2 would change.
+     - The changed nets are routed in a scratch session with every other net held
+       as special wiring, on Metal2 and Metal3, and spliced into the patched
+       layout.
+     - ``[frozen]`` base layers, pins, pin order, outline and the layers from Via3
+       up in the ECO's sign-off; ``make eco-compare-gds``, with bad input
+       ``gds_metal4_added``

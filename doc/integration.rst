@@ -11,16 +11,25 @@ MDU integration notes
 
 The MDU is one flat hard block in IHP SG13G2 with two clocks, ``core_clk`` at
 135 MHz and ``fabric_clk`` at 100 MHz, six single-port SRAM macros and 44,131 placed
-cells. Release 1.1 is the layout built by the scripts of commit cfd5b65 and signed
-off in run 07 (SIGNOFF PASS, recorded at commit 67f27aa), released as commit
-426c3d9 and signed off again by the release run 08. It drops into the chip
-where release 1.0 stands: the same die, pin order, layers, supply pins, port budgets
-and function, cycle for cycle. Every figure in these notes comes from run 07, either
-from its sign-off report or from the views and checks of the same layout, unless
-release 1.0 (run 05) is named. The function is given in the MDU functional
+cells. Release 1.2 is release 1.1's layout with a metal-only change: it keeps 1.1's
+base layers, cells, pins and outline, adds the descriptor's ``cost_ceiling`` bit
+with 16 of 1.1's spare cells, and changes only the Metal2, Metal3, Via1 and Via2
+masks (section 11). It was signed off in run 09 and its views are made from that
+layout. Everything else in these notes holds for both releases.
+
+Release 1.1 is the layout built by the scripts of commit cfd5b65 and signed off in
+run 07 (SIGNOFF PASS, recorded at commit 67f27aa), released as commit 426c3d9 and
+signed off again by the release run 08. It drops into the chip where release 1.0
+stands: the same die, pin order, layers, supply pins, port budgets and function,
+cycle for cycle. Every figure in these notes comes from run 07, either from its
+sign-off report or from the views and checks of the same layout, unless release
+1.0 (run 05) or release 1.2 (run 09) is named. Run 09's sign-off figures equal run
+07's within 2 ps of slack and 0.01 mW of power. The function is given in the MDU functional
 specification and the ports and registers in the MDU interface.
 
-The chip team receives the views below, all made from the run 07 layout.
+The chip team receives the views below, made from the run 09 layout for release
+1.2 (``make eco-views``, in ``build/views_eco``) and from the run 07 layout for
+release 1.1 (``make views``).
 
 ========================================================  ===================================
 View                                                      Content
@@ -58,6 +67,9 @@ TopMetal1   supply straps, the block's supply pins  0
 TopMetal2   not used, reserved for the chip         0
 ==========  ======================================  ===================
 
+Release 1.2 adds 2,166 um of signal wire on Metal2 and 1,592 um on Metal3, and
+leaves the other layers as they are.
+
 3 Pins
 ======
 
@@ -92,8 +104,9 @@ The last pixel pin stands at x = 1,655.04 um, the last descriptor pin at 1,680.9
 and the last AHB-Lite pin at y = 594.51 um. Metal2 pins sit on the 0.48 um track
 grid and Metal3 pins on the 0.42 um grid offset by 0.21 um.
 
-``desc_data`` bits 20 to 31, 46, 47, 78, 79, 110 and 111 are reserved and always
-zero (the MDU functional specification, section 6). ``ahb_haddr[1:0]``,
+``desc_data`` bits 20 to 31, 47, 78, 79, 110 and 111 are reserved and always
+zero (the MDU functional specification, section 6). Bit 46 is zero in releases 1.0
+and 1.1 and is ``cost_ceiling`` from release 1.2 on (section 11). ``ahb_haddr[1:0]``,
 ``ahb_hsize``, ``ahb_htrans[0]`` and ``ahb_hwdata[31:16]`` are not read (the MDU
 interface, section 2.3). These ports are connected as usual.
 
@@ -427,20 +440,69 @@ check counts the complete clusters of each area on the placed design.
 
 A metal-only change takes the nearest spare of the right kind from the list. The
 database refuses to connect or disconnect a pin of a dont_touch cell, so the change
-first clears that mark on the spare (``setDoNotTouch 0``). The inputs that the
-change uses leave the tie net, and the others stay on it. A spare flip-flop
-needs its clock pin on a leaf clock net with room under the fan-out limit of 8,
-its ``RESET_B`` on its domain's reset net, and ``SCE`` and ``SCD`` left tied, so
-that the chains stay as they are and the new register is not scanned. The
-changed nets are then routed again with global_route -start_incremental, the
-edits, odb::dbWire_destroy on each changed net, global_route -end_incremental and
-detailed_route. No cell moves, so only the metal and via layers change.
+first clears that mark on the spare (``setDoNotTouch 0``) and sets it again. The
+inputs that the change uses leave the tie net, and the others stay on it. A spare
+flip-flop needs its clock pin on a leaf clock net with room under the fan-out
+limit of 8, its ``RESET_B`` on its domain's reset net, and ``SCE`` and ``SCD``
+left tied, so that the chains stay as they are and the new register is not
+scanned.
 
-11 Not analysed
+The router's incremental mode moves neighbouring wires and clock trunks on every
+layer to make way, so release 1.2 does not use it. Its change is routed in a
+scratch session read from the DEF, in which every other net near the change is
+held as special wiring that nothing can move, the rest is emptied and the change's
+layers are blocked outside a window 40 um around its cells. A register net that
+gains a load keeps its own wiring and gets a branch, joined to it through a
+temporary pin on its nearest Metal2 or Metal3 wire. The wiring of the changed nets
+is then spliced into the patched DEF (``eco/``, ``make eco-layout``).
+
+In release 1.2, 16 spares of clusters south3 and south4 are in use and 389 are
+free. ``doc/spares_1_2.csv`` lists the spares of the 1.2 layout, each used one with
+the net it drives, and ``doc/spares.csv`` those of 1.1, all free.
+
+11 Release 1.2
+==============
+
+Release 1.2 sets descriptor bit 46, ``cost_ceiling`` (bit 14 of slot 0), when slot
+0's cost field is 65535. That is the ceiling of the cost add (MDU functional
+specification, section 5.2), reached exactly or by clipping. The refinement stage
+should read it as a loop in which every candidate costs 65535, so that the costs no
+longer rank the candidates: slot 0 then holds the first candidate in scan order,
+not a best match. It covers the frame loop of a frame picture and the field loop
+of a field picture. Slots 1 and 2 carry no flag, since their costs stay within
+40,831, and bits 78 and 110 remain zero. Every other bit, the cycle counts and the
+latency are those of release 1.1.
+
+The chip takes release 1.2 as new metal masks on release 1.1's base layers. The
+cells, their places, the fill, the pins and the outline are 1.1's, and a layer by
+layer comparison of the two GDS files (run 09) finds the changes below. Metal1 and
+every layer from Via3 up are unchanged.
+
+==========  ===========================  ==========================
+Layer       Change                       Difference in the GDS
+==========  ===========================  ==========================
+Metal2      new and re-routed wires      1,069 polygons, 462 um2
+Via1        new and removed cuts         320 polygons, 2.0 um2
+Via2        new and removed cuts         126 polygons, 4.5 um2
+Metal3      new and re-routed wires      238 polygons, 368 um2
+==========  ===========================  ==========================
+
+The flag is the AND of the 16 cost bits of the output register, in four levels of
+spare gates and a spare buffer that drives the port's own buffer, so it is a
+combinational output of that register like the other descriptor bits. It meets the
+descriptor's 3.0 ns output budget with 2.035 ns to spare at the slow corner and
+holds with 0.388 ns at the fast one (run 09, sign-off parasitics).
+
+The hand-off views of release 1.2 are made the same way from the 1.2 layout. The
+abstract, the pin order and the three modes' constraints equal 1.1's (the
+abstract lists its pins in another order). The timing models gain the arcs of
+``desc_data[46]``, and the netlist, the SPEF files and the GDS carry the change.
+
+12 Not analysed
 ===============
 
-Release 1.1 was not analysed for the static drop with the chip's real TopMetal2
+Neither release was analysed for the static drop with the chip's real TopMetal2
 feed points, nor checked against the kit's density rules. The kit's extra DRC rules
-ran once on release 1.0's layout (run 05), outside the sign-off run, and found no
-marker; they were not run again on release 1.1. DRC and LVS treat the SRAM macros
-as black boxes. No metal-only change with the spare cells has been tried.
+ran once on release 1.0's layout (run 05) and once on release 1.2's (run 09),
+outside the sign-off runs; they were not run on release 1.1's. DRC and LVS treat
+the SRAM macros as black boxes.

@@ -392,3 +392,38 @@ sized to its load (size 4, or size 8 for a cluster wider than 120 um), which cut
 the clock buffers from 28.9 to 14.3 mW with the balance intact. The goal of 1.1 is
 86 mW at most on the locked workload at the typical corner, a goal of the project's
 sign-off configuration; runs/07 gives the figure of the release.
+
+11 Release 1.2: a metal-only change
+===================================
+
+Release 1.2 adds the descriptor's ``cost_ceiling`` bit (MDU functional
+specification, section 6) on release 1.1's base layers. The bit is the AND of the
+16 cost bits of slot 0, taken from the output register, so it needs no register,
+no clock and no scan cell, and it leaves the queue, the best registers and every
+cycle count as they are. Slots 1 and 2 get no flag, because their costs stay
+within 40,831 (the functional specification, section 5.2).
+
+A 16-input AND of true inputs takes 15 two-input gates in four levels. A cluster
+offers nine: two NAND2, the AOI and OAI gates, each a NAND with one input left on
+its tie net, two NOR2 and two multiplexers, each an AND with ``A0`` left tied. The
+first level is eight NAND functions of bit pairs, the second four NOR gates, which
+give the AND of four bits, and the last two levels three multiplexers; a spare
+buffer drives the port buffer of ``desc_data[46]`` in place of its constant. The
+function therefore takes two clusters, chosen from the layout as the two south
+clusters nearest the registers and the pin together. The one nearer the registers
+takes the first two levels of ten bits.
+
+The flag keeps the descriptor's output budget of 3.0 ns, counted from the mean
+register clock arrival. Its path holds the register's clock-to-output, four levels
+of spare gates, the spare buffer, the port buffer and up to about 600 um of wire,
+and run 09 measured 2.2 ns of setup slack on it at the slow corner.
+
+The masks above Via2 must stay as they are. The router's incremental route moves
+neighbouring wires and clock trunks to make way, so the changed nets are routed in
+a scratch session read from the patched DEF, with every other net near the change
+held as special wiring that the router cannot move, on Metal2 and Metal3 only, and
+their wiring is spliced back into the patched DEF. A register net that gains a load
+keeps its own wiring and gets a branch. Antennas can only be cured by layer hops,
+since no diode can be added. The sign-off configuration of the change
+(``signoff/mdu_eco.toml``) holds the base layers, pins, pin order, outline and the
+masks from Via3 up to 1.1's, and its goals allow no cell added, moved or resized.
