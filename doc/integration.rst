@@ -14,8 +14,8 @@ The MDU is one flat hard block in IHP SG13G2 with two clocks, ``core_clk`` at
 cells. Release 1.2 is release 1.1's layout with a metal-only change: it keeps 1.1's
 base layers, cells, pins and outline, adds the descriptor's ``cost_ceiling`` bit
 with 16 of 1.1's spare cells, and changes only the Metal2, Metal3, Via1 and Via2
-masks (section 11). It was signed off in run 09 and its views are made from that
-layout. Everything else in these notes holds for both releases.
+masks (section 11). It was signed off in run 09, released as commit d2843ff and
+signed off again by the release run 10, and its views are made from that layout. Everything else in these notes holds for both releases.
 
 Release 1.1 is the layout built by the scripts of commit cfd5b65 and signed off in
 run 07 (SIGNOFF PASS, recorded at commit 67f27aa), released as commit 426c3d9 and

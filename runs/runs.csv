@@ -8,3 +8,4 @@ run,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 07_release_1_1,2026-12-23,signoff,0.754,0.000,0.077,0,0,1079051,88 clock gates and sized leaf buffers took power from 101.4 to 74.2 mW; 405 spares; capture mode timed; trunk from the pin; core clock arrival 2.328 ns; SIGNOFF PASS
 08_release_1_1,2026-12-23,release,0.754,0.000,0.077,0,0,1079051,clean clone of 426c3d9; make signoff and signoff --release both SIGNOFF PASS; final DEF equal to run 07
 09_eco_1_2,2026-12-23,signoff,0.756,0.000,0.077,0,0,1079051,cost_ceiling bit from 16 spares on the run 07 database; 40 nets routed on Metal2 and Metal3 with every other net held; masks from Via3 up unchanged; SIGNOFF PASS
+10_release_1_2,2026-12-23,release,0.756,0.000,0.077,0,0,1079051,clean clone of d2843ff; make signoff (mdu and mdu_eco) and signoff --release on mdu_eco all SIGNOFF PASS; final DEFs equal to runs 07 and 09
