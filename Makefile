@@ -239,7 +239,7 @@ scan-sim-final: $(FLOW_DIR)/7_eco.odb
 signoff: gds views image check-views check-views-case check-clock report-paths scan-sim-final xcheck bench-random \
          bench-crossing
 	signoff run signoff/$(DESIGN_TOP).toml
-	$(MAKE) signoff-eco
+	signoff run signoff/$(DESIGN_TOP)_162.toml
 
 clean:
 	rm -rf $(FLOW_DIR)
@@ -250,7 +250,8 @@ clean:
 # crossing bench.
 ci:
 	signoff run signoff/mdu.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_function
-	$(MAKE) ci-eco
+	signoff run signoff/mdu_162.toml --only lock --out $(BUILD)/signoff/ci_lock_162
+	$(MAKE) bench check-cases-bench-patch
 	$(MAKE) ci-flow THREADS=8
 
 # Worst cost-loop and predictor paths of the final layout
@@ -291,6 +292,3 @@ drc-extra: gds
 	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/$(DESIGN_TOP).toml > $(BUILD)/signoff/$(DESIGN_TOP).extra_rules.toml
 	@grep -q '^extra_rules = true$$' $(BUILD)/signoff/$(DESIGN_TOP).extra_rules.toml || { echo "FAIL drc-extra: no extra_rules setting to turn on"; exit 1; }
 	signoff run $(BUILD)/signoff/$(DESIGN_TOP).extra_rules.toml --only drc --out $(BUILD)/signoff/drc_extra
-
-# Release 1.2, the metal-only change on this layout
-include eco/eco.mk

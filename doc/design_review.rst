@@ -164,7 +164,8 @@ statement of work and the released design, which found the five cases below.
        reference pixels 0, current pixels 255 and a zero predictor.
      - ``+test=ties`` of the patched bench; the planted fault
        ``eco_cost_bit0`` (cost bit 0 left out of the decode) fails it in the
-       ECO's sign-off
+       ECO's sign-off, and since the merge fails the locked bench in
+       ``signoff/mdu.toml``
    * - E2
      - medium
      - The field loops of a frame picture cost at most 40,831, so flags on slots 1
@@ -173,7 +174,7 @@ statement of work and the released design, which found the five cases below.
        states the bound, and bits 78 and 110 stay zero.
      - the patched model stops a run whose field-loop best cost exceeds the bound,
        on every run; bad input ``field_cost_high`` (``make
-       eco-check-cases-bench``)
+       check-cases-bench-patch``, since the merge)
    * - E3
      - low
      - A 16-input AND takes 15 two-input gates, more than one cluster's 9.
@@ -197,5 +198,5 @@ statement of work and the released design, which found the five cases below.
        as special wiring, on Metal2 and Metal3, and spliced into the patched
        layout.
      - ``[frozen]`` base layers, pins, pin order, outline and the layers from Via3
-       up in the ECO's sign-off; ``make eco-compare-gds``, with bad input
-       ``gds_metal4_added``
+       up in the ECO's sign-off; ``make eco-compare-gds`` at commit d2843ff,
+       with bad input ``gds_metal4_added``

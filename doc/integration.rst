@@ -28,7 +28,7 @@ sign-off report or from the views and checks of the same layout, unless release
 specification and the ports and registers in the MDU interface.
 
 The chip team receives the views below, made from the run 09 layout for release
-1.2 (``make eco-views``, in ``build/views_eco``) and from the run 07 layout for
+1.2 (``make eco-views`` at commit d2843ff, in ``build/views_eco``) and from the run 07 layout for
 release 1.1 (``make views``).
 
 ========================================================  ===================================
@@ -454,7 +454,7 @@ held as special wiring that nothing can move, the rest is emptied and the change
 layers are blocked outside a window 40 um around its cells. A register net that
 gains a load keeps its own wiring and gets a branch, joined to it through a
 temporary pin on its nearest Metal2 or Metal3 wire. The wiring of the changed nets
-is then spliced into the patched DEF (``eco/``, ``make eco-layout``).
+is then spliced into the patched DEF (``eco/`` and ``make eco-layout`` at commit d2843ff).
 
 In release 1.2, 16 spares of clusters south3 and south4 are in use and 389 are
 free. ``doc/spares_1_2.csv`` lists the spares of the 1.2 layout, each used one with

@@ -54,10 +54,13 @@ module mdu_decision (
     logic [6:0]  dx;
   } slot_t;
 
-  // Descriptor without its zero bits
+  // Descriptor without its zero bits. cost_ceiling (bit 46) is formed when
+  // the descriptor is assembled and stored with it, so that it leaves through
+  // the same registers as every other bit.
   typedef struct packed {
     slot_t      slot2;
     slot_t      slot1;
+    logic       cost_ceiling;
     slot_t      slot0;
     logic       config_set;
     logic [2:0] pred_latency;
@@ -141,6 +144,7 @@ module mdu_decision (
     assembled.slot0.dy       = best_frame_dy;
     assembled.slot0.polarity = field_picture & best_frame_polarity;
     assembled.slot0.cost     = best_frame_cost;
+    assembled.cost_ceiling   = &best_frame_cost;
 
     // field vectors of the top and bottom loops
     if (field_picture) begin
@@ -252,7 +256,8 @@ module mdu_decision (
                       output_descriptor.slot2.dy, output_descriptor.slot2.dx,
                       output_descriptor.slot1.cost, 2'b00, output_descriptor.slot1.polarity,
                       output_descriptor.slot1.dy, output_descriptor.slot1.dx,
-                      output_descriptor.slot0.cost, 2'b00, output_descriptor.slot0.polarity,
+                      output_descriptor.slot0.cost, 1'b0, output_descriptor.cost_ceiling,
+                      output_descriptor.slot0.polarity,
                       output_descriptor.slot0.dy, output_descriptor.slot0.dx,
                       12'd0, output_descriptor.config_set, output_descriptor.pred_latency,
                       output_descriptor.first, output_descriptor.field_coded,

@@ -60,8 +60,8 @@ reason = "scan flops are swapped in after the floorplan and stitched after the f
 what   = "constant_output"
 names  = ["desc_data[20]", "desc_data[21]", "desc_data[22]", "desc_data[23]", "desc_data[24]", "desc_data[25]",
           "desc_data[26]", "desc_data[27]", "desc_data[28]", "desc_data[29]", "desc_data[30]", "desc_data[31]",
-          "desc_data[46]", "desc_data[47]", "desc_data[78]", "desc_data[79]", "desc_data[110]", "desc_data[111]"]
-reason = "reserved descriptor bits, zero by the descriptor layout: bits 31:20 and bits 15:14 of each vector slot"
+          "desc_data[47]", "desc_data[78]", "desc_data[79]", "desc_data[110]", "desc_data[111]"]
+reason = "reserved descriptor bits, zero by the descriptor layout: bits 31:20, bit 15 of slot 0 and bits 15:14 of slots 1 and 2"
 
 [[allow]]
 what   = "unread_input"
@@ -144,6 +144,12 @@ max = 86
 # =============================================================================
 # Planted faults for the project's own checks
 # =============================================================================
+# The decode without cost bit 0 differs only at costs 65,534 and 65,535,
+# which the locked bench's directed ties cases reach
+[[fault]]
+patch = "tests/faults/eco_cost_bit0.patch"
+fails = "bench"
+
 [[fault]]
 patch   = "tests/faults/unreset_hreadyout.patch"
 command = "make xcheck"

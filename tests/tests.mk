@@ -30,7 +30,7 @@ CASES_SDC       := unconstrained unmatched
 CASES_CAPTURE   := reset_untimed
 CASES_FLOORPLAN := cell_in_halo chain_broken die_tall gap_filled layers_high macro_moved \
                    macro_turned outline_tall pin_moved pins_swapped spare_cluster_missing \
-                   supply_top_metal2
+                   spare_half_connected supply_top_metal2
 CASES_CLOCK     := port_register_late
 CASES_INSERTION := register_off_trunk
 
@@ -70,10 +70,35 @@ check-cases-bench:
 	@set -e; $(foreach c,$(CASES_BENCH),grep -q "$(CHECK_$(c))" $(TEST_DIR)/case_$(c).log || \
 	    { echo "FAIL case $(c): the run failed, but not on '$(CHECK_$(c))'"; exit 1; };)
 
+# Bad inputs of the model
+# A case is a patch on a copy of the sources, and the run named beside it
+# must then fail on the check named beside it and not only on another.
+CASES_BENCH_PATCH     := field_cost_high
+CHECK_field_cost_high := above the bound 40831
+RUN_field_cost_high   := +test=ties
+
+.PHONY: check-cases-bench-patch
+define bench_patch_case
+@rm -rf $(TEST_DIR)/case_$(1) && mkdir -p $(TEST_DIR)/case_$(1)/src
+@cp -r rtl model tb $(TEST_DIR)/case_$(1)/src/
+@patch -s -p1 -d $(TEST_DIR)/case_$(1)/src < tests/cases/$(1).patch || { echo "FAIL case $(1): the patch does not apply"; exit 1; }
+@sed -E 's#^(rtl|model|tb)/#$(TEST_DIR)/case_$(1)/src/\1/#' tb/mdu_tb.f > $(TEST_DIR)/case_$(1)/bench.f
+@grep -q '^$(TEST_DIR)/case_$(1)/src/model/' $(TEST_DIR)/case_$(1)/bench.f || { echo "FAIL case $(1): the copy's list names no model"; exit 1; }
+@tests/expect_fail.sh $(1) $(TEST_DIR)/case_$(1)/case.log $(MAKE) -s bench BENCH_LIST=$(TEST_DIR)/case_$(1)/bench.f \
+    TEST_DIR=$(TEST_DIR)/case_$(1) BENCH_ARGS="$(RUN_$(1))"
+@grep -q "$(CHECK_$(1))" $(TEST_DIR)/case_$(1)/bench_*.log || { echo "FAIL case $(1): the run failed, but not on '$(CHECK_$(1))'"; exit 1; }
+
+endef
+check-cases-bench-patch:
+	$(foreach c,$(CASES_BENCH_PATCH),$(call bench_patch_case,$(c)))
+	@echo "bench patch cases: every run failed on its bad input"
+
 # Bench in the simulator
 # Every run of the bench once, or the one run whose plusargs BENCH_ARGS
-# gives. A run passes when its last line is BENCH PASS.
+# gives, on the file list BENCH_LIST. A run passes when its last line is
+# BENCH PASS.
 BENCH_ARGS ?=
+BENCH_LIST ?= tb/mdu_tb.f
 .PHONY: bench
 bench:
 	@mkdir -p $(TEST_DIR)
@@ -82,7 +107,7 @@ bench:
 	while read -r plusargs; do \
 	  name=$$(echo "$$plusargs" | tr -d '+' | tr ' /=' '__-'); \
 	  log=$(TEST_DIR)/bench_$${name}.log; \
-	  if $(SIM_RUN) -f tb/mdu_tb.f --top mdu_tb --seed 1 $$plusargs > $$log 2>&1 && [ "$$(tail -1 $$log)" = "BENCH PASS" ]; then \
+	  if $(SIM_RUN) -f $(BENCH_LIST) --top mdu_tb --seed 1 $$plusargs > $$log 2>&1 && [ "$$(tail -1 $$log)" = "BENCH PASS" ]; then \
 	    echo "BENCH pass $$plusargs"; grep -E "^(FIGURE|workload )" $$log || true; \
 	  else \
 	    echo "BENCH FAIL $$plusargs ($$log)"; grep -m3 -E "ERROR|Error|FAIL" $$log; exit 1; \

@@ -1,32 +1,25 @@
 # -----------------------------------------------------------------------------
-# mdu_eco.toml : sign-off configuration of release 1.2's metal-only change
+# mdu_162.toml : sign-off configuration of the MDU block at the 162 MHz grade
 # -----------------------------------------------------------------------------
-include = "signoff/mdu.limits.toml"
-design = "build/eco/design.json"
+# The same layout as signoff/mdu.toml, signed off at 162 MHz: the locked
+# limits of the grade, the functional constraints at 6.173 ns and the power
+# goal scaled with the clock. Everything else equals signoff/mdu.toml.
+include = "signoff/mdu_162.limits.toml"
+name = "mdu_162"
+design = "design.json"
 patience = 3
 
 [files]
-synth = "build/eco/mdu.synth.v"
-def   = "build/eco/mdu.final.def"
-gds   = "build/eco/mdu.final.gds"
-
-# =============================================================================
-# Frozen layout
-# =============================================================================
-# The change is wiring on 1.1's cells: every cell, pin and the outline stay,
-# and the masks above Via2 are 1.1's.
-[frozen]
-start  = "build/flow/mdu.final.def"
-keep   = ["base_layers", "pins", "pin_order", "outline"]
-layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1"]
-reason = "release 1.2 goes onto 1.1's base layers with new masks from Metal1 to Via2 only"
+synth = "build/flow/mdu.synth.v"
+def   = "build/flow/mdu.final.def"
+gds   = "build/flow/mdu.final.gds"
 
 # =============================================================================
 # Modes
 # =============================================================================
 [[mode]]
 name = "func"
-sdc  = ["constraints/mdu.func.sdc"]
+sdc  = ["constraints/mdu_162.func.sdc"]
 
 [[mode]]
 name = "shift"
@@ -72,7 +65,7 @@ what   = "constant_output"
 names  = ["desc_data[20]", "desc_data[21]", "desc_data[22]", "desc_data[23]", "desc_data[24]", "desc_data[25]",
           "desc_data[26]", "desc_data[27]", "desc_data[28]", "desc_data[29]", "desc_data[30]", "desc_data[31]",
           "desc_data[47]", "desc_data[78]", "desc_data[79]", "desc_data[110]", "desc_data[111]"]
-reason = "reserved descriptor bits, zero by the descriptor layout: bits 31:20, bit 15 of each vector slot and bit 14 of slots 1 and 2"
+reason = "reserved descriptor bits, zero by the descriptor layout: bits 31:20, bit 15 of slot 0 and bits 15:14 of slots 1 and 2"
 
 [[allow]]
 what   = "unread_input"
@@ -144,32 +137,34 @@ plusargs = ["+test=handshake", "+test=pictures"]
 extra_rules = false
 
 # =============================================================================
-# Goals of the change
+# Goals of the project
 # =============================================================================
-# A metal-only change: no cell added, moved or resized
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-# Release 1.1's power goal still holds
+# Release 2.0 at 162 MHz: release 1.1's 86 mW goal times 162/135, with the
+# workload run at 6.173 ns at the typical corner
 [[goal]]
 figure = "power_mw"
-max = 86
+max = 103
 
 # =============================================================================
-# Planted fault of the change
+# Planted faults for the project's own checks
 # =============================================================================
 # The decode without cost bit 0 differs only at costs 65,534 and 65,535,
-# which the patched bench's directed cases reach
+# which the locked bench's directed ties cases reach
 [[fault]]
 patch = "tests/faults/eco_cost_bit0.patch"
-build = "make -s eco-source"
 fails = "bench"
+
+[[fault]]
+patch   = "tests/faults/unreset_hreadyout.patch"
+command = "make xcheck"
+says    = "XCHECK FAIL"
+
+[[fault]]
+patch   = "tests/faults/unguarded_engine_assertion.patch"
+command = "make bench-random"
+says    = "BENCH-RANDOM FAIL"
+
+[[fault]]
+patch   = "tests/faults/late_set_capture.patch"
+command = "make bench-crossing"
+says    = "BENCH-CROSSING FAIL"
