@@ -20,11 +20,3 @@ SIM_NETLIST_RUN  = $(SIM_RUN) -nospecify
 
 # Random start of the design's state; the draw's number follows
 SIM_RANDOM_START = --two-state-module $(DESIGN_TOP) --two-state=random:
-
-# Metal-only change
-# The router's own options for the scratch session: no timing, and antenna
-# cures by layer hops alone. The wiring check of the spliced layout is the
-# layout tool's own, sourced by the last stage.
-ECO_ROUTE_OPTIONS = -no_timing -bridge_antennas
-ECO_WIRING_CHECK  = tools/wiring_check.tcl
-export ECO_ROUTE_OPTIONS ECO_WIRING_CHECK
