@@ -20,3 +20,7 @@ SIM_NETLIST_RUN  = $(SIM_RUN) -nospecify
 
 # Random start of the design's state; the draw's number follows
 SIM_RANDOM_START = --two-state-module $(DESIGN_TOP) --two-state=random:
+
+# Layout hooks: the layout tool's own commands, which the flow's stages source
+LAYOUT_HOOKS = tools/routed_repair.tcl
+export LAYOUT_HOOKS

@@ -1,0 +1,15 @@
+# -----------------------------------------------------------------------------
+# routed_repair.tcl : routed timing repair and wiring check
+# -----------------------------------------------------------------------------
+# Sourced by the flow's last stage. Both are the layout tool's own commands:
+# the repair sizes and buffers on the routed design and routes each round's
+# changed nets again on extracted wires; the check traces every net's wiring.
+
+proc routed_repair {setup_margin hold_margin} {
+    repair_routed_timing -extract_args [list -ext_model_file $::env(RCX_RULES)] \
+        -setup_margin $setup_margin -hold_margin $hold_margin
+}
+
+proc wiring_faults {} {
+    return [check_wiring]
+}
