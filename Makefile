@@ -36,7 +36,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 ifeq ($(strip $(RTL_FILES)),)
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
 endif
-SDC_FUNC        := constraints/mdu.func.sdc
+SDC_FUNC        := constraints/mdu_162.func.sdc
 SDC_SHIFT       := constraints/mdu.shift.sdc
 SDC_CAPTURE     := constraints/mdu.capture.sdc
 SDC_FILES       := $(wildcard constraints/*.sdc)
@@ -50,9 +50,9 @@ include tools/tools.mk
 include tests/tests.mk
 include tests/scan/scan.mk
 
-FLOW_LIB := flow/setup.tcl flow/scan.tcl
+FLOW_LIB := flow/setup.tcl flow/scan.tcl $(LAYOUT_HOOKS)
 
-.PHONY: drc-extra report-paths-signoff report-insertion report-insertion-signoff all ci synth floorplan pdn place cts grt route eco gds views image placement-image spares-list ci-flow signoff check-flow check-floorplan check-clock check-views check-views-case report-paths scan-sim-final equiv early clean FORCE
+.PHONY: study check-cases-study drc-extra report-paths-signoff report-insertion report-insertion-signoff all ci synth floorplan pdn place cts grt route eco gds views image placement-image spares-list ci-flow signoff check-flow check-floorplan check-clock check-views check-views-case report-paths scan-sim-final equiv early clean FORCE
 all: gds views image
 
 # Content stamps
@@ -123,8 +123,8 @@ gds: $(GDS_OUT)
 VIEW_DIR   := $(BUILD)/views
 VIEW_FILES := $(foreach corner,slow fast typ,$(VIEW_DIR)/$(DESIGN_TOP).$(corner).lib) \
               $(VIEW_DIR)/$(DESIGN_TOP).gds $(VIEW_DIR)/$(DESIGN_TOP).v $(VIEW_DIR)/$(DESIGN_TOP).pins \
-              $(VIEW_DIR)/$(DESIGN_TOP).func.sdc $(VIEW_DIR)/$(DESIGN_TOP).shift.sdc \
-              $(VIEW_DIR)/$(DESIGN_TOP).capture.sdc
+              $(VIEW_DIR)/$(DESIGN_TOP).func.sdc $(VIEW_DIR)/$(DESIGN_TOP)_162.func.sdc \
+              $(VIEW_DIR)/$(DESIGN_TOP).shift.sdc $(VIEW_DIR)/$(DESIGN_TOP).capture.sdc
 
 $(VIEW_DIR)/$(DESIGN_TOP).%.lib: $(FLOW_DIR)/7_eco.odb flow/mdu/views.tcl
 	@mkdir -p $(VIEW_DIR)
@@ -148,6 +148,14 @@ $(VIEW_DIR)/$(DESIGN_TOP).%.sdc: constraints/handoff/$(DESIGN_TOP).%.sdc
 	@mkdir -p $(VIEW_DIR)
 	cp $< $@
 
+# The 162 MHz grade's functional constraints differ from the 135 MHz ones
+# in the core clock's period alone, so they are written from them.
+$(VIEW_DIR)/$(DESIGN_TOP)_162.func.sdc: constraints/handoff/$(DESIGN_TOP).func.sdc
+	@mkdir -p $(VIEW_DIR)
+	sed -e 's/^# $(DESIGN_TOP).func.sdc : hand-off constraints of the block, functional mode$$/# $(DESIGN_TOP)_162.func.sdc : hand-off constraints, functional mode at 162 MHz/' \
+	    -e 's/^set core_period   7.407$$/set core_period   6.173/' $< > $@
+	@test "$$(diff $< $@ | grep -c '^>')" -eq 2 || { echo "FAIL views: $@ differs from $< in other than its title and period"; exit 1; }
+
 views: $(VIEW_FILES)
 
 # Every view against the others, the layout and the pin order; the hand-off
@@ -156,6 +164,7 @@ STA ?= sta
 CHECK_VIEWS = env STA="$(STA)" python3 scripts/check_views.py
 check-views: views
 	$(CHECK_VIEWS) $(VIEW_DIR) $(DESIGN_TOP) $(FLOW_DIR)/$(DESIGN_TOP).final.def signoff/$(DESIGN_TOP).toml
+	$(CHECK_VIEWS) $(VIEW_DIR) $(DESIGN_TOP) $(FLOW_DIR)/$(DESIGN_TOP).final.def signoff/$(DESIGN_TOP)_162.toml
 
 # Each case spoils one view in a copy of the folder whose other views are
 # links, after the real views have passed.
@@ -225,6 +234,7 @@ equiv: $(FLOW_DIR)/3_place.odb
 # Constraints and taps of the placed design against the limits
 early: $(FLOW_DIR)/3_place.odb
 	signoff run signoff/$(DESIGN_TOP).toml --early $(FLOW_DIR)/3_place.def
+	signoff run signoff/$(DESIGN_TOP)_162.toml --early $(FLOW_DIR)/3_place.def
 
 ci-flow: place check-flow equiv early check-floorplan scan-sim xcheck bench-random bench-crossing
 	$(MAKE) check-clock CLOCK_STAGE=4_cts
@@ -264,6 +274,23 @@ SIGNOFF_SPEF := $(BUILD)/signoff/$(DESIGN_TOP)/parasitics/slow_1p08V_125C.spef
 report-paths-signoff: $(FLOW_DIR)/7_eco.odb
 	@test -f $(SIGNOFF_SPEF) || { echo "FAIL report-paths-signoff: no $(SIGNOFF_SPEF); run the sign-off first"; exit 1; }
 	$(MAKE) report-paths PATHS_SPEF=$(SIGNOFF_SPEF)
+
+# Setup slack of every endpoint by path class, at the slow corner and the
+# period of SDC_FUNC, on a routed layout and optionally sign-off's SPEF
+STUDY_DB   ?= $(FLOW_DIR)/7_eco.odb
+STUDY_SPEF ?=
+STUDY_OUT  ?= $(BUILD)/study/$(basename $(notdir $(SDC_FUNC)))
+study: $(STUDY_DB)
+	@mkdir -p $(dir $(STUDY_OUT))
+	STAGE_IN=$(STUDY_DB) STUDY_SPEF=$(STUDY_SPEF) STUDY_OUT=$(STUDY_OUT) $(LAYOUT_RUN) scripts/report_classes.tcl \
+	    > $(STUDY_OUT).log 2>&1 || { grep FAIL $(STUDY_OUT).log || tail -20 $(STUDY_OUT).log; exit 1; }
+	@grep -E "^(class|histogram all|bank|enable)" $(STUDY_OUT).log
+
+# The class report on a layout whose banks have lost their clock
+check-cases-study: $(STUDY_DB)
+	@mkdir -p $(TEST_DIR)
+	CHECK_CASE=tests/cases/bank_clock_removed.tcl tests/expect_fail.sh bank_clock_removed $(TEST_DIR)/case_bank_clock_removed.log \
+	    $(MAKE) -s study STUDY_OUT=$(TEST_DIR)/study_bank_clock_removed
 
 # Core clock insertion delay by part of the tree: trunk, branches, gates and
 # leaves, by corner, on the final layout or on the tree of INSERTION_STAGE

@@ -388,8 +388,13 @@ for corner in CORNERS:
 # query must match, every port be constrained and no endpoint be left open.
 EXCEPTIONS = ("set_false_path", "set_max_delay", "set_min_delay", "set_multicycle_path")
 libraries = kit_files("STDCELL_SLOW_LIB") + kit_files("MACRO_SLOW_LIBS")
+# A grade's configuration names its own functional constraints; the test
+# modes are the same at every grade.
+grade = config.get("name", design)
 for mode in modes:
     path = f"{view_dir}/{design}.{mode}.sdc"
+    if grade != design and mode == "func":
+        path = f"{view_dir}/{grade}.{mode}.sdc"
     text = read(path)
     if text is None:
         continue

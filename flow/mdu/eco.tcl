@@ -8,6 +8,9 @@
 # estimates and the sign-off extraction at the fast corner.
 
 source flow/setup.tcl
+foreach hook $::env(LAYOUT_HOOKS) {
+    source $hook
+}
 
 load_clocked_stage $::env(STAGE_IN)
 
@@ -16,12 +19,11 @@ puts "before the repairs"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
-repair_routed_timing -extract_args [list -ext_model_file $::env(RCX_RULES)] \
-    -setup_margin 0.05 -hold_margin 0.05
+routed_repair 0.05 0.05
 global_connect
 check_placement -verbose
 check_antennas -report_file $flow_dir/7_eco.antenna.rpt
-set faults [check_wiring]
+set faults [wiring_faults]
 if {$faults} {
     error "eco: $faults wiring faults after the repairs"
 }
