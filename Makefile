@@ -260,7 +260,7 @@ clean:
 # crossing bench.
 ci:
 	signoff run signoff/mdu.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_function
-	signoff run signoff/mdu_162.toml --only lock --out $(BUILD)/signoff/ci_lock_162
+	signoff run signoff/mdu_162.toml --only lock,design --out $(BUILD)/signoff/ci_162
 	$(MAKE) bench check-cases-bench-patch
 	$(MAKE) ci-flow THREADS=8
 
