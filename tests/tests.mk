@@ -3,6 +3,7 @@
 # -----------------------------------------------------------------------------
 
 PDK_ROOT   ?= /opt/pdk
+export PDK_ROOT
 TEST_DIR   := $(BUILD)/tests
 SRAM_MODEL := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 SIM_MODELS := $(SRAM_MODEL)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
