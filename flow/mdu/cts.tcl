@@ -184,26 +184,34 @@ foreach inst [$block getInsts] {
 }
 puts "leaf drivers resized: $leaf_cells"
 
-# Bank clocks on the register tree
-# Each bank gets a twin of a leaf buffer that clocks its wrapper's
-# registers on the free clock (the read-gate flag and the gate itself), fed
-# from the same net and placed at the bank's clock pin, so the bank and its
-# wrapper are clocked alike and the leaf keeps its load. The read register,
-# behind the wrapper's read gate, is clocked later, which the bank's long
-# access time covers. The twin goes under a branch that still has room
-# within the fanout limit of 8.
-proc behind_gate {net} {
-    # true when the clock net is fed, through buffers, by a clock gate
-    while {$net ne "NULL"} {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} { return 0 }
-        set cell [$driver getInst]
-        set master [[$cell getMaster] getName]
-        if {[string match sg13g2_slgcp_* $master]} { return 1 }
-        if {[$cell findITerm A] eq "NULL"} { return 0 }
-        set net [[$cell findITerm A] getNet]
+# Constraints behind the tree
+# Port budgets now count from the registers' mean clock arrival.
+set ::clock_tree_built 1
+read_constraints
+read_shift_mode
+read_capture_mode
+
+# Bank clocks ahead of their read registers
+# A bank's read data leaves about 5.3 ns after its clock at the slow
+# corner, so the bank takes the clock 0.4 to 0.6 ns before its read
+# registers. Its address and data inputs have that time to give, and their
+# hold gains it; the enables, launched on the free clock, must keep theirs. Each bank's clock pin is driven by a buffer at the pin,
+# fed from the tree net above its wrapper's free-clock registers whose
+# arrival gives the advance; a bank that misses the window is moved one
+# level up or down the tree and measured again.
+set bank_advance_low  0.40
+set bank_advance_high 0.60
+set bank_advance_goal 0.50
+set bank_buffer_delay 0.10
+
+proc rise_arrival {pin} {
+    with_output_to_variable text [list report_arrival -scene slow -digits 5 $pin]
+    foreach line [split $text "\n"] {
+        if {[regexp {^\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $line -> early late]} {
+            return $late
+        }
     }
-    return 0
+    error "no rising arrival of core_clk at [get_full_name $pin]"
 }
 proc sink_count {net} {
     set count 0
@@ -214,28 +222,80 @@ proc sink_count {net} {
     }
     return $count
 }
-set twin_index 0
+proc behind_gate {net} {
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { return 0 }
+        set cell [$driver getInst]
+        if {[string match sg13g2_slgcp_* [[$cell getMaster] getName]]} { return 1 }
+        if {[$cell findITerm A] eq "NULL"} { return 0 }
+        set net [[$cell findITerm A] getNet]
+    }
+    return 0
+}
+
+# Tree nets from a wrapper's free-clock leaf up to the trunk, leaf first,
+# each with the pin that drives it
+proc tree_path {leaf} {
+    set path {}
+    set net $leaf
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set cell [$driver getInst]
+        if {![string match clkbuf_* [$cell getName]] && ![string match core_clk_trunk_buf_* [$cell getName]]} break
+        lappend path $net $driver
+        set net [[$cell findITerm A] getNet]
+    }
+    return $path
+}
+
+estimate_parasitics -placement
+set banks {}
+set bank_index 0
 foreach {inst old} $bank_clocks {
     set prefix [string range [$inst getName] 0 end-[string length u_macro]]
-    set leaf_buffer "NULL"
+    set leaf "NULL"
+    set reads {}
     foreach other [$block getInsts] {
         if {![string match $prefix* [$other getName]] || [$other findITerm CLK] eq "NULL"} continue
-        # the read register stands behind the wrapper's read gate; the bank
-        # takes the free clock of the wrapper's other registers
-        if {[behind_gate [[$other findITerm CLK] getNet]]} continue
-        set driver [[[$other findITerm CLK] getNet] getFirstOutput]
-        if {$driver eq "NULL"} continue
-        if {[sink_count [[[$driver getInst] findITerm A] getNet]] < 8} {
-            set leaf_buffer [$driver getInst]
-            break
+        set clock_net [[$other findITerm CLK] getNet]
+        if {[string match ${prefix}read_data* [$other getName]]} {
+            lappend reads [get_pins -of_objects [get_cells [$other getName]] -filter "direction == input && name == CLK"]
+        } elseif {$leaf eq "NULL" && ![behind_gate $clock_net]} {
+            set leaf $clock_net
         }
     }
-    if {$leaf_buffer eq "NULL"} {
-        error "[$inst getName]: no register of its wrapper under a branch with room"
+    if {$leaf eq "NULL" || ![llength $reads]} {
+        error "[$inst getName]: no free-clock register or no read register in its wrapper"
     }
-    set twin [odb::dbInst_create $block [$leaf_buffer getMaster] "clkbuf_bank_$twin_index"]
-    [$twin findITerm A] connect [[$leaf_buffer findITerm A] getNet]
-    set net [odb::dbNet_create $block "clknet_bank_$twin_index"]
+    set sum 0.0
+    foreach pin $reads {
+        set sum [expr {$sum + [rise_arrival $pin]}]
+    }
+    set read_arrival [expr {$sum / [llength $reads]}]
+
+    # level whose estimated arrival at the bank is nearest the goal
+    set path [tree_path $leaf]
+    set best ""
+    set best_error ""
+    for {set level 0} {$level < [llength $path] / 2} {incr level} {
+        set net [lindex $path [expr {2 * $level}]]
+        if {[sink_count $net] >= 8} continue
+        set driver [lindex $path [expr {2 * $level + 1}]]
+        set pin [get_pins -of_objects [get_cells [[$driver getInst] getName]] -filter "direction == output"]
+        set advance [expr {$read_arrival - [rise_arrival $pin] - $bank_buffer_delay}]
+        set error [expr {abs($advance - $bank_advance_goal)}]
+        if {$best eq "" || $error < $best_error} {
+            set best $level
+            set best_error $error
+        }
+    }
+    if {$best eq ""} {
+        error "[$inst getName]: no tree net with room above its wrapper's registers"
+    }
+    set twin [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] "clkbuf_bank_$bank_index"]
+    set net [odb::dbNet_create $block "clknet_bank_$bank_index"]
     $net setSigType CLOCK
     [$twin findITerm X] connect $net
     set pin [$inst findITerm A_CLK]
@@ -243,18 +303,52 @@ foreach {inst old} $bank_clocks {
     lassign [$pin getAvgXY] found x y
     $twin setLocation $x [expr {$y + ([$inst getOrient] eq "MX" ? 4000 : -8000)}]
     $twin setPlacementStatus PLACED
-    puts "bank clock: [$inst getName] on a twin of [$leaf_buffer getName]"
-    incr twin_index
+    dict set banks $inst [list $twin $path $best $reads $read_arrival]
+    [$twin findITerm A] connect [lindex $path [expr {2 * $best}]]
+    incr bank_index
 }
 global_connect
 detailed_placement
 
-# Constraints behind the tree
-# Port budgets now count from the registers' mean clock arrival.
-set ::clock_tree_built 1
-read_constraints
-read_shift_mode
-read_capture_mode
+# Measured advance, with one step up or down the tree where it misses
+proc bank_advance {inst} {
+    global banks
+    lassign [dict get $banks $inst] twin path level reads
+    set sum 0.0
+    foreach pin $reads {
+        set sum [expr {$sum + [rise_arrival $pin]}]
+    }
+    set bank_pin [get_pins -of_objects [get_cells [$inst getName]] -filter "name == A_CLK"]
+    return [expr {$sum / [llength $reads] - [rise_arrival $bank_pin]}]
+}
+for {set round 0} {$round < 3} {incr round} {
+    estimate_parasitics -placement
+    set moved 0
+    dict for {inst entry} $banks {
+        lassign $entry twin path level reads
+        set advance [bank_advance $inst]
+        set step 0
+        if {$advance < $bank_advance_low && $level + 1 < [llength $path] / 2} {
+            set step 1
+        } elseif {$advance > $bank_advance_high && $level > 0} {
+            set step -1
+        }
+        if {$step == 0} continue
+        set next [expr {$level + $step}]
+        if {[sink_count [lindex $path [expr {2 * $next}]]] >= 8} continue
+        [$twin findITerm A] disconnect
+        [$twin findITerm A] connect [lindex $path [expr {2 * $next}]]
+        dict set banks $inst [lreplace $entry 2 2 $next]
+        incr moved
+    }
+    if {!$moved} break
+}
+estimate_parasitics -placement
+dict for {inst entry} $banks {
+    lassign $entry twin path level reads
+    puts [format "bank clock: %s advance %.3f ns, %d levels above its wrapper's leaf" \
+        [$inst getName] [bank_advance $inst] $level]
+}
 
 # Repair
 # The hold margin covers the banks' inputs, whose hold the slow tree at the

@@ -91,6 +91,14 @@ foreach inst [$block getInsts] {
         }
     }
 }
+# Each area takes its registers within its zone: the south centre is 700 um
+# wide, the wings lie east and west of it, and the AHB cluster serves the
+# 150 um along the west edge. At 162 MHz the placer pulls some engine
+# registers into the south centre, beside the cost loops, and others onto
+# the west edge; a wing's clusters would otherwise follow them there.
+set middle_x   [expr {([[$block getCoreArea] xMin] + [[$block getCoreArea] xMax]) / 2}]
+set south_half [expr {round(350.0 * $dbu)}]
+set west_strip [expr {[[$block getCoreArea] xMin] + round(150.0 * $dbu)}]
 set registers {}
 foreach inst [$block getInsts] {
     if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
@@ -99,11 +107,27 @@ foreach inst [$block getInsts] {
     set in_channel [expr {$in_array && $y >= $channel_y0 && $y < $channel_y1}]
     foreach {area clusters pattern} $spare_areas {
         if {[regexp $pattern [$inst getName]]} {
-            if {$area eq "channel" ? $in_channel : !$in_array} {
+            switch $area {
+                channel { set inside $in_channel }
+                east    { set inside [expr {!$in_array && $x > $middle_x + $south_half}] }
+                west    { set inside [expr {!$in_array && $x < $middle_x - $south_half && $x > $west_strip}] }
+                default { set inside [expr {!$in_array}] }
+            }
+            if {$inside} {
                 dict lappend registers $area [list $x $y]
             }
             break
         }
+    }
+}
+# The AHB cluster stands among all the cells of the west strip, the AHB
+# slave's and the west wing's alike, since it is the nearest spare for both.
+dict set registers ahb {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] eq "FIRM"} continue
+    lassign [$inst getLocation] x y
+    if {$x <= $west_strip} {
+        dict lappend registers ahb [list $x $y]
     }
 }
 
