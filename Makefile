@@ -49,6 +49,7 @@ export MACRO_SLOW_LIBS MACRO_FAST_LIBS MACRO_TYP_LIBS RCX_RULES
 include tools/tools.mk
 include tests/tests.mk
 include tests/scan/scan.mk
+include tests/decision/decision.mk
 
 FLOW_LIB := flow/setup.tcl flow/scan.tcl $(LAYOUT_HOOKS)
 
@@ -246,8 +247,8 @@ scan-sim-final: $(FLOW_DIR)/7_eco.odb
 
 # Everything from a clean checkout: layout, views, the project's own checks
 # of the final layout, then the sign-off command
-signoff: gds views image check-views check-views-case check-clock report-paths scan-sim-final xcheck bench-random \
-         bench-crossing
+signoff: gds views image check-views check-views-case check-clock report-paths check-cases-study scan-sim-final xcheck \
+         bench-random bench-crossing decision-equiv decision-equiv-case
 	signoff run signoff/$(DESIGN_TOP).toml
 	signoff run signoff/$(DESIGN_TOP)_162.toml
 
@@ -265,9 +266,13 @@ ci:
 	$(MAKE) ci-flow THREADS=8
 
 # Worst cost-loop and predictor paths of the final layout
+# at each grade's period, in reports named by the grade
+PATHS_GRADES := mdu:constraints/mdu.func.sdc mdu_162:constraints/mdu_162.func.sdc
 report-paths: $(FLOW_DIR)/7_eco.odb
-	STAGE_IN=$< $(LAYOUT_RUN) scripts/report_paths.tcl > $(FLOW_DIR)/paths.log 2>&1 || { grep FAIL $(FLOW_DIR)/paths.log || tail -20 $(FLOW_DIR)/paths.log; exit 1; }
-	@grep -E "^(parasitics|u_(cost_select|predictor)[.a-z]*):" $(FLOW_DIR)/paths.log
+	@set -e; for pair in $(PATHS_GRADES); do grade=$${pair%%:*}; log=$(FLOW_DIR)/paths.$$grade.log; \
+	    STAGE_IN=$< PATHS_GRADE=$$grade SDC_FUNC=$${pair#*:} $(LAYOUT_RUN) scripts/report_paths.tcl > $$log 2>&1 \
+	        || { grep FAIL $$log || tail -20 $$log; exit 1; }; \
+	    echo "grade $$grade:"; grep -E "^(parasitics|u_(cost_select|predictor)[.a-z]*):" $$log; done
 
 # The same paths on the slow-corner parasitics of the last sign-off run
 SIGNOFF_SPEF := $(BUILD)/signoff/$(DESIGN_TOP)/parasitics/slow_1p08V_125C.spef

@@ -163,25 +163,35 @@ module mdu_decision (
   end
 
   // ---------------------------------------------------------------------------
-  // Queue of two and output register
+  // Queue of two and output registers
   // ---------------------------------------------------------------------------
+
+  // Two output registers sit behind a 2:1 mux. The one that output_select
+  // points at is presented. A descriptor always loads into the other one,
+  // whenever it is free, so desc_ready reaches only the select, the valid
+  // bits and desc_done, and never a register enable.
 
   descriptor_t queue [2];
   logic        queue_write;
   logic        queue_read;
   logic [1:0]  queue_count;
-  logic        output_free;
+  logic        next_valid;
+  logic        load;
   logic        load_queued;
   logic        load_assembled;
   logic        queue_push;
-  descriptor_t output_descriptor;
+  logic        output_free;
+  logic        advance;
+  descriptor_t loaded;
+  descriptor_t output_descriptor [2];
 
-  assign output_free    = ~desc_valid | desc_ready;
-  assign load_queued    = output_free & (queue_count != 2'd0);
-  assign load_assembled = output_free & (queue_count == 2'd0) & final_valid;
+  assign load           = ~next_valid & ((queue_count != 2'd0) | final_valid);
+  assign load_queued    = load & (queue_count != 2'd0);
+  assign load_assembled = load & (queue_count == 2'd0);
   assign queue_push     = final_valid & ~load_assembled;
+  assign loaded         = load_queued ? queue[queue_read] : assembled;
 
-  // Each entry loads only when a descriptor waits for the output register,
+  // Each entry loads only when a descriptor waits for an output register,
   // behind a clock gate of its own.
   for (genvar entry = 0; entry < 2; entry++) begin : g_queue
     logic queue_clk;
@@ -214,34 +224,50 @@ module mdu_decision (
     end
   end
 
+  // Presented register and the one behind it
+  // The select is kept in four equal copies, one per 32 bits of desc_data,
+  // to avoid a buffer tree between the select and the output muxes.
+  logic [3:0] output_select;
+
+  assign output_free = ~desc_valid | desc_ready;
+  assign advance     = output_free & (next_valid | load);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      desc_valid <= 1'b0;
-    end else if (output_free) begin
-      desc_valid <= load_queued | load_assembled;
+      output_select <= 4'b0000;
+      desc_valid    <= 1'b0;
+      next_valid    <= 1'b0;
+    end else begin
+      output_select <= output_select ^ {4{advance}};
+      desc_valid    <= ~output_free | next_valid | load;
+      next_valid    <= ~advance & (next_valid | load);
     end
   end
 
-  // The output register loads once a macroblock, behind a clock gate, which
+  // Each output register loads once a macroblock, behind a clock gate, which
   // stays open during reset so that a simulator that sees no reset edge at
   // time zero still clears the register.
-  logic output_clk;
+  for (genvar entry = 0; entry < 2; entry++) begin : g_output
+    logic output_clk;
 
-  mdu_clock_gate u_output_gate (
-    .clk         (clk),
-    .enable      (load_queued | load_assembled | ~rst_n),
-    .test_enable (test_enable),
-    .gated_clk   (output_clk)
-  );
+    mdu_clock_gate u_output_gate (
+      .clk         (clk),
+      .enable      ((load & (output_select[0] != 1'(entry))) | ~rst_n),
+      .test_enable (test_enable),
+      .gated_clk   (output_clk)
+    );
 
-  always_ff @(posedge output_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      output_descriptor <= '0;
-    end else if (load_queued) begin
-      output_descriptor <= queue[queue_read];
-    end else begin
-      output_descriptor <= assembled;
+    descriptor_t value;
+
+    always_ff @(posedge output_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        value <= '0;
+      end else begin
+        value <= loaded;
+      end
     end
+
+    assign output_descriptor[entry] = value;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -252,17 +278,30 @@ module mdu_decision (
     end
   end
 
-  assign desc_data = {output_descriptor.slot2.cost, 2'b00, output_descriptor.slot2.polarity,
-                      output_descriptor.slot2.dy, output_descriptor.slot2.dx,
-                      output_descriptor.slot1.cost, 2'b00, output_descriptor.slot1.polarity,
-                      output_descriptor.slot1.dy, output_descriptor.slot1.dx,
-                      output_descriptor.slot0.cost, 1'b0, output_descriptor.cost_ceiling,
-                      output_descriptor.slot0.polarity,
-                      output_descriptor.slot0.dy, output_descriptor.slot0.dx,
-                      12'd0, output_descriptor.config_set, output_descriptor.pred_latency,
-                      output_descriptor.first, output_descriptor.field_coded,
-                      output_descriptor.picture_type, output_descriptor.mb_y,
-                      output_descriptor.mb_x};
+  // Output mux
+  logic [127:0] output_data [2];
+
+  for (genvar entry = 0; entry < 2; entry++) begin : g_output_data
+    descriptor_t value;
+
+    assign value              = output_descriptor[entry];
+    assign output_data[entry] = {value.slot2.cost, 2'b00, value.slot2.polarity,
+                                 value.slot2.dy, value.slot2.dx,
+                                 value.slot1.cost, 2'b00, value.slot1.polarity,
+                                 value.slot1.dy, value.slot1.dx,
+                                 value.slot0.cost, 1'b0, value.cost_ceiling,
+                                 value.slot0.polarity,
+                                 value.slot0.dy, value.slot0.dx,
+                                 12'd0, value.config_set, value.pred_latency,
+                                 value.first, value.field_coded,
+                                 value.picture_type, value.mb_y,
+                                 value.mb_x};
+  end
+
+  for (genvar quarter = 0; quarter < 4; quarter++) begin : g_output_mux
+    assign desc_data[32 * quarter +: 32] = output_select[quarter] ? output_data[1][32 * quarter +: 32]
+                                                                   : output_data[0][32 * quarter +: 32];
+  end
 
   // ---------------------------------------------------------------------------
   // Capacity checks
@@ -277,6 +316,13 @@ module mdu_decision (
   started_order : assert property (
     @(posedge clk) disable iff (!rst_n)
     final_valid |-> started_count != 2'd0
+  );
+
+  // At most three descriptors are held, as before, although the registers
+  // could take four.
+  descriptor_capacity : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    final_valid && desc_valid && !desc_ready |-> 3'(next_valid) + 3'(queue_count) < 3'd2
   );
 
   queue_capacity : assert property (

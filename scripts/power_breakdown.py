@@ -43,7 +43,7 @@ GROUPS = [
     ("predictor", r"^u_predictor\.", "predictor_any_stage"),
     ("decision started queue", r"^u_decision\.(started|g_started)", "decision_started"),
     ("decision descriptor queue", r"^u_decision\.(queue\[|g_queue)", "decision_queue"),
-    ("decision output register", r"^u_decision\.output_descriptor", "decision_output"),
+    ("decision output registers", r"^u_decision\.g_output\\?\[", "decision_output"),
     ("decision control", r"^u_decision\.", None),
     ("vector cost pipeline", r"^u_mv_cost\.(distance|bits|term)_(?!valid)", "mv_cost_distance"),
     ("vector cost control", r"^u_mv_cost\.", None),

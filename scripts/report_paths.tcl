@@ -3,8 +3,9 @@
 # -----------------------------------------------------------------------------
 # The cost loop ends at the decision registers of u_cost_select, the
 # predictor at the registers of u_predictor. Neither has an exception; the
-# worst path into each is written to build/flow/paths.UNIT.rpt at the slow
-# corner, on extracted wires for a routed layout.
+# worst path into each is written to build/flow/paths.GRADE.UNIT.rpt at the slow
+# corner and the period of the grade's constraints (PATHS_GRADE, SDC_FUNC),
+# on extracted wires for a routed layout.
 
 source flow/setup.tcl
 
@@ -39,7 +40,7 @@ foreach {unit pattern skip} $groups {
         incr missing
         continue
     }
-    set report $flow_dir/paths.$unit.rpt
+    set report $flow_dir/paths.$::env(PATHS_GRADE).$unit.rpt
     report_checks -path_delay max -scenes slow -to $ends -fields {slew fanout} -digits 3 > $report
     set file [open $report]
     set text [read $file]

@@ -7,7 +7,7 @@ set block  [ord::get_db_block]
 # and whether or not its brackets are escaped.
 set victim "NULL"
 foreach inst [$block getInsts] {
-    if {[string match {u_decision.output_descriptor\[14\]*} [string map {\\ {}} [$inst getName]]]} {
+    if {[string match {u_decision.g_output\[0\].value\[14\]*} [string map {\\ {}} [$inst getName]]]} {
         set victim $inst
         break
     }
