@@ -50,6 +50,7 @@ include tools/tools.mk
 include tests/tests.mk
 include tests/scan/scan.mk
 include tests/decision/decision.mk
+include tests/predictor/predictor.mk
 
 FLOW_LIB := flow/setup.tcl flow/scan.tcl $(LAYOUT_HOOKS)
 
@@ -248,7 +249,7 @@ scan-sim-final: $(FLOW_DIR)/7_eco.odb
 # Everything from a clean checkout: layout, views, the project's own checks
 # of the final layout, then the sign-off command
 signoff: gds views image check-views check-views-case check-clock report-paths check-cases-study scan-sim-final xcheck \
-         bench-random bench-crossing decision-equiv decision-equiv-case
+         bench-random bench-crossing decision-equiv decision-equiv-case predictor-equiv predictor-equiv-case
 	signoff run signoff/$(DESIGN_TOP).toml
 	signoff run signoff/$(DESIGN_TOP)_162.toml
 

@@ -84,8 +84,8 @@ module mdu_predictor (
 
   // (4 v SCALE_OPP) >> 8, taken as (v SCALE_OPP) >> 6. Whole-unit vectors lie
   // within -24 to 23, so six bits carry v into the multiplier.
-  function automatic logic signed [9:0] scale_opposite(input logic signed [5:0] value,
-                                                       input logic [1:0]        refdist);
+  function automatic logic signed [9:0] scale_opposite_by(input logic signed [5:0] value,
+                                                          input logic [1:0]        refdist);
     logic [7:0]         factor;
     logic signed [15:0] product;
     case (refdist)
@@ -98,13 +98,11 @@ module mdu_predictor (
     return 10'(product >>> 6);
   endfunction
 
-  // Same-field scaling of 4 v. Both products are formed at once and the zone
-  // picks one, because the zone compare in front of one multiplier would not
-  // fit the winner's stage. The offset is folded into the far product as
+  // Same-field scaling of 4 v. The offset is folded into the far product as
   // 64 OFFSET with the sign of v.
-  function automatic logic signed [9:0] scale_same(input logic signed [5:0] value,
-                                                   input logic [1:0]        refdist,
-                                                   input logic              vertical);
+  function automatic logic signed [9:0] scale_same_by(input logic signed [5:0] value,
+                                                      input logic [1:0]        refdist,
+                                                      input logic              vertical);
     logic [9:0]         near_factor;
     logic [7:0]         far_factor;
     logic [5:0]         zone;
@@ -151,6 +149,31 @@ module mdu_predictor (
     return inner ? 10'(near_product >>> 6) : 10'(far_product >>> 6);
   endfunction
 
+  // Scaling tables, one row per reference distance and six-bit value. A
+  // vector has only 64 values, so a table read is far shallower than the
+  // products by constants that fill it.
+  typedef logic signed [9:0] scale_table_t [256];
+
+  function automatic scale_table_t opposite_table();
+    scale_table_t table_rows;
+    for (int index = 0; index < 256; index++) begin
+      table_rows[index] = scale_opposite_by(6'(index), 2'(index >> 6));
+    end
+    return table_rows;
+  endfunction
+
+  function automatic scale_table_t same_table(input logic vertical);
+    scale_table_t table_rows;
+    for (int index = 0; index < 256; index++) begin
+      table_rows[index] = scale_same_by(6'(index), 2'(index >> 6), vertical);
+    end
+    return table_rows;
+  endfunction
+
+  localparam scale_table_t OPPOSITE_TABLE = opposite_table();
+  localparam scale_table_t SAME_X_TABLE   = same_table(1'b0);
+  localparam scale_table_t SAME_Y_TABLE   = same_table(1'b1);
+
   // Winner as a neighbour of a macroblock of the given picture
   function automatic neighbour_t form_neighbour(input winner_t    entry,
                                                 input logic       field_picture,
@@ -181,10 +204,10 @@ module mdu_predictor (
     average_vector.y = 10'(sum_y >>> 1);
 
     // field pictures: scaling to the other polarity
-    same_vector.x     = scale_same(entry.frame_dx[5:0], refdist, 1'b0);
-    same_vector.y     = scale_same(entry.frame_dy, refdist, 1'b1);
-    opposite_vector.x = scale_opposite(entry.frame_dx[5:0], refdist);
-    opposite_vector.y = scale_opposite(entry.frame_dy, refdist);
+    same_vector.x     = SAME_X_TABLE[{refdist, entry.frame_dx[5:0]}];
+    same_vector.y     = SAME_Y_TABLE[{refdist, entry.frame_dy}];
+    opposite_vector.x = OPPOSITE_TABLE[{refdist, entry.frame_dx[5:0]}];
+    opposite_vector.y = OPPOSITE_TABLE[{refdist, entry.frame_dy}];
     opposite          = entry.polarity ^ current_bottom;
 
     if (field_picture) begin
@@ -206,34 +229,89 @@ module mdu_predictor (
     return result;
   endfunction
 
-  function automatic logic signed [9:0] median(input logic signed [9:0] a,
-                                               input logic signed [9:0] b,
-                                               input logic signed [9:0] c);
-    logic a_below_b;
-    logic a_below_c;
-    logic b_below_c;
-    a_below_b = a < b;
-    a_below_c = a < c;
-    b_below_c = b < c;
-    if (a_below_b != a_below_c) begin
-      return a;
-    end
-    if (b_below_c == a_below_b) begin
-      return b;
-    end
-    return c;
+  // Hybrid distance |Px - Nx| + |Py - Ny|, with the sides of N known. The sum
+  // is at most 2,046, so 11 bits hold it.
+  function automatic logic [10:0] spread(input vector_t predictor,
+                                         input vector_t neighbour,
+                                         input logic    above_x,
+                                         input logic    above_y);
+    logic [10:0] distance_x;
+    logic [10:0] distance_y;
+    distance_x = above_x ? 11'(neighbour.x) - 11'(predictor.x) :
+                           11'(predictor.x) - 11'(neighbour.x);
+    distance_y = above_y ? 11'(neighbour.y) - 11'(predictor.y) :
+                           11'(predictor.y) - 11'(neighbour.y);
+    return distance_x + distance_y;
   endfunction
 
-  function automatic logic signed [9:0] pull_back(input logic signed [9:0] value,
+  // One component of the median and pullback, and which side of it A and C lie
+  typedef struct packed {
+    logic signed [9:0] value;
+    logic              a_above;
+    logic              c_above;
+  } component_t;
+
+  // Every compare of the median and of the pullback runs side by side on the
+  // three inputs, and the median's picks then choose among them. Without the
+  // row above, A and B are left out. Where A or C equals the result, either
+  // side gives the same distance.
+  function automatic component_t median_pull_back(input logic signed [9:0] a,
+                                                  input logic signed [9:0] b,
+                                                  input logic signed [9:0] c,
                                                   input logic signed [9:0] lower,
-                                                  input logic signed [9:0] upper);
-    if (value < lower) begin
-      return lower;
-    end
-    if (value > upper) begin
-      return upper;
-    end
-    return value;
+                                                  input logic signed [9:0] upper,
+                                                  input logic              above);
+    component_t result;
+    logic       a_below_b;
+    logic       a_below_c;
+    logic       b_below_c;
+    logic       a_below_lower;
+    logic       b_below_lower;
+    logic       c_below_lower;
+    logic       a_above_upper;
+    logic       b_above_upper;
+    logic       c_above_upper;
+    logic       pick_a;
+    logic       pick_b;
+    logic       pick_c;
+    logic       below;
+    logic       beyond;
+    logic       take_lower;
+    logic       take_upper;
+    logic       take_a;
+    logic       take_b;
+    logic       take_c;
+
+    a_below_b     = a < b;
+    a_below_c     = a < c;
+    b_below_c     = b < c;
+    a_below_lower = a < lower;
+    b_below_lower = b < lower;
+    c_below_lower = c < lower;
+    a_above_upper = a > upper;
+    b_above_upper = b > upper;
+    c_above_upper = c > upper;
+    pick_a        = above & (a_below_b != a_below_c);
+    pick_b        = above & (a_below_b == a_below_c) & (b_below_c == a_below_b);
+    pick_c        = ~pick_a & ~pick_b;
+    below         = (pick_a & a_below_lower) | (pick_b & b_below_lower) |
+                    (pick_c & c_below_lower);
+    beyond        = (pick_a & a_above_upper) | (pick_b & b_above_upper) |
+                    (pick_c & c_above_upper);
+    take_lower    = below;
+    take_upper    = ~below & beyond;
+    take_a        = ~below & ~beyond & pick_a;
+    take_b        = ~below & ~beyond & pick_b;
+    take_c        = ~below & ~beyond & pick_c;
+
+    // one-hot choice
+    result.value   = ({10{take_lower}} & lower) | ({10{take_upper}} & upper) |
+                     ({10{take_a}} & a) | ({10{take_b}} & b) | ({10{take_c}} & c);
+    result.a_above = (take_lower & ~a_below_lower) | (take_upper & a_above_upper) |
+                     (take_b & ~a_below_b) | (take_c & ~a_below_c);
+    result.c_above = (take_lower & ~c_below_lower) | (take_upper & c_above_upper) |
+                     (take_a & a_below_c) | (take_b & b_below_c);
+    return result;
   endfunction
 
   // Bounds outside the 10-bit range never act on a 10-bit predictor
@@ -245,20 +323,6 @@ module mdu_predictor (
       return 10'sd511;
     end
     return 10'(value);
-  endfunction
-
-  function automatic logic [9:0] gap(input logic signed [9:0] a,
-                                     input logic signed [9:0] b);
-    logic signed [10:0] forward;
-    logic [9:0]         backward;
-    forward  = 11'(a) - 11'(b);
-    backward = 10'(b) - 10'(a);
-    return forward[10] ? backward : forward[9:0];
-  endfunction
-
-  function automatic logic [10:0] spread(input vector_t predictor,
-                                         input vector_t neighbour);
-    return 11'(gap(predictor.x, neighbour.x)) + 11'(gap(predictor.y, neighbour.y));
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -273,7 +337,7 @@ module mdu_predictor (
   logic [5:0] current_y;
   logic       current_set;
   logic [5:0] previous_x;
-  logic [3:0] step;
+  logic [4:0] step;
 
   logic start_clk;
 
@@ -291,12 +355,13 @@ module mdu_predictor (
     previous_x  <= current_x;
   end
 
-  // step 0 reads A, step 1 reads B, steps 2 and 3 form them
+  // step 0 reads A, step 1 reads B, steps 2 and 3 take them in, steps 3 and
+  // 4 form them
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      step <= 4'd0;
+      step <= 5'd0;
     end else begin
-      step <= {step[2:0], mb_start};
+      step <= {step[3:0], mb_start};
     end
   end
 
@@ -365,7 +430,6 @@ module mdu_predictor (
   /* verilator lint_off UNUSEDSIGNAL */
   logic [63:0] bank_read_data;
   /* verilator lint_on UNUSEDSIGNAL */
-  winner_t     bank_entry;
   winner_t     winner_entry;
 
   assign read_a       = step[0] & (current_y != 6'd0);
@@ -382,23 +446,45 @@ module mdu_predictor (
     .read_data   (bank_read_data)
   );
 
-  assign bank_entry = winner_t'(bank_read_data[$bits(winner_t)-1:0]);
+  logic start;
+  logic has_winner;
+
+  // Row-above entries, A in step 2 and B in step 3
+  // The bank's read register stands in the middle channel, across the macro
+  // row from the predictor, so the entry crosses over to a register of its
+  // own with no logic before the scaling.
+  winner_t above_entry;
+
+  logic above_entry_clk;
+
+  mdu_clock_gate u_above_entry_gate (
+    .clk         (clk),
+    .enable      (step[2] | step[3]),
+    .test_enable (test_enable),
+    .gated_clk   (above_entry_clk)
+  );
+
+  always_ff @(posedge above_entry_clk) begin
+    above_entry <= winner_t'(bank_read_data[$bits(winner_t)-1:0]);
+  end
 
   // Row-above neighbours, formed while the macroblock is searched
+  // B is formed in step 4, which can be the cycle of the start, because only
+  // stage 2 reads it. In column 0 of a picture two macroblocks wide, B is the
+  // previous macroblock, not yet written: the winner then stands in for C and
+  // B is cleared at the start, which gives the same median as B set to the
+  // winner and C to zero.
+  neighbour_t above_formed;
   neighbour_t neighbour_a;
   neighbour_t neighbour_b;
-  neighbour_t above_formed;
-  neighbour_t winner_formed;
-  logic       start;
-  logic       has_winner;
 
-  assign above_formed = form_neighbour(bank_entry, field_picture, current_bottom, refdist);
+  assign above_formed = form_neighbour(above_entry, field_picture, current_bottom, refdist);
 
   logic neighbour_a_clk;
 
   mdu_clock_gate u_neighbour_a_gate (
     .clk         (clk),
-    .enable      (step[2]),
+    .enable      (step[3]),
     .test_enable (test_enable),
     .gated_clk   (neighbour_a_clk)
   );
@@ -407,21 +493,23 @@ module mdu_predictor (
     neighbour_a <= above_formed;
   end
 
-  // with a width of 2, B of column 0 is the previous macroblock, not yet written
+  logic winner_is_b;
   logic neighbour_b_clk;
+
+  assign winner_is_b = start & b_from_winner & has_winner;
 
   mdu_clock_gate u_neighbour_b_gate (
     .clk         (clk),
-    .enable      (step[3] | (start & b_from_winner & has_winner)),
+    .enable      (step[4] | winner_is_b),
     .test_enable (test_enable),
     .gated_clk   (neighbour_b_clk)
   );
 
   always_ff @(posedge neighbour_b_clk) begin
-    if (step[3]) begin
-      neighbour_b <= above_formed;
+    if (winner_is_b) begin
+      neighbour_b <= '0;
     end else begin
-      neighbour_b <= winner_formed;
+      neighbour_b <= above_formed;
     end
   end
 
@@ -498,8 +586,6 @@ module mdu_predictor (
   assign winner_entry.bottom_dx   = best_bottom_dx;
   assign winner_entry.bottom_dy   = best_bottom_dy;
 
-  assign winner_formed = form_neighbour(winner_entry, field_picture, current_bottom, refdist);
-
   logic stage1_clk;
 
   mdu_clock_gate u_stage1_gate (
@@ -510,7 +596,11 @@ module mdu_predictor (
   );
 
   always_ff @(posedge stage1_clk) begin
-    neighbour_c        <= (left_position & has_winner) ? winner_formed : '0;
+    if ((left_position | b_from_winner) & has_winner) begin
+      neighbour_c <= form_neighbour(winner_entry, field_picture, current_bottom, refdist);
+    end else begin
+      neighbour_c <= '0;
+    end
     left_available     <= left_position & has_winner;
     stage1_field_coded <= winner_field_coded;
   end
@@ -526,7 +616,26 @@ module mdu_predictor (
   // ---------------------------------------------------------------------------
 
   vector_t [2:0] stage2_channel;
+  logic [1:0]    stage2_a_above_x;
+  logic [1:0]    stage2_a_above_y;
+  logic [1:0]    stage2_c_above_x;
+  logic [1:0]    stage2_c_above_y;
   logic          stage2_opposite_dominant;
+  component_t    component_x [3];
+  component_t    component_y [3];
+
+  always_comb begin
+    for (int index = 0; index < 3; index++) begin
+      component_x[index] = median_pull_back(neighbour_a.channel[index].x,
+                                            neighbour_b.channel[index].x,
+                                            neighbour_c.channel[index].x,
+                                            lower_x, upper_x, above_available);
+      component_y[index] = median_pull_back(neighbour_a.channel[index].y,
+                                            neighbour_b.channel[index].y,
+                                            neighbour_c.channel[index].y,
+                                            lower_y, upper_y, above_available);
+    end
+  end
 
   logic stage2_clk;
 
@@ -539,18 +648,14 @@ module mdu_predictor (
 
   always_ff @(posedge stage2_clk) begin
     for (int index = 0; index < 3; index++) begin
-      stage2_channel[index].x <= pull_back(above_available ?
-                                           median(neighbour_a.channel[index].x,
-                                                  neighbour_b.channel[index].x,
-                                                  neighbour_c.channel[index].x) :
-                                           neighbour_c.channel[index].x,
-                                           lower_x, upper_x);
-      stage2_channel[index].y <= pull_back(above_available ?
-                                           median(neighbour_a.channel[index].y,
-                                                  neighbour_b.channel[index].y,
-                                                  neighbour_c.channel[index].y) :
-                                           neighbour_c.channel[index].y,
-                                           lower_y, upper_y);
+      stage2_channel[index].x <= component_x[index].value;
+      stage2_channel[index].y <= component_y[index].value;
+    end
+    for (int index = 0; index < 2; index++) begin
+      stage2_a_above_x[index] <= component_x[index].a_above;
+      stage2_a_above_y[index] <= component_y[index].a_above;
+      stage2_c_above_x[index] <= component_x[index].c_above;
+      stage2_c_above_y[index] <= component_y[index].c_above;
     end
     stage2_opposite_dominant <= above_available ?
                                 ((neighbour_a.opposite & neighbour_b.opposite) |
@@ -583,8 +688,10 @@ module mdu_predictor (
     stage3_opposite_dominant <= stage2_opposite_dominant;
     stage3_hybrid            <= field_picture & above_available & left_available;
     for (int index = 0; index < 2; index++) begin
-      stage3_spread_a[index] <= spread(stage2_channel[index], neighbour_a.channel[index]);
-      stage3_spread_c[index] <= spread(stage2_channel[index], neighbour_c.channel[index]);
+      stage3_spread_a[index] <= spread(stage2_channel[index], neighbour_a.channel[index],
+                                       stage2_a_above_x[index], stage2_a_above_y[index]);
+      stage3_spread_c[index] <= spread(stage2_channel[index], neighbour_c.channel[index],
+                                       stage2_c_above_x[index], stage2_c_above_y[index]);
     end
   end
 

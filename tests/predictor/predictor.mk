@@ -1,0 +1,22 @@
+# -----------------------------------------------------------------------------
+# predictor.mk : predictor against release 1.2's, bounded
+# -----------------------------------------------------------------------------
+
+PREDICTOR_DIR   := $(BUILD)/predictor
+PREDICTOR_DEPTH := 26
+PREDICTOR_CASE  := predictor_latency_early
+
+.PHONY: predictor-equiv predictor-equiv-case
+
+# Depth 26 covers reset and the first macroblock's predictor load, with a
+# start up to about three cycles late; later macroblocks rest on the bench.
+predictor-equiv:
+	@tests/predictor/run_equivalence.sh $(abspath $(PREDICTOR_DIR))/equiv $(PREDICTOR_DEPTH)
+
+# Bad input: an output one cycle early must give a counterexample.
+predictor-equiv-case:
+	@tests/expect_fail.sh $(PREDICTOR_CASE) $(PREDICTOR_DIR)/case_$(PREDICTOR_CASE).log \
+	    tests/predictor/run_equivalence.sh $(abspath $(PREDICTOR_DIR))/case_$(PREDICTOR_CASE) $(PREDICTOR_DEPTH) \
+	    tests/cases/$(PREDICTOR_CASE).patch
+	@grep -q "Assert failed" $(PREDICTOR_DIR)/case_$(PREDICTOR_CASE).log || \
+	    { echo "FAIL case $(PREDICTOR_CASE): no counterexample in $(PREDICTOR_DIR)/case_$(PREDICTOR_CASE).log"; exit 1; }
