@@ -145,6 +145,10 @@ extra_rules = false
 figure = "power_mw"
 max = 103
 
+# The bench clocks the core at 7.407 ns unless told otherwise
+[power]
+workload = "test=workload +period_ns=6.173"
+
 # =============================================================================
 # Planted faults for the project's own checks
 # =============================================================================

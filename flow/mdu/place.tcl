@@ -99,6 +99,26 @@ foreach inst [$block getInsts] {
 set middle_x   [expr {([[$block getCoreArea] xMin] + [[$block getCoreArea] xMax]) / 2}]
 set south_half [expr {round(350.0 * $dbu)}]
 set west_strip [expr {[[$block getCoreArea] xMin] + round(150.0 * $dbu)}]
+# The placer may put either half of the engines in either wing, so each
+# wing's clusters take the half that stands there.
+set first_half {^u_sad_array\.g_engine\\?\[[0-5]\\?\]}
+set sum_x 0.0
+set count 0
+foreach inst [$block getInsts] {
+    if {[regexp $first_half [$inst getName]]} {
+        set sum_x [expr {$sum_x + [lindex [$inst getLocation] 0]}]
+        incr count
+    }
+}
+if {$count && $sum_x / $count < $middle_x} {
+    set east_pattern [lindex $spare_areas 2]
+    lset spare_areas 2 [lindex $spare_areas 5]
+    lset spare_areas 5 $east_pattern
+    puts "spares: engines 0 to 5 stand in the west wing"
+} else {
+    puts "spares: engines 0 to 5 stand in the east wing"
+}
+
 set registers {}
 foreach inst [$block getInsts] {
     if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
