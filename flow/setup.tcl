@@ -104,8 +104,12 @@ proc read_pin_order {path} {
 }
 
 # Constraints of the functional mode
+# The repairs hold slews to 2.2 ns, 12% under the cells' 2.507 ns limit,
+# because sign-off's slow extraction gives the wires 12% more capacitance
+# than the flow's.
 proc read_constraints {} {
     read_sdc -mode func $::env(SDC_FUNC)
+    set_max_transition 2.2 [current_design]
 }
 
 # Shift mode beside the functional one, at the fast corner, so that hold

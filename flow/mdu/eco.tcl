@@ -19,7 +19,10 @@ puts "before the repairs"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
-routed_repair 0.05 0.05
+# The setup margin covers the gap to sign-off's slow extraction, whose wires
+# carry 12% more capacitance: on the first 2.0 layout the flow read +0.225 ns
+# where sign-off read +0.016 ns.
+routed_repair 0.25 0.05
 global_connect
 check_placement -verbose
 check_antennas -report_file $flow_dir/7_eco.antenna.rpt

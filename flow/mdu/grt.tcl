@@ -30,6 +30,52 @@ report_worst_slack -min -digits 3
 # tree stage's estimates and, last, on the extracted routed design.
 repair_design
 repair_timing -setup
+
+# Test-control trees
+# scan_en and test_mode are held by case analysis in every mode, so the
+# repairs see no edge on their buffer trees and leave size-1 drivers there,
+# which sign-off's slew check still judges (2.84 ns on an inverter driving
+# 0.4 pF against 2.507 ns). Each buffer or inverter of the two trees takes
+# size 8 where its net spans over 100 um or drives over 4 pins, else size 4,
+# and is held from later repairs.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set resized [dict create]
+foreach port {scan_en test_mode} {
+    set nets [list [[$block findBTerm $port] getNet]]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {![regexp {^sg13g2_(buf|inv)_[0-9]+$} [[$inst getMaster] getName] -> kind]} continue
+            set out [[$inst findITerm [expr {$kind eq "buf" ? "X" : "Y"}]] getNet]
+            if {$out eq "NULL"} continue
+            lappend nets $out
+            set box [odb::Rect]
+            $box mergeInit
+            set loads 0
+            foreach pin [$out getITerms] {
+                lassign [$pin getAvgXY] found x y
+                $box merge [odb::Rect "" $x $y $x $y]
+                if {[$pin isInputSignal]} {
+                    incr loads
+                }
+            }
+            set span [expr {double([$box dx] + [$box dy]) / $dbu}]
+            set size [expr {$span > 100.0 || $loads > 4 ? 8 : 4}]
+            regexp {_([0-9]+)$} [[$inst getMaster] getName] -> now
+            if {$now < $size} {
+                replace_cell $inst sg13g2_${kind}_$size
+                dict incr resized sg13g2_${kind}_$size
+            }
+            $inst setDoNotTouch 1
+        }
+    }
+}
+puts "test-control trees: $resized"
+
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_dir/5_grt.congestion.rpt
