@@ -200,3 +200,84 @@ statement of work and the released design, which found the five cases below.
      - ``[frozen]`` base layers, pins, pin order, outline and the layers from Via3
        up in the ECO's sign-off; ``make eco-compare-gds`` at commit d2843ff,
        with bad input ``gds_metal4_added``
+
+3 Release 2.0
+=============
+
+Release 2.0 builds the same block on new base layers and signs one layout off at
+135 MHz and at a 162 MHz grade (the MDU design plan, section 12). Its plan had one
+reading against the statement of work, the locked limits, the released design's
+figures and RTL, and the SRAMs' slow-corner Liberty, which found the five cases
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - F1
+     - high
+     - The plan let a predictor stage hold about 5 ns of logic. At 6.173 ns the
+       stage also pays 0.22 ns of uncertainty and about 0.44 ns of clock-to-output,
+       0.3 ns of setup and 0.27 ns of OCV, so 5.0 ns of logic ends at 6.23 ns with
+       no wire at all, while the neighbour bank's read registers sit on the far
+       side of the bottom macro row from the predictor.
+     - At most about 3.3 ns of logic a stage before placement and 5.7 ns register
+       to register with OCV and wire. The bank's read register loads
+       ``above_entry`` with no logic between them, and the row-above neighbours
+       are formed a step later, outside the four-cycle chain.
+     - run 11, class ``predictor`` (-0.465 ns, 63 endpoints); at most 3.26 ns of
+       logic a stage after synthesis; ``tests/predictor`` (``make
+       predictor-equiv``, bad input ``predictor_latency_early``); latency 4 in
+       ``+test=workload``; run 12's sign-off at 6.173 ns and the predictor report
+       at both grades' periods (``make report-paths``)
+   * - F2
+     - medium
+     - Merged as release 1.2 built it, bit 46 is a 16-input AND behind the new
+       2:1 output mux, whose select drives about 112 loads. The mux adds about
+       0.8 ns, which leaves the flag about +0.1 ns at 162 MHz and short of its
+       budget for a port register late in its 300 ps window.
+     - The flag is formed when the descriptor is assembled and stored in the
+       queue and output registers, so it leaves through the mux like every other
+       bit.
+     - the merged RTL's stored bit; the locked bench's cases at 65,534, 65,535 and
+       clipped (``+test=ties``); the fault ``eco_cost_bit0`` fails the locked bench
+       in ``signoff/mdu.toml`` and ``signoff/mdu_162.toml``; output setup of ``desc_data`` at slow in run 12
+   * - F3
+     - medium
+     - The plan's cost-loop fixes gain nothing or break the function. The compare
+       already runs beside the saturated sum, and moving the vector-cost add a
+       cycle ahead either delays every candidate and descriptor by a cycle and
+       takes the add out of the one-cycle loop, or puts a 17-bit add after the
+       lambda multiply. The loop's logic is about 2.5 ns of a 6.03 ns path.
+     - The add, saturation, compare and replace stay in one cycle with no
+       exception, and the time comes from placement and fan-out. The carry-save
+       fold of the SAD into the multiplier stays a fallback; it was not needed.
+     - cost-loop report at 7.407 and 6.173 ns (``make report-paths``); cycle
+       counts of 2,992 and 2,720 unchanged on the locked bench
+   * - F4
+     - medium
+     - A grade configuration that includes a limits file of the project's own
+       passes the lock check with a note to that effect, so the grade's targets
+       would be set by the project and could leave the 135 MHz limits in more than
+       the period.
+     - The grade's limits are locked as ``mdu_162.limits.toml``, equal to the
+       135 MHz limits but for the functional period of ``core_clk``, 6.173 ns.
+     - the lock check of ``signoff/mdu_162.toml``, whose third item is the locked
+       file's inclusion
+   * - F5
+     - low
+     - Figures were wrong. The enables need positive setup (``A_WEN`` and
+       ``A_MEN`` +0.31 to +0.85 ns, ``A_REN`` -0.08 to +0.46 ns), so they cannot
+       give the bank clock's advance as the address and data inputs can. Data and
+       mask hold is 0.93 to 1.05 ns, and the ports keep about 2.4 ns (pixels) and
+       2.7 ns (``desc_ready``) after uncertainty and OCV, not 2.87 and 3.17 ns.
+     - Figures corrected in the plan. The enables are a path class of their own
+       in the study and in the clock plan.
+     - run 11, class ``sram_enable`` and its bank table; the clock plan with each
+       bank's advance and enable slack at slow (the MDU design plan, section
+       12.3)

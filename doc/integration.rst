@@ -10,12 +10,21 @@ MDU integration notes
 =======
 
 The MDU is one flat hard block in IHP SG13G2 with two clocks, ``core_clk`` at
-135 MHz and ``fabric_clk`` at 100 MHz, six single-port SRAM macros and 44,131 placed
-cells. Release 1.2 is release 1.1's layout with a metal-only change: it keeps 1.1's
+135 MHz (or 162 MHz in release 2.0's second grade) and ``fabric_clk`` at 100 MHz,
+six single-port SRAM macros and, in release 1.1, 44,131 placed cells.
+
+Release 2.0 is a new layout of the same block on new base layers, so every mask is
+new. It keeps the die, the pin order, the layers and the supply pins of release 1.x
+and the function of release 1.2 cycle for cycle, and it is signed off at 135 MHz
+and at a 162 MHz grade in run 12. Section 12 gives what changes for the chip; the
+other sections give release 1.1's figures unless release 2.0 is named.
+
+Release 1.2 is release 1.1's layout with a metal-only change: it keeps 1.1's
 base layers, cells, pins and outline, adds the descriptor's ``cost_ceiling`` bit
 with 16 of 1.1's spare cells, and changes only the Metal2, Metal3, Via1 and Via2
 masks (section 11). It was signed off in run 09, released as commit d2843ff and
-signed off again by the release run 10, and its views are made from that layout. Everything else in these notes holds for both releases.
+signed off again by the release run 10, and its views are made from that layout.
+Everything else in these notes holds for both releases of 1.x.
 
 Release 1.1 is the layout built by the scripts of commit cfd5b65 and signed off in
 run 07 (SIGNOFF PASS, recorded at commit 67f27aa), released as commit 426c3d9 and
@@ -23,13 +32,15 @@ signed off again by the release run 08. It drops into the chip where release 1.0
 stands: the same die, pin order, layers, supply pins, port budgets and function,
 cycle for cycle. Every figure in these notes comes from run 07, either from its
 sign-off report or from the views and checks of the same layout, unless release
-1.0 (run 05) or release 1.2 (run 09) is named. Run 09's sign-off figures equal run
-07's within 2 ps of slack and 0.01 mW of power. The function is given in the MDU functional
-specification and the ports and registers in the MDU interface.
+1.0 (run 05), release 1.2 (run 09) or release 2.0 (run 12) is named. Run 09's
+sign-off figures equal run 07's within 2 ps of slack and 0.01 mW of power. The
+function is given in the MDU functional specification and the ports and registers
+in the MDU interface.
 
-The chip team receives the views below, made from the run 09 layout for release
-1.2 (``make eco-views`` at commit d2843ff, in ``build/views_eco``) and from the run 07 layout for
-release 1.1 (``make views``).
+The chip team receives the views below. Release 2.0's are made from the run 12
+layout by ``make views``. Release 1.2's were made from the run 09 layout
+(``make eco-views`` at commit d2843ff, in ``build/views_eco``) and release 1.1's from
+the run 07 layout, without the 162 MHz constraints.
 
 ========================================================  ===================================
 View                                                      Content
@@ -41,7 +52,12 @@ View                                                      Content
 ``mdu.slow.spef``, ``mdu.typ.spef``, ``mdu.fast.spef``    parasitics of the routed wires
 ``mdu.pins``                                              pin order by edge, layer and pitch
 ``mdu.func.sdc``, ``mdu.shift.sdc``, ``mdu.capture.sdc``  port budgets of each mode
+``mdu_162.func.sdc``                                      functional mode at 162 MHz (2.0)
 ========================================================  ===================================
+
+Each corner's model and SPEF are written in a session of their own that loads only
+that corner's libraries. There is one GDS, one netlist, one abstract and one pin
+order for both grades of release 2.0.
 
 2 Outline and abstract
 ======================
@@ -158,8 +174,8 @@ analysed, and the drops of the block and of the chip's grid add.
 first stands, to the mean position of its registers, (1,561, 413) um, and the tree
 spreads from there into both wings. The engines' clock gate, with about 3,200
 registers behind it, stands at the trunk's end. Since release 1.1 each register
-group that holds its value has a clock gate of its own next to it, 97 gates in all,
-each fed from the free clock, so no register stands behind two gates. ``fabric_clk``
+group that holds its value has a clock gate of its own next to it, 97 gates in all
+(99 in release 2.0), each fed from the free clock, so no register stands behind two gates. ``fabric_clk``
 has a tree of its own from its pin. The pins load the chip's tree with 19 fF
 (``core_clk``) and 34 fF (``fabric_clk``) in ``mdu.slow.lib``.
 
@@ -249,8 +265,9 @@ directly.
 7 Port timing and models
 ========================
 
-The hand-off constraints ``mdu.func.sdc`` and ``mdu.shift.sdc`` give the budgets
-that the block was signed off with. They count from the clock edge at the block's
+The hand-off constraints ``mdu.func.sdc``, ``mdu.shift.sdc`` and
+``mdu.capture.sdc`` give the budgets that the block was signed off with, and
+release 2.0 adds ``mdu_162.func.sdc`` for its 162 MHz grade (section 12). They count from the clock edge at the block's
 registers and keep the clocks ideal. The budgets are listed below, with the output
 loads that were assumed. In the block's own analysis every input was driven by
 ``sg13g2_buf_2``.
@@ -498,11 +515,68 @@ abstract, the pin order and the three modes' constraints equal 1.1's (the
 abstract lists its pins in another order). The timing models gain the arcs of
 ``desc_data[46]``, and the netlist, the SPEF files and the GDS carry the change.
 
-12 Not analysed
+12 Release 2.0
+==============
+
+Release 2.0 closes the block at 162 MHz (6.173 ns), six times the 27 MHz video
+clock, for encoders whose clock plan uses that rate. It is one new layout on new
+base layers, so the chip takes a full new mask set, and it drops in where release
+1.x stands. The die (3,114.72 x 778.68 um), the pin order of ``mdu.pins``, the
+layers, the TopMetal1 supply pins and the port budgets in nanoseconds are
+unchanged. The function is release 1.2's cycle for cycle, ``cost_ceiling`` (bit 46)
+included, as are the eight scan chains, the three modes and the test program's
+rules of section 8.
+
+The same layout is signed off twice in run 12: at 135 MHz by ``signoff/mdu.toml``
+and at 162 MHz by ``signoff/mdu_162.toml``, whose locked limits equal the 135 MHz
+limits but for the functional period of ``core_clk``. The chip picks its grade by
+the functional constraints it reads. The table lists the hand-off constraints of
+each grade; both functional files carry the same port budgets and differ in the
+period alone.
+
+=========  ===================================  ==========  ================================
+Grade      Functional constraints               Period      Shift and capture
+=========  ===================================  ==========  ================================
+135 MHz    ``mdu.func.sdc``                     7.407 ns    ``mdu.shift.sdc``,
+                                                            ``mdu.capture.sdc``
+162 MHz    ``mdu_162.func.sdc``                 6.173 ns    the same files
+=========  ===================================  ==========  ================================
+
+The timing models, the SPEF files, the netlist and the GDS serve both grades. At
+162 MHz the port budgets leave less inside the block (the MDU design plan, section
+12.1), and the chip's own side of each budget stays as section 7 gives it.
+
+The descriptor port behaves as before in every cycle. Inside, the decision unit now
+has two output registers behind a 2:1 mux, and ``desc_ready`` reaches seven
+flip-flops instead of the enables of the 128-bit output register, so the chip sees
+the same ``desc_valid``, ``desc_data`` and ``desc_done`` under any pattern of
+``desc_ready``. Bit 46 is stored with the rest of the descriptor and leaves through
+the same mux, so it is a register output like every other bit. The predictor has a
+new stage outside its four-cycle chain, and its latency stays 4 cycles.
+
+Power is goaled at both clocks on the locked workload at the typical corner: at most
+86 mW at 135 MHz and at most 103 mW at 162 MHz (86 x 162 / 135), with the workload
+run at 6.173 ns. Run 12 measured 72.2 mW at 135 MHz and 86.5 mW at 162 MHz.
+Setup slack at the slow corner is +1.375 ns at 135 MHz and +0.141 ns at 162 MHz,
+and hold at the fast corner +0.102 ns in every mode of both grades.
+
+The scan chains hold 7,417 flip-flops, 169 more than release 1.1: chains 0 to 6 on
+``core_clk`` with 1,041 each and chain 7 on ``fabric_clk`` with 130, which the
+scan-shift simulation of run 12 flushes. The 405 spare cells stand in 27 clusters
+as in release 1.1, but the placer put engines 0 to 5 in the west wing of this
+layout, so the wing clusters serve the other engine halves than in section 10.
+
+On the final layout the clock check gives a mean port-register arrival of 2.580 ns
+at slow for ``core_clk``, with the farthest of its 307 port registers 0.102 ns
+from the mean and 0.060 ns for the 79 of ``fabric_clk``; sign-off's insertion
+delay is 2.425 ns at slow. Each bank's clock pin now takes the clock ahead of its read
+registers; the MDU design plan, section 12.3, gives the advance per bank.
+
+13 Not analysed
 ===============
 
-Neither release was analysed for the static drop with the chip's real TopMetal2
-feed points, nor checked against the kit's density rules. The kit's extra DRC rules
-ran once on release 1.0's layout (run 05) and once on release 1.2's (run 09),
-outside the sign-off runs; they were not run on release 1.1's. DRC and LVS treat
-the SRAM macros as black boxes.
+No release was analysed for the static drop with the chip's real TopMetal2 feed
+points, nor checked against the kit's density rules. The kit's extra DRC rules ran
+once on release 1.0's layout (run 05) and once on release 1.2's (run 09), outside
+the sign-off runs; they were not run on release 1.1's or release 2.0's. DRC and LVS
+treat the SRAM macros as black boxes.

@@ -17,6 +17,9 @@ of release 1.0, from which the outline was derived), and sits in a 4:1 strip bet
 (north) and the quarter-pel refinement stage (south). Its function is given in the
 MDU functional specification and its ports and registers in the MDU interface.
 
+Release 2.0 builds the same block on new base layers and signs one layout off at
+135 MHz and at a 162 MHz grade, six times the video clock (section 12).
+
 2 Targets
 =========
 
@@ -27,6 +30,7 @@ README, with the run that gave it.
 Item                        Target
 ==========================  ====================================================
 Core clock                  135 MHz (7.407 ns) at slow, 1.08 V, 125 C, 5% OCV
+Core clock, 2.0 grade       162 MHz (6.173 ns), the grade's limits (section 12)
 Fabric clock                100 MHz, asynchronous to the core clock
 Uncertainty                 setup 0.22 ns core, 0.3 ns fabric; hold 0.05 ns
 Hold                        met at the fast corner
@@ -60,20 +64,26 @@ controls the resets directly during scan.
 The engines' clock is gated while no pass runs, and the configuration sets and the
 AHB register file are clocked through gates that open only on a write. Since
 release 1.1, every register group that holds its value has a gate of its own next
-to it (section 10): 97 gates in all. All gates are the kit's scan clock gate, held
-open by ``test_mode`` or ``scan_en``.
+to it (section 10): 97 gates in all in release 1.1, and 99 in release 2.0, which
+adds one for the decision's second output register and one for the predictor's
+``above_entry`` register (section 12.2). All gates are the kit's scan clock gate,
+held open by ``test_mode`` or ``scan_en``.
 
 ``core_clk`` enters on the west edge. A trunk of strong buffers carries it to the
 centre of its registers, about 1,000 um in, and the tree spreads from there into
 both wings. The engine clock gate stands at the trunk's end, so that its tree of
 about 3,200 registers starts from the same point. The gated trees are built before
 the trunk's tree, which then balances each gate by the delay behind it, and each
-leaf buffer is then sized to the clock pins it drives. Each bank's clock pin hangs
-on a copy of a leaf buffer that clocks its wrapper's free registers, so a bank and
-its wrapper are clocked alike; the read register behind the wrapper's read gate is
-clocked later, which the bank's access time covers. A register on a port path must stand
-within 300 ps of its clock's mean arrival (500 ps for a bank), and every register
-clock pin must see an edge of at most 150 ps at the typical corner.
+leaf buffer is then sized to the clock pins it drives. Each bank's clock pin is
+driven by a buffer of its own at the pin, fed from the tree net above its wrapper's
+free-clock registers, at the level that gives the bank its clock 0.4 to 0.6 ns
+before its read registers as estimated after the tree, so that the read data has
+time to reach them at 162 MHz (section 12.3). In release 1.x the pin hung on a copy
+of a leaf buffer that clocked the wrapper's free registers, and the read register
+behind the wrapper's read gate was clocked later, which the bank's access time
+covered at 135 MHz. A register on a port path must stand within 300 ps of its
+clock's mean arrival (500 ps for a bank), and every register clock pin must see an
+edge of at most 150 ps at the typical corner.
 
 4 Memories
 ==========
@@ -98,6 +108,9 @@ The macros' clock-to-output is about 5.2 ns at the slow corner, so each wrapper
 registers its read data in the next cycle and nothing else follows the macro pin.
 The four banks' outputs are registered, then multiplexed by polarity and line, and
 registered again at the broadcast root.
+
+At 162 MHz the clock-to-output leaves about 0.4 ns of the cycle, so each bank
+takes its clock ahead of its read registers (section 12.3).
 
 5 Pipeline and cycle budget
 ===========================
@@ -166,7 +179,8 @@ predictor register. Neither path has an exception.
 The port budgets follow the specification. With 3.3 ns outside on the pixel inputs,
 7.407 - 0.22 - 3.3 = 3.89 ns remain for the input buffer, the wire to the pixel
 register in the north channel and its setup. The descriptor leaves from registers at
-the south edge and keeps 4.19 ns for clock-to-output and the wire to its pin. The
+the south edge and keeps 4.19 ns for clock-to-output and the wire to its pin; since
+release 2.0 it leaves from two output registers through a 2:1 mux (section 12.2). The
 AHB ports keep 10 - 0.3 - 5.5 = 4.2 ns, and reads use a wait state so that
 ``ahb_hrdata`` comes from a register. The scan ports take 10 ns of the 40 ns shift
 period.
@@ -208,9 +222,11 @@ from the centre. The cost loops, the vector-cost unit, the predictor and the dec
 sit in the south centre between the wings, where the descriptor pins leave the south
 edge. An inclusive region 700 um wide holds their registers there, because the
 placer left alone had put them in the south-west with every engine east of them.
-With the region, engines 0 to 5 form the east wing and 6 to 11 the west wing, each
-ordered outward from the centre. The AHB slave, the crossings and the clock, reset
-and test pins are at the west edge.
+With the region, each wing holds six engines ordered outward from the centre. The
+placer may put either half of the engines in either wing: in the layouts of
+release 1.x engines 0 to 5 formed the east wing and 6 to 11 the west wing, and in
+release 2.0's layout engines 0 to 5 stand in the west wing. The AHB slave, the
+crossings and the clock, reset and test pins are at the west edge.
 
 The figure shows the placement by unit, built at commit b32810b, which added the
 spare cells of section 7.2 to the flow of run 05.
@@ -295,6 +311,17 @@ gives 27 clusters and 405 spare cells, 1.07% of the logic cells before the gates
 stands at the register nearest the middle of an equal share of its area's
 registers, taken from west to east, so the clusters spread along each area as its
 registers do.
+
+Release 2.0 keeps these counts: eight clusters in each wing, seven in the south
+centre, three in the loader channel and one at the AHB slave, 405 spare cells. At
+162 MHz the placer pulls some engine registers into the south centre and onto the
+west edge, so each area takes only the registers that stand within its own zone
+(the south centre 700 um wide, the wings east and west of it). Each wing's clusters
+take the half of the engines that stands in that wing, which the placement stage
+reports, so in release 2.0 the west wing's clusters serve engines 0 to 5 and the
+east wing's engines 6 to 11, the other way round from the table. The AHB cluster
+stands among all the cells of the 150 um strip along the west edge, the AHB
+slave's and the west wing's alike.
 
 The clusters are made after the chains are stitched, so no chain takes a spare
 flip-flop. The gates and their tie cells are marked dont_touch and kept through
@@ -381,6 +408,12 @@ Reference bank registers (4)      256    1.44      23.8%   1.04      0.82
 **All 88 gates**                  3,338  19.00             14.60     13.00
 ================================  =====  ========  ======  ========  ========
 
+The table gives release 1.1's groups. Release 2.0 changes two of them. The decision
+has two output registers of 111 flip-flops, each behind a gate of its own, and each
+queue entry also holds 111, since ``cost_ceiling`` is stored with the other bits
+(section 12.2). The predictor gains the 41-bit ``above_entry`` register behind a
+gate of its own.
+
 The row registers, adder tree and broadcast of the engines (3,168 flip-flops,
 28 mW) change in most cycles and stay on the engine gate alone. The loader's pixel
 registers are port registers and stay ungated.
@@ -391,10 +424,14 @@ builder drives every sink cluster from a size-16 buffer, and 1,501 of them drew
 sized to its load (size 4, or size 8 for a cluster wider than 120 um), which cut
 the clock buffers from 28.9 to 14.3 mW with the balance intact. The goal of 1.1 is
 86 mW at most on the locked workload at the typical corner, a goal of the project's
-sign-off configuration; runs/07 gives the figure of the release.
+sign-off configuration; runs/07 gives the figure of the release. Release 2.0 keeps
+that goal at 135 MHz and holds the 162 MHz grade to 103 mW (section 12.1).
 
 11 Release 1.2: a metal-only change
 ===================================
+
+This section describes release 1.2 as built. Release 2.0 forms the same bit when the
+descriptor is assembled and stores it (section 12.2).
 
 Release 1.2 adds the descriptor's ``cost_ceiling`` bit (MDU functional
 specification, section 6) on release 1.1's base layers. The bit is the AND of the
@@ -427,3 +464,229 @@ keeps its own wiring and gets a branch. Antennas can only be cured by layer hops
 since no diode can be added. The sign-off configuration of the change
 (``signoff/mdu_eco.toml``) holds the base layers, pins, pin order, outline and the
 masks from Via3 up to 1.1's, and its goals allow no cell added, moved or resized.
+
+12 Release 2.0: the 162 MHz grade
+=================================
+
+Release 2.0 closes the same block at 162 MHz (6.173 ns), six times the 27 MHz video
+clock, on new base layers, so every mask is new. The die of 3,114.72 x 778.68 um,
+the pin order, the layers, the supply pins, the eight scan chains and the three
+modes are those of release 1.x, and the function is release 1.2's cycle for cycle,
+``cost_ceiling`` (bit 46) included. Chains 0 to 6 still hold the ``core_clk``
+flip-flops within 10% of each other and chain 7 the ``fabric_clk`` ones.
+
+One layout serves both grades. It is signed off at 135 MHz by
+``signoff/mdu.toml``, with the power goal of 86 mW, and at 162 MHz by
+``signoff/mdu_162.toml``, whose locked limits equal the 135 MHz limits but for the
+functional period of ``core_clk`` and whose power goal is 103 mW. The functional
+constraints of the grades, ``constraints/mdu.func.sdc`` (7.407 ns) and
+``constraints/mdu_162.func.sdc`` (6.173 ns), both source
+``constraints/mdu.func_body.sdc`` and differ in the period alone. The port budgets
+stay in nanoseconds, because they stand for the neighbours' clock-to-output and
+wire, which do not shrink with this block's period. The shift and capture modes are
+the same in both grades. The layout flow closes to the 162 MHz constraints, so the
+135 MHz sign-off has 1.234 ns more on every ``core_clk`` path.
+
+12.1 Budgets
+------------
+
+A period of 6.173 ns leaves 5.953 ns after the setup uncertainty of 0.22 ns. The
+pixel inputs keep 5.953 - 3.3 = 2.65 ns for the input buffer, the wire to the
+pixel registers in the north channel and their setup, or about 2.4 ns once the OCV
+of the mean port-register arrival, from which the budget counts, is taken off.
+``desc_ready`` keeps 5.953 - 3.0 = 2.95 ns, about 2.7 ns after that OCV, and the
+descriptor outputs keep 2.95 ns for clock-to-output, the output mux and the wire to
+the south edge.
+
+The SRAMs' clock-to-output is 5.15 to 5.3 ns at the slow corner, about 5.55 ns with
+5% OCV, which leaves about 0.4 ns of the cycle for the wire to the read register,
+its setup and the clock skew. Each bank therefore takes its clock ahead of its read
+registers, and that advance pays for them (section 12.3). The address, data and
+mask inputs can give the advance, since their setup at slow is -0.5 to -0.9 ns and
+their hold (0.93 to 1.05 ns at slow for data and mask) only gains from an earlier
+bank clock. The enables cannot give as much: ``A_WEN`` and ``A_MEN`` need +0.31 to
++0.85 ns of setup and ``A_REN`` -0.08 to +0.46 ns, so the enable paths are a class
+of their own in the study of run 11 and in the clock plan.
+
+The tree's insertion delay is about 2.3 ns at slow. With 5% OCV, a path whose
+launch and capture clocks part at the trunk loses up to 0.23 ns on the parts of the
+tree that they do not share, so the tree keeps the ends of each path class on a
+common branch where it can.
+
+A predictor stage carries the 0.22 ns uncertainty, about 0.44 ns of scan flip-flop
+clock-to-output, about 0.3 ns of setup and about 0.27 ns of OCV, 1.23 ns in all,
+which leaves about 4.9 ns for logic and wire. No stage may therefore hold more
+than about 3.3 ns of logic before placement, and each stage's path from the clock
+pin to the setup of the next register, wire included, must stay within
+6.173 - 0.22 - 0.27 = 5.7 ns at slow. The cost loop holds about 2.5 ns of logic.
+The rest of its path is wire, the replace enable's fan-out and flip-flop overhead,
+which placement and repair take out, so the add, the saturation, the compare and
+the replace stay in one cycle. Neither path has an exception.
+
+The cycle counts do not change with the clock: 2,992 a frame macroblock and 2,720
+a field macroblock, within the locked bound of 3,150, with a predictor latency of
+4. At 162 MHz the video rate leaves 4,004 cycles for a 480i macroblock and 4,000
+for a 576i one, six fifths of the figures of section 5.
+
+Dynamic power scales with the clock. Release 1.1's 74.2 mW on the workload at
+135 MHz gives about 89 mW at 162 MHz, and the grade's goal is
+86 x 162 / 135 = 103 mW at the typical corner, with the workload run at 6.173 ns.
+The 135 MHz sign-off of the same layout keeps the goal of 86 mW. Upsizing for the
+shorter period raises the utilization inside the same die, and the ceiling of
+62,000 cells and the die goal of 2,426,000 um2 hold.
+
+The table sets the grade's budgets beside those of 135 MHz, in ns unless a unit is
+given.
+
+=============================  =======  =======  ==========================================
+Budget                         135 MHz  162 MHz  Holds
+=============================  =======  =======  ==========================================
+Period less uncertainty        7.19     5.95     every ``core_clk`` path
+Pixel inputs                   3.89     2.65     input buffer, wire, setup
+``desc_ready``                 4.19     2.95     input buffer, wire, setup
+Descriptor outputs             4.19     2.95     clock-to-output, output mux, wire
+SRAM read after 5.55 ns        1.64     0.40     wire, setup and skew, before the advance
+Predictor stage, logic         4.5      3.3      logic before placement
+Predictor stage, in all        6.9      5.7      clock-to-output to setup, OCV, wire
+Cost loop, logic               2.5      2.5      add, saturation, compare, replace
+Video rate, cycles             3,336    4,004    against 2,992 and 2,720
+Workload power, typical (mW)   86       103      goal of each grade's sign-off
+=============================  =======  =======  ==========================================
+
+12.2 RTL changes
+----------------
+
+Release 1.2's change is merged into the sources, with its model and bench patches,
+and the testbench as signed off in release 1.2 is locked. Every other RTL change of
+the grade answers a path class of run 11, which timed release 1.2's routed layout
+at 6.173 ns with run 09's parasitics. The table lists the changes, the class and
+worst slack that asked for each, and the flip-flops they add.
+
+=========================  ===========================  ==========  ==========
+Change                     Reason                       Slack (ns)  Flip-flops
+=========================  ===========================  ==========  ==========
+Stored ``cost_ceiling``    design review F2             \-          +3
+Two output registers       class ``desc_ready``         -0.473      +116
+Predictor stages           class ``predictor``          -0.465      +50
+Cost loop                  class ``cost_loop``          -0.077      none
+=========================  ===========================  ==========  ==========
+
+The engines (-0.270 ns) and the vector-cost unit (-0.317 ns) also failed in run 11
+and were left to placement and sizing, as that run's verdict states.
+
+12.2.1 Stored cost flag
+^^^^^^^^^^^^^^^^^^^^^^^
+
+Release 1.2 decoded bit 46 from slot 0's 16 cost bits after the output register
+(section 11). Behind the output mux of section 12.2.2, whose select drives about 112
+loads, that AND would add about 0.8 ns and leave the flag about +0.1 ns at 162 MHz,
+below zero for a port register at the late end of its 300 ps window. The merged RTL
+forms the flag when the descriptor is assembled and stores it in the queue and the
+output registers with the other bits, so it leaves through the same mux as every
+other bit. The queue's two entries and the output register each gain one
+flip-flop.
+
+12.2.2 Two output registers
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+In run 11, ``desc_ready`` ran through the output-free term into the clock-gate
+enables and the data mux of the 128-bit output register, 119 endpoints in all, and
+failed by 0.473 ns at ``u_decision.output_descriptor[40]``. Its fan-out tree took
+1.21 ns of the 2.7 ns that remain from the port register's arrival, and the 3.0 ns
+input budget is the specification's.
+
+The decision unit now has two output registers behind a 2:1 mux. A descriptor
+loads into the register that is not presented whenever that register is free, and
+no ``desc_ready`` term enters its enable. ``desc_ready`` moves only seven
+flip-flops: the select, kept in four equal copies (one for each 32 bits of
+``desc_data``), ``desc_valid``, ``next_valid`` and ``desc_done``. Synthesis gives
+0.69 ns of logic behind the port, against 1.61 ns before, for 116 more flip-flops.
+``desc_valid``, ``desc_data`` and ``desc_done`` are the merged unit's in every cycle:
+``tests/decision`` proves the two units equal at their pins, unbounded
+(``make decision-equiv``), and fails on the bad input ``decision_select_late``
+(``make decision-equiv-case``). On the final layout the class has 7 endpoints and
++0.563 ns at slow on sign-off's parasitics (run 12).
+
+12.2.3 Predictor stages
+^^^^^^^^^^^^^^^^^^^^^^^
+
+In run 11, 63 predictor endpoints failed. The worst, -0.465 ns, formed the row-above
+neighbour from the bank's read register and ``refdist`` straight into
+``neighbour_b``, and the four-cycle chain's ``stage2_channel`` held about 5.1 ns of
+logic in 34 cells.
+
+The bank's read register now loads a 41-bit ``above_entry`` register with no logic
+between them. That stage carries the wire from the middle channel, across the
+bottom macro row, to the south centre. Neighbours A and B are formed from it a step
+later (steps 3 and 4), while the macroblock is still searched and outside the
+four-cycle chain. The same-field scaling takes tables built at elaboration in place
+of the ``refdist`` multiplier. In the width-2 case the winner goes into neighbour C,
+which stage 1 forms anyway, instead of loading B at the start. Stage 2 runs the
+median and pullback compares side by side and stores on which side of the result A
+and C lie, so the hybrid distances of stage 3 are differences of fixed direction.
+
+Synthesized at slow without wire, no stage holds more than 3.26 ns of logic,
+against 3.79 ns before, for 50 more flip-flops. The latency stays 4 cycles.
+``tests/predictor`` checks the predictor against release 1.2's over 26 steps, which
+cover the first macroblock (``make predictor-equiv``), and fails on the bad input
+``predictor_latency_early`` (``make predictor-equiv-case``). On the final layout the
+class has +0.138 ns at slow on sign-off's parasitics (run 12), worst from
+``above_entry`` into ``neighbour_b``, a path outside the four-cycle chain.
+
+12.2.4 Cost loop
+^^^^^^^^^^^^^^^^
+
+The cost loop has no RTL change. Its add, saturation, compare and replace stay in
+one cycle with no exception. Run 11 measured -0.077 ns on release 1.2's layout,
+from ``u_mv_cost.term_sad_even`` through a ripple add of size-1 cells (2.94 ns), the
+compare (1.26 ns), the replace enable's tree (0.63 ns) and the replace mux. With the
+flow closing to 6.173 ns, timing-driven placement and repair close it: run 12 gives
++0.534 ns at slow on sign-off's parasitics, and +1.768 ns at 135 MHz. The carry-save fold of the
+SAD into the multiplier tree, kept as a fallback, was not needed.
+
+12.3 Clock plan
+---------------
+
+The tree is built as in section 3, from the trunk at the west pin, with the gated
+trees balanced and every leaf buffer sized to its load. The insertion delay stays
+about 2.3 ns at slow, and the port registers of each clock stand within 300 ps of
+its mean arrival, so useful skew never touches them. On the final layout the
+clock check gives a mean port-register arrival of 2.580 ns at slow for
+``core_clk``, with the farthest of its 307 port registers 0.102 ns from it, and
+0.060 ns for the 79 of ``fabric_clk``; sign-off's port skew is 0.120 ns and its
+insertion delay 2.425 ns at slow (run 12).
+
+Each bank's clock pin is driven by a buffer at the pin, fed from the tree net above
+its wrapper's free-clock registers. The clock stage picks the level whose arrival
+gives the bank its clock 0.4 to 0.6 ns before its read registers, as estimated
+after the tree, moves a bank that misses one level up or down and prints each
+advance; on the final layout it estimated 0.58 to 0.64 ns. Routing takes part of
+that back. On sign-off's slow parasitics (run 12) the advance is 0.339 to 0.387
+ns, with the banks' clock pins at 1.881 to 2.105 ns and their read registers at
+2.220 to 2.458 ns. The enables keep +1.204 ns or more and the SRAM reads +0.588 ns.
+The table gives each bank, slacks and arrivals in ns.
+
+=================================  =====  ==============  =======  =====  =====  =====  =====
+Bank                               Clock  Read registers  Advance  Read   A_WEN  A_MEN  A_REN
+=================================  =====  ==============  =======  =====  =====  =====  =====
+``u_cur_buffer.u_bank``            1.933  2.289           0.356    0.602  2.319  1.849  1.642
+``u_predictor.u_neighbor_bank``    2.105  2.458           0.353    0.605  2.089  1.462  1.642
+``u_ref_store.u_bank_bot0``        1.949  2.296           0.347    0.606  1.587  1.330  1.304
+``u_ref_store.u_bank_bot1``        1.947  2.298           0.351    0.603  1.807  1.780  1.739
+``u_ref_store.u_bank_top0``        1.881  2.220           0.339    0.588  1.903  1.204  1.468
+``u_ref_store.u_bank_top1``        1.881  2.268           0.387    0.630  1.925  1.283  1.263
+=================================  =====  ==============  =======  =====  =====  =====  =====
+
+Every bank stands 0.34 to 0.39 ns ahead of its read registers, within 0.3 to
+0.5 ns. The reference bank ``u_bank_top0`` has the least advance, the least read
+slack and the least enable slack (``A_MEN``), and every enable keeps more than the
+advance it gave.
+
+12.4 Placement
+--------------
+
+The layout keeps section 7's floorplan, pins, power grid and spare clusters. Before
+the tree, the placed design meets 6.173 ns at slow by +0.092 ns, counted with the
+scan flip-flops, the clock gates, OCV and the uncertainty. The placer put engines 0
+to 5 in the west wing of this layout, and the spare clusters follow the engine
+halves as section 7.2 states.

@@ -46,7 +46,9 @@ other                everything else, split by the endpoint's unit
 ===================  ===========================================================
 
 The 1,350 reset recovery checks fall into the class of their register's unit;
-their worst slack is +0.648 ns at 6.173 ns. Reproduce with::
+their worst slack is +0.648 ns at 6.173 ns. The layout and its parasitics come
+from commit d2843ff (``make signoff`` there builds both); with them in ``build/``,
+reproduce with::
 
    make study STUDY_DB=build/eco/4_final.odb \
        STUDY_SPEF=build/signoff/mdu_eco/parasitics/slow_1p08V_125C.spef \
