@@ -54,7 +54,7 @@ include tests/predictor/predictor.mk
 
 FLOW_LIB := flow/setup.tcl flow/scan.tcl $(LAYOUT_HOOKS)
 
-.PHONY: study check-cases-study drc-extra report-paths-signoff report-insertion report-insertion-signoff all ci synth floorplan pdn place cts grt route eco gds views image placement-image spares-list ci-flow signoff check-flow check-floorplan check-clock check-views check-views-case report-paths scan-sim-final equiv early clean FORCE
+.PHONY: study check-cases-study decks density-report report-paths-signoff report-insertion report-insertion-signoff all ci synth floorplan pdn place cts grt route eco gds views image placement-image spares-list ci-flow signoff check-flow check-floorplan check-clock check-views check-views-case report-paths scan-sim-final equiv early clean FORCE
 all: gds views image
 
 # Content stamps
@@ -317,11 +317,19 @@ report-insertion-signoff: $(FLOW_DIR)/7_eco.odb
 	    || { echo "FAIL report-insertion-signoff: $$spef is older than the layout; run the sign-off again"; exit 1; }; done
 	$(MAKE) report-insertion INSERTION_STAGE=7_eco INSERTION_SPEF_DIR=$(SIGNOFF_PARASITICS)
 
-# The kit's extra DRC rules, once on a closed layout
-# A copy of the sign-off configuration with the extra rules on, run for
-# the drc check alone. It takes over an hour and is no part of CI.
-drc-extra: gds
-	@mkdir -p $(BUILD)/signoff
-	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/$(DESIGN_TOP).toml > $(BUILD)/signoff/$(DESIGN_TOP).extra_rules.toml
-	@grep -q '^extra_rules = true$$' $(BUILD)/signoff/$(DESIGN_TOP).extra_rules.toml || { echo "FAIL drc-extra: no extra_rules setting to turn on"; exit 1; }
-	signoff run $(BUILD)/signoff/$(DESIGN_TOP).extra_rules.toml --only drc --out $(BUILD)/signoff/drc_extra
+# The kit's extra DRC rules and its density rules on a routed layout, by
+# the study configuration signoff/mdu_decks.toml, run for the drc check alone
+# with an output folder of its own. DECKS_LAYOUT holds the layout's netlist,
+# DEF and GDS; DECKS_LABEL names the run. It takes over an hour and is no
+# part of CI or make signoff.
+DECKS_LAYOUT ?= $(FLOW_DIR)
+DECKS_LABEL  ?= flow
+decks:
+	@for f in mdu.synth.v mdu.final.def mdu.final.gds; do test -f $(DECKS_LAYOUT)/$$f \
+	    || { echo "FAIL decks: no $(DECKS_LAYOUT)/$$f"; exit 1; }; done
+	signoff run signoff/$(DESIGN_TOP)_decks.toml --only drc --out $(BUILD)/signoff/decks_$(DECKS_LABEL) -D layout=$(DECKS_LAYOUT)
+
+# Density of each layer of the final GDS over the die, inside and outside the
+# SRAMs, and the fill that the kit's minimum densities ask of the chip
+density-report: $(GDS_OUT) scripts/report_density.py
+	$(PYTHON_EXE) scripts/report_density.py $(GDS_OUT) > $(FLOW_DIR)/density.rpt || { cat $(FLOW_DIR)/density.rpt; exit 1; }

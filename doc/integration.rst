@@ -11,31 +11,33 @@ MDU integration notes
 
 The MDU is one flat hard block in IHP SG13G2 with two clocks, ``core_clk`` at
 135 MHz (or 162 MHz in release 2.0's second grade) and ``fabric_clk`` at 100 MHz,
-six single-port SRAM macros and, in release 1.1, 44,131 placed cells.
+six single-port SRAM macros and, in release 2.0, 45,487 placed cells.
 
 Release 2.0 is a new layout of the same block on new base layers, so every mask is
 new. It keeps the die, the pin order, the layers and the supply pins of release 1.x
 and the function of release 1.2 cycle for cycle, and it is signed off at 135 MHz
-and at a 162 MHz grade in run 12. Section 12 gives what changes for the chip; the
-other sections give release 1.1's figures unless release 2.0 is named.
+and at a 162 MHz grade in run 12. Sections 2 to 10 give release 2.0's figures,
+each with the run that made it: run 12, the sign-off; run 13, the same layout
+rebuilt from a clean clone of commit cfa60ee, from which the views were made; and
+run 14, measurements of that layout that the sign-off does not make. Section 12
+gives what changes for the chip against release 1.x.
 
 Release 1.2 is release 1.1's layout with a metal-only change: it keeps 1.1's
 base layers, cells, pins and outline, adds the descriptor's ``cost_ceiling`` bit
 with 16 of 1.1's spare cells, and changes only the Metal2, Metal3, Via1 and Via2
 masks (section 11). It was signed off in run 09, released as commit d2843ff and
 signed off again by the release run 10, and its views are made from that layout.
-Everything else in these notes holds for both releases of 1.x.
+Apart from that change it is release 1.1.
 
 Release 1.1 is the layout built by the scripts of commit cfd5b65 and signed off in
 run 07 (SIGNOFF PASS, recorded at commit 67f27aa), released as commit 426c3d9 and
 signed off again by the release run 08. It drops into the chip where release 1.0
 stands: the same die, pin order, layers, supply pins, port budgets and function,
-cycle for cycle. Every figure in these notes comes from run 07, either from its
-sign-off report or from the views and checks of the same layout, unless release
-1.0 (run 05), release 1.2 (run 09) or release 2.0 (run 12) is named. Run 09's
-sign-off figures equal run 07's within 2 ps of slack and 0.01 mW of power. The
-function is given in the MDU functional specification and the ports and registers
-in the MDU interface.
+cycle for cycle. The figures of releases 1.1 and 1.2 (runs 07 and 09, equal within
+2 ps of slack and 0.01 mW of power) stand in the integration notes of commit
+d2843ff; these notes name them where they differ from release 2.0's. The function
+is given in the MDU functional specification and the ports and registers in the
+MDU interface.
 
 The chip team receives the views below. Release 2.0's are made from the run 12
 layout by ``make views``. Release 1.2's were made from the run 09 layout
@@ -69,29 +71,62 @@ fetch unit on its north edge and the refinement stage on its south edge.
 ``mdu.lef`` gives the size, the 303 signal pins with their antenna data, the two
 supply pins and one blockage on each of Metal1 to TopMetal1 that covers the whole
 die. The chip can therefore route over the block on TopMetal2 only. The layers are
-used as the table shows, with the routed signal wire of run 07.
+used as the table shows, with the routed signal wire of run 12 (349,474 vias in
+all).
 
 ==========  ======================================  ===================
 Layer       Use in the block                        Signal wire (um)
 ==========  ======================================  ===================
 Metal1      cell pins, supply rails                 0
-Metal2      signals, north and south pins           606,722
-Metal3      signals, west pins                      1,087,678
-Metal4      signals, SRAM supply pins               548,511
-Metal5      signals, supply straps over the SRAMs   1,207,993
+Metal2      signals, north and south pins           626,418
+Metal3      signals, west pins                      1,113,773
+Metal4      signals, SRAM supply pins               570,746
+Metal5      signals, supply straps over the SRAMs   1,129,435
 TopMetal1   supply straps, the block's supply pins  0
 TopMetal2   not used, reserved for the chip         0
 ==========  ======================================  ===================
 
-Release 1.2 adds 2,166 um of signal wire on Metal2 and 1,592 um on Metal3, and
-leaves the other layers as they are.
+Release 1.2 added 2,166 um of signal wire on Metal2 and 1,592 um on Metal3 to
+release 1.1's layout.
+
+The block's GDS holds no fill and no slits. Fill of every layer, over the block's
+area too, is the chip's, and so is the global density. The table gives each
+layer's drawn area in the block, the macros' own shapes included, and its density
+over the die, measured on the GDS of run 12 by the kit's density rules in the
+sign-off command and by ``scripts/report_density.py`` (run 14, the same figures).
+Beside them stand the kit's global range and the area that fill must add for the
+block's area to reach the range's minimum on its own. The SRAM macros take 19.6%
+of the die, and the chip cannot fill inside them, so the last column gives that
+area as a share of the rest of the die.
+
+==========  ==========  =======  =======  =============  ==========
+Layer       Drawn       Density  Kit's    Fill to add    Share of
+            (um2)       (%)      range    (um2)          the rest
+==========  ==========  =======  =======  =============  ==========
+Activ       808,590     33.34    35-55    40,289         2.1%
+GatPoly     547,312     22.57    15 min.  0              0
+Metal1      657,868     27.12    35-60    191,012        9.8%
+Metal2      319,421     13.17    35-60    529,459        27.1%
+Metal3      423,897     17.48    35-60    424,983        21.8%
+Metal4      348,440     14.37    35-60    500,440        25.7%
+Metal5      323,554     13.34    35-60    525,325        26.9%
+TopMetal1   321,492     13.26    25-70    284,851        14.6%
+TopMetal2   0           0        25-70    606,343        31.1%
+==========  ==========  =======  =======  =============  ==========
+
+The kit's rules for any 800 x 800 um window (25 to 75% on Metal1 to Metal5, 25 to
+65% on Activ) gave no marker on the block, which is 778.68 um high, less than one
+window. Windows of 800 um stepped by 400 um along the block and clipped to the die
+hold 8 to 21% on Metal2 to Metal5 and 26 to 29% on Metal1, so the chip's fill must
+also raise every window that covers the block.
 
 3 Pins
 ======
 
 ``mdu.pins`` is the hand-off pin file, and the placement follows it exactly. The
-floorplan check of the run 07 placement found 303 pins written, none missing and
-none off its written edge, layer or position. Each pin is a 0.20 x 0.72 um shape at
+floorplan check of the run 12 placement (``make check-floorplan``, again in run 14)
+found 303 pins written, none missing and none off its written edge, layer or
+position. Each pin is a 0.20 x 0.72 um shape at
 the die edge. Positions are pin centres in um from the die's lower-left corner,
 rising in x on the north and south edges and in y on the west edge. The groups are
 listed below.
@@ -150,81 +185,93 @@ pins.
 The chip must feed the block from TopMetal2, with straps that cross the TopMetal1
 straps and TopVia2 cuts onto both nets. TopMetal2 carries nothing of the block.
 
-The sign-off of run 07 analysed the static drop with each rail fed as an ideal
+The sign-off of run 12 analysed the static drop with each rail fed as an ideal
 source over all of its pin shapes, VDD over its 158 and VSS over its 153. That
-stands for a feed along the whole length of every strap. On the sustained workload,
-at the typical corner and 74.2 mW, the drop was as follows.
+stands for a feed along the whole length of every strap. On the sustained workload
+at the typical corner the drop was as follows, at 72.2 mW with the workload at
+135 MHz and at 86.5 mW with it at 162 MHz. The worst points are the same at both
+clocks.
 
-=====  ========  =======  ========================
-Rail   Drop (%)  mV       Worst point (um)
-=====  ========  =======  ========================
-VDD    0.064     0.769    304.30, 422.87
-VSS    0.049     0.585    2,670.12, 336.04
-=====  ========  =======  ========================
+=====  ==============  ==============  ========================
+Rail   135 MHz         162 MHz         Worst point (um)
+=====  ==============  ==============  ========================
+VDD    0.055%, 0.661   0.066%, 0.793   2,803.92, 680.91
+VSS    0.042%, 0.509   0.051%, 0.611   583.92, 283.11
+=====  ==============  ==============  ========================
 
-The specification allows 3% on each rail. A chip feed with fewer points than the
-analysed one will drop more. The drop with the chip's real feed points was not
-analysed, and the drops of the block and of the chip's grid add.
+Drops are given in per cent of 1.2 V and in mV. The specification allows 3% on
+each rail. A chip feed with fewer points than the analysed one will drop more. The
+drop with the chip's real feed points was not analysed, and the drops of the block
+and of the chip's grid add.
 
 5 Clocks
 ========
 
 ``core_clk`` enters on the west edge at y = 375.27 um and ``fabric_clk`` at
 365.19 um. Inside, five strong buffers carry ``core_clk`` from its pin, where the
-first stands, to the mean position of its registers, (1,561, 413) um, and the tree
-spreads from there into both wings. The engines' clock gate, with about 3,200
-registers behind it, stands at the trunk's end. Since release 1.1 each register
-group that holds its value has a clock gate of its own next to it, 97 gates in all
-(99 in release 2.0), each fed from the free clock, so no register stands behind two gates. ``fabric_clk``
-has a tree of its own from its pin. The pins load the chip's tree with 19 fF
-(``core_clk``) and 34 fF (``fabric_clk``) in ``mdu.slow.lib``.
+first stands, to (1,701, 446) um, a little east of the die's centre, and the tree
+spreads from there into both wings. The engines' clock gate, with 3,177 registers
+behind it, stands at the trunk's end. Each register group that holds its value has
+a clock gate of its own next to it, 99 gates in all (97 in release 1.1), each fed
+from the free clock, so no register stands behind two gates. ``fabric_clk`` has a
+tree of its own from its pin. The pins load the chip's tree with 18.8 fF
+(``core_clk``) and 9.3 fF (``fabric_clk``) in ``mdu.slow.lib``.
 
 The insertion delay of each clock is given below by corner. The sign-off figure is
-the mean clock arrival over all registers of the clock in run 07 (the port
-registers of ``core_clk`` average 2.398, 1.531 and 1.038 ns at slow, typical and
-fast). The model figures are the earliest and latest clock tree path in the run 07
-timing models at zero input slew; the earliest reaches the clock gates' own clock
-pins, which stand higher in the tree than the registers. Release 1.0's sign-off
-figures were 2.407, 1.533 and 1.039 ns for ``core_clk``.
+the mean clock arrival over all registers of the clock in run 12. The model figures
+are the earliest and latest clock tree path in the timing models of release 2.0
+(run 13, the same layout) at zero input slew. Release 1.1's
+sign-off figures were 2.328, 1.480 and 1.000 ns for ``core_clk`` (run 07).
 
 ==============  ======  ==================  ===================
 Clock           Corner  Sign-off (ns)       Model (ns)
 ==============  ======  ==================  ===================
-``core_clk``    slow    2.328               1.415 to 2.423
-``core_clk``    typ     1.480               0.961 to 1.662
-``core_clk``    fast    1.000               0.684 to 1.216
-``fabric_clk``  slow    0.846               0.608 to 0.746
-``fabric_clk``  typ     0.528               0.392 to 0.483
-``fabric_clk``  fast    0.346               0.267 to 0.329
+``core_clk``    slow    2.425               1.645 to 2.426
+``core_clk``    typ     1.547               1.099 to 1.598
+``core_clk``    fast    1.049               0.782 to 1.123
+``fabric_clk``  slow    0.791               0.638 to 0.772
+``fabric_clk``  typ     0.498               0.411 to 0.500
+``fabric_clk``  fast    0.333               0.279 to 0.341
 ==============  ======  ==================  ===================
 
-At the slow corner the mean ``core_clk`` path splits into the trunk (0.72 ns), the
-branches into the wings (1.16 ns), the clock gates (0.24 ns, on 93% of the paths)
-and the leaf buffers (0.15 ns), on the flow's extraction (``make
-report-insertion``).
+The mean ``core_clk`` path of the 7,287 ``core_clk`` flip-flops splits by corner
+into the parts below, on the parasitics of the sign-off (``make
+report-insertion-signoff``, run 14, on run 13's parasitics of the same layout).
+Each part holds its cells and the wire into them. The clock gates stand on 93% of
+the paths. The 298 port registers average 2.417, 1.522 and 1.016 ns at slow,
+typical and fast.
 
-The port registers of each clock are clocked close to their mean. The table gives
-the largest distance of a port register's clock arrival from the mean, at sign-off.
-Sign-off counts 185 ``core_clk`` and 76 ``fabric_clk`` port registers in functional
-mode, 14 and 2 in shift mode, and 1,332 and 97 in capture mode, where every
-register that a reset pin reaches is one. The project's clock check of the same
-layout counts 193 and 79 in functional mode and estimates its wires rather than
-extracting them.
+======  ======  ========  ======  ======  ======
+Corner  Trunk   Branches  Gates   Leaves  Mean
+======  ======  ========  ======  ======  ======
+slow    0.788   1.242     0.240   0.156   2.425
+typ     0.503   0.792     0.154   0.098   1.547
+fast    0.345   0.535     0.102   0.067   1.050
+======  ======  ========  ======  ======  ======
+
+Figures are in ns. The port registers of each clock are clocked close to their
+mean. The table gives the largest distance of a port register's clock arrival from
+the mean, at sign-off (run 12). Sign-off counts 298 ``core_clk`` and 76
+``fabric_clk`` port registers in functional mode, 14 and 2 in shift mode, and 1,445
+and 98 in capture mode, where every register that a reset pin reaches is one. The
+project's clock check of the same layout (``make check-clock``, run 12) counts 307
+and 79 in functional mode and estimates its wires rather than extracting them.
 
 ==============  ======  ==============  ===============  ================  ==============
 Clock           Corner  Sign-off, func  Sign-off, shift  Sign-off, capt.   Clock check
 ==============  ======  ==============  ===============  ================  ==============
-``core_clk``    slow    0.158           0.152            0.286             0.094
-``core_clk``    typ     0.132           0.128            0.228             0.078
-``core_clk``    fast    0.116           0.113            0.178             0.064
-``fabric_clk``  slow    0.052           0.030            0.052             0.053
-``fabric_clk``  typ     0.037           0.022            0.037             0.036
-``fabric_clk``  fast    0.024           0.015            0.024             0.023
+``core_clk``    slow    0.097           0.104            0.120             0.102
+``core_clk``    typ     0.065           0.059            0.083             0.088
+``core_clk``    fast    0.063           0.039            0.068             0.076
+``fabric_clk``  slow    0.056           0.037            0.056             0.060
+``fabric_clk``  typ     0.037           0.026            0.037             0.040
+``fabric_clk``  fast    0.025           0.018            0.025             0.027
 ==============  ======  ==============  ===============  ================  ==============
 
-Figures are in ns. The MDU design plan, section 3, sets a target of 0.300 ns. The
-largest, 0.286 ns in capture, is the run's port skew figure. The clock slew at every
-register clock pin was at most 52.5 ps at the typical corner.
+Figures are in ns and hold for both grades, since the layout is one. The MDU
+design plan, section 3, sets a target of 0.300 ns. The largest, 0.120 ns in
+capture, is the run's port skew figure. The clock slew at every register clock pin
+was at most 51.1 ps at the typical corner.
 
 ``fabric_clk`` is asynchronous to ``core_clk``. Configuration and status cross
 between them by four-phase handshakes through two-stage synchronizers (the MDU
@@ -267,10 +314,10 @@ directly.
 
 The hand-off constraints ``mdu.func.sdc``, ``mdu.shift.sdc`` and
 ``mdu.capture.sdc`` give the budgets that the block was signed off with, and
-release 2.0 adds ``mdu_162.func.sdc`` for its 162 MHz grade (section 12). They count from the clock edge at the block's
-registers and keep the clocks ideal. The budgets are listed below, with the output
-loads that were assumed. In the block's own analysis every input was driven by
-``sg13g2_buf_2``.
+``mdu_162.func.sdc`` gives the 162 MHz grade's (section 12). They count from the
+clock edge at the block's registers and keep the clocks ideal. The budgets are
+listed below, with the output loads that were assumed. In the block's own analysis
+every input was driven by ``sg13g2_buf_2``.
 
 ===============  ============================  ===========  ========  ========  ======
 Interface        Ports                         Clock        In (ns)   Out (ns)  Load
@@ -304,40 +351,59 @@ chip's are clocked together. The budgets above then hold as written, including t
 hold budget of 0.0 ns relative to the registers' clock.
 
 The models and the three SPEF views use the kit's nominal extraction rules at every
-corner. The sign-off of run 07 scaled wire capacitance by 1.12 at slow and 0.88 at
-fast. Its worst slacks by mode and corner are listed below.
+corner. The sign-off of run 12 scaled wire capacitance by 1.12 at slow and 0.88 at
+fast. Its worst slacks by mode and corner are listed below. Shift and capture run
+at 40 ns in both grades, so their figures are the same in both.
 
-========  ======  ==========  =========
-Mode      Corner  Setup (ns)  Hold (ns)
-========  ======  ==========  =========
-func      slow    +0.754      +0.275
-func      typ     +2.103      +0.154
-func      fast    +2.874      +0.079
-shift     slow    +27.934     +0.254
-shift     typ     +28.693     +0.148
-shift     fast    +29.118     +0.077
-capture   slow    +24.236     +0.254
-capture   typ     +26.340     +0.148
-capture   fast    +27.544     +0.077
-========  ======  ==========  =========
+========  ======  ===============  ===============  =========
+Mode      Corner  Setup, 135 MHz   Setup, 162 MHz   Hold (ns)
+                  (ns)             (ns)
+========  ======  ===============  ===============  =========
+func      slow    +1.375           +0.141           +0.324
+func      typ     +2.750           +1.516           +0.191
+func      fast    +3.298           +2.064           +0.102
+shift     slow    +27.324          +27.324          +0.323
+shift     typ     +28.284          +28.284          +0.195
+shift     fast    +28.815          +28.815          +0.102
+capture   slow    +24.010          +24.010          +0.323
+capture   typ     +26.216          +26.216          +0.191
+capture   fast    +27.440          +27.440          +0.102
+========  ======  ===============  ===============  =========
 
-The worst functional hold path is a port path, ``ahb_hwdata[4]`` into the AHB
-slave's lambda register at the fast corner, so the minimum budget of 0.0 ns must be
-met at the chip.
+At the fast corner the worst functional hold path lies inside the block. At the
+typical corner it is a port path, ``ahb_hwdata[7]`` into the AHB slave's lambda
+register (+0.191 ns), so the minimum budget of 0.0 ns must be met at the chip.
+
+The port paths of each interface have the setup slack below at the slow corner,
+by the path class report (``make study``) on the slow parasitics of the sign-off:
+run 14 at 135 MHz, run 12 at 162 MHz. The report reads the port paths about
+0.18 ns lower than sign-off, whose worst output path, the same ``desc_data[2]``,
+has +2.102 ns at 135 MHz and +0.868 ns at 162 MHz; the cause of the gap was not
+traced.
+
+==================================  ==========  ==========  ========================
+Ports                               135 MHz     162 MHz     Worst path
+                                    (ns)        (ns)
+==================================  ==========  ==========  ========================
+``pix_*`` into the block            +2.489      +1.255      ``pix_kind[1]``
+``desc_ready``                      +1.797      +0.563      into the output select
+``desc_valid``, ``desc_data``       +1.924      +0.690      ``desc_data[2]``
+==================================  ==========  ==========  ========================
 
 8 Test
 ======
 
 Every flip-flop is a scan flip-flop. Eight chains run from ``scan_in[i]`` to
 ``scan_out[i]``, each within one clock, so none needs a lockup latch. The chains of
-the run 07 placement are listed below, 7,248 flip-flops in all; the 27 spare
-flip-flops (section 10) stand in no chain.
+the run 12 layout are listed below, 7,417 flip-flops in all (7,248 in release 1.1);
+the 27 spare flip-flops (section 10) stand in no chain. The scan-shift simulation
+of run 12 flushed every chain of the final netlist, and the floorplan check (run
+14) found every scan flip-flop in a chain.
 
 =========  ==============  ===========
 Chains     Clock           Flip-flops
 =========  ==============  ===========
-0          ``core_clk``    1,016
-1 to 6     ``core_clk``    1,017 each
+0 to 6     ``core_clk``    1,041 each
 7          ``fabric_clk``  130
 =========  ==============  ===========
 
@@ -371,8 +437,8 @@ in one cycle would need the paths between them masked.
 Every clock gate's test enable is ``test_mode`` or ``scan_en``, so in capture the
 gates are open whatever their functional enables say, and a stuck-at fault in the
 logic of a gate's functional enable cannot be seen by a scan pattern. A test enable
-driven by ``scan_en`` alone would expose that logic; release 1.1 keeps 1.0's
-choice.
+driven by ``scan_en`` alone would expose that logic; releases 1.1 and 2.0 keep
+1.0's choice.
 
 The SRAMs' BIST ports are tied off inside their wrappers. ``A_BIST_EN`` and every
 other ``A_BIST_`` input are tied low, so the functional port always drives the
@@ -383,33 +449,51 @@ their functional use.
 =======
 
 Sign-off measured power on the testbench's sustained workload, six frame and six
-field macroblocks back to back in a run of 258,824 ns, in functional mode at the
-typical corner (1.20 V, 25 C). Activity annotated all 154,580 pins. It came from a
-run without cell delays, so glitch power is left out. The split is given below,
-with release 1.0's figures (run 05) beside it.
+field macroblocks back to back, in functional mode at the typical corner (1.20 V,
+25 C), once with ``core_clk`` at 135 MHz (a run of 258,824 ns) and once at 162 MHz
+(215,766 ns), both in run 12. Activity annotated all 159,543 pins. It came from a
+run without cell delays, so glitch power is left out. The split is given below as
+the sign-off's power check gives it, with release 1.1's figures at 135 MHz (run
+07) beside it.
 
-=================  ========  ========  =================  ========  ========
-By kind            1.1 mW    1.0 mW    By group           1.1 mW    1.0 mW
-=================  ========  ========  =================  ========  ========
-Internal           51.89     76.16     Clock              16.01     31.20
-Switching          22.30     25.26     Sequential         39.57     52.19
-Leakage            0.011     0.012     Combinational      14.51     13.95
-\                                      Macro              4.10      4.10
-Total              74.20     101.44    Total              74.20     101.44
-=================  ========  ========  =================  ========  ========
+=================  ========  ========  ========
+By kind            135 MHz   162 MHz   1.1
+                   (mW)      (mW)      (mW)
+=================  ========  ========  ========
+Internal           51.48     61.69     51.89
+Switching          20.73     24.85     22.30
+Leakage            0.013     0.013     0.011
+Total              72.22     86.55     74.20
+=================  ========  ========  ========
 
-The workload used 19,205 nJ (26,255 in release 1.0). The macro figure rests on the
-kit's SRAM Liberty views. The saving comes from the clock gates on the register
-groups that hold their value and from leaf clock buffers sized to their load; the
-MDU design plan, section 10, gives each group's share. Power depends on the
-workload: a block that idles between pictures draws less, one that searches
+The same totals split by group of cells as follows.
+
+=================  ========  ========  ========
+By group           135 MHz   162 MHz   1.1
+                   (mW)      (mW)      (mW)
+=================  ========  ========  ========
+Clock              15.37     18.41     16.01
+Sequential         39.51     47.34     39.57
+Combinational      13.24     15.89     14.51
+Macro              4.10      4.92      4.10
+Total              72.22     86.55     74.20
+=================  ========  ========  ========
+
+The workload used 18,693 nJ at 135 MHz and 18,674 nJ at 162 MHz (19,205 nJ in
+release 1.1), so the power scales with the clock. The project's goals are at most
+86 mW at 135 MHz and 103 mW at 162 MHz. The macro figure rests on the kit's SRAM
+Liberty views. The clock gates on the register groups that hold their value and
+the leaf clock buffers sized to their load keep the clock and sequential power
+down; the MDU design plan, section 10, gives each group's share. Power depends on
+the workload: a block that idles between pictures draws less, one that searches
 without a break about this figure.
 
 10 Spare cells
 ==============
 
 The layout carries 405 spare cells for a metal-only change, in 27 clusters of 15,
-1.17% of the 34,593 logic cells of the placed design. They are new in release
+1.14% of the 35,405 logic cells of the placed design (the floorplan check of run
+12's layout, run 14). All 405 are free in release 2.0. Spares are new in release
 1.1; release 1.0 has none. Every cluster holds the same cells, listed below.
 
 ====================  ================================  ===========  =====
@@ -435,25 +519,31 @@ and stands in no scan chain.
 
 The clusters stand among the logic in proportion to it. Each stands at a register
 of its area, and each logic cell counted at its nearest cluster gives each area
-the figures below. A cluster's place is the mean of its cells' lower-left corners
-in the final layout, in um from the die's lower-left corner.
+the figures below (run 14). A cluster's place is the mean of its cells' lower-left
+corners in the final layout, in um from the die's lower-left corner. In release 2.0
+the placer put engines 0 to 5 in the west wing and 6 to 11 in the east wing, the
+other way round from release 1.1, and the wing clusters follow the engines.
 
 =================================  ========  ====================  =================
 Area                               Clusters  Logic cells each      x range of
                                              (placed design)       the clusters
 =================================  ========  ====================  =================
-West wing, engines 6 to 11         8         1,421                 59 to 844
-South centre, cost to decision     7         1,084                 1,246 to 1,862
-East wing, engines 0 to 5          8         1,416                 2,292 to 3,053
-Loader channel, between the rows   3         1,128                 638 to 2,449
-AHB slave, west edge               1         927                   38
+West wing, engines 0 to 5          8         1,442                 187 to 938
+South centre, cost to decision     7         1,124                 1,232 to 1,864
+East wing, engines 6 to 11         8         1,417                 2,306 to 3,044
+Loader channel, between the rows   3         1,013                 645 to 2,462
+AHB slave, west edge               1         1,628                 99
 =================================  ========  ====================  =================
 
-``doc/spares.csv`` lists every spare and tie cell with its cluster, cell, place,
-orientation and dont_touch mark. It is written from the final layout by ``make
-spares-list``, and a fresh list from the same layout is the same file, so after
-that target ``git diff --exit-code doc/spares.csv`` shows no change. The floorplan
-check counts the complete clusters of each area on the placed design.
+``make spares-list`` writes every spare and tie cell of the final layout, with its
+cluster, cell, place, orientation and dont_touch mark, to ``doc/spares.csv``, and
+a fresh list from the same layout is the same file. The list committed with
+release 2.0 (commit cfa60ee) did not match the run 12 layout: written again from
+that layout in run 14, it has the same clusters, cells and 405 free spares in
+other places, and that list is the one now committed. A list is true only of the
+layout it was written from, so the chip team takes the one of the release's own
+layout. The floorplan check counts the complete clusters of
+each area on the placed design.
 
 A metal-only change takes the nearest spare of the right kind from the list. The
 database refuses to connect or disconnect a pin of a dont_touch cell, so the change
@@ -475,7 +565,7 @@ is then spliced into the patched DEF (``eco/`` and ``make eco-layout`` at commit
 
 In release 1.2, 16 spares of clusters south3 and south4 are in use and 389 are
 free. ``doc/spares_1_2.csv`` lists the spares of the 1.2 layout, each used one with
-the net it drives, and ``doc/spares.csv`` those of 1.1, all free.
+the net it drives, and ``doc/spares.csv`` at commit 426c3d9 those of 1.1, all free.
 
 11 Release 1.2
 ==============
@@ -560,23 +650,18 @@ run at 6.173 ns. Run 12 measured 72.2 mW at 135 MHz and 86.5 mW at 162 MHz.
 Setup slack at the slow corner is +1.375 ns at 135 MHz and +0.141 ns at 162 MHz,
 and hold at the fast corner +0.102 ns in every mode of both grades.
 
-The scan chains hold 7,417 flip-flops, 169 more than release 1.1: chains 0 to 6 on
-``core_clk`` with 1,041 each and chain 7 on ``fabric_clk`` with 130, which the
-scan-shift simulation of run 12 flushes. The 405 spare cells stand in 27 clusters
-as in release 1.1, but the placer put engines 0 to 5 in the west wing of this
-layout, so the wing clusters serve the other engine halves than in section 10.
-
-On the final layout the clock check gives a mean port-register arrival of 2.580 ns
-at slow for ``core_clk``, with the farthest of its 307 port registers 0.102 ns
-from the mean and 0.060 ns for the 79 of ``fabric_clk``; sign-off's insertion
-delay is 2.425 ns at slow. Each bank's clock pin now takes the clock ahead of its read
-registers; the MDU design plan, section 12.3, gives the advance per bank.
+The scan chains hold 7,417 flip-flops, 169 more than release 1.1, in the same
+eight chains (section 8). The clock tree, the port-register skew, the power split,
+the static drop and the spare clusters of this layout are given in sections 4, 5,
+9 and 10. Each bank's clock pin now takes the clock ahead of its read registers;
+the MDU design plan, section 12.3, gives the advance per bank.
 
 13 Not analysed
 ===============
 
 No release was analysed for the static drop with the chip's real TopMetal2 feed
-points, nor checked against the kit's density rules. The kit's extra DRC rules ran
-once on release 1.0's layout (run 05) and once on release 1.2's (run 09), outside
-the sign-off runs; they were not run on release 1.1's or release 2.0's. DRC and LVS
-treat the SRAM macros as black boxes.
+points. The kit's extra DRC rules ran once on release 1.0's layout (run 05), once
+on release 1.2's (run 09) and once on release 2.0's (run 14), outside the sign-off
+runs, each time 862 rules and no marker; they were not run on release 1.1's. The
+kit's density rules ran on release 2.0's layout only (run 14), and their results
+are in section 2. DRC and LVS treat the SRAM macros as black boxes.

@@ -12,3 +12,4 @@ run,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 11_study_162,2026-12-23,study,-0.473,,,,,1079051,release 1.2's layout timed at 6.173 ns on run 09's parasitics; 109 of 16477 endpoints fail; desc_ready -0.473 and predictor -0.465 ask for RTL; cost loop -0.077 and the rest for layout
 12_release_2_0,2026-12-23,signoff,0.141,0.000,0.102,0,0,1093567,one layout signed off at 135 MHz (+1.375 ns) and 162 MHz (+0.141 ns); two output registers behind desc_ready; predictor stages within 3.26 ns of logic; scan_en and test_mode trees sized; banks 0.34 to 0.39 ns ahead of their read registers
 13_release_2_0,2026-12-23,release,0.141,0.000,0.102,0,0,1093567,clean clone of cfa60ee; make signoff (mdu and mdu_162) and signoff --release on both all SIGNOFF PASS; final DEF equal to run 12's
+14_handoff_2_0,2026-12-23,drc,,,,,8,1093567,run 12 layout; kit extra rules 862 and no marker; density 8 global minima fail for the chip fill (Activ 33.3% and Metal1 to TopMetal1 13 to 27% and TopMetal2 0); integration sections 2 to 10 given 2.0 figures
