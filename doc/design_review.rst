@@ -281,3 +281,107 @@ below.
      - run 11, class ``sram_enable`` and its bank table; the clock plan with each
        bank's advance and enable slack at slow (the MDU design plan, section
        12.3)
+
+4 Release 2.1
+=============
+
+Release 2.1 adds a memory test of the six SRAM arrays through their BIST ports and
+takes every clock gate's test enable from ``scan_en`` alone (the MDU design plan,
+section 13). Its plan had one reading against the statement of work, the released
+design's RTL, interface and bench, the SRAMs' datasheet, Liberty and LEF, and the
+sign-off command's bench rules, which found the five cases below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - G1
+     - high
+     - March C- accesses every selected bank at every edge. An asynchronous core
+       reset, or ``test_mode`` rising (as the bench's core reset run does), cleared
+       ``A_BIST_EN`` and the collars' enables in the cycle after an access, against
+       the datasheet's rule of no access in the cycle before and after
+       ``A_BIST_EN`` changes. The result came back only with the status transfer,
+       which after a core reset is sent only at a picture start, so RUNNING stayed
+       1 and software that polled for DONE waited for ever.
+     - The collars' enables clear at once on a core reset, and ``A_BIST_EN`` falls
+       at the next edge from a register without asynchronous reset;
+       ``test_mode`` gates the enables before ``A_BIST_EN``. Every end of a request
+       (done, refused or aborted) sends a result to the fabric, and MBIST_STATUS
+       has ABORTED (the MDU interface, sections 4 and 6.2).
+     - ``+test=core_reset`` (a core reset 2,500 cycles into a test, resets 0 to
+       7 cycles after a START and a START during a core reset, each read as
+       ABORTED within 12 fabric cycles of the release, a START in the first
+       fabric cycle after a release, aborted or run in full, then pictures);
+       ``+test=fabric_reset`` (a fabric reset 1,500 cycles into a test,
+       registers read in the first cycle after the release, DONE with its fail
+       fields after 5,127 cycles); the assertion ``bist_enable_steady`` in every
+       bank wrapper, in every run; run 15
+   * - G2
+     - high
+     - The bank wrappers load the read register only through its clock gate,
+       enabled by a functional read in the cycle before. During a test the
+       functional enable is 0, so the read register keeps its last functional
+       word, and every compare a cycle later sees it: good arrays fail in every
+       bank.
+     - The collar's registered BIST read joins the enable of the read register's
+       gate, a clock-gate enable and not a macro pin.
+     - ``+test=ahb``, a test of every bank on good arrays with no fail and
+       ``pix_ready`` low for exactly 5,127 cycles (``FIGURE mbist_cycles``), and
+       every test of the bench run to that length; at RTL and on both netlists in
+       run 15; ``make banks-equiv``, the bank wrappers equal to release 2.0's at
+       their pins while no test runs, with its bad input ``bank_enable_test_mode``
+   * - G3
+     - high
+     - The 64-word banks have a 6-bit ``A_BIST_ADDR``. A 256-step element came back
+       to word 0 at step 64 after writing it, so good arrays reported a fail at
+       address 0. The power case of six banks in every cycle was overstated (about
+       51 mW).
+     - The 64-word banks take part only while the address is below 64, so an up
+       element visits them first and a down element last (the MDU functional
+       specification, section 8.2). The macros' access power in the test is
+       about 40 mW at 162 MHz, and their data pins add about 7 mW (the MDU design
+       plan, section 13.3).
+     - ``+test=ahb``, passes on good arrays, fail injections at address 63 of
+       banks 4 and 5 reported with that address, and one at address 64 of bank 4
+       that reports no fail; the test's power on its study configuration, run 15
+   * - G4
+     - high
+     - The bench may have twelve runs and may not reach inside the design, so new
+       runs, or faults planted in the macro model's array by hierarchical name,
+       fail the design check, and the collars' fail logic would never be
+       exercised. Sign-off takes one power workload per configuration, bound to
+       the locked workload.
+     - The memory test's cases go into the existing runs. A fail injection in
+       MBIST_CTRL (one bank, address and bit whose expected value is inverted)
+       exercises the fail path from the pins on good arrays. The test's power is
+       measured on a study configuration with its own workload and window.
+     - the memory test's cases inside the twelve runs: ``+test=ahb`` (an
+       injection at every bank, at the first and last addresses and both ends of
+       the word, and injections that meet no read), three random injections in
+       each ``+test=random`` run; mutants in the memory test's control and
+       compare logic, run 15; the study configuration's power between the
+       ``FIGURE mbist_start_ns`` and ``mbist_end_ns`` lines of ``+test=ahb``,
+       run 15
+   * - G5
+     - medium
+     - ``pix_ready`` is registered and high while the core is idle. At the edge at
+       which the synchronized START was seen, a first-of-picture header could be
+       accepted; the test started, the header was lost, and the loader dropped the
+       whole picture. A START during a running test met the idle conditions and
+       restarted it.
+     - A request lowers ``pix_ready`` at the next edge and is decided one edge
+       later on the registered state; no test running is an idle condition; the
+       outcome of a START that meets a header is specified (the MDU functional
+       specification, section 8.6).
+     - ``+test=config_change``, a START swept around a first-of-picture header
+       until a refusal, a test and a header taken at d0 itself are seen, with one
+       descriptor equal to the model's each time; ``+test=ahb``, a START during a
+       running test (MBIST_STATUS 0x9, then DONE and REFUSED after 5,127 cycles)
+       and STARTs refused while a block loads, while it is searched and while a
+       descriptor is held

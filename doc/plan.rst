@@ -18,7 +18,9 @@ of release 1.0, from which the outline was derived), and sits in a 4:1 strip bet
 MDU functional specification and its ports and registers in the MDU interface.
 
 Release 2.0 builds the same block on new base layers and signs one layout off at
-135 MHz and at a 162 MHz grade, six times the video clock (section 12).
+135 MHz and at a 162 MHz grade, six times the video clock (section 12). Release 2.1
+adds a test of the six SRAM arrays through their BIST ports and takes every clock
+gate's test enable from ``scan_en`` alone (section 13).
 
 2 Targets
 =========
@@ -50,12 +52,13 @@ Predictor latency           4 cycles at most
 ===================
 
 ``core_clk`` clocks the loader, the banks, the search, the engines, the cost loops,
-the predictor and the decision. ``fabric_clk`` clocks only the AHB slave, its
-register file and the fabric half of the configuration crossing. The two clocks are
-asynchronous, and the only signals between them are the two four-phase handshakes
-of the MDU interface, section 5. Their request and acknowledge levels pass through
-two-stage synchronizers, and the data they qualify comes from holding registers
-that do not change while a request is up.
+the predictor, the decision and, from release 2.1, the memory test. ``fabric_clk``
+clocks only the AHB slave, its register file and the fabric half of the crossings.
+The two clocks are asynchronous, and the only signals between them are the
+four-phase handshakes of the MDU interface, section 5: the configuration set and its
+status, and from release 2.1 the memory test's request and result. Their request and
+acknowledge levels pass through two-stage synchronizers, and the data they qualify
+comes from holding registers that do not change while a request is up.
 
 Each reset is asserted asynchronously and released by a two-stage synchronizer
 clocked by its own domain. ``test_mode`` bypasses both synchronizers, so the tester
@@ -66,8 +69,11 @@ AHB register file are clocked through gates that open only on a write. Since
 release 1.1, every register group that holds its value has a gate of its own next
 to it (section 10): 97 gates in all in release 1.1, and 99 in release 2.0, which
 adds one for the decision's second output register and one for the predictor's
-``above_entry`` register (section 12.2). All gates are the kit's scan clock gate,
-held open by ``test_mode`` or ``scan_en``.
+``above_entry`` register (section 12.2). Release 2.1 adds ten, 109 in all: one for
+MBIST_CTRL, three in the memory test's crossing and one for the data registers of
+each of the six collars (section 13). All gates are the kit's scan clock gate.
+Up to release 2.0 each was held open by ``test_mode`` or ``scan_en``, and from
+release 2.1 by ``scan_en`` alone (section 13.6).
 
 ``core_clk`` enters on the west edge. A trunk of strong buffers carries it to the
 centre of its registers, about 1,000 um in, and the tree spreads from there into
@@ -110,7 +116,9 @@ The four banks' outputs are registered, then multiplexed by polarity and line, a
 registered again at the broadcast root.
 
 At 162 MHz the clock-to-output leaves about 0.4 ns of the cycle, so each bank
-takes its clock ahead of its read registers (section 12.3).
+takes its clock ahead of its read registers (section 12.3). From release 2.1 a
+collar in each wrapper drives the macro's BIST port for the memory test (section
+13.1); up to release 2.0 that port was tied off.
 
 5 Pipeline and cycle budget
 ===========================
@@ -341,13 +349,18 @@ within 3% of 1.2 V, 36 mV, on each rail at the workload's power.
 9 Test
 ======
 
-Every flip-flop is a scan flip-flop. Eight chains run from ``scan_in[i]`` to
-``scan_out[i]``, each within one clock domain, and none ends on a synchronizer's first
-stage. Chains 0 to 6 hold the ``core_clk`` flip-flops, balanced to within 10%, and
-chain 7 holds every ``fabric_clk`` flip-flop. Chains are stitched by location after
-the first global placement, and a scan-shift simulation flushes every chain. No chain
-changes clock, so none needs a lockup latch. Shift-mode hold across the gated and
-free branches of the tree is met at sign-off.
+Every flip-flop is a scan flip-flop, but for the six of release 2.1 named below.
+Eight chains run from ``scan_in[i]`` to ``scan_out[i]``, each within one clock
+domain, and none ends on a synchronizer's first stage. Chains 0 to 6 hold the
+``core_clk`` flip-flops, balanced to within 10%, and chain 7 holds every
+``fabric_clk`` flip-flop. Chains are stitched by location after the first global
+placement, and a scan-shift simulation flushes every chain. No chain changes clock,
+so none needs a lockup latch. Shift-mode hold across the gated and free branches of
+the tree is met at sign-off. From release 2.1 the memory test's controller and
+collars are in the ``core_clk`` chains, but for the six registers that drive
+``A_BIST_EN``. They stay outside the chains and load 0 while ``test_mode`` is high,
+so shift cannot toggle that pin, and scan shift holds every bank's enables low
+(section 13).
 
 10 Power and clock gating
 =========================
@@ -690,3 +703,219 @@ the tree, the placed design meets 6.173 ns at slow by +0.092 ns, counted with th
 scan flip-flops, the clock gates, OCV and the uncertainty. The placer put engines 0
 to 5 in the west wing of this layout, and the spare clusters follow the engine
 halves as section 7.2 states.
+
+13 Release 2.1: production test
+===============================
+
+Release 2.1 gives the chip's test team a test of the six SRAM arrays and a scan
+that sees the clock gates' functional enables. It is a new set of base layers and
+masks in the same die, pin order (no new pin), layers, supply pins and grid, and it
+is signed off at both grades by ``signoff/mdu.toml`` and ``signoff/mdu_162.toml``
+with the locked limits as they are. While no memory test is started, the function
+is release 2.0's cycle for cycle. The test's function is given in the MDU functional
+specification, section 8, and its registers, crossing and pins in the MDU
+interface, sections 3.1, 5.1 and 6.
+
+13.1 Memory test structure
+--------------------------
+
+A controller runs on ``core_clk`` at the grade's clock. It steps the elements, the
+addresses and the operations of March C- for both backgrounds, holds the selected
+banks and the injection, and gathers the results. Each bank wrapper holds a collar
+at the macro's pin edge. The collar registers the controller's address and
+operation, drives ``A_BIST_ADDR``, ``A_BIST_DIN``, ``A_BIST_MEN``, ``A_BIST_WEN``
+and ``A_BIST_REN`` from those registers, and compares the bank's read register with
+the expected word once the read has loaded it. The read register stays at the pins
+and loads only when its clock gate is enabled, so the collar's registered BIST read
+joins the enable of that gate (design review, G2). The functional address, data and
+enable pins gain no gate, so the functional paths of release 2.0 keep their timing.
+The controller is ``u_mbist`` (``mdu_mbist``), its crossing ``u_mbist_cdc``
+(``mdu_mbist_cdc``), and each collar ``u_collar`` (``mdu_mbist_collar``) inside its
+bank wrapper, for example ``u_ref_store.u_bank_top0.u_collar``.
+
+The controller broadcasts one registered word a cycle to every collar: an access bit
+per bank, the operation, the background, the "0" or "1" value, the address and the
+injection. A collar registers it once more, drives the macro's pins from those
+registers, and forms the 64-bit data word from two registers (the even and the odd
+bits), which follow the address's bit 0 in the checkerboard background. The macro
+takes the access two edges after the broadcast, the collar's registered read flag
+loads the read register at the next edge, and the compare flags a fail to the
+controller at the edge after that, four edges after the broadcast. The controller
+keeps the fail bits and the first fail, with the address delayed to match.
+
+``A_BIST_CLK`` is on the ``A_CLK`` net (the two pins are 1.53 um apart on the macro's
+edge), so the kit's ``A_DOUT`` arc, which is timed from ``A_CLK`` alone, also times
+the reads of the test. ``A_BIST_EN`` has no timing arc in the kit's Liberty, and the
+datasheet allows no access in the cycle before and after it changes. The controller
+therefore changes it only while both enables of every bank are low, and a core reset
+or ``test_mode`` clears the enables before it (MDU interface, section 6.2).
+
+13.2 Test length
+----------------
+
+March C- makes ten operations at each address (w0; r0, w1; r1, w0; r0, w1; r1, w0;
+r0), one access a cycle. Over 256 addresses and two backgrounds that is
+10 x 256 x 2 = 5,120 access cycles, whichever banks are selected, since the 64-word
+banks are accessed in the cycles of the first 64 addresses of each element and add
+none. The controller adds a fixed overhead of K cycles, listed in the table, which
+gives the test length N at the pins (MDU functional specification, section 8.7).
+
+===========================================  ======  =================================
+Part                                         Cycles  Edges, from the decision d1
+===========================================  ======  =================================
+Decision                                     1       d1
+Accesses broadcast by the controller         5,120   d1 + 1 to d1 + 5,120
+Collar register to the macro's pins          2       last access at the macro at
+                                                     d1 + 5,122
+Read register, compare and fail flag         3       last result at d1 + 5,125
+``pix_ready`` loaded high                    1       d1 + 5,126
+**N**                                        5,127
+===========================================  ======  =================================
+
+``A_BIST_EN`` rises at d1 + 1 from the collar's register and falls at d1 + 5,123, so
+no access meets the edge before or after either change; the first access reaches
+the macro at d1 + 3. K is 7 and N 5,127, the same for any banks and injection. A
+refused request keeps ``pix_ready`` low at d1 alone.
+
+At 7.407 ns (135 MHz) the test takes 5,127 x 7.407 ns = 37.98 us and at 6.173 ns
+(162 MHz) 31.65 us, of which the 5,120 accesses take 37.92 and 31.61 us. The two
+crossings add a few cycles of each clock before d0 and after the result (the MDU
+interface, section 5.1).
+
+13.3 Power of the test
+----------------------
+
+The test's power is mostly the macros' access energy. The kit's Liberty gives it as
+the internal energy of a rising edge at ``A_BIST_CLK``, by the state of the BIST
+enables, in its typical view (1.20 V, 25 C). An edge with every enable low costs
+nothing, and ``A_CLK``, on the same net, costs nothing while the functional enables
+are low, so the clock is not counted twice. The table gives the energies of one
+access.
+
+==============================  ===========  ==========  ==========  ==========
+Macro                           Write (pJ)   Read (pJ)   Mean (pJ)   Leakage
+==============================  ===========  ==========  ==========  ==========
+``RM_IHPSG13_1P_256x64``        63.44        49.63       56.54       198 nW
+``RM_IHPSG13_1P_64x64``         50.50        39.05       44.77       50 nW
+==============================  ===========  ==========  ==========  ==========
+
+March C- makes as many reads as writes, so an access costs the mean of the two. The
+four 256-word banks are accessed in every cycle, and the two 64-word banks in 64 of
+the 256 addresses of every element, a quarter of the cycles:
+
+.. code-block:: none
+
+   4 x 56.54 pJ              = 226.14 pJ a cycle
+   2 x 44.77 pJ x 64 / 256   =  22.39 pJ a cycle
+   sum                       = 248.53 pJ a cycle
+   at 162 MHz: 248.53 pJ x 162 MHz = 40.3 mW
+   at 135 MHz: 248.53 pJ x 135 MHz = 33.6 mW
+
+The data pins add about 7 mW more. Each collar's two data registers load in every
+cycle of the test, whether its bank is selected or not, and follow the operation's
+"0" or "1" word, reads included. In the two-operation elements of the solid
+background all 64 ``A_BIST_DIN`` pins toggle in every cycle, and over the whole test
+44.8 of the 64 pins toggle a cycle on average, at about 0.17 pJ a toggle (0.23 to
+0.24 pJ rising, about 0.10 pJ falling):
+
+.. code-block:: none
+
+   6 x 44.8 toggles x 0.167 pJ   = 44.9 pJ a cycle
+   at 162 MHz: 7.3 mW, at 135 MHz: 6.1 mW
+   macros in all: 293.4 pJ a cycle, 47.5 mW at 162 MHz, 39.6 mW at 135 MHz
+
+The address and enable pins and the leakage (under 1 uW for the six macros) add
+little. The rest of the block waits behind its clock gates during the test, so the
+clock tree, the controller and the collars make up most of what it adds. These
+figures are estimates from the typical Liberty view. The measured figure is that of
+the sign-off command's power check on a study configuration whose workload is the
+bench's ``ahb`` run, with its window between the ``FIGURE mbist_start_ns`` and
+``mbist_end_ns`` lines that the run prints around a test of every bank, and IR at
+that power (run 15). Both are expected to stay far below the workload's 103 mW and
+the 3% drop.
+
+13.4 Timing of the memory test paths
+------------------------------------
+
+The memory test's paths are functional paths at both grades, with no exception. The
+table gives each class and its budget at 162 MHz, at the slow corner. The bank
+clocks' advance of 0.3 to 0.5 ns over the registers at the pins (section 12.3) also
+applies to the collars' registers, which stand beside the read registers, so it
+costs the collar's launch as much on setup and gives it as much on hold.
+
+==========================  ==============================  ============================
+Path                        Requirement at slow             Budget at 162 MHz
+==========================  ==============================  ============================
+Controller to collar        register to register, up to     5.68 ns after uncertainty
+                            about 1.5 mm of wire            and OCV, for about 0.44 ns
+                                                            clock-to-output, under 1 ns
+                                                            of buffered wire, 0.3 ns
+                                                            setup
+Collar to ``A_BIST_MEN``,   setup +0.32 to +0.97 ns         5.95 ns less an advance of
+``A_BIST_WEN``                                              up to 0.5 ns, for a local
+                                                            launch
+Collar to ``A_BIST_REN``    setup -0.08 to +0.65 ns         as above
+Collar to ``A_BIST_ADDR``   setup -0.74 to -0.07 ns, hold   hold: the advance and
+                            +0.17 to +0.85 ns               clock-to-output, about 0.7
+                                                            ns
+Collar to ``A_BIST_DIN``    setup -0.94 to -0.31 ns, hold   hold: about 0.7 ns and the
+                            +0.41 to +1.05 ns               fan-out tree, short by up to
+                                                            about 0.35 ns
+Read registers to the       a 64-bit compare along the      5.95 ns, local
+collar's fail flag          780 um row
+Collar's fail flag to the   register to register, up to     as controller to collar
+controller                  about 1.5 mm of wire
+==========================  ==============================  ============================
+
+The Liberty figures are those of the SRAMs' slow view (1.08 V, 125 C) at the
+sharpest clock edge over the table's data slews, the same for both macros. The
+enables' setup is the largest, and a launch from the collar's register with a
+short local wire meets it with more than 3 ns to spare. The controller's hop carries
+no logic of note. With the layout flow's wire values (about 2.1 Ohm and 0.17 fF a
+micron), 1.5 mm of wire is 3.1 kOhm and 0.26 pF, which repeaters are estimated to
+carry in under 1 ns at slow, so the hop has about 3 ns to spare.
+
+``A_BIST_DIN`` needs about 1.04 ns of hold at slow with sharp edges, while a local
+launch arrives about 0.7 ns after the bank's clock (an advance of at least 0.3 ns
+and about 0.4 ns of clock-to-output). The 64 pins of each bank are fed from the
+collar's two data registers through a fan-out tree along the row, whose delay
+counts toward the hold. Where the tree leaves a pin short of the requirement, by up
+to about 0.35 ns, the hold repair adds delay cells, and ``A_BIST_ADDR`` needs some
+0.15 ns on its 44 pins, so the repair may add some hundreds of delay cells over the
+384 data pins and the address pins. The fast view (1.32 V, -55 C) asks for at most
+0.41 ns of data hold, and the repair is checked at both corners. ``A_BIST_BM`` is
+tied high and ``A_BIST_EN`` has no arc.
+
+13.5 Placement
+--------------
+
+Each collar stands at its macro's pin edge in the middle channel, its control
+registers at the centre of the edge beside the macro's control pins (x about 385 um
+into the macro). Its two data registers each drive 32 ``A_BIST_DIN`` pins along
+the 780 um row of data pins, and its compare reads the 64 read registers that stand
+along the same row. The controller stands in the middle channel at the centre
+column, between the current buffer and the neighbour bank. The outer columns'
+control pins are then 784.5 + 60 = 844.5 um from the centre column's, and with the
+80 um of the channel the farthest collar lies about 0.9 mm from the controller,
+within the 1.5 mm of section 13.4. The flow finds the controller as ``u_mbist`` and
+the collars as ``u_collar`` inside each bank wrapper, and places them by region as
+it places the read registers. The crossing ``u_mbist_cdc`` stands with the AHB
+slave at the west edge. Its core half drives the synchronized request through a
+few gates into ``u_mbist`` and into the loader's ``pix_ready`` register near the pixel
+pins, and takes the results back, as ``core_clk`` paths of one cycle with up to about
+1.8 mm of wire, which the budget of the controller's hop in section 13.4 also
+covers.
+
+13.6 Clock gate test enables
+----------------------------
+
+Every clock gate's test enable is ``scan_en`` alone, in place of ``test_mode`` or
+``scan_en`` up to release 2.0. In shift the gates are open as before. In capture each
+gate follows its functional enable, so a scan pattern sees a stuck-at fault in the
+logic of that enable, and the capture mode now times the gates' enable paths at its
+40 ns period. No gate stays on ``test_mode``. Scan's reach on these enables is
+measured on the final netlist by simulation: each gate's functional enable stuck at
+0 and at 1, random scan loads and one capture, beside release 2.0's netlist by the
+same simulation, and a random sample of stuck-at faults over the netlist for an
+estimate with its interval (run 15). The estimate is random-pattern, since no ATPG
+tool is available.

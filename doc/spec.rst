@@ -20,6 +20,9 @@ Everything in this document is bit-exact. The reference model implements it and 
 testbench compares every descriptor field against it. Ports and registers are in the
 interface description (MDU interface, sections 2 to 5).
 
+From release 2.1 the unit can also test its six SRAM banks, started by software over
+the AHB-Lite slave while no picture runs (section 8).
+
 All pixels are unsigned 8-bit luma samples. Vectors in the descriptor are in whole
 pixels and whole lines. Vector prediction works in quarter-pixel units, as in
 SMPTE 421M, so a searched vector (dx, dy) enters it as (4 dx, 4 dy).
@@ -382,3 +385,179 @@ video rate gives. The stream needs 545 words per macroblock and the unit accepts
 a cycle outside the cycles in which the current buffer is read, so the search, not the
 stream, sets the rate. The winner of one macroblock reaches the predictor register of
 the next within four cycles.
+
+8 Memory test
+=============
+
+From release 2.1 the unit runs a March C- test of its SRAM banks through each
+macro's own BIST port. Software selects the banks and starts a test in MBIST_CTRL,
+and reads its result in MBIST_STATUS (MDU interface, sections 3 and 6.3). A test
+runs only while the core is idle, and no picture is searched during it.
+
+While no test is started, the unit behaves as release 2.0 at every pin in every
+cycle. The only difference at the pins is that a read of MBIST_CTRL or MBIST_STATUS
+returns their contents, where release 2.0 read zero.
+
+8.1 Banks
+---------
+
+The test takes any set of the six banks, selected by MBIST_CTRL.BANKS. The banks are
+numbered as in the table.
+
+====  =================================  =====  =================
+Bank  Instance                           Words  Addresses tested
+====  =================================  =====  =================
+0     ``u_ref_store.u_bank_top0``        256    0 to 255
+1     ``u_ref_store.u_bank_top1``        256    0 to 255
+2     ``u_ref_store.u_bank_bot0``        256    0 to 255
+3     ``u_ref_store.u_bank_bot1``        256    0 to 255
+4     ``u_cur_buffer.u_bank``            64     0 to 63
+5     ``u_predictor.u_neighbor_bank``    64     0 to 63
+====  =================================  =====  =================
+
+8.2 Sequence
+------------
+
+The test runs March C- twice, first with the solid background and then with the
+checkerboard background. Each run has the six elements of the table. An element
+visits every address a once, in rising order (up, 0 to 255) or falling order (down,
+255 to 0), and makes its operations at one address in consecutive cycles before it
+moves on. r0 reads a word and expects the background's "0" word, r1 expects its "1"
+word, and w0 and w1 write them. The selected banks are accessed together, at the
+same address, one access a cycle.
+
+=======  =====  ====================  ======
+Element  Order  Operations at a       Cycles
+=======  =====  ====================  ======
+1        up     w0                    256
+2        up     r0, w1                512
+3        up     r1, w0                512
+4        down   r0, w1                512
+5        down   r1, w0                512
+6        up     r0                    256
+=======  =====  ====================  ======
+
+A background takes 2,560 access cycles and the test 5,120, whichever banks are
+selected. The 64-word banks (4 and 5) take part only in the cycles whose address is
+below 64, at their word a. An up element therefore visits their words first and a
+down element last, no word is visited twice in one element, and in the other cycles
+these banks are not accessed.
+
+8.3 Data
+--------
+
+The table gives the words of each background at address a. The checkerboard word
+is 0x5555_5555_5555_5555 at even addresses and 0xAAAA_AAAA_AAAA_AAAA at odd ones.
+
+============  ==========================================  =================
+Background    "0" word                                    "1" word
+============  ==========================================  =================
+Solid         all zeros                                   all ones
+Checkerboard  64'h5555_5555_5555_5555 ^ {64{a[0]}}        inverse of "0"
+============  ==========================================  =================
+
+8.4 Result
+----------
+
+Every read of a selected bank is compared with its expected word, and the read fails
+when any bit differs. The test always runs to its end, fails or not. Its result is:
+
+- FAIL, one bit per bank, set when at least one read of that bank failed,
+- FIRST_BANK and FIRST_ADDR, the bank and address of the first failing read: the
+  earliest cycle with a fail and, of the banks that fail in that cycle, the lowest
+  numbered.
+
+With no failing read, FAIL, FIRST_BANK and FIRST_ADDR are all zero, so the first
+fail fields have a meaning only while FAIL is not zero. Good arrays give no fail.
+
+8.5 Fail injection
+------------------
+
+A fail can be injected to show the compare and report path from the pins on good
+arrays. With MBIST_CTRL.INJECT set when the test starts, the expected word of one
+read has bit INJECT_BIT inverted: the read of address INJECT_ADDR in bank
+INJECT_BANK in element 2 (up, r0 then w1) of the solid background. The array and
+its contents are not changed. On good arrays the test then reports exactly one
+fail: FAIL holds bit INJECT_BANK alone, FIRST_BANK is INJECT_BANK and FIRST_ADDR is
+INJECT_ADDR.
+
+Nothing is injected when INJECT_BANK is 6 or 7, when the bank is not selected in
+BANKS, or when INJECT_ADDR is 64 or more at bank 4 or 5, because that read never
+takes place.
+
+8.6 Start and refusal
+---------------------
+
+A START written in MBIST_CTRL sends a request to the core (MDU interface, section
+5.1). At the first ``core_clk`` edge at which the core has the request (edge d0),
+``pix_ready`` goes low. At the next edge (d1) the core decides on its registered
+state. It starts the test when it is idle, and refuses the request otherwise. The
+core is idle when all of these hold:
+
+- no test is running,
+- the loader holds no word in its input register, is not inside a macroblock's data
+  groups and has no macroblock loaded,
+- no macroblock is being searched, and the descriptor queue and both output
+  registers are empty,
+- BANKS is not zero.
+
+A test can thus start between two macroblocks of a picture once every macroblock
+before has left as a descriptor. The rest of that picture is then dropped, as
+section 8.8 states.
+
+A refused request changes nothing but ``pix_ready``, which is sampled low at edge
+d1 alone, unless the loader holds it low for its own reasons (MDU interface, section
+2.1), and then has the value it would have had without the request.
+
+Since ``pix_ready`` is low from edge d0, no word is taken at d1. A word taken at d0
+is still in the loader's input register when d1 decides, so the request is refused.
+A first-of-picture header offered when the request arrives is therefore either
+taken at d0 or before, and the start refused, or taken after the test, because its
+source holds it while ``pix_ready`` is low. No header is lost, and the picture's
+descriptors equal the model's in both cases.
+
+8.7 During a test
+-----------------
+
+A test takes exactly N = 5,120 + 7 = 5,127 ``core_clk`` cycles, whichever banks are
+selected and whether a fail is injected or not. N is counted at the pins, as the
+number of ``core_clk`` rising edges at which ``pix_ready`` is sampled low, from the
+first edge after d0 (edge d1) to the last edge before ``pix_ready`` rises again. The
+seven cycles beyond the accesses are the decision, the pipeline to the macros and
+back to the compare, and the edge that raises ``pix_ready`` (the MDU design plan,
+section 13.2). A test therefore takes 37.98 us at 135 MHz and 31.65 us at
+162 MHz.
+
+While a test runs, ``pix_ready`` and ``desc_valid`` are low and ``desc_data`` keeps
+its value. The AHB-Lite slave serves every transfer as usual, and MBIST_STATUS reads
+RUNNING 1. The configuration crossing works as usual, and a set committed during a
+test is taken at the first picture after it.
+
+8.8 After a test
+----------------
+
+When a test ends, the banks' contents are undefined. The core then waits for a
+first-of-picture header as after a core reset: the loader drops every word until a
+header with ``first`` set (MDU interface, section 4.1). The configuration committed
+before the test stays in force, and no new commit is needed. The rest of the core
+keeps its state, so the picture number and the configuration set index go on from
+the pictures before the test, as after a pause in the stream. A picture sent after a
+test gives the same descriptors as the model.
+
+8.9 Resets and test mode during a test
+--------------------------------------
+
+A core reset while a request runs (the test itself, or its request while it still
+crosses to the core) ends the request, and MBIST_STATUS reads ABORTED (MDU
+interface, section 4.1). The core comes out of the reset as after any core reset,
+and the banks' contents are undefined. The collars' enables clear at once when the
+reset is asserted, so the macros' rule on ``A_BIST_EN`` holds through the reset
+(MDU interface, section 6.2).
+
+A fabric reset during a test does not stop it. The test runs on to its end in the
+core, ``pix_ready`` stays low until then, and its result reaches MBIST_STATUS as
+the MDU interface, section 4.2, states.
+
+``test_mode`` rising during a test gates every bank's enables at once and lowers
+``A_BIST_EN`` one edge later. The test makes no further access, and its result is
+undefined. ``test_mode`` belongs to the tester and is low in functional use.
