@@ -51,6 +51,7 @@ include tests/tests.mk
 include tests/scan/scan.mk
 include tests/decision/decision.mk
 include tests/predictor/predictor.mk
+include tests/banks/banks.mk
 
 FLOW_LIB := flow/setup.tcl flow/scan.tcl $(LAYOUT_HOOKS)
 
@@ -249,7 +250,8 @@ scan-sim-final: $(FLOW_DIR)/7_eco.odb
 # Everything from a clean checkout: layout, views, the project's own checks
 # of the final layout, then the sign-off command
 signoff: gds views image check-views check-views-case check-clock report-paths check-cases-study scan-sim-final xcheck \
-         bench-random bench-crossing decision-equiv decision-equiv-case predictor-equiv predictor-equiv-case
+         bench-random bench-crossing decision-equiv decision-equiv-case predictor-equiv predictor-equiv-case \
+         banks-equiv banks-equiv-case
 	signoff run signoff/$(DESIGN_TOP).toml
 	signoff run signoff/$(DESIGN_TOP)_162.toml
 
@@ -263,7 +265,7 @@ clean:
 ci:
 	signoff run signoff/mdu.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_function
 	signoff run signoff/mdu_162.toml --only lock,design --out $(BUILD)/signoff/ci_162
-	$(MAKE) bench check-cases-bench-patch
+	$(MAKE) bench check-cases-bench-patch banks-equiv banks-equiv-case
 	$(MAKE) ci-flow THREADS=8
 
 # Worst cost-loop and predictor paths of the final layout

@@ -3,6 +3,7 @@
   "files": [
     "rtl/mdu_sram_256x64.sv",
     "rtl/mdu_sram_64x64.sv",
+    "rtl/mdu_mbist_collar.sv",
     "rtl/mdu_clock_gate.sv",
     "rtl/mdu_sync.sv",
     "rtl/mdu_reset_sync.sv",
@@ -19,6 +20,8 @@
     "rtl/mdu_decision.sv",
     "rtl/mdu_ahb_slave.sv",
     "rtl/mdu_config_cdc.sv",
+    "rtl/mdu_mbist_cdc.sv",
+    "rtl/mdu_mbist.sv",
     "rtl/mdu.sv"
   ],
   "inc": [],

@@ -67,7 +67,9 @@ module mdu #(
     .rst_out_n (fabric_reset_n)
   );
 
-  assign test_enable = test_mode | scan_en;
+  // Every clock gate is forced open in scan shift only, so a capture sees
+  // the gates' own enables
+  assign test_enable = scan_en;
   assign scan_out    = 8'd0;
 
   // ---------------------------------------------------------------------------
@@ -102,30 +104,57 @@ module mdu #(
   logic [5:0]  cfg_height1;
   logic        stream_error;
 
+  logic        mbist_start;
+  logic [5:0]  software_banks;
+  logic        software_inject;
+  logic [2:0]  software_inject_bank;
+  logic [7:0]  software_inject_address;
+  logic [5:0]  software_inject_bit;
+  logic        mbist_running;
+  logic        mbist_done;
+  logic        mbist_aborted;
+  logic        mbist_refused;
+  logic [5:0]  mbist_status_fail;
+  logic [2:0]  mbist_status_first_bank;
+  logic [7:0]  mbist_status_first_address;
+
   mdu_ahb_slave u_ahb_slave (
-    .clk              (fabric_clk),
-    .rst_n            (fabric_reset_n),
-    .test_enable      (test_enable),
-    .ahb_hsel         (ahb_hsel),
-    .ahb_haddr        (ahb_haddr),
-    .ahb_htrans       (ahb_htrans),
-    .ahb_hwdata       (ahb_hwdata),
-    .ahb_hwrite       (ahb_hwrite),
-    .ahb_hready       (ahb_hready),
-    .ahb_hrdata       (ahb_hrdata),
-    .ahb_hreadyout    (ahb_hreadyout),
-    .ahb_hresp        (ahb_hresp),
-    .commit           (commit),
-    .software_lambda  (software_lambda),
-    .software_type    (software_type),
-    .software_refdist (software_refdist),
-    .software_width   (software_width),
-    .software_height  (software_height),
-    .status_busy      (status_busy),
-    .status_taken     (status_taken),
-    .status_need      (status_need),
-    .status_error     (status_error),
-    .status_picture   (status_picture)
+    .clk                  (fabric_clk),
+    .rst_n                (fabric_reset_n),
+    .test_enable          (test_enable),
+    .ahb_hsel             (ahb_hsel),
+    .ahb_haddr            (ahb_haddr),
+    .ahb_htrans           (ahb_htrans),
+    .ahb_hwdata           (ahb_hwdata),
+    .ahb_hwrite           (ahb_hwrite),
+    .ahb_hready           (ahb_hready),
+    .ahb_hrdata           (ahb_hrdata),
+    .ahb_hreadyout        (ahb_hreadyout),
+    .ahb_hresp            (ahb_hresp),
+    .commit               (commit),
+    .software_lambda      (software_lambda),
+    .software_type        (software_type),
+    .software_refdist     (software_refdist),
+    .software_width       (software_width),
+    .software_height      (software_height),
+    .status_busy          (status_busy),
+    .status_taken         (status_taken),
+    .status_need          (status_need),
+    .status_error         (status_error),
+    .status_picture       (status_picture),
+    .mbist_start          (mbist_start),
+    .mbist_banks          (software_banks),
+    .mbist_inject         (software_inject),
+    .mbist_inject_bank    (software_inject_bank),
+    .mbist_inject_address (software_inject_address),
+    .mbist_inject_bit     (software_inject_bit),
+    .mbist_running        (mbist_running),
+    .mbist_done           (mbist_done),
+    .mbist_aborted        (mbist_aborted),
+    .mbist_refused        (mbist_refused),
+    .mbist_fail           (mbist_status_fail),
+    .mbist_first_bank     (mbist_status_first_bank),
+    .mbist_first_address  (mbist_status_first_address)
   );
 
   mdu_config_cdc u_config_cdc (
@@ -160,6 +189,104 @@ module mdu #(
     .cfg_refdist1     (cfg_refdist1),
     .cfg_width1       (cfg_width1),
     .cfg_height1      (cfg_height1)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Memory test
+  // ---------------------------------------------------------------------------
+
+  logic       mbist_request;
+  logic [5:0] mbist_banks;
+  logic       mbist_inject_enable;
+  logic [2:0] mbist_inject_bank;
+  logic [7:0] mbist_inject_address;
+  logic [5:0] mbist_inject_bit;
+  logic       mbist_testing;
+  logic       mbist_refuse;
+  logic       mbist_finish;
+  logic [5:0] mbist_result_fail;
+  logic [2:0] mbist_result_first_bank;
+  logic [7:0] mbist_result_first_address;
+  logic       core_idle;
+  logic       loader_idle;
+  logic       search_idle;
+  logic       decision_empty;
+  logic       ready_hold;
+  logic       loader_restart;
+
+  logic       mbist_on;
+  logic [5:0] mbist_access;
+  logic       mbist_write;
+  logic       mbist_value;
+  logic       mbist_checker;
+  logic [7:0] mbist_address;
+  logic [5:0] mbist_inject;
+  logic [5:0] mbist_inject_bit_broadcast;
+  logic [5:0] mbist_fail;
+
+  mdu_mbist_cdc u_mbist_cdc (
+    .test_enable             (test_enable),
+    .fabric_clk              (fabric_clk),
+    .fabric_rst_n            (fabric_reset_n),
+    .start                   (mbist_start),
+    .software_banks          (software_banks),
+    .software_inject         (software_inject),
+    .software_inject_bank    (software_inject_bank),
+    .software_inject_address (software_inject_address),
+    .software_inject_bit     (software_inject_bit),
+    .status_running          (mbist_running),
+    .status_done             (mbist_done),
+    .status_aborted          (mbist_aborted),
+    .status_refused          (mbist_refused),
+    .status_fail             (mbist_status_fail),
+    .status_first_bank       (mbist_status_first_bank),
+    .status_first_address    (mbist_status_first_address),
+    .core_clk                (core_clk),
+    .core_rst_n              (core_reset_n),
+    .testing                 (mbist_testing),
+    .refuse                  (mbist_refuse),
+    .finish                  (mbist_finish),
+    .fail                    (mbist_result_fail),
+    .first_bank              (mbist_result_first_bank),
+    .first_address           (mbist_result_first_address),
+    .request                 (mbist_request),
+    .banks                   (mbist_banks),
+    .inject                  (mbist_inject_enable),
+    .inject_bank             (mbist_inject_bank),
+    .inject_address          (mbist_inject_address),
+    .inject_bit              (mbist_inject_bit)
+  );
+
+  assign core_idle = loader_idle & search_idle & decision_empty;
+
+  mdu_mbist u_mbist (
+    .clk              (core_clk),
+    .rst_n            (core_reset_n),
+    .test_mode        (test_mode),
+    .request          (mbist_request),
+    .banks            (mbist_banks),
+    .inject           (mbist_inject_enable),
+    .inject_bank      (mbist_inject_bank),
+    .inject_address   (mbist_inject_address),
+    .inject_bit       (mbist_inject_bit),
+    .core_idle        (core_idle),
+    .ready_hold       (ready_hold),
+    .restart          (loader_restart),
+    .testing          (mbist_testing),
+    .refuse           (mbist_refuse),
+    .finish           (mbist_finish),
+    .fail             (mbist_result_fail),
+    .first_bank       (mbist_result_first_bank),
+    .first_address    (mbist_result_first_address),
+    .mbist_on         (mbist_on),
+    .mbist_access     (mbist_access),
+    .mbist_write      (mbist_write),
+    .mbist_value      (mbist_value),
+    .mbist_checker    (mbist_checker),
+    .mbist_address    (mbist_address),
+    .mbist_inject     (mbist_inject),
+    .mbist_inject_bit (mbist_inject_bit_broadcast),
+    .mbist_fail       (mbist_fail)
   );
 
   // ---------------------------------------------------------------------------
@@ -218,39 +345,64 @@ module mdu #(
     .next_first          (next_first),
     .mb_take             (mb_take),
     .set_release         (set_release),
+    .ready_hold          (ready_hold),
+    .restart             (loader_restart),
+    .idle                (loader_idle),
     .stream_error        (stream_error)
   );
 
   mdu_ref_store u_ref_store (
-    .clk            (core_clk),
-    .rst_n          (core_reset_n),
-    .test_enable    (test_enable),
-    .read           (ref_read),
-    .read_set       (ref_read_set),
-    .read_polarity  (ref_read_polarity),
-    .read_address   (ref_read_address),
-    .read_index     (ref_read_index),
-    .read_shift     (ref_read_shift),
-    .write          (bank_write),
-    .write_set      (bank_write_set),
-    .write_polarity (bank_write_polarity),
-    .write_address  (bank_write_address),
-    .write_data     (write_data),
-    .ref_word       (ref_word),
-    .ref_index      (ref_index)
+    .clk              (core_clk),
+    .rst_n            (core_reset_n),
+    .test_enable      (test_enable),
+    .read             (ref_read),
+    .read_set         (ref_read_set),
+    .read_polarity    (ref_read_polarity),
+    .read_address     (ref_read_address),
+    .read_index       (ref_read_index),
+    .read_shift       (ref_read_shift),
+    .write            (bank_write),
+    .write_set        (bank_write_set),
+    .write_polarity   (bank_write_polarity),
+    .write_address    (bank_write_address),
+    .write_data       (write_data),
+    .ref_word         (ref_word),
+    .ref_index        (ref_index),
+    .test_mode        (test_mode),
+    .scan_en          (scan_en),
+    .mbist_on         (mbist_on),
+    .mbist_access     (mbist_access[3:0]),
+    .mbist_write      (mbist_write),
+    .mbist_value      (mbist_value),
+    .mbist_checker    (mbist_checker),
+    .mbist_address    (mbist_address),
+    .mbist_inject     (mbist_inject[3:0]),
+    .mbist_inject_bit (mbist_inject_bit_broadcast),
+    .mbist_fail       (mbist_fail[3:0])
   );
 
   mdu_cur_buffer u_cur_buffer (
-    .clk           (core_clk),
-    .rst_n         (core_reset_n),
-    .test_enable   (test_enable),
-    .read          (cur_read),
-    .read_address  (cur_read_address),
-    .step          (cur_step),
-    .write         (cur_write),
-    .write_address (cur_write_address),
-    .write_data    (write_data),
-    .cur_word      (cur_word)
+    .clk              (core_clk),
+    .rst_n            (core_reset_n),
+    .test_enable      (test_enable),
+    .read             (cur_read),
+    .read_address     (cur_read_address),
+    .step             (cur_step),
+    .write            (cur_write),
+    .write_address    (cur_write_address),
+    .write_data       (write_data),
+    .cur_word         (cur_word),
+    .test_mode        (test_mode),
+    .scan_en          (scan_en),
+    .mbist_on         (mbist_on),
+    .mbist_access     (mbist_access[4]),
+    .mbist_write      (mbist_write),
+    .mbist_value      (mbist_value),
+    .mbist_checker    (mbist_checker),
+    .mbist_address    (mbist_address[5:0]),
+    .mbist_inject     (mbist_inject[4]),
+    .mbist_inject_bit (mbist_inject_bit_broadcast),
+    .mbist_fail       (mbist_fail[4])
   );
 
   // ---------------------------------------------------------------------------
@@ -322,6 +474,7 @@ module mdu #(
     .mb_first          (mb_first),
     .mb_set            (mb_set),
     .desc_done         (desc_done),
+    .idle              (search_idle),
     .next_valid        (next_valid),
     .next_set          (next_set),
     .next_mb_x         (next_mb_x),
@@ -560,7 +713,18 @@ module mdu #(
     .pred2_x                (pred2_x),
     .pred2_y                (pred2_y),
     .pred_opposite_dominant (pred_opposite_dominant),
-    .pred_latency           (pred_latency)
+    .pred_latency           (pred_latency),
+    .test_mode              (test_mode),
+    .scan_en                (scan_en),
+    .mbist_on               (mbist_on),
+    .mbist_access           (mbist_access[5]),
+    .mbist_write            (mbist_write),
+    .mbist_value            (mbist_value),
+    .mbist_checker          (mbist_checker),
+    .mbist_address          (mbist_address[5:0]),
+    .mbist_inject           (mbist_inject[5]),
+    .mbist_inject_bit       (mbist_inject_bit_broadcast),
+    .mbist_fail             (mbist_fail[5])
   );
 
   mdu_decision u_decision (
@@ -589,7 +753,8 @@ module mdu #(
     .desc_valid          (desc_valid),
     .desc_ready          (desc_ready),
     .desc_data           (desc_data),
-    .desc_done           (desc_done)
+    .desc_done           (desc_done),
+    .empty               (decision_empty)
   );
 
 endmodule

@@ -32,7 +32,22 @@ module mdu_ahb_slave (
   input  logic        status_taken,
   input  logic        status_need,
   input  logic        status_error,
-  input  logic [7:0]  status_picture
+  input  logic [7:0]  status_picture,
+
+  // memory test control and status
+  output logic        mbist_start,
+  output logic [5:0]  mbist_banks,
+  output logic        mbist_inject,
+  output logic [2:0]  mbist_inject_bank,
+  output logic [7:0]  mbist_inject_address,
+  output logic [5:0]  mbist_inject_bit,
+  input  logic        mbist_running,
+  input  logic        mbist_done,
+  input  logic        mbist_aborted,
+  input  logic        mbist_refused,
+  input  logic [5:0]  mbist_fail,
+  input  logic [2:0]  mbist_first_bank,
+  input  logic [7:0]  mbist_first_address
 );
 
   // Word addresses
@@ -41,6 +56,8 @@ module mdu_ahb_slave (
   localparam logic [5:0] ADDRESS_PICTURE = 6'h02;
   localparam logic [5:0] ADDRESS_SIZE    = 6'h03;
   localparam logic [5:0] ADDRESS_STATUS  = 6'h04;
+  localparam logic [5:0] ADDRESS_MBIST   = 6'h06;
+  localparam logic [5:0] ADDRESS_RESULT  = 6'h07;
 
   // ---------------------------------------------------------------------------
   // Address and data phases
@@ -88,16 +105,20 @@ module mdu_ahb_slave (
   logic write_lambda;
   logic write_picture;
   logic write_size;
+  logic write_mbist;
   logic lambda_clk;
   logic picture_clk;
   logic size_clk;
+  logic mbist_clk;
 
   // The gates stay open during reset, so that a simulator that sees no
   // reset edge at time zero still clocks the registers into their reset state.
   assign write_lambda  = ~rst_n | (write_phase & (data_address == ADDRESS_LAMBDA));
   assign write_picture = ~rst_n | (write_phase & (data_address == ADDRESS_PICTURE));
   assign write_size    = ~rst_n | (write_phase & (data_address == ADDRESS_SIZE));
+  assign write_mbist   = ~rst_n | (write_phase & (data_address == ADDRESS_MBIST));
   assign commit        = write_phase & (data_address == ADDRESS_CTRL) & ahb_hwdata[0];
+  assign mbist_start   = write_phase & (data_address == ADDRESS_MBIST) & ahb_hwdata[0];
 
   mdu_clock_gate u_lambda_gate (
     .clk         (clk),
@@ -118,6 +139,13 @@ module mdu_ahb_slave (
     .enable      (write_size),
     .test_enable (test_enable),
     .gated_clk   (size_clk)
+  );
+
+  mdu_clock_gate u_mbist_gate (
+    .clk         (clk),
+    .enable      (write_mbist),
+    .test_enable (test_enable),
+    .gated_clk   (mbist_clk)
   );
 
   always_ff @(posedge lambda_clk or negedge rst_n) begin
@@ -149,6 +177,23 @@ module mdu_ahb_slave (
     end
   end
 
+  // every bank selected after reset
+  always_ff @(posedge mbist_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mbist_inject         <= 1'b0;
+      mbist_inject_bank    <= 3'd0;
+      mbist_banks          <= 6'h3f;
+      mbist_inject_address <= 8'd0;
+      mbist_inject_bit     <= 6'd0;
+    end else begin
+      mbist_inject         <= ahb_hwdata[1];
+      mbist_inject_bank    <= ahb_hwdata[4:2];
+      mbist_banks          <= ahb_hwdata[13:8];
+      mbist_inject_address <= ahb_hwdata[23:16];
+      mbist_inject_bit     <= ahb_hwdata[29:24];
+    end
+  end
+
   // ---------------------------------------------------------------------------
   // Read data, one wait state
   // ---------------------------------------------------------------------------
@@ -162,6 +207,10 @@ module mdu_ahb_slave (
       ADDRESS_SIZE:    read_value = {18'd0, software_height, 1'b0, software_width};
       ADDRESS_STATUS:  read_value = {16'd0, status_picture, 4'd0, status_error, status_need,
                                      status_taken, status_busy};
+      ADDRESS_MBIST:   read_value = {2'd0, mbist_inject_bit, mbist_inject_address, 2'd0, mbist_banks,
+                                     3'd0, mbist_inject_bank, mbist_inject, 1'b0};
+      ADDRESS_RESULT:  read_value = {mbist_first_address, 5'd0, mbist_first_bank, 2'd0, mbist_fail,
+                                     4'd0, mbist_refused, mbist_aborted, mbist_done, mbist_running};
       default:         read_value = 32'd0;
     endcase
   end

@@ -17,7 +17,20 @@ module mdu_cur_buffer (
   input  logic [63:0] write_data,
 
   // broadcast root
-  output logic [63:0] cur_word
+  output logic [63:0] cur_word,
+
+  // memory test
+  input  logic        test_mode,
+  input  logic        scan_en,
+  input  logic        mbist_on,
+  input  logic        mbist_access,
+  input  logic        mbist_write,
+  input  logic        mbist_value,
+  input  logic        mbist_checker,
+  input  logic [5:0]  mbist_address,
+  input  logic        mbist_inject,
+  input  logic [5:0]  mbist_inject_bit,
+  output logic        mbist_fail
 );
 
   logic [63:0] read_data;
@@ -34,13 +47,25 @@ module mdu_cur_buffer (
   end
 
   mdu_sram_64x64 u_bank (
-    .clk         (clk),
-    .test_enable (test_enable),
-    .enable      (read | write),
-    .write       (write),
-    .address     (write ? write_address : read_address),
-    .write_data  (write_data),
-    .read_data   (read_data)
+    .clk              (clk),
+    .test_enable      (test_enable),
+    .enable           (read | write),
+    .write            (write),
+    .address          (write ? write_address : read_address),
+    .write_data       (write_data),
+    .read_data        (read_data),
+    .rst_n            (rst_n),
+    .test_mode        (test_mode),
+    .scan_en          (scan_en),
+    .mbist_on         (mbist_on),
+    .mbist_access     (mbist_access),
+    .mbist_write      (mbist_write),
+    .mbist_value      (mbist_value),
+    .mbist_checker    (mbist_checker),
+    .mbist_address    (mbist_address),
+    .mbist_inject     (mbist_inject),
+    .mbist_inject_bit (mbist_inject_bit),
+    .mbist_fail       (mbist_fail)
   );
 
   // word sequence of a pass row

@@ -35,7 +35,8 @@ module mdu_decision (
   output logic          desc_valid,
   input  logic          desc_ready,
   output logic [127:0]  desc_data,
-  output logic          desc_done
+  output logic          desc_done,
+  output logic          empty
 );
 
   // Started macroblock
@@ -302,6 +303,8 @@ module mdu_decision (
     assign desc_data[32 * quarter +: 32] = output_select[quarter] ? output_data[1][32 * quarter +: 32]
                                                                    : output_data[0][32 * quarter +: 32];
   end
+
+  assign empty = ~desc_valid & ~next_valid & (queue_count == 2'd0) & (started_count == 2'd0);
 
   // ---------------------------------------------------------------------------
   // Capacity checks

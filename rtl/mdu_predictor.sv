@@ -47,7 +47,20 @@ module mdu_predictor (
   output logic signed [9:0] pred2_x,
   output logic signed [9:0] pred2_y,
   output logic              pred_opposite_dominant,
-  output logic [2:0]        pred_latency
+  output logic [2:0]        pred_latency,
+
+  // memory test
+  input  logic              test_mode,
+  input  logic              scan_en,
+  input  logic              mbist_on,
+  input  logic              mbist_access,
+  input  logic              mbist_write,
+  input  logic              mbist_value,
+  input  logic              mbist_checker,
+  input  logic [5:0]        mbist_address,
+  input  logic              mbist_inject,
+  input  logic [5:0]        mbist_inject_bit,
+  output logic              mbist_fail
 );
 
   // ---------------------------------------------------------------------------
@@ -437,13 +450,25 @@ module mdu_predictor (
   assign bank_address = bank_write ? previous_x : (read_a ? current_x : b_address);
 
   mdu_sram_64x64 u_neighbor_bank (
-    .clk         (clk),
-    .test_enable (test_enable),
-    .enable      (read_a | read_b | bank_write),
-    .write       (bank_write),
-    .address     (bank_address),
-    .write_data  (bank_write_data),
-    .read_data   (bank_read_data)
+    .clk              (clk),
+    .test_enable      (test_enable),
+    .enable           (read_a | read_b | bank_write),
+    .write            (bank_write),
+    .address          (bank_address),
+    .write_data       (bank_write_data),
+    .read_data        (bank_read_data),
+    .rst_n            (rst_n),
+    .test_mode        (test_mode),
+    .scan_en          (scan_en),
+    .mbist_on         (mbist_on),
+    .mbist_access     (mbist_access),
+    .mbist_write      (mbist_write),
+    .mbist_value      (mbist_value),
+    .mbist_checker    (mbist_checker),
+    .mbist_address    (mbist_address),
+    .mbist_inject     (mbist_inject),
+    .mbist_inject_bit (mbist_inject_bit),
+    .mbist_fail       (mbist_fail)
   );
 
   logic start;

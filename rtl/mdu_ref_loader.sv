@@ -31,6 +31,11 @@ module mdu_ref_loader (
   input  logic        mb_take,
   input  logic        set_release,
 
+  // memory test
+  input  logic        ready_hold,
+  input  logic        restart,
+  output logic        idle,
+
   // status
   output logic        stream_error
 );
@@ -139,6 +144,9 @@ module mdu_ref_loader (
     if (!rst_n) begin
       state <= WAIT_FIRST;
       count <= 8'd0;
+    end else if (restart) begin
+      state <= WAIT_FIRST;
+      count <= 8'd0;
     end else begin
       state <= state_next;
       count <= count_next;
@@ -210,9 +218,14 @@ module mdu_ref_loader (
     if (!rst_n) begin
       pix_ready <= 1'b0;
     end else begin
-      pix_ready <= ~(block_full | block_last | block_current);
+      pix_ready <= ~(block_full | block_last | block_current | ready_hold);
     end
   end
+
+  // Nothing held: between macroblocks, no bank set loaded and no word in
+  // the input register. After a memory test the loader waits for a
+  // first-of-picture header, as after a reset.
+  assign idle = ~word_valid & ~in_group & (loaded_count == 2'd0) & (full_count == 2'd0);
 
   // no word is taken while both bank sets are full
   always_ff @(posedge clk) begin

@@ -23,7 +23,20 @@ module mdu_ref_store (
 
   // broadcast root
   output logic [63:0] ref_word,
-  output logic [1:0]  ref_index
+  output logic [1:0]  ref_index,
+
+  // memory test
+  input  logic        test_mode,
+  input  logic        scan_en,
+  input  logic        mbist_on,
+  input  logic [3:0]  mbist_access,
+  input  logic        mbist_write,
+  input  logic        mbist_value,
+  input  logic        mbist_checker,
+  input  logic [7:0]  mbist_address,
+  input  logic [3:0]  mbist_inject,
+  input  logic [5:0]  mbist_inject_bit,
+  output logic [3:0]  mbist_fail
 );
 
   logic [3:0]       bank_read;
@@ -58,43 +71,91 @@ module mdu_ref_store (
   end
 
   mdu_sram_256x64 u_bank_top0 (
-    .clk         (clk),
-    .test_enable (test_enable),
-    .enable      (bank_read[0] | bank_write[0]),
-    .write       (bank_write[0]),
-    .address     (bank_write[0] ? write_address : read_address),
-    .write_data  (write_data),
-    .read_data   (bank_data[0])
+    .clk              (clk),
+    .test_enable      (test_enable),
+    .enable           (bank_read[0] | bank_write[0]),
+    .write            (bank_write[0]),
+    .address          (bank_write[0] ? write_address : read_address),
+    .write_data       (write_data),
+    .read_data        (bank_data[0]),
+    .rst_n            (rst_n),
+    .test_mode        (test_mode),
+    .scan_en          (scan_en),
+    .mbist_on         (mbist_on),
+    .mbist_access     (mbist_access[0]),
+    .mbist_write      (mbist_write),
+    .mbist_value      (mbist_value),
+    .mbist_checker    (mbist_checker),
+    .mbist_address    (mbist_address),
+    .mbist_inject     (mbist_inject[0]),
+    .mbist_inject_bit (mbist_inject_bit),
+    .mbist_fail       (mbist_fail[0])
   );
 
   mdu_sram_256x64 u_bank_top1 (
-    .clk         (clk),
-    .test_enable (test_enable),
-    .enable      (bank_read[1] | bank_write[1]),
-    .write       (bank_write[1]),
-    .address     (bank_write[1] ? write_address : read_address),
-    .write_data  (write_data),
-    .read_data   (bank_data[1])
+    .clk              (clk),
+    .test_enable      (test_enable),
+    .enable           (bank_read[1] | bank_write[1]),
+    .write            (bank_write[1]),
+    .address          (bank_write[1] ? write_address : read_address),
+    .write_data       (write_data),
+    .read_data        (bank_data[1]),
+    .rst_n            (rst_n),
+    .test_mode        (test_mode),
+    .scan_en          (scan_en),
+    .mbist_on         (mbist_on),
+    .mbist_access     (mbist_access[1]),
+    .mbist_write      (mbist_write),
+    .mbist_value      (mbist_value),
+    .mbist_checker    (mbist_checker),
+    .mbist_address    (mbist_address),
+    .mbist_inject     (mbist_inject[1]),
+    .mbist_inject_bit (mbist_inject_bit),
+    .mbist_fail       (mbist_fail[1])
   );
 
   mdu_sram_256x64 u_bank_bot0 (
-    .clk         (clk),
-    .test_enable (test_enable),
-    .enable      (bank_read[2] | bank_write[2]),
-    .write       (bank_write[2]),
-    .address     (bank_write[2] ? write_address : read_address),
-    .write_data  (write_data),
-    .read_data   (bank_data[2])
+    .clk              (clk),
+    .test_enable      (test_enable),
+    .enable           (bank_read[2] | bank_write[2]),
+    .write            (bank_write[2]),
+    .address          (bank_write[2] ? write_address : read_address),
+    .write_data       (write_data),
+    .read_data        (bank_data[2]),
+    .rst_n            (rst_n),
+    .test_mode        (test_mode),
+    .scan_en          (scan_en),
+    .mbist_on         (mbist_on),
+    .mbist_access     (mbist_access[2]),
+    .mbist_write      (mbist_write),
+    .mbist_value      (mbist_value),
+    .mbist_checker    (mbist_checker),
+    .mbist_address    (mbist_address),
+    .mbist_inject     (mbist_inject[2]),
+    .mbist_inject_bit (mbist_inject_bit),
+    .mbist_fail       (mbist_fail[2])
   );
 
   mdu_sram_256x64 u_bank_bot1 (
-    .clk         (clk),
-    .test_enable (test_enable),
-    .enable      (bank_read[3] | bank_write[3]),
-    .write       (bank_write[3]),
-    .address     (bank_write[3] ? write_address : read_address),
-    .write_data  (write_data),
-    .read_data   (bank_data[3])
+    .clk              (clk),
+    .test_enable      (test_enable),
+    .enable           (bank_read[3] | bank_write[3]),
+    .write            (bank_write[3]),
+    .address          (bank_write[3] ? write_address : read_address),
+    .write_data       (write_data),
+    .read_data        (bank_data[3]),
+    .rst_n            (rst_n),
+    .test_mode        (test_mode),
+    .scan_en          (scan_en),
+    .mbist_on         (mbist_on),
+    .mbist_access     (mbist_access[3]),
+    .mbist_write      (mbist_write),
+    .mbist_value      (mbist_value),
+    .mbist_checker    (mbist_checker),
+    .mbist_address    (mbist_address),
+    .mbist_inject     (mbist_inject[3]),
+    .mbist_inject_bit (mbist_inject_bit),
+    .mbist_fail       (mbist_fail[3])
   );
 
   // bank of the data in the read registers, two cycles after the read

@@ -32,6 +32,7 @@ module mdu_search_ctrl #(
   output logic       mb_first,
   output logic       mb_set,
   input  logic       desc_done,
+  output logic       idle,
 
   // loader
   input  logic       next_valid,
@@ -258,6 +259,9 @@ module mdu_search_ctrl #(
       end
     end
   end
+
+  // every started macroblock has left as a descriptor
+  assign idle = (started_count == 2'd0) & ~pass_active;
 
   // pass geometry
   // A group's window starts at byte ENGINES x group of the 64-pixel window

@@ -65,11 +65,8 @@ reason = "reserved descriptor bits, zero by the descriptor layout: bits 31:20, b
 
 [[allow]]
 what   = "unread_input"
-names  = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hsize", "ahb_htrans[0]", "ahb_hwdata[16]", "ahb_hwdata[17]",
-          "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]",
-          "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]",
-          "ahb_hwdata[30]", "ahb_hwdata[31]"]
-reason = "AHB-Lite inputs that a word-wide register file with no wait on writes doesn't decode: byte address bits, transfer size, the sequential bit of HTRANS, and write data above bit 15, where no register has a bit"
+names  = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hsize", "ahb_htrans[0]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "AHB-Lite inputs that a word-wide register file with no wait on writes doesn't decode: byte address bits, transfer size, the sequential bit of HTRANS, and write data bits 31:30, where no register has a bit (MBIST_CTRL's fields end at bit 29)"
 
 # =============================================================================
 # Clock-domain crossings
@@ -88,6 +85,29 @@ modes  = ["func", "capture"]
 reason = "four-phase handshake bits of the configuration and status transfers, each into a two-stage synchronizer of the receiving clock"
 
 [[crossing]]
+scheme = "synchroniser"
+from   = ["u_mbist_cdc.start_request", "u_mbist_cdc.start_acknowledge",
+          "u_mbist_cdc.result_request", "u_mbist_cdc.result_acknowledge"]
+modes  = ["func", "capture"]
+reason = "four-phase handshake bits of the memory test's start request and its result, each into a two-stage synchronizer of the receiving clock"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_mbist_cdc.start_holding"]
+to     = ["u_mbist_cdc.received"]
+modes  = ["func"]
+reason = "the memory test's banks and fail injection held in the fabric domain while the start request is high; the core captures them through a clock gate enabled by the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_mbist_cdc.result_holding"]
+to     = ["u_mbist_cdc.status_running", "u_mbist_cdc.status_done", "u_mbist_cdc.status_aborted",
+          "u_mbist_cdc.status_refused", "u_mbist_cdc.status_fail", "u_mbist_cdc.status_first_bank",
+          "u_mbist_cdc.status_first_address"]
+modes  = ["func"]
+reason = "the memory test's result held in the core domain while the result request is high; the fabric loads MBIST_STATUS from it only in the cycle after the synchronized result request rises"
+
+[[crossing]]
 scheme = "qualified"
 from   = ["u_config_cdc.holding"]
 to     = ["u_config_cdc.received"]
@@ -101,9 +121,10 @@ to     = ["u_config_cdc.status_error", "u_config_cdc.status_picture", "u_config_
 modes  = ["func"]
 reason = "status words held in the core domain while the status request is high; the fabric captures them through a clock gate enabled by the synchronized status request"
 
-# In capture test_mode bypasses the reset synchronizers and holds every clock
-# gate open, so the resets reach the flip-flops directly and no gate qualifies
-# the held words
+# In capture test_mode bypasses the reset synchronizers, so the resets reach
+# the flip-flops directly. Every clock gate follows its functional enable in
+# capture (its test enable is scan_en alone), but the tester, not a
+# handshake, orders the two clocks' capture cycles
 [[crossing]]
 scheme = "other"
 from   = ["core_rst_n", "fabric_rst_n"]
@@ -112,7 +133,8 @@ reason = "the reset synchronizers are bypassed in test mode; the tester drives e
 
 [[crossing]]
 scheme = "other"
-from   = ["u_config_cdc.holding", "u_config_cdc.status_holding"]
+from   = ["u_config_cdc.holding", "u_config_cdc.status_holding",
+          "u_mbist_cdc.start_holding", "u_mbist_cdc.result_holding"]
 modes  = ["capture"]
 reason = "the tester pulses core_clk and fabric_clk in separate capture cycles, so a held word is still while the other clock captures it; the capture constraints time these paths over one period for setup and hold"
 

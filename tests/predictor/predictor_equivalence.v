@@ -162,7 +162,12 @@ module predictor_equivalence (
     .pred1_x (design_pred1_x), .pred1_y (design_pred1_y),
     .pred2_x (design_pred2_x), .pred2_y (design_pred2_y),
     .pred_opposite_dominant (design_pred_opposite_dominant),
-    .pred_latency (design_pred_latency)
+    .pred_latency (design_pred_latency),
+    // memory test idle: the bank wrapper with its BIST side idle is proven
+    // equal to release 2.0's by the banks' own proof
+    .test_mode (1'b0), .scan_en (1'b0), .mbist_on (1'b0), .mbist_access (1'b0),
+    .mbist_write (1'b0), .mbist_value (1'b0), .mbist_checker (1'b0), .mbist_address (6'd0),
+    .mbist_inject (1'b0), .mbist_inject_bit (6'd0), .mbist_fail ()
   );
 
   // ---------------------------------------------------------------------------

@@ -17,7 +17,7 @@ root=$(cd "$here/../.." && pwd)
 rm -rf "$folder"
 mkdir -p "$folder"
 cp "$here/predictor_equivalence.v" "$here/sram_64x64_formal.v" "$folder/"
-cp "$root/tests/models/sg13g2_slgcp_1.sv" "$root/rtl/mdu_clock_gate.sv" "$root/rtl/mdu_sram_64x64.sv" "$folder/"
+cp "$root/tests/models/sg13g2_slgcp_1.sv" "$root/rtl/mdu_clock_gate.sv" "$root/rtl/mdu_sram_64x64.sv" "$root/rtl/mdu_mbist_collar.sv" "$folder/"
 sed "s/DEPTH/$depth/" "$here/predictor_equivalence.sby" > "$folder/predictor_equivalence.sby"
 
 # Current predictor, spoiled by the patch if one is given
@@ -45,6 +45,13 @@ sed -i "/verilator lint_off SYNCASYNCNET/,/verilator lint_on SYNCASYNCNET/c\\
 $environment" "$folder/mdu_predictor_reference.sv"
 sed "/verilator lint_off SYNCASYNCNET/,/verilator lint_on SYNCASYNCNET/d" \
     "$folder/current/rtl/mdu_predictor.sv" > "$folder/mdu_predictor.sv"
+# The released predictor knows no memory test: its bank wrapper, now the
+# current one, gets the test side idle, as the banks' own proof takes it.
+sed -i "s/^    \.read_data   (bank_read_data)\$/    .read_data   (bank_read_data),\\
+    .rst_n (rst_n), .test_mode (1'b0), .scan_en (1'b0), .mbist_on (1'b0), .mbist_access (1'b0),\\
+    .mbist_write (1'b0), .mbist_value (1'b0), .mbist_checker (1'b0), .mbist_address (6'd0),\\
+    .mbist_inject (1'b0), .mbist_inject_bit (6'd0), .mbist_fail ()/" "$folder/mdu_predictor_reference.sv"
+grep -q "mbist_inject_bit (6'd0)" "$folder/mdu_predictor_reference.sv" || { echo "FAIL equivalence: the released bank instance was not found"; exit 1; }
 grep -q "assume (!(mb_start" "$folder/mdu_predictor_reference.sv" || { echo "FAIL equivalence: no ordering checks found in the released predictor"; exit 1; }
 
 cd "$folder"
