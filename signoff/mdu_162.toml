@@ -180,6 +180,25 @@ workload = "test=workload +period_ns=6.173"
 patch = "tests/faults/eco_cost_bit0.patch"
 fails = "bench"
 
+# Memory test: a compare bit left out, an address step skipped, a
+# background not inverted, and the A_BIST_EN rule broken (caught by the
+# bank wrappers' assertion)
+[[fault]]
+patch = "tests/faults/mbist_compare_bit.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/mbist_address_step.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/mbist_background.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/mbist_bist_en_rule.patch"
+fails = "bench"
+
 [[fault]]
 patch   = "tests/faults/unreset_hreadyout.patch"
 command = "make xcheck"
