@@ -49,6 +49,7 @@ export MACRO_SLOW_LIBS MACRO_FAST_LIBS MACRO_TYP_LIBS RCX_RULES
 include tools/tools.mk
 include tests/tests.mk
 include tests/scan/scan.mk
+include tests/scanreach/scanreach.mk
 include tests/decision/decision.mk
 include tests/predictor/predictor.mk
 include tests/banks/banks.mk
@@ -249,7 +250,7 @@ scan-sim-final: $(FLOW_DIR)/7_eco.odb
 
 # Everything from a clean checkout: layout, views, the project's own checks
 # of the final layout, then the sign-off command
-signoff: gds views image check-views check-views-case check-clock report-paths check-cases-study scan-sim-final xcheck \
+signoff: gds views image check-views check-views-case check-clock report-paths check-cases-study scan-sim-final scanreach-final scanreach-cases xcheck \
          bench-random bench-crossing decision-equiv decision-equiv-case predictor-equiv predictor-equiv-case \
          banks-equiv banks-equiv-case
 	signoff run signoff/$(DESIGN_TOP).toml
