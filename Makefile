@@ -54,7 +54,7 @@ include tests/decision/decision.mk
 include tests/predictor/predictor.mk
 include tests/banks/banks.mk
 
-FLOW_LIB := flow/setup.tcl flow/scan.tcl $(LAYOUT_HOOKS)
+FLOW_LIB := flow/setup.tcl flow/scan.tcl flow/parasitics.tcl $(LAYOUT_HOOKS)
 
 .PHONY: study check-cases-study decks density-report report-paths-signoff report-insertion report-insertion-signoff all ci synth floorplan pdn place cts grt route eco gds views image placement-image spares-list ci-flow signoff check-flow check-floorplan check-clock check-views check-views-case report-paths scan-sim-final equiv early clean FORCE
 all: gds views image
@@ -130,7 +130,7 @@ VIEW_FILES := $(foreach corner,slow fast typ,$(VIEW_DIR)/$(DESIGN_TOP).$(corner)
               $(VIEW_DIR)/$(DESIGN_TOP).func.sdc $(VIEW_DIR)/$(DESIGN_TOP)_162.func.sdc \
               $(VIEW_DIR)/$(DESIGN_TOP).shift.sdc $(VIEW_DIR)/$(DESIGN_TOP).capture.sdc
 
-$(VIEW_DIR)/$(DESIGN_TOP).%.lib: $(FLOW_DIR)/7_eco.odb flow/mdu/views.tcl
+$(VIEW_DIR)/$(DESIGN_TOP).%.lib: $(FLOW_DIR)/7_eco.odb flow/mdu/views.tcl flow/parasitics.tcl
 	@mkdir -p $(VIEW_DIR)
 	STAGE_IN=$< VIEW_CORNER=$* VIEW_DIR=$(VIEW_DIR) $(LAYOUT_RUN) flow/mdu/views.tcl > $(VIEW_DIR)/$*.log 2>&1 \
 	    || { tail -20 $(VIEW_DIR)/$*.log; exit 1; }
@@ -173,7 +173,7 @@ check-views: views
 # Each case spoils one view in a copy of the folder whose other views are
 # links, after the real views have passed.
 VIEW_CASES := view_pin_renamed:$(DESIGN_TOP).fast.lib view_pins_swapped:$(DESIGN_TOP).lef \
-              view_budget_removed:$(DESIGN_TOP).func.sdc view_removal_unchecked:$(DESIGN_TOP).capture.sdc
+              view_budget_removed:$(DESIGN_TOP).func.sdc view_removal_unchecked:$(DESIGN_TOP).capture.sdc view_plain_flop:$(DESIGN_TOP).v
 check-views-case: check-views
 	@set -e; for pair in $(VIEW_CASES); do \
 	    name=$${pair%%:*}; view=$${pair#*:}; folder=$(BUILD)/tests/bad_views_$$name; \
@@ -237,8 +237,8 @@ equiv: $(FLOW_DIR)/3_place.odb
 
 # Constraints and taps of the placed design against the limits
 early: $(FLOW_DIR)/3_place.odb
-	signoff run signoff/$(DESIGN_TOP).toml --early $(FLOW_DIR)/3_place.def
-	signoff run signoff/$(DESIGN_TOP)_162.toml --early $(FLOW_DIR)/3_place.def
+	signoff run signoff/$(DESIGN_TOP).toml --early $(FLOW_DIR)/3_place.def --out $(BUILD)/signoff/$(DESIGN_TOP).early
+	signoff run signoff/$(DESIGN_TOP)_162.toml --early $(FLOW_DIR)/3_place.def --out $(BUILD)/signoff/$(DESIGN_TOP)_162.early
 
 ci-flow: place check-flow equiv early check-floorplan scan-sim xcheck bench-random bench-crossing
 	$(MAKE) check-clock CLOCK_STAGE=4_cts
@@ -255,6 +255,7 @@ signoff: gds views image check-views check-views-case check-clock report-paths c
          banks-equiv banks-equiv-case
 	signoff run signoff/$(DESIGN_TOP).toml
 	signoff run signoff/$(DESIGN_TOP)_162.toml
+	$(MAKE) correlate check-cases-correlate
 
 clean:
 	rm -rf $(FLOW_DIR)
@@ -336,3 +337,30 @@ decks:
 # SRAMs, and the fill that the kit's minimum densities ask of the chip
 density-report: $(GDS_OUT) scripts/report_density.py
 	$(PYTHON_EXE) scripts/report_density.py $(GDS_OUT) > $(FLOW_DIR)/density.rpt || { cat $(FLOW_DIR)/density.rpt; exit 1; }
+
+# =============================================================================
+# Flow against sign-off parasitics
+# =============================================================================
+# Setup slack at slow and hold slack at fast, endpoint by endpoint, on one
+# routed layout with the flow's parasitics and with sign-off's SPEF of the
+# same layout, at the period of SDC_FUNC. CORRELATE_FLOW=nominal times the
+# flow's side with one extraction for every corner, as the repair sees it.
+.PHONY: correlate check-cases-correlate
+CORRELATE_DB       ?= $(FLOW_DIR)/7_eco.odb
+CORRELATE_SPEF_DIR ?= $(BUILD)/signoff/$(DESIGN_TOP)_162/parasitics
+CORRELATE_FLOW     ?= flow
+CORRELATE_OUT      ?= $(BUILD)/correlation/$(CORRELATE_FLOW)
+correlate: $(CORRELATE_DB)
+	@mkdir -p $(CORRELATE_OUT)
+	STAGE_IN=$(CORRELATE_DB) CORRELATE_SPEF_DIR=$(CORRELATE_SPEF_DIR) CORRELATE_FLOW=$(CORRELATE_FLOW) \
+	    CORRELATE_OUT=$(CORRELATE_OUT) $(LAYOUT_RUN) scripts/correlate_slack.tcl > $(CORRELATE_OUT).log 2>&1 \
+	    || { grep FAIL $(CORRELATE_OUT).log || tail -20 $(CORRELATE_OUT).log; exit 1; }
+	@grep -E "^(match|correlation|class)" $(CORRELATE_OUT).log
+
+# The correlation without sign-off's files, and on files of another routing
+check-cases-correlate: $(CORRELATE_DB)
+	@mkdir -p $(TEST_DIR)
+	tests/expect_fail.sh parasitics_missing $(TEST_DIR)/case_parasitics_missing.log \
+	    $(MAKE) -s correlate CORRELATE_SPEF_DIR=$(TEST_DIR)/no_parasitics CORRELATE_OUT=$(TEST_DIR)/correlate_missing
+	CHECK_CASE=tests/cases/parasitics_spoiled.tcl tests/expect_fail.sh parasitics_spoiled $(TEST_DIR)/case_parasitics_spoiled.log \
+	    $(MAKE) -s correlate CORRELATE_OUT=$(TEST_DIR)/correlate_spoiled

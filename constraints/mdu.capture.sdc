@@ -16,9 +16,9 @@ set_clock_uncertainty -hold  0.05 [get_clocks fabric_clk]
 
 # Test controls
 # Capture takes every flip-flop's functional input. test_mode keeps the reset
-# synchronizers bypassed, so the reset pins reach the flip-flops directly, and
-# holds every clock gate open through its test enable (SCE), so every gated
-# register captures.
+# synchronizers bypassed, so the reset pins reach the flip-flops directly.
+# The clock gates' test enable (SCE) is scan_en alone, so each gate follows
+# its functional enable, whose path is timed here at the capture period.
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 

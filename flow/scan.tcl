@@ -29,6 +29,24 @@ proc port_net {name} {
     return $net
 }
 
+# Flip-flops kept out of the chains
+# Each bank's A_BIST_EN register has no reset, and the bank allows no access
+# in the cycle before or after its A_BIST_EN changes. In a chain, shift would
+# toggle the pin with the scan data, and the access enables come back as
+# scan_en falls. Outside the chains it loads 0 in every test mode
+# (test_mode clears its input) and holds A_BIST_EN still.
+set scan_excluded {*.u_collar.bist_enable*}
+
+proc scan_kept_out {inst} {
+    global scan_excluded
+    foreach pattern $scan_excluded {
+        if {[string match $pattern [$inst getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # Swap every flip-flop for its scan twin
 # The flip-flop with a set is a scan cell already and only changes its pins.
 # The twin keeps the name, place and connections of the flip-flop. Its scan
@@ -38,7 +56,12 @@ proc scan_swap {} {
     set block [ord::get_db_block]
     set enable [port_net scan_en]
     set count 0
+    set kept 0
     foreach inst [$block getInsts] {
+        if {[scan_twin [$inst getMaster]] ne "" && [scan_kept_out $inst]} {
+            incr kept
+            continue
+        }
         if {[[$inst getMaster] getName] eq "sg13g2_sdfbbp_1"} {
             foreach pin {SCE SCD} {
                 [$inst findITerm $pin] disconnect
@@ -65,7 +88,7 @@ proc scan_swap {} {
         [$scan findITerm SCE] connect $enable
         incr count
     }
-    puts "scan swap: $count flip-flops"
+    puts "scan swap: $count flip-flops, $kept kept out of the chains"
 }
 
 # Clock of a scan flip-flop, by the clocks that reach its clock pin

@@ -37,8 +37,9 @@ proc load_stage {from} {
 }
 
 # Wire values for estimates, by corner
-# Nominal values per um from the kit's flow. Sign-off extracts its slow and
-# fast corners with rules about 11 % either side of nominal.
+# Nominal values per um from the kit's flow, with each corner's
+# capacitance factor of flow/parasitics.tcl on the capacitance alone.
+source flow/parasitics.tcl
 array set layer_rc {
     Metal1 {8.54576E-03 1.0E-10}
     Metal2 {2.53519E-03 1.69121E-04}
@@ -46,15 +47,14 @@ array set layer_rc {
     Metal4 {6.31424E-04 1.66454E-04}
     Metal5 {6.84051E-04 8.57431E-05}
 }
-array set rc_scale {slow 1.11 fast 0.89 typ 1.0}
 
 proc set_wire_values {} {
-    global layer_rc rc_scale
+    global layer_rc cap_scale
     foreach corner {slow fast typ} {
-        set k $rc_scale($corner)
+        set k $cap_scale($corner)
         foreach layer [array names layer_rc] {
             lassign $layer_rc($layer) res cap
-            set_layer_rc -corner $corner -layer $layer -resistance [expr {$res * $k}] -capacitance [expr {$cap * $k}]
+            set_layer_rc -corner $corner -layer $layer -resistance $res -capacitance [expr {$cap * $k}]
         }
         set_wire_rc -corner $corner -signal -layers {Metal2 Metal3}
         set_wire_rc -corner $corner -clock  -layers {Metal4 Metal5}
@@ -105,8 +105,8 @@ proc read_pin_order {path} {
 
 # Constraints of the functional mode
 # The repairs hold slews to 2.2 ns, 12% under the cells' 2.507 ns limit,
-# because sign-off's slow extraction gives the wires 12% more capacitance
-# than the flow's.
+# because the routed repair's own extraction is nominal, and sign-off's
+# slow extraction gives the wires 12% more capacitance.
 proc read_constraints {} {
     read_sdc -mode func $::env(SDC_FUNC)
     set_max_transition 2.2 [current_design]

@@ -26,8 +26,8 @@ if {[info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) ne ""} {
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
-if {[string match *5_route* $::env(STAGE_IN)]} {
-    extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+if {[string match {*[67]_*} [file tail $::env(STAGE_IN)]]} {
+    read_routed_parasitics $::env(FLOW_DIR)/parasitics/check_clock
 } else {
     estimate_parasitics -placement
 }

@@ -54,6 +54,11 @@ RESET_TIMING = {"func": "bounded", "shift": "bounded", "capture": "clocked"}
 OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "L_HI", "L_LO"}
 PASS_CELLS = re.compile(r"sg13g2_(buf|inv|dlygate\w*)_\d+$")
 
+# Flip-flops left out of the chains: the banks' A_BIST_EN registers alone
+PLAIN_FLOPS = re.compile(r"sg13g2_df\w*_\d+$")
+BIST_ENABLE = re.compile(r"\.u_collar\.bist_enable")
+MACRO_PREFIX = "RM_IHPSG13_"
+
 no_arc = {"core_clk", "fabric_clk", "core_rst_n", "fabric_rst_n"}
 no_arc |= {"scan_en", "test_mode", "scan_in", "scan_out"}
 unread = set()
@@ -177,6 +182,21 @@ if netlist:
               f"scan_out[{chain}], {length} flip-flops" + (f" (broken: {fault})" if fault else ""))
     judge(chained == flops, f"netlist view: {chained} of {flops} scan flip-flops on the chains, "
           f"{spares} spare flip-flops apart")
+
+    # Flip-flops outside the chains: only each bank's A_BIST_EN register,
+    # which drives that bank's pin
+    plain = {name for cell, name, pins in instances if PLAIN_FLOPS.match(cell)}
+    banks = [(name, pins.get("A_BIST_EN")) for cell, name, pins in instances if cell.startswith(MACRO_PREFIX)]
+    enabled = set()
+    for name, net in banks:
+        while net in driver and PASS_CELLS.match(driver[net][0]) and "A" in driver[net][2]:
+            net = driver[net][2]["A"]
+        if net in driver:
+            enabled.add(driver[net][1])
+    strays = sorted(name for name in plain if not BIST_ENABLE.search(name) or name not in enabled)
+    judge(len(plain) == len(banks) and plain == enabled and not strays,
+          f"netlist view: {len(plain)} flip-flops outside the chains, {len(enabled)} of {len(banks)} banks' "
+          f"A_BIST_EN driven by one" + sample(strays))
 
 # =============================================================================
 # Die

@@ -7,7 +7,8 @@
 #
 #   class               rule
 #   sram_read           starts at one of the six banks (A_DOUT, from A_CLK)
-#   sram_enable         ends at a bank's A_WEN, A_MEN or A_REN
+#   sram_enable         ends at a bank's A_WEN, A_MEN or A_REN, or their
+#                       memory test twins (A_BIST_WEN and so on)
 #   sram_address_data   ends at any other bank input (A_ADDR, A_DIN, A_BM)
 #   desc_ready          starts at port desc_ready
 #   descriptor_output   ends at port desc_valid or desc_data
@@ -39,8 +40,8 @@ if {[info exists ::env(STUDY_SPEF)] && $::env(STUDY_SPEF) ne ""} {
     read_spef -corner slow $::env(STUDY_SPEF)
     puts "parasitics: $::env(STUDY_SPEF)"
 } else {
-    extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
-    puts "parasitics: extracted"
+    read_routed_parasitics $::env(STUDY_OUT).parasitics
+    puts "parasitics: extracted, capacitance scaled by corner"
 }
 report_parasitic_annotation
 
@@ -65,76 +66,7 @@ if {[llength $banks] != 6} {
     fail "banks: [llength $banks] macros in the layout, 6 expected"
 }
 
-# Classes
-set classes {
-    sram_read sram_enable sram_address_data desc_ready descriptor_output
-    pixel_input cost_loop predictor engine broadcast loader configuration_ahb
-    other
-}
-set unit_classes {
-    u_cost_select cost_loop
-    u_predictor   predictor
-    u_broadcast   broadcast
-    u_ref_loader  loader
-    u_config_cdc  configuration_ahb
-    u_ahb_slave   configuration_ahb
-}
-
-# Instance and pin of a path point; a port has no instance
-proc split_pin {name} {
-    set cut [string last / $name]
-    if {$cut < 0} {
-        return [list "" $name]
-    }
-    return [list [string range $name 0 [expr {$cut - 1}]] [string range $name [expr {$cut + 1}] end]]
-}
-
-proc classify {start end start_clock end_clock} {
-    global banks unit_classes
-    lassign [split_pin $start] start_inst
-    lassign [split_pin $end] end_inst end_pin
-    if {$start_inst in $banks} {
-        return sram_read
-    }
-    if {$end_inst in $banks} {
-        if {[regexp {^A_(WEN|MEN|REN)$} $end_pin]} {
-            return sram_enable
-        }
-        return sram_address_data
-    }
-    if {$start_inst eq "" && $start eq "desc_ready"} {
-        return desc_ready
-    }
-    if {$end_inst eq "" && [regexp {^desc_(valid|data\[\d+\])$} $end]} {
-        return descriptor_output
-    }
-    if {$start_inst eq "" && [string match pix_* $start]} {
-        return pixel_input
-    }
-    set unit [lindex [split $end_inst .] 0]
-    if {[dict exists $unit_classes $unit]} {
-        return [dict get $unit_classes $unit]
-    }
-    if {[string match u_sad_array.g_engine* $end_inst]} {
-        return engine
-    }
-    if {$start_clock eq "fabric_clk" || $end_clock eq "fabric_clk"} {
-        return configuration_ahb
-    }
-    return other
-}
-
-# Unit of an endpoint for the split of the other class
-proc end_unit {end} {
-    lassign [split_pin $end] inst
-    if {$inst eq ""} {
-        return port
-    }
-    if {![string match u_* $inst]} {
-        return top
-    }
-    return [lindex [split $inst .] 0]
-}
+source scripts/path_classes.tcl
 
 # Worst late path of every endpoint
 # The window reaches far beyond any period, so met endpoints are kept too.

@@ -39,8 +39,8 @@ if {$spef_dir ne ""} {
         puts "parasitics: $corner [lindex $files 0]"
     }
 } elseif {[string match {*[67]_*} [file tail $::env(STAGE_IN)]]} {
-    extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
-    puts "parasitics: extracted by the flow's rules"
+    read_routed_parasitics $::env(FLOW_DIR)/parasitics/insertion
+    puts "parasitics: extracted by the flow's rules, scaled by corner"
 } else {
     estimate_parasitics -placement
     puts "parasitics: placement estimates"

@@ -14,7 +14,7 @@ if {[info exists ::env(PATHS_SPEF)] && $::env(PATHS_SPEF) ne ""} {
     read_spef -corner slow $::env(PATHS_SPEF)
     puts "parasitics: $::env(PATHS_SPEF)"
 } elseif {[string match {*[67]_*} [file tail $::env(STAGE_IN)]]} {
-    extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+    read_routed_parasitics $::env(FLOW_DIR)/parasitics/paths
 } else {
     estimate_parasitics -placement
 }

@@ -26,7 +26,7 @@ xcheck: $(TEST_DIR)/xcheck.f
 # Bad inputs for the project's own checks
 # Each case spoils a copy of the design in memory, or a constraint file, and
 # the check it names must then fail. A case that passes its check fails here.
-CASES_FLOW      := macro_off_grid macro_overlap supply_open grid_cut
+CASES_FLOW      := macro_off_grid macro_overlap supply_open grid_cut flop_left_plain
 CASES_SDC       := unconstrained unmatched
 CASES_CAPTURE   := reset_untimed
 CASES_FLOORPLAN := cell_in_halo chain_broken die_tall gap_filled layers_high macro_moved \

@@ -25,7 +25,8 @@ set_driving_cell -lib_cell sg13g2_buf_2 -pin X [get_ports {core_clk fabric_clk}]
 # Test controls
 # =============================================================================
 # Capture takes every flip-flop's functional input. test_mode bypasses the
-# reset synchronizers and holds every clock gate open through its test enable.
+# reset synchronizers; every clock gate's test enable is scan_en alone, so in
+# capture each gate follows its functional enable.
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X [get_ports {scan_en test_mode}]
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]

@@ -3,6 +3,7 @@
 # -----------------------------------------------------------------------------
 
 source flow/setup.tcl
+source flow/scan.tcl
 
 load_stage $::env(STAGE_IN)
 set_wire_values
@@ -135,6 +136,34 @@ puts "check macros: [expr {[llength $boxes] / 2}] placed"
 if {[catch {check_placement -verbose} message]} {
     fail "placement: $message"
 }
+
+# Flip-flops outside the chains
+# Every flip-flop is a scan flip-flop but the banks' A_BIST_EN registers,
+# one a bank, each driving its bank's A_BIST_EN pin.
+set plain {}
+set bist_enables 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        set net [[$inst findITerm A_BIST_EN] getNet]
+        set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+        if {$driver eq "NULL" || ![scan_kept_out [$driver getInst]]} {
+            fail "[$inst getName]/A_BIST_EN is not driven by its A_BIST_EN register"
+        } else {
+            incr bist_enables
+        }
+        continue
+    }
+    if {![regexp {^sg13g2_(df|dl[lh])} [$master getName]]} continue
+    if {![scan_kept_out $inst]} {
+        fail "flip-flop [$inst getName] ([$master getName]) is no scan flip-flop"
+    }
+    lappend plain [$inst getName]
+}
+if {[llength $plain] != $bist_enables} {
+    fail "[llength $plain] flip-flops outside the chains, $bist_enables banks"
+}
+puts "check scan: [llength $plain] flip-flops outside the chains, $bist_enables banks driven by one"
 
 # Supplies
 # Every supply pin is on its net, and each net's grid is whole.

@@ -193,15 +193,21 @@ read_capture_mode
 
 # Bank clocks ahead of their read registers
 # A bank's read data leaves about 5.3 ns after its clock at the slow
-# corner, so the bank takes the clock 0.4 to 0.6 ns before its read
-# registers. Its address and data inputs have that time to give, and their
-# hold gains it; the enables, launched on the free clock, must keep theirs. Each bank's clock pin is driven by a buffer at the pin,
-# fed from the tree net above its wrapper's free-clock registers whose
+# corner, so the bank takes the clock 0.3 to 0.5 ns before its read
+# registers once routed. Its address and data inputs have that time to
+# give, and their hold gains it; the enables, launched on the free clock,
+# must keep theirs. Each bank's clock pin is driven by a buffer at the pin,
+# fed from the tree net above its wrapper's free-clock registers (not the
+# memory test collar's, whose leaves stand elsewhere in the channel) whose
 # arrival gives the advance; a bank that misses the window is moved one
 # level up or down the tree and measured again.
-set bank_advance_low  0.40
-set bank_advance_high 0.60
-set bank_advance_goal 0.50
+# The window is set on the tree's estimated wires, which read the advance
+# about 0.25 ns longer than the routed design: 0.58 to 0.64 ns here gave
+# 0.34 to 0.39 ns routed in run 12, and 0.40 to 0.59 ns gave 0.15 to
+# 0.39 ns in the first 2.1 layout. So the window here is 0.55 to 0.75 ns.
+set bank_advance_low  0.55
+set bank_advance_high 0.75
+set bank_advance_goal 0.65
 set bank_buffer_delay 0.10
 
 proc rise_arrival {pin} {
@@ -262,7 +268,7 @@ foreach {inst old} $bank_clocks {
         set clock_net [[$other findITerm CLK] getNet]
         if {[string match ${prefix}read_data* [$other getName]]} {
             lappend reads [get_pins -of_objects [get_cells [$other getName]] -filter "direction == input && name == CLK"]
-        } elseif {$leaf eq "NULL" && ![behind_gate $clock_net]} {
+        } elseif {$leaf eq "NULL" && ![behind_gate $clock_net] && ![string match ${prefix}u_collar.* [$other getName]]} {
             set leaf $clock_net
         }
     }

@@ -192,17 +192,20 @@ foreach bterm [$block getBTerms] {
 scan_swap
 
 # Read registers
-# Each bank's read registers stand in the half of the middle channel in
-# front of its pins, so the bank's 5.2 ns read keeps its short wire.
+# Each bank's read registers and memory test collar stand in a strip of the
+# middle channel in front of its pins, so the bank's 5.2 ns read keeps its
+# short wire. The two strips leave the channel's middle free for the
+# memory test controller and the loader.
+set read_depth 28.0
 foreach inst $macros {
     set prefix [string range [$inst getName] 0 end-[string length u_macro]]
     set box [$inst getBBox]
     if {[$inst getOrient] eq "R0"} {
-        set y0 [expr {[$box yMin] - round($channel / 2 * $dbu)}]
+        set y0 [expr {[$box yMin] - round($read_depth * $dbu)}]
         set y1 [$box yMin]
     } else {
         set y0 [$box yMax]
-        set y1 [expr {[$box yMax] + round($channel / 2 * $dbu)}]
+        set y1 [expr {[$box yMax] + round($read_depth * $dbu)}]
     }
     set region [odb::dbRegion_create $block "${prefix}read"]
     $region setRegionType INCLUSIVE

@@ -10,6 +10,169 @@ set_wire_values
 set_layers
 read_constraints
 
+# Memory test
+# Each bank's collar is part of its wrapper, so the floorplan's read strip
+# holds its registers in front of the bank's pins, where they drive
+# A_BIST_* over a few tens of um. The controller broadcasts one registered
+# word to all six collars, so it stands between them: in the middle of the
+# channel, between the two rows of read strips, at the centre of the array.
+# From there the far ends of the outer banks lie about 1.2 mm away.
+#
+# Only registers carry their unit's name, and the placer keeps a region's
+# rows for its own group. Each group therefore also takes the logic that
+# reads only its own cells or feeds only its own cells, such as a collar's
+# compare of the read register with the expected word, which was otherwise
+# pushed out of the channel to the north side of the banks. Logic shared
+# between groups stays free.
+proc sequential {inst} {
+    regexp {^sg13g2_(s?df|dl[lh]|slgcp|lgcp)} [[$inst getMaster] getName]
+}
+
+proc enclose_logic {group} {
+    set inside [dict create]
+    foreach inst [$group getInsts] {
+        dict set inside [$inst getName] 1
+    }
+    set frontier [$group getInsts]
+    set added 0
+    while {[llength $frontier]} {
+        set next {}
+        foreach inst $frontier {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+                foreach other [$net getITerms] {
+                    set cell [$other getInst]
+                    if {[dict exists $inside [$cell getName]] || [$cell getGroup] ne "NULL" ||
+                        [[$cell getMaster] isBlock] || [sequential $cell]} continue
+                    if {[reads_inside $cell $inside] || [feeds_inside $cell $inside]} {
+                        $group addInst $cell
+                        dict set inside [$cell getName] 1
+                        lappend next $cell
+                        incr added
+                    }
+                }
+            }
+        }
+        set frontier $next
+    }
+    return $added
+}
+
+# Every input of a cell comes from inside the group or from a tie cell
+proc reads_inside {cell inside} {
+    foreach pin [$cell getITerms] {
+        if {![$pin isInputSignal] || [$pin getNet] eq "NULL"} continue
+        set driver [[$pin getNet] getFirstOutput]
+        if {$driver eq "NULL"} {
+            return 0
+        }
+        if {![dict exists $inside [[$driver getInst] getName]] &&
+            ![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# Every load of a cell's output lies inside the group
+proc feeds_inside {cell inside} {
+    set loads 0
+    foreach pin [$cell getITerms] {
+        if {![$pin isOutputSignal] || [$pin getNet] eq "NULL"} continue
+        set net [$pin getNet]
+        if {[llength [$net getBTerms]]} {
+            return 0
+        }
+        foreach load [$net getITerms] {
+            if {[$load getInst] eq $cell} continue
+            if {![dict exists $inside [[$load getInst] getName]]} {
+                return 0
+            }
+            incr loads
+        }
+    }
+    return [expr {$loads > 0}]
+}
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+foreach group [$block getGroups] {
+    if {![string match *read [$group getName]]} continue
+    set collar 0
+    foreach inst [$group getInsts] {
+        if {[string match *.u_collar.* [$inst getName]]} {
+            incr collar
+        }
+    }
+    puts "memory test: $collar collar registers and [enclose_logic $group] cells of logic in [$group getName]"
+}
+
+# Array and middle channel
+set array_x0   [[$block getDieArea] xMax]
+set array_x1   0
+set array_y0   [[$block getDieArea] yMax]
+set channel_y0 0
+set channel_y1 [[$block getDieArea] yMax]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set array_x0 [expr {min($array_x0, [$box xMin])}]
+    set array_x1 [expr {max($array_x1, [$box xMax])}]
+    set array_y0 [expr {min($array_y0, [$box yMin])}]
+    if {[$inst getOrient] eq "MX"} {
+        set channel_y0 [expr {max($channel_y0, [$box yMax])}]
+    } else {
+        set channel_y1 [expr {min($channel_y1, [$box yMin])}]
+    }
+}
+
+# Controller between the read strips, 500 um wide
+set strip_y0 $channel_y0
+set strip_y1 $channel_y1
+foreach region [$block getRegions] {
+    if {![string match *read [$region getName]]} continue
+    foreach box [$region getBoundaries] {
+        if {[$box yMin] == $channel_y0} {
+            set strip_y0 [expr {max($strip_y0, [$box yMax])}]
+        } elseif {[$box yMax] == $channel_y1} {
+            set strip_y1 [expr {min($strip_y1, [$box yMin])}]
+        }
+    }
+}
+set controller_half_width [expr {round(250.0 * $dbu)}]
+set controller_x [expr {($array_x0 + $array_x1) / 2}]
+set region [odb::dbRegion_create $block mbist_controller]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [expr {$controller_x - $controller_half_width}] $strip_y0 \
+    [expr {$controller_x + $controller_half_width}] $strip_y1
+set group [odb::dbGroup_create $region mbist_controller]
+# The crossing's core half stands with the controller too. It holds the
+# banks and the injection of the test, which the controller and every
+# collar's compare read in the cycle after; at the AHB slave on the west
+# edge, those paths crossed up to 2 mm in one cycle. The crossing itself
+# has a whole period for its wire.
+set count 0
+set crossing 0
+foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL"} continue
+    if {[string match u_mbist.* [$inst getName]]} {
+        $group addInst $inst
+        incr count
+    } elseif {[string match u_mbist_cdc.* [$inst getName]] && [$inst findITerm CLK] ne "NULL" &&
+              [get_name [get_property [get_pins [$inst getName]/CLK] clocks]] eq "core_clk"} {
+        $group addInst $inst
+        incr crossing
+    }
+}
+if {!$count || !$crossing} {
+    error "memory test: $count registers of the controller u_mbist, $crossing of its crossing's core half"
+}
+puts [format "memory test: controller of %d registers, %d of the crossing and %d cells of logic from %.1f to %.1f um, %.1f to %.1f um" \
+    $count $crossing [enclose_logic $group] \
+    [expr {($controller_x - $controller_half_width) / double($dbu)}] [expr {($controller_x + $controller_half_width) / double($dbu)}] \
+    [expr {$strip_y0 / double($dbu)}] [expr {$strip_y1 / double($dbu)}]]
+
 # Global placement
 # The density leaves room in the wings for the tree and the repairs.
 set density 0.60
@@ -20,8 +183,7 @@ global_placement -timing_driven -routability_driven -density $density
 # front of its pins. The legalizer keeps a region's rows for its own group,
 # which pushed the tie cells and buffers of the bank pins to the far side of
 # the bank, so the regions end here and the registers stay where they are.
-set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
+# The memory test controller's region ends with them.
 foreach group [$block getGroups] {
     foreach inst [$group getInsts] {
         $group removeInst $inst
@@ -70,27 +232,9 @@ set spare_areas {
     ahb     1 {^u_ahb_slave\.}
 }
 
-# The loader channel is the middle channel between the two rows of banks.
-# Only its own registers count there, and no register within the array's
-# span counts for another area.
-set array_x0   [[$block getDieArea] xMax]
-set array_x1   0
-set array_y0   [[$block getDieArea] yMax]
-set channel_y0 0
-set channel_y1 [[$block getDieArea] yMax]
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        set box [$inst getBBox]
-        set array_x0 [expr {min($array_x0, [$box xMin])}]
-        set array_x1 [expr {max($array_x1, [$box xMax])}]
-        set array_y0 [expr {min($array_y0, [$box yMin])}]
-        if {[$inst getOrient] eq "MX"} {
-            set channel_y0 [expr {max($channel_y0, [$box yMax])}]
-        } else {
-            set channel_y1 [expr {min($channel_y1, [$box yMin])}]
-        }
-    }
-}
+# The loader channel is the middle channel between the two rows of banks,
+# as found for the memory test above. Only its own registers count there,
+# and no register within the array's span counts for another area.
 # Each area takes its registers within its zone: the south centre is 700 um
 # wide, the wings lie east and west of it, and the AHB cluster serves the
 # 150 um along the west edge. At 162 MHz the placer pulls some engine

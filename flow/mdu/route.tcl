@@ -13,6 +13,6 @@ check_antennas -report_file $flow_dir/6_route.antenna.rpt
 write_db  $flow_dir/6_route.odb
 write_def $flow_dir/6_route.def
 
-# Timing on extracted wires
-extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+# Timing on extracted wires, scaled by corner
+read_routed_parasitics $flow_dir/parasitics
 report_stage 6_route

@@ -31,11 +31,13 @@ rename constraints_set_driving_cell set_driving_cell
 set_propagated_clock [all_clocks]
 set_input_transition 0.0 [all_inputs]
 
-# Parasitics of the routed wires, by the kit's extraction rules. The rules
-# are the nominal ones for every corner; sign-off extracts its slow and fast
-# corners about 11 % either side.
+# Parasitics of the routed wires, by the kit's nominal extraction rules,
+# with the corner's capacitance factor as sign-off takes it
+source flow/parasitics.tcl
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $views/$design.$corner.spef
+write_spef $views/$design.$corner.nominal.spef
+scale_spef $views/$design.$corner.nominal.spef $views/$design.$corner.spef $cap_scale($corner)
+file delete $views/$design.$corner.nominal.spef
 read_spef $views/$design.$corner.spef
 write_timing_model -library_name ${design}_$corner $views/$design.$corner.lib
 
