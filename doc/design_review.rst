@@ -321,7 +321,8 @@ sign-off command's bench rules, which found the five cases below.
        ``+test=fabric_reset`` (a fabric reset 1,500 cycles into a test,
        registers read in the first cycle after the release, DONE with its fail
        fields after 5,127 cycles); the assertion ``bist_enable_steady`` in every
-       bank wrapper, in every run; run 15
+       bank wrapper, in every run; run 15 (bench 16 of 16, gatesim 24 of 24, the
+       fault ``mbist_bist_en_rule`` caught by that assertion)
    * - G2
      - high
      - The bank wrappers load the read register only through its clock gate,
@@ -334,7 +335,7 @@ sign-off command's bench rules, which found the five cases below.
      - ``+test=ahb``, a test of every bank on good arrays with no fail and
        ``pix_ready`` low for exactly 5,127 cycles (``FIGURE mbist_cycles``), and
        every test of the bench run to that length; at RTL and on both netlists in
-       run 15; ``make banks-equiv``, the bank wrappers equal to release 2.0's at
+       run 15 (gatesim 24 of 24); ``make banks-equiv``, the bank wrappers equal to release 2.0's at
        their pins while no test runs, with its bad input ``bank_enable_test_mode``
    * - G3
      - high
@@ -350,6 +351,7 @@ sign-off command's bench rules, which found the five cases below.
      - ``+test=ahb``, passes on good arrays, fail injections at address 63 of
        banks 4 and 5 reported with that address, and one at address 64 of bank 4
        that reports no fail; the test's power on its study configuration, run 15
+       (58.5 mW at 162 MHz, 38.1 mW of it in the macros)
    * - G4
      - high
      - The bench may have twelve runs and may not reach inside the design, so new
@@ -365,9 +367,10 @@ sign-off command's bench rules, which found the five cases below.
        injection at every bank, at the first and last addresses and both ends of
        the word, and injections that meet no read), three random injections in
        each ``+test=random`` run; mutants in the memory test's control and
-       compare logic, run 15; the study configuration's power between the
-       ``FIGURE mbist_start_ns`` and ``mbist_end_ns`` lines of ``+test=ahb``,
-       run 15
+       compare logic, run 15 (27 of 30 and 18 of 20 caught, two memory-test
+       survivors that no pin shows on good arrays); the study configuration's
+       power between the ``FIGURE mbist_start_ns`` and ``mbist_end_ns`` lines of
+       ``+test=ahb``, run 15 (31,653 ns, 58.5 mW)
    * - G5
      - medium
      - ``pix_ready`` is registered and high while the core is idle. At the edge at

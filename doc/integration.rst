@@ -10,17 +10,29 @@ MDU integration notes
 =======
 
 The MDU is one flat hard block in IHP SG13G2 with two clocks, ``core_clk`` at
-135 MHz (or 162 MHz in release 2.0's second grade) and ``fabric_clk`` at 100 MHz,
-six single-port SRAM macros and, in release 2.0, 45,487 placed cells.
+135 MHz or 162 MHz (a grade since release 2.0) and ``fabric_clk`` at 100 MHz,
+six single-port SRAM macros and, in release 2.1, 48,979 placed cells (45,487 in
+release 2.0).
 
-Release 2.0 is a new layout of the same block on new base layers, so every mask is
-new. It keeps the die, the pin order, the layers and the supply pins of release 1.x
-and the function of release 1.2 cycle for cycle, and it is signed off at 135 MHz
-and at a 162 MHz grade in run 12. Sections 2 to 10 give release 2.0's figures,
-each with the run that made it: run 12, the sign-off; run 13, the same layout
-rebuilt from a clean clone of commit cfa60ee, from which the views were made; and
-run 14, measurements of that layout that the sign-off does not make. Section 12
-gives what changes for the chip against release 1.x.
+Release 2.1 adds a production test of the six SRAM macros through their BIST ports,
+started and read by software over the AHB-Lite slave, and lets every clock gate
+follow its functional enable in capture. It is a new layout on new base layers, so
+every mask is new again. It keeps the die, the pin order with no new pin, the layers,
+the supply pins and the supply grid of release 2.0, and, while no memory test is
+started, release 2.0's function at every pin in every cycle. Sections 2 to 10 give
+release 2.1's figures, each with the run that made it: run 15, the sign-off of the
+final layout at 162 MHz, and run 15's timing and power at 135 MHz on the same layout.
+Release 2.0's figures of run 12 (its sign-off), run 13 (the same layout rebuilt from
+a clean clone of commit cfa60ee, from which its views were made) and run 14
+(measurements of that layout that the sign-off does not make) stand beside them
+where a comparison helps, and stand alone where run 15 did not measure the figure,
+marked as release 2.0's. Section 12 gives what release 2.0 changed for the chip
+against release 1.x, and section 13 what release 2.1 changes against release 2.0.
+
+Release 2.0 is a new layout of the same block on new base layers. It keeps the die,
+the pin order, the layers and the supply pins of release 1.x and the function of
+release 1.2 cycle for cycle, and it is signed off at 135 MHz and at a 162 MHz grade
+in run 12.
 
 Release 1.2 is release 1.1's layout with a metal-only change: it keeps 1.1's
 base layers, cells, pins and outline, adds the descriptor's ``cost_ceiling`` bit
@@ -39,8 +51,9 @@ d2843ff; these notes name them where they differ from release 2.0's. The functio
 is given in the MDU functional specification and the ports and registers in the
 MDU interface.
 
-The chip team receives the views below. Release 2.0's are made from the run 12
-layout by ``make views``. Release 1.2's were made from the run 09 layout
+The chip team receives the views below. Release 2.1's are made by ``make views``
+from the final layout that run 15 signs off, and release 2.0's were made from the
+run 12 layout. Release 1.2's were made from the run 09 layout
 (``make eco-views`` at commit d2843ff, in ``build/views_eco``) and release 1.1's from
 the run 07 layout, without the 162 MHz constraints.
 
@@ -54,12 +67,12 @@ View                                                      Content
 ``mdu.slow.spef``, ``mdu.typ.spef``, ``mdu.fast.spef``    parasitics of the routed wires
 ``mdu.pins``                                              pin order by edge, layer and pitch
 ``mdu.func.sdc``, ``mdu.shift.sdc``, ``mdu.capture.sdc``  port budgets of each mode
-``mdu_162.func.sdc``                                      functional mode at 162 MHz (2.0)
+``mdu_162.func.sdc``                                      functional mode at 162 MHz (2.0 on)
 ========================================================  ===================================
 
 Each corner's model and SPEF are written in a session of their own that loads only
 that corner's libraries. There is one GDS, one netlist, one abstract and one pin
-order for both grades of release 2.0.
+order for both grades of releases 2.0 and 2.1.
 
 2 Outline and abstract
 ======================
@@ -71,20 +84,21 @@ fetch unit on its north edge and the refinement stage on its south edge.
 ``mdu.lef`` gives the size, the 303 signal pins with their antenna data, the two
 supply pins and one blockage on each of Metal1 to TopMetal1 that covers the whole
 die. The chip can therefore route over the block on TopMetal2 only. The layers are
-used as the table shows, with the routed signal wire of run 12 (349,474 vias in
-all).
+used as the table shows, with the routed signal wire of run 15 (393,159 vias in all)
+and of run 12 (349,474 vias).
 
-==========  ======================================  ===================
-Layer       Use in the block                        Signal wire (um)
-==========  ======================================  ===================
-Metal1      cell pins, supply rails                 0
-Metal2      signals, north and south pins           626,418
-Metal3      signals, west pins                      1,113,773
-Metal4      signals, SRAM supply pins               570,746
-Metal5      signals, supply straps over the SRAMs   1,129,435
-TopMetal1   supply straps, the block's supply pins  0
-TopMetal2   not used, reserved for the chip         0
-==========  ======================================  ===================
+==========  ======================================  ============  ============
+Layer       Use in the block                        Signal wire   Release 2.0
+                                                    (um)          (um)
+==========  ======================================  ============  ============
+Metal1      cell pins, supply rails                 0             0
+Metal2      signals, north and south pins           655,319       626,418
+Metal3      signals, west pins                      1,354,771     1,113,773
+Metal4      signals, SRAM supply pins               662,870       570,746
+Metal5      signals, supply straps over the SRAMs   1,480,335     1,129,435
+TopMetal1   supply straps, the block's supply pins  0             0
+TopMetal2   not used, reserved for the chip         0             0
+==========  ======================================  ============  ============
 
 Release 1.2 added 2,166 um of signal wire on Metal2 and 1,592 um on Metal3 to
 release 1.1's layout.
@@ -92,40 +106,46 @@ release 1.1's layout.
 The block's GDS holds no fill and no slits. Fill of every layer, over the block's
 area too, is the chip's, and so is the global density. The table gives each
 layer's drawn area in the block, the macros' own shapes included, and its density
-over the die, measured on the GDS of run 12 by the kit's density rules in the
-sign-off command and by ``scripts/report_density.py`` (run 14, the same figures).
-Beside them stand the kit's global range and the area that fill must add for the
-block's area to reach the range's minimum on its own. The SRAM macros take 19.6%
-of the die, and the chip cannot fill inside them, so the last column gives that
-area as a share of the rest of the die.
+over the die, measured on release 2.1's GDS by ``scripts/report_density.py``
+(``make density-report``, run 15). The kit's density rules in the sign-off command
+(``make decks``, run 15) fail the same eight global minima as on release 2.0's
+GDS (run 14): AFil.g, M1.j, M2.j, M3.j, M4.j, M5.j, TM1.c and TM2.c, one marker
+each over the die. Beside the figures stand the kit's global range and the area
+that fill must add for the block's area to reach the range's minimum on its own.
+The SRAM macros take 19.6% of the die, and the chip cannot fill inside them, so
+the last column gives that area as a share of the rest of the die (1,950,611 um2).
 
 ==========  ==========  =======  =======  =============  ==========
 Layer       Drawn       Density  Kit's    Fill to add    Share of
             (um2)       (%)      range    (um2)          the rest
 ==========  ==========  =======  =======  =============  ==========
-Activ       808,590     33.34    35-55    40,289         2.1%
-GatPoly     547,312     22.57    15 min.  0              0
-Metal1      657,868     27.12    35-60    191,012        9.8%
-Metal2      319,421     13.17    35-60    529,459        27.1%
-Metal3      423,897     17.48    35-60    424,983        21.8%
-Metal4      348,440     14.37    35-60    500,440        25.7%
-Metal5      323,554     13.34    35-60    525,325        26.9%
+Activ       816,203     33.65    35-55    32,677         1.7%
+GatPoly     535,605     22.08    15 min.  0              0
+Metal1      673,759     27.78    35-60    175,120        9.0%
+Metal2      326,094     13.45    35-60    522,785        26.8%
+Metal3      472,721     19.49    35-60    376,158        19.3%
+Metal4      367,533     15.15    35-60    481,346        24.7%
+Metal5      394,068     16.25    35-60    454,812        23.3%
 TopMetal1   321,492     13.26    25-70    284,851        14.6%
 TopMetal2   0           0        25-70    606,343        31.1%
 ==========  ==========  =======  =======  =============  ==========
 
 The kit's rules for any 800 x 800 um window (25 to 75% on Metal1 to Metal5, 25 to
-65% on Activ) gave no marker on the block, which is 778.68 um high, less than one
-window. Windows of 800 um stepped by 400 um along the block and clipped to the die
-hold 8 to 21% on Metal2 to Metal5 and 26 to 29% on Metal1, so the chip's fill must
-also raise every window that covers the block.
+65% on Activ) gave no marker on release 2.0's or 2.1's block, which is 778.68 um
+high, less than one window. Windows of 800 um stepped by 400 um along the block and
+clipped to the die hold 10.6 to 24.6% on Metal2 to Metal5 and 26.7 to 30.0% on
+Metal1 in release 2.1, so the chip's fill must also raise every window that covers
+the block.
 
 3 Pins
 ======
 
-``mdu.pins`` is the hand-off pin file, and the placement follows it exactly. The
-floorplan check of the run 12 placement (``make check-floorplan``, again in run 14)
-found 303 pins written, none missing and none off its written edge, layer or
+``mdu.pins`` is the hand-off pin file, unchanged in release 2.1, which adds no pin.
+The memory test is reached through the AHB-Lite slave, and no BIST signal reaches a
+pin. The placement follows the file exactly. The floorplan check of the final 2.1
+placement (``make check-floorplan``, on the layout that run 15 signs off) passed,
+and that of run 12's placement (again in run 14) found 303 pins written, none
+missing and none off its written edge, layer or
 position. Each pin is a 0.20 x 0.72 um shape at
 the die edge. Positions are pin centres in um from the die's lower-left corner,
 rising in x on the north and south edges and in y on the west edge. The groups are
@@ -158,8 +178,9 @@ grid and Metal3 pins on the 0.42 um grid offset by 0.21 um.
 ``desc_data`` bits 20 to 31, 47, 78, 79, 110 and 111 are reserved and always
 zero (the MDU functional specification, section 6). Bit 46 is zero in releases 1.0
 and 1.1 and is ``cost_ceiling`` from release 1.2 on (section 11). ``ahb_haddr[1:0]``,
-``ahb_hsize``, ``ahb_htrans[0]`` and ``ahb_hwdata[31:16]`` are not read (the MDU
-interface, section 2.3). These ports are connected as usual.
+``ahb_hsize`` and ``ahb_htrans[0]`` are not read (the MDU interface, section 2.3),
+nor ``ahb_hwdata[31:30]`` in release 2.1, where MBIST_CTRL takes bits 29:16
+(``ahb_hwdata[31:16]`` in release 2.0). These ports are connected as usual.
 
 4 Supply
 ========
@@ -185,19 +206,27 @@ pins.
 The chip must feed the block from TopMetal2, with straps that cross the TopMetal1
 straps and TopVia2 cuts onto both nets. TopMetal2 carries nothing of the block.
 
-The sign-off of run 12 analysed the static drop with each rail fed as an ideal
-source over all of its pin shapes, VDD over its 158 and VSS over its 153. That
-stands for a feed along the whole length of every strap. On the sustained workload
-at the typical corner the drop was as follows, at 72.2 mW with the workload at
-135 MHz and at 86.5 mW with it at 162 MHz. The worst points are the same at both
-clocks.
+Release 2.1 keeps this grid. The sign-off of run 15 analysed the static drop at
+162 MHz with each rail fed as an ideal source over all of its pin shapes, VDD over
+its 158 and VSS over its 153, as run 12 did for release 2.0. That stands for a feed
+along the whole length of every strap. The table gives the drop on the sustained
+workload at the typical corner, at 93.3 mW with the workload at 162 MHz (run 15),
+and, for the memory test, at 58.5 mW over a test of all six banks at 162 MHz
+(run 15, memory test power, section 9). Release 2.0's drop (run 12, at 72.2 mW with
+the workload at 135 MHz and 86.5 mW at 162 MHz) stands beside them. The drop at
+135 MHz was not analysed for release 2.1; run 15 at 135 MHz covers timing and power
+only, and its power of 77.9 mW lies below the 162 MHz figure.
 
-=====  ==============  ==============  ========================
-Rail   135 MHz         162 MHz         Worst point (um)
-=====  ==============  ==============  ========================
-VDD    0.055%, 0.661   0.066%, 0.793   2,803.92, 680.91
-VSS    0.042%, 0.509   0.051%, 0.611   583.92, 283.11
-=====  ==============  ==============  ========================
+=====  ==============  ==============  ==================  ==============  ==============
+Rail   2.1, workload   2.1, memory     Worst point, 2.1    2.0, 135 MHz    2.0, 162 MHz
+       162 MHz         test, 162 MHz   workload (um)       (run 12)        (run 12)
+=====  ==============  ==============  ==================  ==============  ==============
+VDD    0.092%, 1.100   0.051%, 0.613   2,817.49, 461.49    0.055%, 0.661   0.066%, 0.793
+VSS    0.075%, 0.897   0.047%, 0.565   1,110.28, 600.81    0.042%, 0.509   0.051%, 0.611
+=====  ==============  ==============  ==================  ==============  ==============
+
+Release 2.0's worst points were (2,803.92, 680.91) um on VDD and (583.92, 283.11) um
+on VSS at both clocks.
 
 Drops are given in per cent of 1.2 V and in mV. The specification allows 3% on
 each rail. A chip feed with fewer points than the analysed one will drop more. The
@@ -208,34 +237,44 @@ and of the chip's grid add.
 ========
 
 ``core_clk`` enters on the west edge at y = 375.27 um and ``fabric_clk`` at
-365.19 um. Inside, five strong buffers carry ``core_clk`` from its pin, where the
-first stands, to (1,701, 446) um, a little east of the die's centre, and the tree
-spreads from there into both wings. The engines' clock gate, with 3,177 registers
-behind it, stands at the trunk's end. Each register group that holds its value has
-a clock gate of its own next to it, 99 gates in all (97 in release 1.1), each fed
-from the free clock, so no register stands behind two gates. ``fabric_clk`` has a
-tree of its own from its pin. The pins load the chip's tree with 18.8 fF
-(``core_clk``) and 9.3 fF (``fabric_clk``) in ``mdu.slow.lib``.
+365.19 um. Inside, in release 2.0's layout, five strong buffers carry ``core_clk``
+from its pin, where the first stands, to (1,701, 446) um, a little east of the
+die's centre, and the tree spreads from there into both wings; the engines' clock
+gate, with 3,177 registers behind it, stands at the trunk's end. Each register group
+that holds its value has a clock gate of its own next to it, each fed from the free
+clock, so no register stands behind two gates: 109 gates in release 2.1 (the scan
+reach run on the final netlist, section 8), 99 in release 2.0 and 97 in release
+1.1. The ten new gates are the collars' data gates, one a bank, and the gates of the
+memory test's crossing and of its registers in the AHB-Lite slave. ``fabric_clk``
+has a tree of its own from its pin. The pins load the chip's tree with 18.8 fF
+(``core_clk``) and 9.3 fF (``fabric_clk``) in release 2.0's ``mdu.slow.lib``
+(run 13).
 
 The insertion delay of each clock is given below by corner. The sign-off figure is
-the mean clock arrival over all registers of the clock in run 12. The model figures
-are the earliest and latest clock tree path in the timing models of release 2.0
-(run 13, the same layout) at zero input slew. Release 1.1's
-sign-off figures were 2.328, 1.480 and 1.000 ns for ``core_clk`` (run 07).
+the mean clock arrival over all registers of the clock, in run 15 for release 2.1
+and in run 12 for release 2.0. The model figures are the earliest and latest clock
+tree path in the timing models of release 2.0 (run 13, the same layout as run 12)
+at zero input slew; those of release 2.1's models were not measured here. Release
+1.1's sign-off figures were 2.328, 1.480 and 1.000 ns for ``core_clk`` (run 07).
 
-==============  ======  ==================  ===================
-Clock           Corner  Sign-off (ns)       Model (ns)
-==============  ======  ==================  ===================
-``core_clk``    slow    2.425               1.645 to 2.426
-``core_clk``    typ     1.547               1.099 to 1.598
-``core_clk``    fast    1.049               0.782 to 1.123
-``fabric_clk``  slow    0.791               0.638 to 0.772
-``fabric_clk``  typ     0.498               0.411 to 0.500
-``fabric_clk``  fast    0.333               0.279 to 0.341
-==============  ======  ==================  ===================
+==============  ======  ==============  ==============  ===================
+Clock           Corner  2.1, sign-off   2.0, sign-off   2.0, model
+                        (ns, run 15)    (ns, run 12)    (ns, run 13)
+==============  ======  ==============  ==============  ===================
+``core_clk``    slow    2.104           2.425           1.645 to 2.426
+``core_clk``    typ     1.343           1.547           1.099 to 1.598
+``core_clk``    fast    0.912           1.049           0.782 to 1.123
+``fabric_clk``  slow    0.855           0.791           0.638 to 0.772
+``fabric_clk``  typ     0.535           0.498           0.411 to 0.500
+``fabric_clk``  fast    0.354           0.333           0.279 to 0.341
+==============  ======  ==============  ==============  ===================
 
-The mean ``core_clk`` path of the 7,287 ``core_clk`` flip-flops splits by corner
-into the parts below, on the parasitics of the sign-off (``make
+The ``core_clk`` tree of release 2.1 is about 0.32 ns shorter at the slow corner
+than release 2.0's. A chip that balanced its tree against release 2.0's model must
+balance it again against release 2.1's.
+
+Release 2.0's mean ``core_clk`` path, over its 7,287 ``core_clk`` flip-flops, splits
+by corner into the parts below, on the parasitics of the sign-off (``make
 report-insertion-signoff``, run 14, on run 13's parasitics of the same layout).
 Each part holds its cells and the wire into them. The clock gates stand on 93% of
 the paths. The 298 port registers average 2.417, 1.522 and 1.016 ns at slow,
@@ -249,29 +288,41 @@ typ     0.503   0.792     0.154   0.098   1.547
 fast    0.345   0.535     0.102   0.067   1.050
 ======  ======  ========  ======  ======  ======
 
-Figures are in ns. The port registers of each clock are clocked close to their
-mean. The table gives the largest distance of a port register's clock arrival from
-the mean, at sign-off (run 12). Sign-off counts 298 ``core_clk`` and 76
-``fabric_clk`` port registers in functional mode, 14 and 2 in shift mode, and 1,445
-and 98 in capture mode, where every register that a reset pin reaches is one. The
-project's clock check of the same layout (``make check-clock``, run 12) counts 307
-and 79 in functional mode and estimates its wires rather than extracting them.
+Figures are in ns. The split of release 2.1's path was not measured here. The port
+registers of each clock are clocked close to their mean. The table gives the largest
+distance of a port register's clock arrival from the mean, at the sign-off of run 15,
+with run 12's largest figure of each row for release 2.0. Run 15 counts 298
+``core_clk`` and 123 ``fabric_clk`` port registers in functional mode, 14 and 2 in
+shift mode, and 1,556 and 151 in capture mode, where every register that a reset pin
+reaches is one (run 12: 298 and 76, 14 and 2, 1,445 and 98). The new ``fabric_clk``
+port registers are the memory test's registers in the AHB-Lite slave.
 
 ==============  ======  ==============  ===============  ================  ==============
-Clock           Corner  Sign-off, func  Sign-off, shift  Sign-off, capt.   Clock check
+Clock           Corner  2.1, func       2.1, shift       2.1, capture      2.0, largest
+                        (run 15)        (run 15)         (run 15)          (run 12)
 ==============  ======  ==============  ===============  ================  ==============
-``core_clk``    slow    0.097           0.104            0.120             0.102
-``core_clk``    typ     0.065           0.059            0.083             0.088
-``core_clk``    fast    0.063           0.039            0.068             0.076
-``fabric_clk``  slow    0.056           0.037            0.056             0.060
-``fabric_clk``  typ     0.037           0.026            0.037             0.040
-``fabric_clk``  fast    0.025           0.018            0.025             0.027
+``core_clk``    slow    0.143           0.111            0.252             0.120
+``core_clk``    typ     0.076           0.083            0.141             0.088
+``core_clk``    fast    0.041           0.065            0.096             0.076
+``fabric_clk``  slow    0.054           0.017            0.054             0.060
+``fabric_clk``  typ     0.038           0.016            0.038             0.040
+``fabric_clk``  fast    0.025           0.012            0.025             0.027
 ==============  ======  ==============  ===============  ================  ==============
 
 Figures are in ns and hold for both grades, since the layout is one. The MDU
-design plan, section 3, sets a target of 0.300 ns. The largest, 0.120 ns in
-capture, is the run's port skew figure. The clock slew at every register clock pin
-was at most 51.1 ps at the typical corner.
+design plan, section 3, sets a target of 0.300 ns. The largest of release 2.1,
+0.252 ns in capture at the memory test controller's ``mbist_access[0]`` register,
+is run 15's port skew figure (run 12: 0.120 ns, also in capture). In functional mode
+the largest is 0.143 ns, at the ``pix_ready`` register. The 2.0 column takes the
+largest of run 12's three modes and of its clock check (``make check-clock``, which
+estimates its wires rather than extracting them). The clock slew at every register
+clock pin was at most 55.5 ps at the typical corner in run 15 (51.1 ps in run 12).
+
+Each bank's clock pin takes the clock ahead of its read registers, as in release
+2.0 (the MDU design plan, section 12.3). On the sign-off parasitics of the final
+layout (``make study`` in the layout build, on the parasitics that run 15 signs off)
+the advance is 0.351 to 0.398 ns over the six banks (release 2.0, on run 12's: 0.339
+to 0.387 ns).
 
 ``fabric_clk`` is asynchronous to ``core_clk``. Configuration and status cross
 between them by four-phase handshakes through two-stage synchronizers (the MDU
@@ -308,6 +359,11 @@ with the last committed set if one was committed since the last fabric reset.
 Otherwise software must commit a set before the first picture can run. In test mode
 ``test_mode`` bypasses both synchronizers, so the reset pins reach the flip-flops
 directly.
+
+From release 2.1 a core reset also ends a memory test or its request, and
+MBIST_STATUS then reads ABORTED. A fabric reset does not stop a test that runs in
+the core; the test runs to its end with ``pix_ready`` low (the MDU interface,
+sections 4.1 and 4.2).
 
 7 Port timing and models
 ========================
@@ -351,32 +407,42 @@ chip's are clocked together. The budgets above then hold as written, including t
 hold budget of 0.0 ns relative to the registers' clock.
 
 The models and the three SPEF views use the kit's nominal extraction rules at every
-corner. The sign-off of run 12 scaled wire capacitance by 1.12 at slow and 0.88 at
-fast. Its worst slacks by mode and corner are listed below. Shift and capture run
-at 40 ns in both grades, so their figures are the same in both.
+corner. The sign-off scales wire capacitance by 1.12 at slow and 0.88 at fast, and
+from release 2.1 the layout's own timing uses the same factors. The worst slacks of
+release 2.1 by mode and corner are listed below: run 15 at 162 MHz and run 15's
+timing and power at 135 MHz, on the same layout. Shift and capture run at 40 ns in
+both grades, so their figures are the same in both, and hold is the same in both.
+Release 2.0's worst figures (run 12) stand in the last column.
 
-========  ======  ===============  ===============  =========
-Mode      Corner  Setup, 135 MHz   Setup, 162 MHz   Hold (ns)
-                  (ns)             (ns)
-========  ======  ===============  ===============  =========
-func      slow    +1.375           +0.141           +0.324
-func      typ     +2.750           +1.516           +0.191
-func      fast    +3.298           +2.064           +0.102
-shift     slow    +27.324          +27.324          +0.323
-shift     typ     +28.284          +28.284          +0.195
-shift     fast    +28.815          +28.815          +0.102
-capture   slow    +24.010          +24.010          +0.323
-capture   typ     +26.216          +26.216          +0.191
-capture   fast    +27.440          +27.440          +0.102
-========  ======  ===============  ===============  =========
+========  ======  ===============  ===============  =========  ==========================
+Mode      Corner  Setup, 135 MHz   Setup, 162 MHz   Hold (ns)  2.0: setup 135 / 162,
+                  (ns)             (ns)                        hold (ns)
+========  ======  ===============  ===============  =========  ==========================
+func      slow    +1.381           +0.147           +0.287     +1.375 / +0.141, +0.324
+func      typ     +2.891           +1.657           +0.153     +2.750 / +1.516, +0.191
+func      fast    +3.352           +2.118           +0.086     +3.298 / +2.064, +0.102
+shift     slow    +28.065          +28.065          +0.291     +27.324, +0.323
+shift     typ     +28.692          +28.692          +0.164     +28.284, +0.195
+shift     fast    +29.053          +29.053          +0.079     +28.815, +0.102
+capture   slow    +23.655          +23.655          +0.291     +24.010, +0.323
+capture   typ     +26.019          +26.019          +0.164     +26.216, +0.191
+capture   fast    +27.325          +27.325          +0.079     +27.440, +0.102
+========  ======  ===============  ===============  =========  ==========================
 
-At the fast corner the worst functional hold path lies inside the block. At the
-typical corner it is a port path, ``ahb_hwdata[7]`` into the AHB slave's lambda
-register (+0.191 ns), so the minimum budget of 0.0 ns must be met at the chip.
+The worst hold of release 2.1 is +0.079 ns (release 2.0: +0.102 ns), in shift
+mode at the fast corner (the same figure in capture) on a port path, ``scan_in[0]`` into chain 0's first
+flip-flop, so the minimum budget of 0.0 ns of the scan inputs must be met at the
+chip. In functional mode the worst hold lies inside the block at every corner, from
+a bank collar's access register to the macro's ``A_BIST_MEN`` pin. In release 2.0
+the worst functional hold at the typical corner was a port path, ``ahb_hwdata[7]``
+into the AHB slave's lambda register (+0.191 ns, run 12). The worst setup path at
+the slow corner is, at both grades, a bank's read data into the reference word
+register (``data_bank`` to ``ref_word``).
 
-The port paths of each interface have the setup slack below at the slow corner,
-by the path class report (``make study``) on the slow parasitics of the sign-off:
-run 14 at 135 MHz, run 12 at 162 MHz. The report reads the port paths about
+The port paths of release 2.0's layout have the setup slack below at the slow
+corner, by the path class report (``make study``) on the slow parasitics of the
+sign-off: run 14 at 135 MHz, run 12 at 162 MHz. This table was not measured again
+for release 2.1. The report reads the port paths about
 0.18 ns lower than sign-off, whose worst output path, the same ``desc_data[2]``,
 has +2.102 ns at 135 MHz and +0.868 ns at 162 MHz; the cause of the gap was not
 traced.
@@ -393,34 +459,38 @@ Ports                               135 MHz     162 MHz     Worst path
 8 Test
 ======
 
-Every flip-flop is a scan flip-flop. Eight chains run from ``scan_in[i]`` to
+Every flip-flop is a scan flip-flop but six. Eight chains run from ``scan_in[i]`` to
 ``scan_out[i]``, each within one clock, so none needs a lockup latch. The chains of
-the run 12 layout are listed below, 7,417 flip-flops in all (7,248 in release 1.1);
-the 27 spare flip-flops (section 10) stand in no chain. The scan-shift simulation
-of run 12 flushed every chain of the final netlist, and the floorplan check (run
-14) found every scan flip-flop in a chain.
+the final 2.1 layout are listed below, 7,794 flip-flops in all (7,417 in release
+2.0, 7,248 in release 1.1), as the floorplan check of that layout and the scan reach
+run on its netlist count them. The 27 spare flip-flops (section 10) stand in no
+chain, nor do the six registers that drive the banks' ``A_BIST_EN`` pins, one a
+bank, which the MDU interface, section 6.2, keeps out of the chains so that
+``A_BIST_EN`` stays low in shift and capture. The scan-shift simulation of the final
+netlist in the layout build flushed every chain (9 of 9 passed); run 15's own
+gate-level simulations did not run to a result (section 14).
 
-=========  ==============  ===========
-Chains     Clock           Flip-flops
-=========  ==============  ===========
-0 to 6     ``core_clk``    1,041 each
-7          ``fabric_clk``  130
-=========  ==============  ===========
+=========  ==============  ===============  ===========
+Chains     Clock           2.1 flip-flops   2.0
+=========  ==============  ===============  ===========
+0          ``core_clk``    1,083            1,041
+1 to 6     ``core_clk``    1,084 each       1,041 each
+7          ``fabric_clk``  207              130
+=========  ==============  ===============  ===========
 
 The chains were stitched by location, and their order is that of ``mdu.v``. Shift
-runs at 25 MHz on both clocks with ``scan_en`` and ``test_mode`` high. In test mode
-every clock gate is open and the reset synchronizers are bypassed, so both resets
-must stay high while the chains shift. The scan ports take 10 ns of the 40 ns shift
-period.
+runs at 25 MHz on both clocks with ``scan_en`` and ``test_mode`` high. In shift every
+clock gate is open and the reset synchronizers are bypassed, so both resets must
+stay high while the chains shift. While ``scan_en`` is high no bank is accessed,
+whatever the chains hold. The scan ports take 10 ns of the 40 ns shift period.
 
 Capture runs at 25 MHz on both clocks with ``test_mode`` high and ``scan_en`` low,
-and is a timed mode of its own since release 1.1 (``mdu.capture.sdc``). Every
-clock gate is held open by its test enable, so every register captures, and the
-reset pins reach the flip-flops directly, so their release is timed by recovery
-and removal at every flip-flop against the pin's own clock. The tester's timing
-set is that of shift: every input, the resets included, changes at most 10 ns
-after the clock edge and never before it, and every output is strobed 10 ns
-before the next edge.
+and is a timed mode of its own since release 1.1 (``mdu.capture.sdc``). The reset
+pins reach the flip-flops directly, so their release is timed by recovery and
+removal at every flip-flop against the pin's own clock. The tester's timing set is
+that of shift: every input, the resets included, changes at most 10 ns after the
+clock edge and never before it, and every output is strobed 10 ns before the next
+edge.
 
 The test program must pulse ``core_clk`` and ``fabric_clk`` in separate capture
 cycles, never in the same one. The two trees are built apart and not balanced
@@ -434,66 +504,177 @@ These two lines are the only exceptions of the mode, and they rest on this rule 
 the test program, not on a proof in the design. A program that pulses both clocks
 in one cycle would need the paths between them masked.
 
-Every clock gate's test enable is ``test_mode`` or ``scan_en``, so in capture the
-gates are open whatever their functional enables say, and a stuck-at fault in the
-logic of a gate's functional enable cannot be seen by a scan pattern. A test enable
-driven by ``scan_en`` alone would expose that logic; releases 1.1 and 2.0 keep
-1.0's choice.
+8.1 Clock gates in capture
+--------------------------
 
-The SRAMs' BIST ports are tied off inside their wrappers. ``A_BIST_EN`` and every
-other ``A_BIST_`` input are tied low, so the functional port always drives the
-macro. No BIST signal reaches a block pin, so the arrays have no test access beyond
-their functional use.
+From release 2.1 every clock gate's test enable is ``scan_en`` alone (the MDU
+interface, section 6.1). In shift every gate is open, so every flip-flop shifts. In
+capture each gate follows its functional enable: a register behind a gate whose
+enable is low keeps its scan-loaded value, so a scan pattern sees a stuck-at fault
+in the logic that forms the enable. No gate is kept on ``test_mode``. Up to release
+2.0 the test enable was ``test_mode`` or ``scan_en``, every gate was open in capture,
+and no such fault could be seen. A program written for release 2.0 expects every
+register to capture; for release 2.1 its expected unload values must follow the
+gates, which the netlist ``mdu.v`` gives.
+
+The reach of scan was measured by a fault simulation of the final netlist of each
+release (``make scanreach-final`` on the 2.1 netlist, ``make scanreach`` on run 12's
+netlist; ``make scanreach-ref`` checks the simulator against the kit's cell models in
+the simulator, and passed on the 2.1 netlist with 8 patterns). The figures are
+random-pattern figures, 4,096 random scan loads with one capture of each clock,
+``core_clk`` first, seed 1, and no ATPG tool was run, so they are a floor for a
+test program, not its coverage. The fault list holds every connected input and output
+pin of every standard cell, stuck at 0 and at 1; the SRAM pins are left out and
+their read data taken as known to the tester.
+
+============================================  ======================  ======================
+Figure                                        2.1, final netlist      2.0, run 12's netlist
+============================================  ======================  ======================
+Clock gates                                   109                     99
+Gate enable faults detected, stuck-at 0       109 of 109              0 of 99
+Gate enable faults detected, stuck-at 1       108 of 109, 1 exempt    0 of 99
+Pin faults in all                             334,336                 311,810
+Sample of 10,000, detected                    8,149                   8,523
+Share, 95% Wilson interval                    81.49% (80.72 to        85.23% (84.52 to
+                                              82.24%)                 85.91%)
+Whole list, detected                          82.00%                  85.19%
+============================================  ======================  ======================
+
+The one enable fault left, ``u_cost_select.u_best_gate`` GATE stuck at 1, is
+redundant: the best registers' own load condition holds the gate's enable, so an
+open gate with that enable low loads nothing new. It is exempt from the bar that
+every other enable fault be detected, which release 2.0 fails with 0 of 197 and
+release 2.1 meets. The exemption rests on reading the design and on no detection
+in 16,384 random patterns, not on a proof.
+
+The stuck-at share falls from 85.2% to 81.5% because the memory test's controller
+and collars add logic that capture cannot reach: their access enables are cleared by
+``test_mode``, which is high in capture, so the controller's sequencing and address
+logic reach no flip-flop there. Of the 2.1 sample's 1,851 faults not seen by
+capture, 872 are seen by a shift cycle (the chain test), 401 are never excited
+(mostly reset pins and the reset and test-control trees, which capture holds
+inactive), 144 have no path to an output or a chained flip-flop and 434 are
+excited and observable but not seen by these patterns.
+
+8.2 SRAM test
+-------------
+
+Up to release 2.0 the SRAMs' BIST ports were tied off inside their wrappers, and the
+arrays had no test access beyond their functional use. From release 2.1 each
+macro's BIST port is driven by a collar in its bank wrapper, and a March C- test of
+any set of the six banks, with a solid and a checkerboard background, runs on the
+chip's functional clocks (the MDU functional specification, section 8). No BIST
+signal reaches a block pin: software starts the test and reads its result over the
+AHB-Lite slave, in two registers added to the map at the addresses that release 2.0
+left unmapped and read as zero.
+
+=======  ============  ======  ========  ==================================================
+Offset   Register      Access  Reset     Fields
+=======  ============  ======  ========  ==================================================
+0x18     MBIST_CTRL    RW      0x3F00    START (bit 0), INJECT (1), INJECT_BANK (4:2),
+                                         BANKS (13:8, all six at reset), INJECT_ADDR
+                                         (23:16), INJECT_BIT (29:24)
+0x1C     MBIST_STATUS  R       0         RUNNING (bit 0), DONE (1), ABORTED (2),
+                                         REFUSED (3), FAIL (13:8, one bit a bank),
+                                         FIRST_BANK (18:16), FIRST_ADDR (31:24)
+=======  ============  ======  ========  ==================================================
+
+The MDU interface, section 3, gives the fields and section 5.1 the crossing of the
+request and of its result. A test takes 5,127 ``core_clk`` cycles whichever banks
+are selected, 31.65 us at 162 MHz and 37.98 us at 135 MHz, and no picture is
+searched during it. A test program starts a test and reads its result as follows
+(the MDU interface, section 6.3):
+
+1. Bring the core to idle: no picture in flight, every descriptor taken and no
+   pixel word offered, or a core reset released.
+2. Write MBIST_CTRL once with BANKS, INJECT and the injection fields and START set.
+   INJECT set injects one fail into the compare of a good array, which shows the
+   compare and report path.
+3. Read MBIST_STATUS until RUNNING reads 0.
+4. Read the outcome in the same word. DONE 1: FAIL gives the banks that failed, and
+   FIRST_BANK and FIRST_ADDR the first fail when FAIL is not zero; with INJECT set
+   on good arrays FAIL holds the injected bank alone. REFUSED 1 with DONE and
+   ABORTED 0: the core was not idle or BANKS was zero, and nothing was tested.
+   ABORTED 1: a core reset ended the test, and its result is lost.
+5. Send a first-of-picture header before the next picture. The core drops every
+   word until one arrives; the committed configuration stays in force.
+
+The test runs in functional mode, with ``test_mode`` and ``scan_en`` low;
+``test_mode`` holds every bank's BIST enables low. The banks' contents are undefined
+after a test. The test does not exercise the macros' bit-mask path, since
+``A_BIST_BM`` is tied high.
 
 9 Power
 =======
 
 Sign-off measured power on the testbench's sustained workload, six frame and six
 field macroblocks back to back, in functional mode at the typical corner (1.20 V,
-25 C), once with ``core_clk`` at 135 MHz (a run of 258,824 ns) and once at 162 MHz
-(215,766 ns), both in run 12. Activity annotated all 159,543 pins. It came from a
-run without cell delays, so glitch power is left out. The split is given below as
-the sign-off's power check gives it, with release 1.1's figures at 135 MHz (run
-07) beside it.
+25 C): with ``core_clk`` at 162 MHz in run 15 (a run of 215,766 ns, activity on
+all 170,433 pins) and at 135 MHz in run 15's timing and power (258,824 ns). Activity
+came from a run without cell delays, so glitch power is left out. The split is
+given below as the sign-off's power check gives it, with release 2.0's figures of
+run 12 beside it.
 
-=================  ========  ========  ========
-By kind            135 MHz   162 MHz   1.1
-                   (mW)      (mW)      (mW)
-=================  ========  ========  ========
-Internal           51.48     61.69     51.89
-Switching          20.73     24.85     22.30
-Leakage            0.013     0.013     0.011
-Total              72.22     86.55     74.20
-=================  ========  ========  ========
+=================  ========  ========  ========  ========
+By kind            2.1,      2.1,      2.0,      2.0,
+                   135 MHz   162 MHz   135 MHz   162 MHz
+                   (mW)      (mW)      (mW)      (mW)
+=================  ========  ========  ========  ========
+Internal           53.63     64.23     51.48     61.69
+Switching          24.23     29.04     20.73     24.85
+Leakage            0.013     0.013     0.013     0.013
+Total              77.87     93.28     72.22     86.55
+=================  ========  ========  ========  ========
 
 The same totals split by group of cells as follows.
 
-=================  ========  ========  ========
-By group           135 MHz   162 MHz   1.1
-                   (mW)      (mW)      (mW)
-=================  ========  ========  ========
-Clock              15.37     18.41     16.01
-Sequential         39.51     47.34     39.57
-Combinational      13.24     15.89     14.51
-Macro              4.10      4.92      4.10
-Total              72.22     86.55     74.20
-=================  ========  ========  ========
+=================  ========  ========  ========  ========
+By group           2.1,      2.1,      2.0,      2.0,
+                   135 MHz   162 MHz   135 MHz   162 MHz
+                   (mW)      (mW)      (mW)      (mW)
+=================  ========  ========  ========  ========
+Clock              17.18     20.56     15.37     18.41
+Sequential         41.35     49.52     39.51     47.34
+Combinational      15.24     18.28     13.24     15.89
+Macro              4.10      4.92      4.10      4.92
+Total              77.87     93.28     72.22     86.55
+=================  ========  ========  ========  ========
 
-The workload used 18,693 nJ at 135 MHz and 18,674 nJ at 162 MHz (19,205 nJ in
-release 1.1), so the power scales with the clock. The project's goals are at most
-86 mW at 135 MHz and 103 mW at 162 MHz. The macro figure rests on the kit's SRAM
-Liberty views. The clock gates on the register groups that hold their value and
-the leaf clock buffers sized to their load keep the clock and sequential power
-down; the MDU design plan, section 10, gives each group's share. Power depends on
-the workload: a block that idles between pictures draws less, one that searches
-without a break about this figure.
+The workload used 20,155 nJ at 135 MHz and 20,128 nJ at 162 MHz (release 2.0:
+18,693 and 18,674 nJ; release 1.1: 19,205 nJ at 135 MHz), so the power scales with
+the clock. Release 2.1 draws about 8% more than 2.0 on the same workload: about 380 more
+registers, among them the memory test's controller and crossing, which are clocked
+in every cycle and hold while no test runs, and more clock and switching power in
+the larger layout. The project's goals are at most 86 mW at 135 MHz and 103 mW at
+162 MHz, which both figures meet. The macro figure rests on the kit's SRAM Liberty
+views. The clock gates on the register groups that hold their value and the leaf
+clock buffers sized to their load keep the clock and sequential power down; the MDU
+design plan, section 10, gives each group's share. Power depends on the workload: a
+block that idles between pictures draws less, one that searches without a break
+about this figure.
+
+The memory test draws its own power, mostly in the macros' BIST accesses. It was
+measured by the sign-off's power check on a study configuration
+(``signoff/mdu_mbist_power.toml``, power and static drop only, at 162 MHz, typical
+corner; run 15, memory test power) over the window of a test of all six banks in
+the bench's ``ahb`` run, from 219,897 to 251,550 ns: 58.5 mW in all, of which
+38.1 mW in the macros, 6.8 mW in the clock tree, 9.5 mW in
+registers and 4.0 mW in logic. The test used 1,852 nJ over its
+31,653 ns. The MDU design plan, section 13.3, estimated 47.5 mW for the macros at
+162 MHz (39.6 mW at 135 MHz) from the kit's typical Liberty view; the
+plan's access energy alone gives 40.3 mW, near the measured 38.1 mW in the macros,
+and the difference was not traced. The whole test's 58.5 mW is below the workload's
+93.3 mW. The test's power is not run at 135 MHz; the macros' share scales with
+the clock. The worst static drop during the test is in section 4.
 
 10 Spare cells
 ==============
 
-The layout carries 405 spare cells for a metal-only change, in 27 clusters of 15,
-1.14% of the 35,405 logic cells of the placed design (the floorplan check of run
-12's layout, run 14). All 405 are free in release 2.0. Spares are new in release
+The layout carries 405 spare cells for a metal-only change, in 27 clusters of 15, in
+release 2.1 as in release 2.0. All 405 are free in release 2.1, as the floorplan
+check of the final layout counts them (in the layout build of the layout that run 15
+signs off). In release 2.0 they were 1.14% of the 35,405 logic cells of the placed
+design (run 12's layout, run 14). Spares are new in release
 1.1; release 1.0 has none. Every cluster holds the same cells, listed below.
 
 ====================  ================================  ===========  =====
@@ -519,7 +700,8 @@ and stands in no scan chain.
 
 The clusters stand among the logic in proportion to it. Each stands at a register
 of its area, and each logic cell counted at its nearest cluster gives each area
-the figures below (run 14). A cluster's place is the mean of its cells' lower-left
+the figures below, measured on release 2.0's layout (run 14); they were not measured
+again on release 2.1's layout, whose cluster places are those of its own spare list. A cluster's place is the mean of its cells' lower-left
 corners in the final layout, in um from the die's lower-left corner. In release 2.0
 the placer put engines 0 to 5 in the west wing and 6 to 11 in the east wing, the
 other way round from release 1.1, and the wing clusters follow the engines.
@@ -542,7 +724,8 @@ release 2.0 (commit cfa60ee) did not match the run 12 layout: written again from
 that layout in run 14, it has the same clusters, cells and 405 free spares in
 other places, and that list is the one now committed. A list is true only of the
 layout it was written from, so the chip team takes the one of the release's own
-layout. The floorplan check counts the complete clusters of
+layout: for release 2.1, ``make spares-list`` on the final layout that run 15 signs
+off. The floorplan check counts the complete clusters of
 each area on the placed design.
 
 A metal-only change takes the nearest spare of the right kind from the list. The
@@ -652,16 +835,68 @@ and hold at the fast corner +0.102 ns in every mode of both grades.
 
 The scan chains hold 7,417 flip-flops, 169 more than release 1.1, in the same
 eight chains (section 8). The clock tree, the port-register skew, the power split,
-the static drop and the spare clusters of this layout are given in sections 4, 5,
-9 and 10. Each bank's clock pin now takes the clock ahead of its read registers;
+the static drop and the spare clusters of this layout are given beside release
+2.1's in sections 4, 5, 9 and 10. Each bank's clock pin now takes the clock ahead of its read registers;
 the MDU design plan, section 12.3, gives the advance per bank.
 
-13 Not analysed
+13 Release 2.1
+==============
+
+Release 2.1 adds the memory test of section 8.2 and lets every clock gate follow its
+functional enable in capture (section 8.1). It is a new layout on new base layers,
+so the chip takes a full new mask set again. It drops in where release 2.0 stands:
+the die (3,114.72 x 778.68 um), the pin order of ``mdu.pins`` with no new pin, the
+layers, the TopMetal1 supply pins and the supply grid, the port budgets, the two
+grades and their constraint files are unchanged. While no memory test is started,
+the function is release 2.0's at every pin in every cycle; the only difference is
+that reads of 0x18 and 0x1C return MBIST_CTRL and MBIST_STATUS, where release 2.0
+read zero. The chip sees the following changes.
+
+- Masks: every mask is new, base layers included. The block places 48,979 cells
+  (45,487 in release 2.0) and routes them again, so the wire of section 2 and the
+  cells' places differ from release 2.0's.
+- Registers: MBIST_CTRL at 0x18 and MBIST_STATUS at 0x1C (section 8.2 and the MDU
+  interface, section 3). ``ahb_hwdata`` bits 16 to 29 are now read.
+- Test program: a memory test is started by a write of BANKS, the injection
+  fields and START to MBIST_CTRL, and its result is read by polling MBIST_STATUS
+  until RUNNING is 0 and then reading DONE, REFUSED or ABORTED, FAIL, FIRST_BANK
+  and FIRST_ADDR. A first-of-picture header must follow before the next picture
+  (section 8.2). A test takes 5,127 ``core_clk`` cycles and draws 58.5 mW at
+  162 MHz (section 9).
+- Scan: the chains hold 7,794 flip-flops, seven of 1,083 to 1,084 on ``core_clk``
+  and one of 207 on ``fabric_clk``; the six ``A_BIST_EN`` registers stand outside
+  the chains. In capture every clock gate follows its functional enable, with
+  ``scan_en`` alone as its test enable, so a release 2.0 pattern set does not apply
+  as it is (section 8.1). By random-pattern fault simulation, 109 of 109 gate
+  enable faults at 0 and 108 of 109 at 1 (one exempt as redundant) are detected,
+  against none in release 2.0.
+- Timing: the ``core_clk`` insertion delay falls to 2.104 ns at slow (2.425 ns in
+  release 2.0), so the chip's tree must be balanced again against the new models
+  (section 5). Setup at the slow corner is +1.381 ns at 135 MHz and +0.147 ns at
+  162 MHz, and the worst hold +0.079 ns (section 7).
+- Power: 93.3 mW at 162 MHz and 77.9 mW at 135 MHz on the locked workload at the
+  typical corner (86.5 and 72.2 mW in release 2.0), within the goals of 103 and
+  86 mW (section 9).
+
+The views are those of section 1, made from the final layout. The timing models,
+the SPEF files, the netlist and the GDS serve both grades, as in release 2.0.
+
+14 Not analysed
 ===============
 
 No release was analysed for the static drop with the chip's real TopMetal2 feed
-points. The kit's extra DRC rules ran once on release 1.0's layout (run 05), once
-on release 1.2's (run 09) and once on release 2.0's (run 14), outside the sign-off
-runs, each time 862 rules and no marker; they were not run on release 1.1's. The
-kit's density rules ran on release 2.0's layout only (run 14), and their results
-are in section 2. DRC and LVS treat the SRAM macros as black boxes.
+points, and release 2.1 was not analysed for the static drop at 135 MHz. In run 15's
+whole sign-off at 162 MHz the gate-level simulations stopped in the testbench (a
+wait on a class member before the object existed); with the bench corrected they
+passed, 24 of 24, on the same layout, and the whole sign-offs of both grades are
+run 16's. The timing
+models of release 2.1 were not measured for their insertion delay, and the port
+path table of section 7, the insertion split of section 5 and the spare areas of
+section 10 stand as release 2.0's.
+
+The kit's extra DRC rules ran once on release 1.0's layout (run 05), once on
+release 1.2's (run 09), once on release 2.0's (run 14) and once on release 2.1's
+(run 15), outside the sign-off runs, each time 862 rules and no marker; they were not run on release 1.1's. The
+kit's density rules ran on release 2.0's layout (run 14), and their results are in
+section 2 for release 2.1's (run 15, which also ran the extra rules: no marker).
+DRC and LVS treat the SRAM macros as black boxes.

@@ -831,8 +831,10 @@ figures are estimates from the typical Liberty view. The measured figure is that
 the sign-off command's power check on a study configuration whose workload is the
 bench's ``ahb`` run, with its window between the ``FIGURE mbist_start_ns`` and
 ``mbist_end_ns`` lines that the run prints around a test of every bank, and IR at
-that power (run 15). Both are expected to stay far below the workload's 103 mW and
-the 3% drop.
+that power (run 15). Run 15 measured 58.5 mW at the typical corner, 38.1 mW of it
+in the macros, and a drop of 0.051%: above this estimate, which leaves out the
+read registers loading in every cycle and the controller's registers, and below
+the workload's 103 mW and the 3% drop.
 
 13.4 Timing of the memory test paths
 ------------------------------------
@@ -917,5 +919,7 @@ logic of that enable, and the capture mode now times the gates' enable paths at 
 measured on the final netlist by simulation: each gate's functional enable stuck at
 0 and at 1, random scan loads and one capture, beside release 2.0's netlist by the
 same simulation, and a random sample of stuck-at faults over the netlist for an
-estimate with its interval (run 15). The estimate is random-pattern, since no ATPG
-tool is available.
+estimate with its interval (run 15: 109 of 109 enables detected stuck at 0, 108 of
+109 stuck at 1 with the one left exempt as redundant, against none of 99 in release
+2.0; 81.49% of a 10,000-fault sample, 80.72 to 82.24% at 95%). The estimate is
+random-pattern, since no ATPG tool is available.

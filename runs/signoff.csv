@@ -1,36 +1,42 @@
 name,figure,value
 mdu,bench_mb_cycles,2992
+mdu,bench_mbist_cycles,5127
+mdu,bench_mbist_end_ns,301331
+mdu,bench_mbist_start_ns,263351
 mdu,bench_pred_latency,4
-mdu,cell_area_um2,860811
+mdu,cell_area_um2,917020
 mdu,core_area_um2,2.33949e+06
 mdu,die_area_um2,2.42537e+06
-mdu,excepted_endpoints,3523
+mdu,excepted_endpoints,4096
 mdu,exceptions,20
-mdu,hold_slack_ns,0.102287
+mdu,hold_slack_ns,0.078513
 mdu,max_delays_ns,57.407
 mdu,multicycles,1
 mdu,period_ns,7.407
-mdu,power_mw,72.2235
-mdu,setup_slack_ns,1.37549
-mdu,synth_cells,34485
-mdu,timed_endpoints,50581
-mdu,wire_length_um,3.44037e+06
+mdu,power_mw,77.8717
+mdu,setup_slack_ns,1.38079
+mdu,synth_cells,37606
+mdu,timed_endpoints,53313
+mdu,wire_length_um,4.1533e+06
 mdu_162,bench_mb_cycles,2992
+mdu_162,bench_mbist_cycles,5127
+mdu_162,bench_mbist_end_ns,301331
+mdu_162,bench_mbist_start_ns,263351
 mdu_162,bench_pred_latency,4
-mdu_162,cell_area_um2,860811
+mdu_162,cell_area_um2,917020
 mdu_162,core_area_um2,2.33949e+06
 mdu_162,die_area_um2,2.42537e+06
-mdu_162,excepted_endpoints,3523
+mdu_162,excepted_endpoints,4096
 mdu_162,exceptions,20
-mdu_162,hold_slack_ns,0.102287
+mdu_162,hold_slack_ns,0.078513
 mdu_162,max_delays_ns,56.173
 mdu_162,multicycles,1
 mdu_162,period_ns,6.173
-mdu_162,power_mw,86.5483
-mdu_162,setup_slack_ns,0.141484
-mdu_162,synth_cells,34485
-mdu_162,timed_endpoints,50581
-mdu_162,wire_length_um,3.44037e+06
+mdu_162,power_mw,93.2845
+mdu_162,setup_slack_ns,0.146793
+mdu_162,synth_cells,37606
+mdu_162,timed_endpoints,53313
+mdu_162,wire_length_um,4.1533e+06
 mdu_eco,bench_mb_cycles,2992
 mdu_eco,bench_pred_latency,4
 mdu_eco,cell_area_um2,820464

@@ -6,7 +6,7 @@
 
 # Classes
 set classes {
-    sram_read sram_enable sram_address_data desc_ready descriptor_output
+    sram_read memory_test sram_enable sram_address_data desc_ready descriptor_output
     pixel_input cost_loop predictor engine broadcast loader configuration_ahb
     other
 }
@@ -35,8 +35,17 @@ proc classify {start end start_clock end_clock} {
     if {$start_inst in $banks} {
         return sram_read
     }
+    if {$end_inst in $banks && [string match A_BIST_* $end_pin]} {
+        return memory_test
+    }
+    if {[lindex [split $end_inst .] 0] in {u_mbist u_mbist_cdc} && $end_clock ne "fabric_clk"} {
+        return memory_test
+    }
+    if {[string match *.u_collar.* $end_inst]} {
+        return memory_test
+    }
     if {$end_inst in $banks} {
-        if {[regexp {^A_(BIST_)?(WEN|MEN|REN)$} $end_pin]} {
+        if {[regexp {^A_(WEN|MEN|REN)$} $end_pin]} {
             return sram_enable
         }
         return sram_address_data

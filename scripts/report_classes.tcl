@@ -7,8 +7,9 @@
 #
 #   class               rule
 #   sram_read           starts at one of the six banks (A_DOUT, from A_CLK)
-#   sram_enable         ends at a bank's A_WEN, A_MEN or A_REN, or their
-#                       memory test twins (A_BIST_WEN and so on)
+#   memory_test         ends at a bank's BIST port (A_BIST_*), in a bank's
+#                       collar, or in u_mbist or the core side of u_mbist_cdc
+#   sram_enable         ends at a bank's A_WEN, A_MEN or A_REN
 #   sram_address_data   ends at any other bank input (A_ADDR, A_DIN, A_BM)
 #   desc_ready          starts at port desc_ready
 #   descriptor_output   ends at port desc_valid or desc_data
