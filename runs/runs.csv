@@ -14,4 +14,4 @@ run,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 13_release_2_0,2026-12-23,release,0.141,0.000,0.102,0,0,1093567,clean clone of cfa60ee; make signoff (mdu and mdu_162) and signoff --release on both all SIGNOFF PASS; final DEF equal to run 12's
 14_handoff_2_0,2026-12-23,drc,,,,,8,1093567,run 12 layout; kit extra rules 862 and no marker; density 8 global minima fail for the chip fill (Activ 33.3% and Metal1 to TopMetal1 13 to 27% and TopMetal2 0); integration sections 2 to 10 given 2.0 figures
 15_release_2_1,2026-12-23,signoff,0.147,0.000,0.079,0,0,917020,memory test through the BIST ports; gate test enables on scan_en; flow takes sign-off's wire scaling; 162 MHz whole run: gatesim failed on a bench wait (fixed and rerun 24 of 24) and record (figures moved; recorded); 135 MHz timed +1.381; power 77.9 and 93.3 mW; memory test 58.5 mW
-16_release_2_1,2026-12-23,release,0.147,0.000,0.079,0,0,917020,clean clone of b820e46; signoff --release on mdu and mdu_162 both SIGNOFF PASS (31 checks each); final DEF equal to run 15's; make signoff from the clone not run
+16_release_2_1,2026-12-23,release,0.147,0.000,0.079,0,0,917020,clean clones of b820e46; make signoff (mdu and mdu_162) and signoff --release on both all SIGNOFF PASS (31 checks each); final DEF equal to run 15's
