@@ -8,7 +8,10 @@
 # the share of cycles in which the group loads, from the enable count of the
 # bench's workload run (tests/power/mdu_enable_duty.sv).
 #
-#   power_breakdown.py INSTANCES.tsv [DUTY.log]
+#   power_breakdown.py INSTANCES.tsv [DUTY.log] [--base BASE.tsv]
+#
+# With --base, each table also gives the base layout's figure and the
+# difference, so a release is traced against the one before it.
 #
 # Every row must be read and every flip-flop must fall into a group; any
 # other outcome is an error, so that no power goes unaccounted.
@@ -31,6 +34,12 @@ BUFFER_CELL = r"^sg13g2_(buf|dlygate|dlyb)"
 # Register groups: (group, pattern on the register's name, enable of the
 # duty table or None). The first match wins.
 GROUPS = [
+    ("collar port enables", r"\.u_collar\.bist_enable", None),
+    ("collar reset registers", r"\.u_collar\.(access|bist_reading|compare|mbist_fail)(\$|$)", None),
+    ("collar data registers", r"\.u_collar\.", None),
+    ("memory test controller", r"^u_mbist\.", None),
+    ("memory test crossing", r"^u_mbist_cdc\.", None),
+    ("memory test AHB registers", r"^u_ahb_slave\.mbist_", None),
     ("engine row registers", r"^u_sad_array\.g_engine\[\d+\]\.u_engine\.(operand|waiting)", None),
     ("engine adder tree", r"^u_sad_array\.g_engine\[\d+\]\.u_engine\.(pair_sum|row_sum)", None),
     ("engine accumulators", r"^u_sad_array\.g_engine\[\d+\]\.u_engine\.(sum|g_sum)", "engine_sum_0"),
@@ -93,67 +102,108 @@ def read_duty(path):
     return duty
 
 
-def main():
-    if len(sys.argv) not in (2, 3):
-        fail("usage: power_breakdown.py INSTANCES.tsv [DUTY.log]")
-    duty = read_duty(sys.argv[2]) if len(sys.argv) == 3 else {}
+def tally(path):
     kinds = defaultdict(lambda: [0, 0.0])
     units = defaultdict(lambda: [0, 0.0, 0, 0.0])
     groups = defaultdict(lambda: [0, 0.0])
     total = 0.0
     rows = 0
-    with open(sys.argv[1]) as table:
-        reader = csv.DictReader(table, delimiter="\t")
-        if reader.fieldnames is None or "total_w" not in reader.fieldnames:
-            fail("the table has no total_w column")
-        for row in reader:
-            name, cell = row["instance"], row["cell"]
-            try:
-                power = float(row["total_w"]) * 1e3
-            except (TypeError, ValueError):
-                fail(f"unparsed row: {row}")
-            rows += 1
-            total += power
-            kind = kind_of(name, cell)
-            kinds[kind][0] += 1
-            kinds[kind][1] += power
-            unit = name.split(".")[0] if "." in name else "(top)"
-            units[unit][0] += 1
-            units[unit][1] += power
-            if kind == "flip-flop":
-                units[unit][2] += 1
-                units[unit][3] += power
-                for group, pattern, _ in GROUPS:
-                    if re.search(pattern, name):
-                        groups[group][0] += 1
-                        groups[group][1] += power
-                        break
-                else:
-                    fail(f"flip-flop in no group: {name}")
+    try:
+        table = open(path)
+    except OSError as error:
+        fail(f"cannot read {path}: {error}")
+    reader = csv.DictReader(table, delimiter="\t")
+    if reader.fieldnames is None or "total_w" not in reader.fieldnames:
+        fail(f"{path} has no total_w column")
+    for row in reader:
+        name, cell = row["instance"], row["cell"]
+        try:
+            power = float(row["total_w"]) * 1e3
+        except (TypeError, ValueError):
+            fail(f"unparsed row: {row}")
+        rows += 1
+        total += power
+        kind = kind_of(name, cell)
+        kinds[kind][0] += 1
+        kinds[kind][1] += power
+        unit = name.split(".")[0] if "." in name else "(top)"
+        units[unit][0] += 1
+        units[unit][1] += power
+        if kind == "flip-flop":
+            units[unit][2] += 1
+            units[unit][3] += power
+            for group, pattern, _ in GROUPS:
+                if re.search(pattern, name):
+                    groups[group][0] += 1
+                    groups[group][1] += power
+                    break
+            else:
+                fail(f"flip-flop in no group: {name}")
     if rows == 0:
-        fail("empty table")
+        fail(f"empty table {path}")
+    return {"kinds": kinds, "units": units, "groups": groups, "total": total, "rows": rows}
 
-    print(f"total {total:.2f} mW over {rows} instances")
+
+def against(value, base, key, column):
+    # Base figure and difference, or nothing without a base
+    if base is None:
+        return ""
+    old = base[key][column] if key in base else type(value)(0)
+    if isinstance(value, int):
+        return f" {old:7d} {value - old:+7d}"
+    return f" {old:8.2f} {value - old:+8.2f}"
+
+
+def main():
+    arguments = sys.argv[1:]
+    base_path = None
+    if "--base" in arguments:
+        at = arguments.index("--base")
+        if at + 1 >= len(arguments):
+            fail("--base needs a table")
+        base_path = arguments[at + 1]
+        del arguments[at:at + 2]
+    if len(arguments) not in (1, 2):
+        fail("usage: power_breakdown.py INSTANCES.tsv [DUTY.log] [--base BASE.tsv]")
+    duty = read_duty(arguments[1]) if len(arguments) == 2 else {}
+    now = tally(arguments[0])
+    base = tally(base_path) if base_path else None
+    kinds, units, groups, total = now["kinds"], now["units"], now["groups"], now["total"]
+    pick = (lambda name: base[name]) if base else (lambda name: None)
+
+    print(f"total {total:.2f} mW over {now['rows']} instances")
+    if base:
+        print(f"base  {base['total']:.2f} mW over {base['rows']} instances, difference {total - base['total']:+.2f} mW")
+    heading = f" {'base':>8s} {'change':>8s}" if base else ""
     print()
-    print(f"{'kind':26s} {'cells':>7s} {'mW':>8s} {'share':>7s}")
-    for kind, (count, power) in sorted(kinds.items(), key=lambda item: -item[1][1]):
-        print(f"{kind:26s} {count:7d} {power:8.2f} {100 * power / total:6.1f}%")
+    cells_heading = f" {'base':>7s} {'change':>7s}" if base else ""
+    print(f"{'kind':26s} {'cells':>7s} {'mW':>8s} {'share':>7s}{cells_heading}{heading}")
+    names = set(kinds) | (set(base["kinds"]) if base else set())
+    for kind in sorted(names, key=lambda name: -kinds[name][1] if name in kinds else 0):
+        count, power = kinds[kind] if kind in kinds else (0, 0.0)
+        print(f"{kind:26s} {count:7d} {power:8.2f} {100 * power / total:6.1f}%"
+              f"{against(count, pick('kinds'), kind, 0)}{against(power, pick('kinds'), kind, 1)}")
     print()
-    print(f"{'unit':26s} {'cells':>7s} {'mW':>8s} {'flops':>6s} {'flop mW':>8s}")
-    for unit, (count, power, flops, flop_power) in sorted(units.items(), key=lambda item: -item[1][1]):
-        print(f"{unit:26s} {count:7d} {power:8.2f} {flops:6d} {flop_power:8.2f}")
+    print(f"{'unit':26s} {'cells':>7s} {'mW':>8s} {'flops':>6s} {'flop mW':>8s}{heading}")
+    names = set(units) | (set(base["units"]) if base else set())
+    for unit in sorted(names, key=lambda name: -units[name][1] if name in units else 0):
+        count, power, flops, flop_power = units[unit] if unit in units else (0, 0.0, 0, 0.0)
+        print(f"{unit:26s} {count:7d} {power:8.2f} {flops:6d} {flop_power:8.2f}"
+              f"{against(power, pick('units'), unit, 1)}")
     print()
-    print(f"{'register group':30s} {'flops':>6s} {'mW':>7s} {'uW/flop':>8s} {'loads':>7s}")
+    print(f"{'register group':30s} {'flops':>6s} {'mW':>7s} {'uW/flop':>8s} {'loads':>7s}{heading}")
     for group, _, enable in GROUPS:
-        if group not in groups:
+        if group not in groups and not (base and group in base["groups"]):
             continue
-        count, power = groups[group]
+        count, power = groups[group] if group in groups else (0, 0.0)
         share = ""
         if enable is not None and duty:
             if enable not in duty:
                 fail(f"no count for enable {enable}")
             share = f"{100 * duty[enable]:6.2f}%"
-        print(f"{group:30s} {count:6d} {power:7.2f} {1e3 * power / count:8.2f} {share:>7s}")
+        per_flop = 1e3 * power / count if count else 0.0
+        print(f"{group:30s} {count:6d} {power:7.2f} {per_flop:8.2f} {share:>7s}"
+              f"{against(power, pick('groups'), group, 1)}")
 
 
 if __name__ == "__main__":

@@ -157,11 +157,12 @@ extra_rules = false
 # =============================================================================
 # Goals of the project
 # =============================================================================
-# Release 1.1: the sustained workload at most 15% below release 1.0's
-# 101.4 mW at the typical corner (run 05)
+# Release 2.2: release 2.0's 72.2 mW plus the part of release 2.1's rise
+# that its trace shows will stay after the idle gating, the repair target and
+# the clock tree (run 17)
 [[goal]]
 figure = "power_mw"
-max = 86
+max = 75.9
 
 # =============================================================================
 # Planted faults for the project's own checks

@@ -2,8 +2,8 @@
 # mdu_162.toml : sign-off configuration of the MDU block at the 162 MHz grade
 # -----------------------------------------------------------------------------
 # The same layout as signoff/mdu.toml, signed off at 162 MHz: the locked
-# limits of the grade, the functional constraints at 6.173 ns and the power
-# goal scaled with the clock. Everything else equals signoff/mdu.toml.
+# limits of the grade, the functional constraints at 6.173 ns and the grade's
+# own power goal. Everything else equals signoff/mdu.toml.
 include = "signoff/mdu_162.limits.toml"
 name = "mdu_162"
 design = "design.json"
@@ -161,11 +161,12 @@ extra_rules = false
 # =============================================================================
 # Goals of the project
 # =============================================================================
-# Release 2.0 at 162 MHz: release 1.1's 86 mW goal times 162/135, with the
-# workload run at 6.173 ns at the typical corner
+# Release 2.2 at 162 MHz: release 2.0's 86.5 mW plus the part of release
+# 2.1's rise that its trace shows will stay (run 17), with the workload run at
+# 6.173 ns at the typical corner
 [[goal]]
 figure = "power_mw"
-max = 103
+max = 90.9
 
 # The bench clocks the core at 7.407 ns unless told otherwise
 [power]

@@ -183,18 +183,36 @@ power-profile:
 	@grep "^DUTY " $(TEST_DIR)/power_profile.log
 
 # Power of the sign-off workload by kind, unit and register group, from the
-# instance table of the last whole sign-off run (or POWER_TABLE)
+# instance table of the last whole sign-off run (or POWER_TABLE); with
+# POWER_BASE, against the instance table of an earlier layout
 POWER_TABLE ?= $(BUILD)/signoff/$(DESIGN_TOP)/power/instances.tsv
+POWER_BASE  ?=
 .PHONY: power-breakdown
 power-breakdown: power-profile
 	@test -f $(POWER_TABLE) || { echo "FAIL power-breakdown: no $(POWER_TABLE); run the sign-off first"; exit 1; }
-	python3 scripts/power_breakdown.py $(POWER_TABLE) $(TEST_DIR)/power_profile.log
+	python3 scripts/power_breakdown.py $(POWER_TABLE) $(TEST_DIR)/power_profile.log $(if $(POWER_BASE),--base $(POWER_BASE))
+
+# Cells that the routed repair changed, delay cells by the pins they lead to,
+# registers by clock source and power by the unit served, of one layout
+CELLS_BEFORE ?= $(FLOW_DIR)/6_route.def
+CELLS_AFTER  ?= $(FLOW_DIR)/mdu.final.def
+.PHONY: layout-cells
+layout-cells:
+	python3 scripts/layout_cells.py $(CELLS_BEFORE) $(CELLS_AFTER) $(POWER_TABLE)
 
 # Bad instance tables of the power breakdown: one without the power column,
-# one with a flip-flop that belongs to no register group
+# one with a flip-flop that belongs to no register group, and a base table
+# that is missing; bad layouts of the cell count: a register whose clock
+# comes from no clock port or gate, and an instance with no power figure
 CASES_POWER := power_no_total power_flop_ungrouped
+CASES_CELLS := cells_unclocked cells_unpowered
 .PHONY: check-cases-power
 check-cases-power:
 	@mkdir -p $(TEST_DIR)
 	@set -e; for c in $(CASES_POWER); do \
 	    tests/expect_fail.sh $$c $(TEST_DIR)/case_$$c.log python3 scripts/power_breakdown.py tests/cases/$$c.tsv; done
+	@tests/expect_fail.sh power_base_missing $(TEST_DIR)/case_power_base_missing.log \
+	    python3 scripts/power_breakdown.py tests/cases/power_base_missing.tsv --base tests/cases/power_base_missing.base.tsv
+	@set -e; for c in $(CASES_CELLS); do \
+	    tests/expect_fail.sh $$c $(TEST_DIR)/case_$$c.log \
+	        python3 scripts/layout_cells.py tests/cases/$$c.def tests/cases/$$c.def tests/cases/$$c.tsv; done
