@@ -240,7 +240,7 @@ early: $(FLOW_DIR)/3_place.odb
 	signoff run signoff/$(DESIGN_TOP).toml --early $(FLOW_DIR)/3_place.def --out $(BUILD)/signoff/$(DESIGN_TOP).early
 	signoff run signoff/$(DESIGN_TOP)_162.toml --early $(FLOW_DIR)/3_place.def --out $(BUILD)/signoff/$(DESIGN_TOP)_162.early
 
-ci-flow: place check-flow equiv early check-floorplan scan-sim xcheck bench-random bench-crossing
+ci-flow: place check-flow equiv early check-floorplan scan-sim xcheck bench-random bench-crossing bench-testmode
 	$(MAKE) check-clock CLOCK_STAGE=4_cts
 	$(MAKE) check-cases
 
@@ -251,8 +251,8 @@ scan-sim-final: $(FLOW_DIR)/7_eco.odb
 # Everything from a clean checkout: layout, views, the project's own checks
 # of the final layout, then the sign-off command
 signoff: gds views image check-views check-views-case check-clock report-paths check-cases-study scan-sim-final scanreach-final scanreach-cases xcheck \
-         bench-random bench-crossing decision-equiv decision-equiv-case predictor-equiv predictor-equiv-case \
-         banks-equiv banks-equiv-case
+         bench-random bench-crossing bench-testmode bench-testmode-case decision-equiv decision-equiv-case \
+         predictor-equiv predictor-equiv-case banks-equiv banks-equiv-case
 	signoff run signoff/$(DESIGN_TOP).toml
 	signoff run signoff/$(DESIGN_TOP)_162.toml
 	$(MAKE) correlate check-cases-correlate
@@ -262,12 +262,12 @@ clean:
 
 # Checks of every landing
 # Sources, bench, coverage and mutants, then the flow through global
-# placement with its own checks, the scan flush, the reset check and the
-# crossing bench.
+# placement with its own checks, the scan flush, the reset check, the
+# crossing bench and the test_mode bench.
 ci:
 	signoff run signoff/mdu.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_function
 	signoff run signoff/mdu_162.toml --only lock,design --out $(BUILD)/signoff/ci_162
-	$(MAKE) bench check-cases-bench-patch banks-equiv banks-equiv-case
+	$(MAKE) bench check-cases-bench-patch bench-testmode-case banks-equiv banks-equiv-case
 	$(MAKE) ci-flow THREADS=8
 
 # Worst cost-loop and predictor paths of the final layout

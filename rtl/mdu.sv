@@ -263,6 +263,7 @@ module mdu #(
     .clk              (core_clk),
     .rst_n            (core_reset_n),
     .test_mode        (test_mode),
+    .test_enable      (test_enable),
     .request          (mbist_request),
     .banks            (mbist_banks),
     .inject           (mbist_inject_enable),

@@ -5,6 +5,7 @@ module mdu_mbist (
   input  logic       clk,
   input  logic       rst_n,
   input  logic       test_mode,
+  input  logic       test_enable,
 
   // request from the crossing
   input  logic       request,
@@ -40,23 +41,39 @@ module mdu_mbist (
 );
 
   // ---------------------------------------------------------------------------
+  // Clock gate
+  // ---------------------------------------------------------------------------
+
+  // Every register here holds while no request, decision, test or drain is
+  // in progress. The request comes from the crossing's second synchronizer
+  // stage, so the gate's latch takes it in the low phase before the edge
+  // at which deciding loads it.
+  logic deciding;
+  logic go;
+  logic sequencing;
+  logic [2:0] tail;
+  logic gated_clk;
+
+  mdu_clock_gate u_test_gate (
+    .clk         (clk),
+    .enable      (request | deciding | testing | (tail != 3'd0)),
+    .test_enable (test_enable),
+    .gated_clk   (gated_clk)
+  );
+
+  // ---------------------------------------------------------------------------
   // Start decision
   // ---------------------------------------------------------------------------
 
   // A request lowers pix_ready at the next edge and is decided one edge
   // later, on state that no longer changes with the pixel port.
-  logic deciding;
-  logic go;
-  logic sequencing;
-  logic [2:0] tail;
-
   assign go         = deciding & core_idle & ~testing & (banks != 6'd0);
   assign refuse     = deciding & ~go;
   assign restart    = go;
   assign ready_hold = request | go | testing;
   assign finish     = (tail == 3'd5);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       deciding <= 1'b0;
     end else begin
@@ -99,7 +116,7 @@ module mdu_mbist (
     endcase
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       sequencing <= 1'b0;
       background <= 1'b0;
@@ -140,7 +157,7 @@ module mdu_mbist (
   // The last access reaches the macro two edges after the sequence ends and
   // its compare comes back three edges later. The port enable falls once the
   // macro's last access has passed.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       tail     <= 3'd0;
       testing  <= 1'b0;
@@ -164,7 +181,9 @@ module mdu_mbist (
 
   // The 64-word banks take part only below address 64, so the up elements
   // visit them first and the down elements last. test_mode ends the
-  // accesses for the rest of the test, through mbist_on.
+  // accesses for the rest of the test through mbist_on, and the collars
+  // guard the pins, so a capture still sees the sequence reach the access
+  // enables.
   logic [5:0] step_access;
   logic       inject_step;
 
@@ -172,12 +191,12 @@ module mdu_mbist (
 
   always_comb begin
     for (int bank = 0; bank < 6; bank++) begin
-      step_access[bank] = sequencing & mbist_on & ~test_mode & banks[bank] &
+      step_access[bank] = sequencing & mbist_on & banks[bank] &
                           ((bank < 4) | (address[7:6] == 2'd0));
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       mbist_access <= 6'd0;
       mbist_inject <= 6'd0;
@@ -189,7 +208,7 @@ module mdu_mbist (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     mbist_write   <= step_write;
     mbist_value   <= step_value;
     mbist_checker <= background;
@@ -205,7 +224,7 @@ module mdu_mbist (
   // A collar's fail flag comes four edges after the broadcast of its access
   logic [7:0] compare_address [4];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     compare_address[0] <= mbist_address;
     for (int stage = 1; stage < 4; stage++) begin
       compare_address[stage] <= compare_address[stage - 1];
@@ -223,7 +242,7 @@ module mdu_mbist (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       fail          <= 6'd0;
       first_bank    <= 3'd0;

@@ -169,6 +169,56 @@ bench-crossing: $(TEST_DIR)/crossing.f $(TEST_DIR)/crossing.runs
 	  fi; \
 	done < $(TEST_DIR)/crossing.runs
 
+# test_mode during a memory test
+# The project's directed bench beside the locked one: test_mode pulses at
+# chosen accesses of tests started through MBIST_CTRL, with the A_BIST_EN
+# rule asserted on every bank. TESTMODE_RTL names the design's files. A run
+# passes when its last line is BENCH PASS.
+TESTMODE_TOP  := mdu_testmode_tb
+TESTMODE_RUNS := +test=elements +test=ends
+TESTMODE_RTL  ?= $(RTL_FILES)
+
+$(TEST_DIR)/testmode.f: design.json FORCE
+	@mkdir -p $(@D)
+	@{ echo +define+FUNCTIONAL; for f in $(SIM_MODELS) $(TESTMODE_RTL) tests/testmode/$(TESTMODE_TOP).sv; do echo $$f; done; } > $@
+
+.PHONY: bench-testmode bench-testmode-case
+bench-testmode: $(TEST_DIR)/testmode.f
+	@for plusargs in $(TESTMODE_RUNS); do \
+	  log=$(TEST_DIR)/testmode_$$(echo "$$plusargs" | tr -d '+' | tr '=' '-').log; \
+	  if $(SIM_RUN) -f $(TEST_DIR)/testmode.f --top $(TESTMODE_TOP) --seed 1 $$plusargs > $$log 2>&1 && [ "$$(tail -1 $$log)" = "BENCH PASS" ]; then \
+	    echo "BENCH-TESTMODE pass $$plusargs"; \
+	  else \
+	    echo "BENCH-TESTMODE FAIL $$plusargs ($$log)"; grep -m3 -E "ERROR|Error|FAIL" $$log; exit 1; \
+	  fi; \
+	done
+
+# Bad inputs of the test_mode bench
+# A case is a sed script on one RTL file of a copy of rtl/, which must
+# change exactly one line there; the bench must then fail on the check
+# named beside it and not only on another.
+CASES_TESTMODE              := testmode_hold_open testmode_pins_ungated
+FILE_testmode_hold_open     := rtl/mdu_mbist.sv
+CHECK_testmode_hold_open    := after test_mode rose
+FILE_testmode_pins_ungated  := rtl/mdu_mbist_collar.sv
+CHECK_testmode_pins_ungated := A_BIST_EN rule broken
+
+define testmode_case
+@rm -rf $(TEST_DIR)/case_$(1) && mkdir -p $(TEST_DIR)/case_$(1)
+@cp -r rtl $(TEST_DIR)/case_$(1)/
+@sed -f tests/cases/$(1).sed $(FILE_$(1)) > $(TEST_DIR)/case_$(1)/$(FILE_$(1))
+@test "$$(diff $(FILE_$(1)) $(TEST_DIR)/case_$(1)/$(FILE_$(1)) | grep -c '^>')" -eq 1 || \
+    { echo "FAIL case $(1): the edit does not change exactly one line of $(FILE_$(1))"; exit 1; }
+@tests/expect_fail.sh $(1) $(TEST_DIR)/case_$(1)/case.log $(MAKE) -s bench-testmode TEST_DIR=$(TEST_DIR)/case_$(1) \
+    TESTMODE_RTL="$(patsubst rtl/%,$(TEST_DIR)/case_$(1)/rtl/%,$(RTL_FILES))"
+@grep -q "$(CHECK_$(1))" $(TEST_DIR)/case_$(1)/testmode_*.log || \
+    { echo "FAIL case $(1): the bench failed, but not on '$(CHECK_$(1))'"; exit 1; }
+
+endef
+bench-testmode-case:
+	$(foreach c,$(CASES_TESTMODE),$(call testmode_case,$(c)))
+	@echo "test_mode cases: the bench failed on every bad input"
+
 # Enable counts of the register groups
 # The workload run of the bench again, with a second top that counts the
 # cycles in which each register group loads (tests/power/mdu_enable_duty.sv).

@@ -1,9 +1,9 @@
 # -----------------------------------------------------------------------------
-# banks.mk : bank wrappers against release 2.0's at the pins
+# banks.mk : bank wrappers against release 2.1's at the pins
 # -----------------------------------------------------------------------------
 
 BANKS_DIR       := $(BUILD)/banks
-BANKS_REFERENCE ?= cfa60ee
+BANKS_REFERENCE ?= b820e46
 BANKS_DESIGN    := rtl/mdu_sram_256x64.sv rtl/mdu_sram_64x64.sv rtl/mdu_mbist_collar.sv
 BANKS_SOURCES   := rtl/mdu_clock_gate.sv tests/models/sg13g2_slgcp_1.sv \
                    tests/banks/sram_256x64_formal.sv tests/banks/sram_64x64_formal.sv \
@@ -13,13 +13,14 @@ BANKS_CASE      := bank_enable_test_mode
 .PHONY: banks-equiv banks-equiv-case
 
 # Run folder
-# The references are both wrappers at git revision BANKS_REFERENCE.
-# $(1) is the run folder, $(2) a patch of the design or nothing.
+# The references are both wrappers and their collar at git revision
+# BANKS_REFERENCE. $(1) is the run folder, $(2) a patch of the design or
+# nothing.
 define banks_prepare
 @rm -rf $(1) && mkdir -p $(1)
-@for size in 256x64 64x64; do \
-   git show '$(BANKS_REFERENCE):rtl/mdu_sram_'$$size'.sv' > $(1)/reference_$$size.sv || \
-     { echo "FAIL banks: no rtl/mdu_sram_$$size.sv at revision '$(BANKS_REFERENCE)'"; exit 1; }; \
+@for unit in sram_256x64 sram_64x64 mbist_collar; do \
+   git show '$(BANKS_REFERENCE):rtl/mdu_'$$unit'.sv' > $(1)/reference_$$unit.sv || \
+     { echo "FAIL banks: no rtl/mdu_$$unit.sv at revision '$(BANKS_REFERENCE)'"; exit 1; }; \
  done
 @cp $(BANKS_DESIGN) $(BANKS_SOURCES) $(1)/
 $(if $(2),@mkdir -p $(1)/patched/rtl && cp $(BANKS_DESIGN) $(1)/patched/rtl/ && \

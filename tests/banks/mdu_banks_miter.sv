@@ -2,15 +2,17 @@
 // mdu_banks_miter.sv : earlier and current bank wrappers at the pins
 // -----------------------------------------------------------------------------
 // Each bank size runs in an earlier and a current wrapper with the same
-// inputs. The current wrappers' test inputs are idle and scan shift is off;
+// inputs. The memory test is idle (no test and no access); scan_en,
 // test_mode and the broadcast's data fields are left free. Both must give
-// the same read_data in every cycle once each has loaded its first read.
+// the same read_data in every cycle once each has loaded its first read,
+// and neither may flag a fail.
 // The clock gates are latches on a derived clock, so the check runs on the
 // formal global clock and the core clock toggles at each of its steps.
 module mdu_banks_miter (
   input  logic        rst_n,
   input  logic        test_enable,
   input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        large_enable,
   input  logic        large_write,
   input  logic [7:0]  large_address,
@@ -72,15 +74,29 @@ module mdu_banks_miter (
   logic [63:0] small_design;
   logic        large_fail;
   logic        small_fail;
+  logic        large_reference_fail;
+  logic        small_reference_fail;
 
   mdu_sram_256x64_reference u_large_reference (
-    .clk         (clk),
-    .test_enable (test_enable),
-    .enable      (large_enable),
-    .write       (large_write),
-    .address     (large_address),
-    .write_data  (large_write_data),
-    .read_data   (large_reference)
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .test_enable      (test_enable),
+    .test_mode        (test_mode),
+    .scan_en          (scan_en),
+    .enable           (large_enable),
+    .write            (large_write),
+    .address          (large_address),
+    .write_data       (large_write_data),
+    .read_data        (large_reference),
+    .mbist_on         (1'b0),
+    .mbist_access     (1'b0),
+    .mbist_write      (mbist_write),
+    .mbist_value      (mbist_value),
+    .mbist_checker    (mbist_checker),
+    .mbist_address    (mbist_address),
+    .mbist_inject     (mbist_inject),
+    .mbist_inject_bit (mbist_inject_bit),
+    .mbist_fail       (large_reference_fail)
   );
 
   mdu_sram_256x64 u_large_design (
@@ -88,7 +104,7 @@ module mdu_banks_miter (
     .rst_n            (rst_n),
     .test_enable      (test_enable),
     .test_mode        (test_mode),
-    .scan_en          (1'b0),
+    .scan_en          (scan_en),
     .enable           (large_enable),
     .write            (large_write),
     .address          (large_address),
@@ -106,13 +122,25 @@ module mdu_banks_miter (
   );
 
   mdu_sram_64x64_reference u_small_reference (
-    .clk         (clk),
-    .test_enable (test_enable),
-    .enable      (small_enable),
-    .write       (small_write),
-    .address     (small_address),
-    .write_data  (small_write_data),
-    .read_data   (small_reference)
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .test_enable      (test_enable),
+    .test_mode        (test_mode),
+    .scan_en          (scan_en),
+    .enable           (small_enable),
+    .write            (small_write),
+    .address          (small_address),
+    .write_data       (small_write_data),
+    .read_data        (small_reference),
+    .mbist_on         (1'b0),
+    .mbist_access     (1'b0),
+    .mbist_write      (mbist_write),
+    .mbist_value      (mbist_value),
+    .mbist_checker    (mbist_checker),
+    .mbist_address    (mbist_address[5:0]),
+    .mbist_inject     (mbist_inject),
+    .mbist_inject_bit (mbist_inject_bit),
+    .mbist_fail       (small_reference_fail)
   );
 
   mdu_sram_64x64 u_small_design (
@@ -120,7 +148,7 @@ module mdu_banks_miter (
     .rst_n            (rst_n),
     .test_enable      (test_enable),
     .test_mode        (test_mode),
-    .scan_en          (1'b0),
+    .scan_en          (scan_en),
     .enable           (small_enable),
     .write            (small_write),
     .address          (small_address),
@@ -159,6 +187,8 @@ module mdu_banks_miter (
     if (!first_step) begin
       assert (!large_fail);
       assert (!small_fail);
+      assert (!large_reference_fail);
+      assert (!small_reference_fail);
       if (large_loaded) begin
         assert (large_design == large_reference);
       end
