@@ -31,7 +31,10 @@
 //      port through scan data pins, buffers and inverters to its scan output
 //      port) takes a random value, as a full shift of random data would
 //      leave it. The shift itself is taken as ideal: a fault does not change
-//      the loaded values.
+//      the loaded values. A flip-flop on no chain whose next state is a
+//      constant in shift (the --hold ports with the --shift port high, the
+//      rest unknown), and whose clock pulses there, holds that constant;
+//      every other one takes a random value.
 //   2. Capture, one cycle per clock in the order of --clock: primary inputs
 //      random, except the ports held by --hold (test_mode 1, scan_en 0,
 //      resets inactive); outputs strobed before the clock pulses; then that
@@ -40,8 +43,11 @@
 //      clocks keep their value. The next clock's cycle starts from the new
 //      state with the same inputs. One clock per cycle follows the test
 //      program's rule that the clocks never pulse in the same tester cycle.
-//      A clock inverter passes the pulse; the flip-flops behind it capture
-//      once all the same.
+//      A flip-flop behind an odd count of clock inverters is clocked on the
+//      falling edge: it captures at the end of the pulse, from the values
+//      that the rising-edge flip-flops' new state gives, so a pattern runs
+//      each cycle in two steps. A clock gate behind an inverter, whose latch
+//      would take its enable in the high phase, stops the run.
 //   3. Unload: every chained flip-flop is observed; one whose Q pin is
 //      stuck unloads the stuck value.
 // Black-box outputs (SRAM read data) take random values per pattern, the
@@ -685,6 +691,7 @@ struct Net {
     bool output = false;
     bool clock = false;
     int clock_root = -1;     // index into clock list
+    bool clock_inverted = false;   // an odd count of inverters from the port
 };
 
 struct Inst {
@@ -1060,6 +1067,8 @@ struct Flop {
     int inst;
     int chain = -1;
     int position = -1;
+    bool falling = false;    // clocked on the falling edge
+    int shift_value = -1;    // on no chain: 0 or 1 as shift leaves it, -1 unknown
 };
 
 struct Gate {
@@ -1088,6 +1097,9 @@ struct Design {
     std::vector<std::pair<int, Word>> held;
     std::vector<int> unchained_flops;
     std::vector<int> clock_children_start; // per clock net: cells below
+    std::vector<bool> clock_falling;       // per --clock: drives a falling-edge flip-flop
+    int falling_flops = 0;
+    int shift_known_flops = 0;
 };
 
 static void build(Design &d, const std::vector<std::string> &clock_names,
@@ -1172,10 +1184,13 @@ static void build(Design &d, const std::vector<std::string> &clock_names,
                 if (nl.nets[out].clock) fail("clock net " + nl.nets[out].name + " is reached twice");
                 nl.nets[out].clock = true;
                 nl.nets[out].clock_root = nl.nets[n].clock_root;
+                nl.nets[out].clock_inverted = nl.nets[n].clock_inverted ^ (t.kind == KIND_COMB && t.follower == 1);
                 d.clock_order.push_back(out);
             };
             if (t.kind == KIND_FLOP && load.second == t.clock_pin) continue;
             if (t.kind == KIND_GATE && load.second == t.gate_clock) {
+                if (nl.nets[n].clock_inverted)
+                    fail("clock gate " + inst.name + " is behind a clock inverter, which is not modelled");
                 join(inst.out[0]);
                 continue;
             }
@@ -1199,6 +1214,16 @@ static void build(Design &d, const std::vector<std::string> &clock_names,
                         (net.source == SRC_CELL && nl.insts[net.driver].type->kind == KIND_COMB &&
                          nl.insts[net.driver].type->inputs.empty());
         if (!constant) fail(inst.name + ": clock pin on " + net.name + ", which is no clock tree of --clock");
+    }
+    // clock edge of each flip-flop
+    d.clock_falling.assign(clock_names.size(), false);
+    for (Flop &f : d.flops) {
+        const Inst &inst = nl.insts[f.inst];
+        const Net &net = nl.nets[inst.in[inst.type->clock_pin]];
+        if (!net.clock || !net.clock_inverted) continue;
+        f.falling = true;
+        d.clock_falling[net.clock_root] = true;
+        d.falling_flops++;
     }
     for (Gate &g : d.gates) {
         std::vector<int> todo = {d.nl.insts[g.inst].out[0]};
@@ -1347,6 +1372,93 @@ static void build(Design &d, const std::vector<std::string> &clock_names,
         if (d.flops[f].chain < 0) d.unchained_flops.push_back(int(f));
 }
 
+// Three-valued value of a function, 2 standing for unknown: the unknown
+// inputs take every combination at once, one per bit of a word.
+static int ternary(const Program &p, const int *in, size_t count)
+{
+    static const Word lane[6] = {0xAAAAAAAAAAAAAAAAULL, 0xCCCCCCCCCCCCCCCCULL, 0xF0F0F0F0F0F0F0F0ULL,
+                                 0xFF00FF00FF00FF00ULL, 0xFFFF0000FFFF0000ULL, 0xFFFFFFFF00000000ULL};
+    Word w[16];
+    int unknown = 0;
+    for (size_t i = 0; i < count; i++) {
+        if (in[i] == 2) {
+            if (unknown == 6) return 2;
+            w[i] = lane[unknown++];
+        }
+        else w[i] = in[i] ? ALL : 0;
+    }
+    Word mask = unknown == 6 ? ALL : (Word(1) << (1 << unknown)) - 1;
+    Word r = p.run(w) & mask;
+    return r == 0 ? 0 : r == mask ? 1 : 2;
+}
+
+// Flip-flops on no chain that shift sets to a constant
+// Every other flip-flop, input and black-box output is unknown. A constant
+// found feeds the next pass, as it would after one more shift cycle.
+static void shift_values(Design &d, const std::vector<std::pair<int, Word>> &held)
+{
+    const Netlist &nl = d.nl;
+    std::vector<int> v(nl.nets.size());
+    for (int pass = 0; pass <= int(d.unchained_flops.size()); pass++) {
+        for (size_t n = 0; n < nl.nets.size(); n++)
+            v[n] = nl.nets[n].source == SRC_CONST0 ? 0 : nl.nets[n].source == SRC_CONST1 ? 1 : 2;
+        for (auto &h : held) v[h.first] = h.second ? 1 : 0;
+        for (const Flop &f : d.flops) {
+            if (f.shift_value < 0) continue;
+            const Inst &inst = nl.insts[f.inst];
+            for (size_t o = 0; o < inst.out.size(); o++)
+                if (inst.out[o] >= 0) v[inst.out[o]] = f.shift_value ^ int(inst.type->output_inverted[o]);
+        }
+        for (int c : d.comb) {
+            const Inst &inst = nl.insts[c];
+            int in[16];
+            for (size_t i = 0; i < inst.in.size(); i++) in[i] = v[inst.in[i]];
+            for (size_t o = 0; o < inst.out.size(); o++)
+                if (inst.out[o] >= 0) v[inst.out[o]] = ternary(inst.type->functions[o], in, inst.in.size());
+        }
+
+        bool changed = false;
+        for (int fi : d.unchained_flops) {
+            Flop &f = d.flops[fi];
+            if (f.shift_value >= 0) continue;
+            const Inst &inst = nl.insts[f.inst];
+            const CellType &t = *inst.type;
+
+            // the clock pulses in shift through every gate on its way
+            int n = inst.in[t.clock_pin];
+            bool pulses = nl.nets[n].clock;
+            while (pulses && nl.nets[n].source == SRC_CELL) {
+                const Inst &cell = nl.insts[nl.nets[n].driver];
+                const CellType &ct = *cell.type;
+                if (ct.kind == KIND_GATE) {
+                    bool open = v[cell.in[ct.gate_enable]] == 1 || (ct.gate_test >= 0 && v[cell.in[ct.gate_test]] == 1);
+                    pulses = open;
+                    n = cell.in[ct.gate_clock];
+                }
+                else n = cell.in[0];
+            }
+            if (!pulses) continue;
+
+            int in[16];
+            for (size_t i = 0; i < inst.in.size(); i++) in[i] = v[inst.in[i]];
+            int value = ternary(t.next_state, in, inst.in.size());
+            if (t.has_clear) {
+                int c = ternary(t.clear, in, inst.in.size());
+                value = c == 1 ? 0 : c == 0 ? value : 2;
+            }
+            if (t.has_preset) {
+                int p = ternary(t.preset, in, inst.in.size());
+                value = p == 1 ? 1 : p == 0 ? value : 2;
+            }
+            if (value == 2) continue;
+            f.shift_value = value;
+            d.shift_known_flops++;
+            changed = true;
+        }
+        if (!changed) break;
+    }
+}
+
 // =============================================================================
 // Simulation
 // =============================================================================
@@ -1360,10 +1472,14 @@ struct Fault {
 
 struct GoodBlock {
     // per capture cycle k: net values, state before, clock pulses
-    std::vector<std::vector<Word>> value;   // [cycle][net]
-    std::vector<std::vector<Word>> state;   // [cycle + 1][flop], state[0] loaded
-    std::vector<std::vector<Word>> pulse;   // [cycle][net], clock nets only
-    std::vector<Word> random_value;         // per net: inputs, macro outputs, unchained flops
+    std::vector<std::vector<Word>> value;        // [cycle][net]
+    std::vector<std::vector<Word>> state;        // [cycle + 1][flop], state[0] loaded
+    std::vector<std::vector<Word>> pulse;        // [cycle][net], clock nets only
+    // a cycle whose clock has falling-edge flip-flops: the state after the
+    // rising edge and the net values it gives; empty otherwise
+    std::vector<std::vector<Word>> rise_state;   // [cycle][flop]
+    std::vector<std::vector<Word>> fall_value;   // [cycle][net]
+    std::vector<Word> random_value;              // per net: inputs, macro outputs, unchained flops
 };
 
 class Simulator {
@@ -1388,9 +1504,14 @@ public:
         g.value.assign(cycles_, std::vector<Word>(nl.nets.size(), 0));
         g.state.assign(cycles_ + 1, std::vector<Word>(d_.flops.size(), 0));
         g.pulse.assign(cycles_, std::vector<Word>(nl.nets.size(), 0));
+        g.rise_state.assign(cycles_, std::vector<Word>());
+        g.fall_value.assign(cycles_, std::vector<Word>());
 
-        for (size_t f = 0; f < d_.flops.size(); f++)
-            g.state[0][f] = draw(seed, STREAM_STATE, name_key(nl.insts[d_.flops[f].inst].name), block);
+        for (size_t f = 0; f < d_.flops.size(); f++) {
+            int known = d_.flops[f].shift_value;
+            g.state[0][f] = known >= 0 ? (known ? ALL : 0)
+                                       : draw(seed, STREAM_STATE, name_key(nl.insts[d_.flops[f].inst].name), block);
+        }
 
         std::vector<Word> base(nl.nets.size(), 0);
         for (size_t n = 0; n < nl.nets.size(); n++) {
@@ -1402,34 +1523,56 @@ public:
 
         for (int k = 0; k < cycles_; k++) {
             std::vector<Word> &v = g.value[k];
-            v = base;
             std::vector<Word> &q = g.state[k];
-            for (int pass = 0;; pass++) {
-                for (size_t f = 0; f < d_.flops.size(); f++) set_q(v, int(f), q[f]);
-                for (int c : d_.comb) eval_comb(v, c, -1, 0);
-                // asynchronous clear and preset
-                bool changed = false;
-                for (size_t f = 0; f < d_.flops.size(); f++) {
-                    Word forced = force(v, int(f), q[f]);
-                    if (forced != q[f]) {
-                        if (d_.flops[f].chain >= 0)
-                            throw std::runtime_error("the good machine holds " + nl.insts[d_.flops[f].inst].name +
-                                                     " in reset during capture: check --hold");
-                        q[f] = forced;
-                        changed = true;
-                    }
-                }
-                if (!changed) break;
-                if (pass > 8) fail("resets do not settle in the good machine");
-            }
+            settle(v, q, base);
             clocks(v, g.pulse[k], k);
+
+            // rising edge; with falling-edge flip-flops on this clock, they
+            // capture at the pulse's end from the values of the new state
+            bool fall = d_.clock_falling[k];
+            if (fall) g.rise_state[k].assign(d_.flops.size(), 0);
+            std::vector<Word> &rise = fall ? g.rise_state[k] : g.state[k + 1];
             for (size_t f = 0; f < d_.flops.size(); f++) {
                 const Inst &inst = nl.insts[d_.flops[f].inst];
-                Word p = g.pulse[k][inst.in[inst.type->clock_pin]];
-                g.state[k + 1][f] = force(v, int(f), capture(v, inst, q[f], p, -1, 0));
+                Word p = d_.flops[f].falling ? 0 : g.pulse[k][inst.in[inst.type->clock_pin]];
+                rise[f] = force(v, int(f), capture(v, inst, q[f], p, -1, 0));
+            }
+            if (!fall) continue;
+            std::vector<Word> &w = g.fall_value[k];
+            std::vector<Word> &r = g.rise_state[k];
+            settle(w, r, base);
+            for (size_t f = 0; f < d_.flops.size(); f++) {
+                const Inst &inst = nl.insts[d_.flops[f].inst];
+                Word p = d_.flops[f].falling ? g.pulse[k][inst.in[inst.type->clock_pin]] : 0;
+                g.state[k + 1][f] = force(w, int(f), capture(w, inst, r[f], p, -1, 0));
             }
         }
         g.random_value = base;
+    }
+
+    // Net values of a state, with the asynchronous clears and presets that
+    // they assert
+    void settle(std::vector<Word> &v, std::vector<Word> &q, const std::vector<Word> &base) const
+    {
+        const Netlist &nl = d_.nl;
+        v = base;
+        for (int pass = 0;; pass++) {
+            for (size_t f = 0; f < d_.flops.size(); f++) set_q(v, int(f), q[f]);
+            for (int c : d_.comb) eval_comb(v, c, -1, 0);
+            bool changed = false;
+            for (size_t f = 0; f < d_.flops.size(); f++) {
+                Word forced = force(v, int(f), q[f]);
+                if (forced != q[f]) {
+                    if (d_.flops[f].chain >= 0)
+                        throw std::runtime_error("the good machine holds " + nl.insts[d_.flops[f].inst].name +
+                                                 " in reset during capture: check --hold");
+                    q[f] = forced;
+                    changed = true;
+                }
+            }
+            if (!changed) break;
+            if (pass > 8) fail("resets do not settle in the good machine");
+        }
     }
 
     void set_q(std::vector<Word> &v, int f, Word q) const
@@ -1546,104 +1689,119 @@ public:
         // state differences carried between cycles: flop -> faulty state
         std::vector<int> diff_flops;
 
+        // A cycle whose clock has falling-edge flip-flops runs in two steps:
+        // the rising edge, then the falling one on the values that the new
+        // state gives. The pulses are those of the first step, since every
+        // gate's latch holds its enable from before the rising edge.
         for (int k = 0; k < cycles_; k++) {
-            const std::vector<Word> &gv = g.value[k];
-            cycle_ = k;
-            epoch_++;
-            touched_.clear();
-            affected_flops_.clear();
-            affected_gates_.clear();
-            min_level_ = d_.levels + 1;
-            max_level_ = -1;
+            bool fall = d_.clock_falling[k];
+            for (int step = 0; step < (fall ? 2 : 1); step++) {
+                const std::vector<Word> &gv = step ? g.fall_value[k] : g.value[k];
+                const std::vector<Word> &good_after = fall && !step ? g.rise_state[k] : g.state[k + 1];
+                good_now_ = step ? &g.rise_state[k] : &g.state[k];
+                epoch_++;
+                touched_.clear();
+                affected_flops_.clear();
+                affected_gates_.clear();
+                min_level_ = d_.levels + 1;
+                max_level_ = -1;
 
-            // faulty state at the start of the cycle
-            for (int f : diff_flops) {
-                mark_flop(f, next_state_[f]);
-                push_q(f, gv);
-            }
-            diff_flops.clear();
+                // faulty state at the start of the step
+                for (int f : diff_flops) {
+                    mark_flop(f, next_state_[f]);
+                    push_q(f, gv);
+                }
+                diff_flops.clear();
+                if (step) {
+                    for (int f : falling_pulsed_) touch_flop(f, (*good_now_)[f]);
+                }
 
-            // the fault itself
-            if (stem >= 0 && !clock_fault) {
-                set_net(stem, stuck, gv);
-            }
-            if (!fault.output) {
-                if (ft.kind == KIND_COMB && !fi.clock_cell) push_cell(fault.inst);
-                if (ft.kind == KIND_FLOP) touch_flop(fi.flop, g.state[k][fi.flop]);
-                if (ft.kind == KIND_GATE && fault.pin != ft.gate_clock) touch_gate(fi.gate);
-            }
-            else if (ft.kind == KIND_FLOP) {
-                touch_flop(fi.flop, g.state[k][fi.flop]);
-            }
+                // the fault itself
+                if (stem >= 0 && !clock_fault) {
+                    set_net(stem, stuck, gv);
+                }
+                if (!fault.output) {
+                    if (ft.kind == KIND_COMB && !fi.clock_cell) push_cell(fault.inst);
+                    if (ft.kind == KIND_FLOP) touch_flop(fi.flop, (*good_now_)[fi.flop]);
+                    if (ft.kind == KIND_GATE && fault.pin != ft.gate_clock) touch_gate(fi.gate);
+                }
+                else if (ft.kind == KIND_FLOP) {
+                    touch_flop(fi.flop, (*good_now_)[fi.flop]);
+                }
 
-            propagate(fault, gv, stuck);
+                propagate(fault, gv, stuck);
 
-            // resets that the fault asserts
-            for (int pass = 0; pass < 8; pass++) {
-                bool changed = false;
+                // resets that the fault asserts
+                for (int pass = 0; pass < 8; pass++) {
+                    bool changed = false;
+                    for (size_t i = 0; i < affected_flops_.size(); i++) {
+                        int f = affected_flops_[i];
+                        const Inst &inst = nl.insts[d_.flops[f].inst];
+                        if (!inst.type->has_clear && !inst.type->has_preset) continue;
+                        Word q = flop_state_[f];
+                        Word forced = forced_state(f, q, fault, stuck, gv);
+                        if (forced != q) {
+                            flop_state_[f] = forced;
+                            push_q(f, gv);
+                            changed = true;
+                        }
+                    }
+                    if (!changed) break;
+                    propagate(fault, gv, stuck);
+                }
+
+                if (!step) {
+                    // output strobe
+                    for (int n : touched_) {
+                        if (nl.nets[n].output) detected |= net_value_[n] ^ gv[n];
+                    }
+
+                    // clock pulses that differ
+                    pulse_epoch_ = epoch_;
+                    falling_pulsed_.clear();
+                    if (clock_fault) set_pulse_tree(clock_cut, 0, gv);
+                    for (int gi : affected_gates_) {
+                        const Inst &inst = nl.insts[d_.gates[gi].inst];
+                        const CellType &t = *inst.type;
+                        Word enable = value(inst.in[t.gate_enable], gv);
+                        if (t.gate_test >= 0) enable |= value(inst.in[t.gate_test], gv);
+                        if (fault.inst == d_.gates[gi].inst && !fault.output) {
+                            if (fault.pin == t.gate_enable) {
+                                enable = stuck;
+                                if (t.gate_test >= 0) enable |= value(inst.in[t.gate_test], gv);
+                            }
+                            else if (fault.pin == t.gate_test) {
+                                enable = value(inst.in[t.gate_enable], gv) | stuck;
+                            }
+                        }
+                        int out = inst.out[0];
+                        int clock_in = inst.in[t.gate_clock];
+                        Word pulse = (pulse_stamp_[clock_in] == pulse_epoch_ ? pulse_value_[clock_in] : g.pulse[k][clock_in]) & enable;
+                        if (pulse != g.pulse[k][out]) set_pulse_tree(out, pulse, gv);
+                    }
+                }
+
+                // capture, each flip-flop at its own edge
                 for (size_t i = 0; i < affected_flops_.size(); i++) {
                     int f = affected_flops_[i];
                     const Inst &inst = nl.insts[d_.flops[f].inst];
-                    if (!inst.type->has_clear && !inst.type->has_preset) continue;
+                    const CellType &t = *inst.type;
+                    int clock_net = inst.in[t.clock_pin];
+                    Word pulse = pulse_stamp_[clock_net] == pulse_epoch_ ? pulse_value_[clock_net] : g.pulse[k][clock_net];
+                    if (flop_clock_fault && fault.inst == d_.flops[f].inst) pulse = 0;
+                    if (d_.flops[f].falling != (step == 1)) pulse = 0;
+                    Word in[16];
+                    for (size_t p = 0; p < inst.in.size(); p++) in[p] = value(inst.in[p], gv);
+                    if (fault.inst == d_.flops[f].inst && !fault.output) in[fault.pin] = stuck;
+                    Word next = t.next_state.run(in);
                     Word q = flop_state_[f];
-                    Word forced = forced_state(f, q, fault, stuck, gv);
-                    if (forced != q) {
-                        flop_state_[f] = forced;
-                        push_q(f, gv);
-                        changed = true;
+                    Word captured = (pulse & next) | (~pulse & q);
+                    if (t.has_clear) captured &= ~t.clear.run(in);
+                    if (t.has_preset) captured |= t.preset.run(in);
+                    if (captured != good_after[f]) {
+                        next_state_[f] = captured;
+                        diff_flops.push_back(f);
                     }
-                }
-                if (!changed) break;
-                propagate(fault, gv, stuck);
-            }
-
-            // output strobe
-            for (int n : touched_) {
-                if (nl.nets[n].output) detected |= net_value_[n] ^ gv[n];
-            }
-
-            // clock pulses that differ
-            pulse_epoch_ = epoch_;
-            if (clock_fault) set_pulse_tree(clock_cut, 0, gv);
-            for (int gi : affected_gates_) {
-                const Inst &inst = nl.insts[d_.gates[gi].inst];
-                const CellType &t = *inst.type;
-                Word enable = value(inst.in[t.gate_enable], gv);
-                if (t.gate_test >= 0) enable |= value(inst.in[t.gate_test], gv);
-                if (fault.inst == d_.gates[gi].inst && !fault.output) {
-                    if (fault.pin == t.gate_enable) {
-                        enable = stuck;
-                        if (t.gate_test >= 0) enable |= value(inst.in[t.gate_test], gv);
-                    }
-                    else if (fault.pin == t.gate_test) {
-                        enable = value(inst.in[t.gate_enable], gv) | stuck;
-                    }
-                }
-                int out = inst.out[0];
-                int clock_in = inst.in[t.gate_clock];
-                Word pulse = (pulse_stamp_[clock_in] == pulse_epoch_ ? pulse_value_[clock_in] : g.pulse[k][clock_in]) & enable;
-                if (pulse != g.pulse[k][out]) set_pulse_tree(out, pulse, gv);
-            }
-
-            // capture
-            for (size_t i = 0; i < affected_flops_.size(); i++) {
-                int f = affected_flops_[i];
-                const Inst &inst = nl.insts[d_.flops[f].inst];
-                const CellType &t = *inst.type;
-                int clock_net = inst.in[t.clock_pin];
-                Word pulse = pulse_stamp_[clock_net] == pulse_epoch_ ? pulse_value_[clock_net] : g.pulse[k][clock_net];
-                if (flop_clock_fault && fault.inst == d_.flops[f].inst) pulse = 0;
-                Word in[16];
-                for (size_t p = 0; p < inst.in.size(); p++) in[p] = value(inst.in[p], gv);
-                if (fault.inst == d_.flops[f].inst && !fault.output) in[fault.pin] = stuck;
-                Word next = t.next_state.run(in);
-                Word q = flop_state_[f];
-                Word captured = (pulse & next) | (~pulse & q);
-                if (t.has_clear) captured &= ~t.clear.run(in);
-                if (t.has_preset) captured |= t.preset.run(in);
-                if (captured != g.state[k + 1][f]) {
-                    next_state_[f] = captured;
-                    diff_flops.push_back(f);
                 }
             }
         }
@@ -1681,6 +1839,8 @@ private:
     std::vector<int> touched_;
     std::vector<int> affected_flops_;
     std::vector<int> affected_gates_;
+    std::vector<int> falling_pulsed_;   // falling-edge flip-flops whose pulse differs
+    const std::vector<Word> *good_now_ = nullptr;   // good state at the step's start
     int min_level_ = 0, max_level_ = -1;
 
     Word value(int n, const std::vector<Word> &gv) const
@@ -1750,15 +1910,8 @@ private:
         }
     }
 
-    const GoodBlock *block_ = nullptr;
-    int cycle_ = 0;
-    Word flop_state_for(int f) { return flop_stamp_[f] == epoch_ ? flop_state_[f] : current_good_state(f); }
-    Word current_good_state(int f) { return block_ ? block_->state[cycle_][f] : 0; }
+    Word flop_state_for(int f) { return flop_stamp_[f] == epoch_ ? flop_state_[f] : (*good_now_)[f]; }
 
-public:
-    void bind(const GoodBlock *block) { block_ = block; }
-
-private:
     void push_q(int f, const std::vector<Word> &gv)
     {
         const Inst &inst = d_.nl.insts[d_.flops[f].inst];
@@ -1824,6 +1977,7 @@ private:
                 const CellType &t = *inst.type;
                 if (t.kind == KIND_FLOP) {
                     touch_flop(inst.flop, flop_state_for(inst.flop));
+                    if (d_.flops[inst.flop].falling) falling_pulsed_.push_back(inst.flop);
                 }
                 else if (t.kind == KIND_GATE) {
                     // a gate below, with its enable in the faulty machine
@@ -1976,7 +2130,6 @@ static std::vector<int> simulate(const Design &d, const Simulator &sim, const st
         for (int t = 0; t < o.threads; t++) {
             threads.emplace_back([&, t]() {
                 FaultWorker &w = *workers[t];
-                w.bind(&g);
                 for (;;) {
                     size_t i = cursor.fetch_add(1);
                     if (i >= open.size()) break;
@@ -1993,6 +2146,7 @@ static std::vector<int> simulate(const Design &d, const Simulator &sim, const st
             Word stuck = faults[i].value ? ALL : 0;
             for (int k = 0; k < cycles; k++) {
                 Word active = d.nl.nets[n].clock ? g.pulse[k][n] : g.value[k][n] ^ stuck;
+                if (!d.nl.nets[n].clock && !g.fall_value[k].empty()) active |= g.fall_value[k][n] ^ stuck;
                 if (active) (*excited)[i] = true;
             }
         }
@@ -2219,6 +2373,19 @@ int main(int argc, char **argv)
         VerilogReader(o.netlist, cells, d.nl).read();
         build(d, o.clocks, o.holds, o.scan_in, o.scan_out);
         int cycles = int(o.clocks.size());
+
+        // what shift leaves in the flip-flops on no chain
+        int shift_port = -1;
+        if (!o.shift.empty()) {
+            shift_port = d.nl.find(o.shift);
+            if (shift_port < 0 || d.nl.nets[shift_port].source != SRC_INPUT) fail("no scan enable port " + o.shift);
+            std::vector<std::pair<int, Word>> held;
+            for (auto &h : d.held)
+                if (h.first != shift_port) held.push_back(h);
+            held.push_back({shift_port, ALL});
+            shift_values(d, held);
+        }
+
         Simulator sim(d, cycles);
         const Netlist &nl = d.nl;
 
@@ -2302,11 +2469,7 @@ int main(int argc, char **argv)
 
         // shift cycle: the scan enable held high, for faults that capture misses
         Simulator shift(d, cycles);
-        if (!o.shift.empty()) {
-            int n = nl.find(o.shift);
-            if (n < 0 || nl.nets[n].source != SRC_INPUT) fail("no scan enable port " + o.shift);
-            shift.hold(n, ALL);
-        }
+        if (shift_port >= 0) shift.hold(shift_port, ALL);
 
         auto start = std::chrono::steady_clock::now();
         std::vector<int> enable_first = simulate(d, sim, enables, o, cycles);
@@ -2367,13 +2530,14 @@ int main(int argc, char **argv)
         put("held inputs        %s", holds.c_str());
         put("cells              %zu with logic of %zu, %zu flip-flops, %zu clock gates, %zu black-box output bits",
             logic, nl.insts.size(), d.flops.size(), d.gates.size(), d.macro_outputs.size());
-        put("chains             %zu, %zu flip-flops; %zu flip-flops on no chain", d.chains.size(), chained,
-            d.unchained_flops.size());
+        put("chains             %zu, %zu flip-flops; %zu flip-flops on no chain, %d of them constant in shift",
+            d.chains.size(), chained, d.unchained_flops.size(), d.shift_known_flops);
         for (size_t c = 0; c < d.chains.size(); c++) put("  chain %-2zu         %zu flip-flops", c, d.chains[c].flops.size());
         int clock_buffers = 0, clock_inverters = 0;
         for (const Inst &inst : nl.insts)
             if (inst.clock_cell) (inst.type->follower == 1 ? clock_inverters : clock_buffers)++;
-        put("clock trees        %d buffers, %d inverters, %zu gates", clock_buffers, clock_inverters, d.gates.size());
+        put("clock trees        %d buffers, %d inverters, %zu gates; %d falling-edge flip-flops", clock_buffers,
+            clock_inverters, d.gates.size(), d.falling_flops);
         put("data logic levels  %d", d.levels);
         put("enable faults      %zu (%d gates at 0 and 1), %d exempt", enables.size(), gates_count, exempt_count);
         put("  detected at 0    %d of %d", detected0, gates_count);

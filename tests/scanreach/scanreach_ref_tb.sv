@@ -6,6 +6,8 @@
 // core_clk and then one of fabric_clk, and shifted out while the next one
 // goes in. The outputs are compared before each pulse and the chains at
 // every shift cycle, with the values that the fault simulator predicts.
+// scan_in changes a quarter period before each rising edge, so a
+// falling-edge flip-flop at a chain's head takes it half a period later.
 // SRAM read data are forced on their nets to the simulator's random values.
 `timescale 1ns/1ps
 
