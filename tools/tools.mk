@@ -22,5 +22,5 @@ SIM_NETLIST_RUN  = $(SIM_RUN) -nospecify
 SIM_RANDOM_START = --two-state-module $(DESIGN_TOP) --two-state=random:
 
 # Layout hooks: the layout tool's own commands, which the flow's stages source
-LAYOUT_HOOKS = tools/routed_repair.tcl
+LAYOUT_HOOKS = tools/routed_repair.tcl tools/clock_layers.tcl
 export LAYOUT_HOOKS
