@@ -56,7 +56,7 @@ include tests/banks/banks.mk
 
 FLOW_LIB := flow/setup.tcl flow/scan.tcl flow/parasitics.tcl $(LAYOUT_HOOKS)
 
-.PHONY: study check-cases-study decks density-report report-paths-signoff report-insertion report-insertion-signoff all ci synth floorplan pdn place cts grt route eco gds views image placement-image spares-list ci-flow signoff check-flow check-floorplan check-clock check-views check-views-case report-paths scan-sim-final equiv early clean FORCE
+.PHONY: study check-cases-study decks density-report report-paths-signoff report-insertion report-insertion-signoff all ci synth floorplan pdn place cts grt route eco gds views image placement-image clock-image spares-list ci-flow signoff check-flow check-floorplan check-clock check-views check-views-case report-paths scan-sim-final equiv early clean FORCE
 all: gds views image
 
 # Content stamps
@@ -205,6 +205,16 @@ $(PLACEMENT_IMAGE): $(FLOW_DIR)/3_place.odb scripts/placement_image.tcl
 
 placement-image: $(PLACEMENT_IMAGE)
 
+# Picture of the routed clock trees
+CLOCK_IMAGE := $(BUILD)/clock.png
+$(CLOCK_IMAGE): $(FLOW_DIR)/7_eco.odb scripts/clock_image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(TECH_LEF) $(STDCELL_LEF) $(MACRO_LEFS)" \
+	    IMAGE_DEF=$(FLOW_DIR)/$(DESIGN_TOP).final.def IMAGE_OUT=$@ openroad -gui -no_init -exit scripts/clock_image.tcl > $(BUILD)/clock_image.log 2>&1 \
+	    || { tail -20 $(BUILD)/clock_image.log; exit 1; }
+	@grep "^clock nets" $(BUILD)/clock_image.log
+
+clock-image: $(CLOCK_IMAGE)
+
 # List of the spare cells, from the final layout
 # The list is committed. A fresh one from the same layout is the same file,
 # so after this target git shows no change to it.
@@ -344,7 +354,8 @@ density-report: $(GDS_OUT) scripts/report_density.py
 # Setup slack at slow and hold slack at fast, endpoint by endpoint, on one
 # routed layout with the flow's parasitics and with sign-off's SPEF of the
 # same layout, at the period of SDC_FUNC. CORRELATE_FLOW=nominal times the
-# flow's side with one extraction for every corner, as the repair sees it.
+# flow's side with one extraction for every corner, as release 2.1's routed
+# repair saw it.
 .PHONY: correlate check-cases-correlate
 CORRELATE_DB       ?= $(FLOW_DIR)/7_eco.odb
 CORRELATE_SPEF_DIR ?= $(BUILD)/signoff/$(DESIGN_TOP)_162/parasitics

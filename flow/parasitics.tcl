@@ -40,16 +40,9 @@ proc scale_spef {from to factor} {
     }
 }
 
-# Routed parasitics of every scene
-# The extraction gives one nominal result for all corners. It is written
-# once and read back into each scene with its corner's factor. Returns the
-# nominal file.
-proc read_routed_parasitics {folder} {
+# Scaled copies of a nominal SPEF file, read into every scene
+proc read_scaled_parasitics {nominal folder} {
     global cap_scale
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    file mkdir $folder
-    set nominal $folder/nominal.spef
-    write_spef $nominal
     set corners {}
     foreach scene [get_scenes *] {
         set name [get_name $scene]
@@ -60,5 +53,17 @@ proc read_routed_parasitics {folder} {
         }
         read_spef -corner $name $folder/$corner.spef
     }
+}
+
+# Routed parasitics of every scene
+# The extraction gives one nominal result for all corners. It is written
+# once and read back into each scene with its corner's factor. Returns the
+# nominal file.
+proc read_routed_parasitics {folder} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    file mkdir $folder
+    set nominal $folder/nominal.spef
+    write_spef $nominal
+    read_scaled_parasitics $nominal $folder
     return $nominal
 }

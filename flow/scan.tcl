@@ -100,6 +100,42 @@ proc scan_clock {inst} {
     return [get_name [lindex $clocks 0]]
 }
 
+# A flip-flop clocked on the falling edge
+# The kit has no such cell: synthesis puts an inverter in front of a
+# rising-edge one. The clock pin is traced back to the port through
+# buffers, inverters and clock gates, and an odd count of inverters is a
+# falling edge.
+proc falling_edge {inst} {
+    set iterm [$inst findITerm CLK]
+    set inverted 0
+    for {set hop 0} {$hop < 64} {incr hop} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            error "[$inst getName]: clock pin open"
+        }
+        if {[llength [$net getBTerms]]} {
+            return $inverted
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            error "[$inst getName]: clock net [$net getName] has no driver"
+        }
+        set cell [$driver getInst]
+        set master [[$cell getMaster] getName]
+        if {[regexp {^sg13g2_inv_} $master]} {
+            set inverted [expr {!$inverted}]
+            set iterm [$cell findITerm A]
+        } elseif {[regexp {^sg13g2_buf_} $master]} {
+            set iterm [$cell findITerm A]
+        } elseif {[regexp {^sg13g2_s?lgcp_} $master]} {
+            set iterm [$cell findITerm CLK]
+        } else {
+            error "[$inst getName]: clock through [$cell getName] ($master), neither buffer, inverter nor clock gate"
+        }
+    }
+    error "[$inst getName]: clock pin not traced to a port"
+}
+
 # A synchronizer's first stage: its data come from another clock domain, or
 # from a constant in a reset synchronizer.
 proc first_stage {inst clock} {
@@ -181,7 +217,11 @@ proc by_location {insts stripe} {
 
 # Stitch eight chains from scan_in[i] to scan_out[i]
 # Chains 0 to 6 share the core_clk flip-flops in bands from west to east,
-# chain 7 takes every fabric_clk flip-flop.
+# chain 7 takes every fabric_clk flip-flop. The falling-edge flip-flops of a
+# band lead its chain. A falling-edge flip-flop behind a rising-edge one
+# would take that one's new bit in the same cycle and drop a stage, while a
+# run of them at the head shifts one stage a cycle as the rest do, however
+# many there are, so the chains need no lockup latch and keep their lengths.
 proc scan_stitch {report} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -212,15 +252,33 @@ proc scan_stitch {report} {
 
     set out [open $report w]
     set index 0
+    set falling_count 0
     foreach chain $chains {
         set clock [expr {$index < 7 ? "core_clk" : "fabric_clk"}]
 
+        # Falling-edge flip-flops to the head
+        set falling {}
+        set rising {}
+        foreach inst $chain {
+            if {[falling_edge $inst]} {
+                lappend falling $inst
+            } else {
+                lappend rising $inst
+            }
+        }
+        set chain [concat $falling $rising]
+        incr falling_count [llength $falling]
+
         # A chain must not end on a synchronizer's first stage, nor on a
-        # flip-flop that drives an output, which scan_out would join: the
-        # last flip-flop that is neither moves to the end.
+        # flip-flop that drives an output, which scan_out would join, nor on
+        # a falling-edge one: the last rising-edge flip-flop that is neither
+        # moves to the end.
         set last [expr {[llength $chain] - 1}]
-        while {$last >= 0 && ([first_stage [lindex $chain $last] $clock] || [drives_port [lindex $chain $last]])} {
+        while {$last >= [llength $falling] && ([first_stage [lindex $chain $last] $clock] || [drives_port [lindex $chain $last]])} {
             incr last -1
+        }
+        if {$last < [llength $falling]} {
+            set last -1
         }
         if {$last < 0} {
             error "chain $index: no flip-flop can end it"
@@ -255,4 +313,5 @@ proc scan_stitch {report} {
     }
     close $out
     puts "scan stitch: [llength $core] core_clk and [llength $fabric] fabric_clk flip-flops in $index chains"
+    puts "scan stitch: $falling_count falling-edge flip-flops at the chains' heads"
 }

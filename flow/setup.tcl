@@ -7,6 +7,11 @@ set flow_dir   $::env(FLOW_DIR)
 
 set_thread_count $::env(THREADS)
 
+# The layout tool's own commands, in the hooks
+foreach hook $::env(LAYOUT_HOOKS) {
+    source $hook
+}
+
 # Corners
 # The macros' fast views are characterized at -55 C, the cells' at -40 C.
 define_corners slow fast typ
@@ -63,9 +68,14 @@ proc set_wire_values {} {
 
 # Routing layers
 # Signals and clocks keep to Metal1 to Metal5. TopMetal1 carries the grid
-# and TopMetal2 is the chip's.
+# and TopMetal2 is the chip's. The clock trunk's 1,500 um from the pin's
+# buffer and the engine gate's two wing spines keep to Metal4 and Metal5,
+# whose resistance is under half of Metal3's. The trunk's end net stays
+# free: held there too, its wires crowded the channel below the centre
+# bank column and global routing overflowed.
 proc set_layers {} {
     set_routing_layers -signal Metal2-Metal5 -clock Metal3-Metal5
+    hold_net_layers Metal4-Metal5 [get_nets -quiet {core_clk_trunk_net_1 clkbuf_engine_*_spine_net}]
 }
 
 # Written pin order
@@ -104,9 +114,10 @@ proc read_pin_order {path} {
 }
 
 # Constraints of the functional mode
-# The repairs hold slews to 2.2 ns, 12% under the cells' 2.507 ns limit,
-# because the routed repair's own extraction is nominal, and sign-off's
-# slow extraction gives the wires 12% more capacitance.
+# The repairs hold slews to 2.2 ns, 12% under the cells' 2.507 ns limit.
+# The margin dates from the routed repair's nominal extraction, 12% under
+# sign-off's slow capacitance, and stays until a layout repaired on the
+# scaled wires has been checked without it.
 proc read_constraints {} {
     read_sdc -mode func $::env(SDC_FUNC)
     set_max_transition 2.2 [current_design]

@@ -32,11 +32,15 @@ if {[string match {*[67]_*} [file tail $::env(STAGE_IN)]]} {
     estimate_parasitics -placement
 }
 
-# Late arrival of the rising edge at a clock pin, in ns
+# Late arrival of the rising edge at a clock pin, in ns; empty for a pin
+# that only the clock's falling edge reaches, behind a clock inverter
 proc rise_arrival {pin corner clock} {
     with_output_to_variable text [list report_arrival -scene $corner -digits 5 $pin]
     foreach line [split $text "\n"] {
         if {[regexp "^\\($clock \\^\\) r (\[-0-9.]+):(\[-0-9.]+)" $line -> early late]} {
+            if {$late eq "---" && [regexp "\\($clock v\\) r \[0-9.]+:\[0-9.]+" $text]} {
+                return ""
+            }
             return $late
         }
     }
@@ -72,12 +76,17 @@ foreach clock {core_clk fabric_clk} {
     foreach corner {slow typ fast} {
         set sum 0.0
         set arrivals {}
+        set falling 0
         foreach pin $pins {
             set late [rise_arrival $pin $corner $clock]
+            if {$late eq ""} {
+                incr falling
+                continue
+            }
             lappend arrivals $pin $late
             set sum [expr {$sum + $late}]
         }
-        set mean [expr {$sum / [llength $pins]}]
+        set mean [expr {$sum / ([llength $pins] - $falling)}]
         set count 0
         set worst 0.0
         set worst_pin "-"

@@ -3,6 +3,7 @@
 # -----------------------------------------------------------------------------
 
 source flow/setup.tcl
+source flow/scan.tcl
 
 load_stage $::env(STAGE_IN)
 read_constraints
@@ -295,7 +296,9 @@ judge top_metal2 [expr {$high_shapes == 0}] "$high_shapes supply shapes on TopMe
 
 # Scan chains
 # Traced on the netlist from scan_in[i] through the scan data pins to
-# scan_out[i], through buffers and inverters alone.
+# scan_out[i], through buffers and inverters alone. Falling-edge flip-flops
+# may only lead a chain: behind a rising-edge one, a falling-edge one takes
+# its new bit in the same cycle.
 proc scan_loads {net} {
     set flops {}
     set ports {}
@@ -340,6 +343,8 @@ for {set index 0} {$index < $chain_count} {incr index} {
     set chain {}
     set clocks {}
     set end ""
+    set heads 0
+    set behind {}
     while {$net ne "NULL"} {
         lassign [scan_loads $net] flops ports
         if {[llength $flops] == 1} {
@@ -349,6 +354,13 @@ for {set index 0} {$index < $chain_count} {incr index} {
                 break
             }
             dict set scan_flops [$inst getName] 1
+            if {[falling_edge $inst]} {
+                if {[llength $chain] == $heads} {
+                    incr heads
+                } else {
+                    lappend behind [$inst getName]
+                }
+            }
             lappend chain $inst
             foreach clock [get_property [get_pins [$inst getName]/CLK] clocks] {
                 set clock [get_name $clock]
@@ -369,6 +381,11 @@ for {set index 0} {$index < $chain_count} {incr index} {
     set domain [expr {$index < $chain_count - 1 ? "core_clk" : "fabric_clk"}]
     judge chain_$index [expr {$end eq "scan_out\[$index\]" && $clocks eq [list $domain] && ![string match *first_stage* $last]}] \
         "[llength $chain] flip-flops on $clocks, ends at $end after $last"
+    set detail "$heads falling-edge flip-flops at the head, [llength $behind] behind a rising-edge one"
+    if {[llength $behind]} {
+        append detail ", the first [lindex $behind 0]"
+    }
+    judge chain_${index}_edges [expr {![llength $behind] && $heads < [llength $chain]}] $detail
     incr chained [llength $chain]
     if {$index < $chain_count - 1} {
         lappend lengths [llength $chain]

@@ -226,12 +226,19 @@ set trunk_end [$block findInst [lindex [lsort -dictionary $trunk_cells] end]]
 set split_x [lindex [$trunk_end getLocation] 0]
 set ports [port_registers]
 set groups [dict create all {} ports {} west {} east {}]
+# Registers behind a clock inverter (the memory test's falling-edge data
+# stage) take the falling edge, and stay out of the rising edge's figures.
+set falling 0
 foreach pin [all_registers -clock $clock -clock_pins] {
     set pin_name [get_full_name $pin]
     set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
     set inst [$block findInst $inst_name]
     if {$inst eq "NULL"} {
         fail "no instance $inst_name in the layout"
+        continue
+    }
+    if {[catch {arrival $pin_name slow r}] && ![catch {arrival $pin_name slow f}]} {
+        incr falling
         continue
     }
     if {![[$inst getMaster] isBlock]} {
@@ -245,6 +252,8 @@ foreach pin [all_registers -clock $clock -clock_pins] {
         dict lappend groups $wing [list $inst $pin_name]
     }
 }
+
+puts "registers on the falling edge, left out: $falling"
 
 # Table
 # The mean of each part over a group's registers, by corner; the parts'

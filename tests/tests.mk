@@ -31,7 +31,7 @@ CASES_SDC       := unconstrained unmatched
 CASES_CAPTURE   := reset_untimed
 CASES_FLOORPLAN := cell_in_halo chain_broken die_tall gap_filled layers_high macro_moved \
                    macro_turned outline_tall pin_moved pins_swapped spare_cluster_missing \
-                   spare_half_connected supply_top_metal2
+                   spare_half_connected supply_top_metal2 falling_flop_mid_chain
 CASES_CLOCK     := port_register_late
 CASES_INSERTION := register_off_trunk
 
@@ -53,6 +53,9 @@ check-cases: $(FLOW_DIR)/3_place.odb $(FLOW_DIR)/4_cts.odb
 	@tclsh tests/cases/scan_flop_bypassed.tcl $(FLOW_DIR)/3_place.v $(TEST_DIR)/scan_bypassed.v
 	@tests/expect_fail.sh scan_flop_bypassed $(TEST_DIR)/case_scan_flop_bypassed.log \
 	    $(MAKE) -s scan-sim SCAN_NETLIST=$(TEST_DIR)/scan_bypassed.v
+	@tclsh tests/cases/scan_flop_falling.tcl $(FLOW_DIR)/3_place.v $(TEST_DIR)/scan_falling.v
+	@tests/expect_fail.sh scan_flop_falling $(TEST_DIR)/case_scan_flop_falling.log \
+	    $(MAKE) -s scan-sim SCAN_NETLIST=$(TEST_DIR)/scan_falling.v
 	@$(MAKE) -s check-cases-bench
 	@$(MAKE) -s check-cases-power
 	@echo "cases: every check failed on its bad input"

@@ -24,11 +24,12 @@ foreach inst [$block getInsts] {
 }
 
 # Trunk
-# core_clk enters on the west edge. A line of strong buffers carries it to
-# the middle of its registers, from where the tree spreads into both wings
-# alike. The first buffer stands at the pin: one a fifth of the way in left
-# the chip's driver 320 um of wire to push, 0.13 ns of the insertion delay
-# at the slow corner.
+# core_clk enters on the west edge at mid height. Two strong buffers carry
+# it to the middle of its registers: one at the pin, so that the chip's
+# driver pushes no long wire, and one at the trunk's end, about 1,500 um
+# east. The wire between them runs on Metal4 and Metal5 at twice the width
+# and spacing, which halves its resistance and its neighbours' coupling, so
+# one stage covers what five of 350 um did in release 2.1 (0.73 ns there).
 set port_net [[$block findBTerm core_clk] getNet]
 set sinks [$port_net getITerms]
 set sum_x 0.0
@@ -44,43 +45,55 @@ set pin_box [lindex [[lindex [[$block findBTerm core_clk] getBPins] 0] getBoxes]
 set start_x [$pin_box xMax]
 set start_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
 
-set trunk_step 350.0
-set trunk_cell [[ord::get_db] findMaster sg13g2_buf_16]
-set steps [expr {max(1, int(ceil(hypot($centre_x - $start_x, $centre_y - $start_y) / ($trunk_step * $dbu))))}]
-set net $port_net
-for {set step 1} {$step <= $steps} {incr step} {
-    set buffer [odb::dbInst_create $block $trunk_cell "core_clk_trunk_buf_$step"]
-    set share [expr {$steps > 1 ? ($step - 1) / double($steps - 1) : 1.0}]
-    $buffer setLocation [expr {round($start_x + ($centre_x - $start_x) * $share)}] \
-                        [expr {round($start_y + ($centre_y - $start_y) * $share)}]
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $net
-    set net [odb::dbNet_create $block "core_clk_trunk_net_$step"]
+create_ndr -name clock_trunk -width *2 -spacing *2
+set trunk_nets [list [$port_net getName]]
+
+# One driver of the distribution, wired from its input net; returns its
+# output net
+proc clock_driver {name cell x y input} {
+    global block
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+    $inst setLocation [expr {round($x)}] [expr {round($y)}]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $input
+    regsub {_buf(_|$)} $name {_net\1} net_name
+    if {$net_name eq $name} {
+        set net_name ${name}_net
+    }
+    set net [odb::dbNet_create $block $net_name]
     $net setSigType CLOCK
-    [$buffer findITerm X] connect $net
+    [$inst findITerm X] connect $net
+    return $net
+}
+
+set net $port_net
+foreach step {1 2} share {0.0 1.0} {
+    set net [clock_driver core_clk_trunk_buf_$step sg13g2_buf_16 \
+        [expr {$start_x + ($centre_x - $start_x) * $share}] [expr {$start_y + ($centre_y - $start_y) * $share}] $net]
+    lappend trunk_nets [$net getName]
 }
 set trunk_net $net
 foreach iterm $sinks {
     $iterm disconnect
-    $iterm connect $trunk_net
 }
-# Large clock gates stand at the trunk's end, so that their trees start
-# from the middle of their registers like the trunk's own.
+puts "trunk: 2 buffers from [expr {$start_x / $dbu}] [expr {$start_y / $dbu}] to [expr {$centre_x / $dbu}] [expr {$centre_y / $dbu}]"
+
+# Clock gates
+# The engine gate stands at the trunk's end, between the two wings that its
+# registers fill. Every other gate stands at the centre of its registers:
+# the placer left some by their enable logic, up to 450 um from the
+# registers they clock.
+set engine_gate "NULL"
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
     set gated [[$inst findITerm GCLK] getNet]
-    if {$gated ne "NULL" && [llength [$gated getITerms]] > 1000} {
+    if {$gated eq "NULL"} continue
+    if {[llength [$gated getITerms]] > 1000} {
         $inst setLocation $centre_x [expr {$centre_y + 4000}]
-        puts "clock gate [$inst getName] moved to the trunk's end, [llength [$gated getITerms]] sinks"
+        set engine_gate $inst
+        puts "clock gate [$inst getName] at the trunk's end, [llength [$gated getITerms]] sinks"
+        continue
     }
-}
-# Every other gate stands at the centre of its registers. The placer left
-# some gates by their enable logic, up to 450 um from the registers they
-# clock, where the gated tree would run the whole way on the clock's wires.
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
-    set gated [[$inst findITerm GCLK] getNet]
-    if {$gated eq "NULL" || [llength [$gated getITerms]] > 1000} continue
     set count 0
     set sum_x 0.0
     set sum_y 0.0
@@ -91,65 +104,259 @@ foreach inst [$block getInsts] {
         set sum_y [expr {$sum_y + $y}]
         incr count
     }
-    if {$count == 0} continue
-    $inst setLocation [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]
+    if {$count} {
+        $inst setLocation [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]
+    }
 }
-puts "trunk: $steps buffers from [expr {$start_x / $dbu}] [expr {$start_y / $dbu}] to [expr {$centre_x / $dbu}] [expr {$centre_y / $dbu}]"
+if {$engine_gate eq "NULL"} {
+    error "clock tree: no engine clock gate"
+}
+
+# Centre of a list of points {x y ...}
+proc group_centre {points} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach point $points {
+        set sum_x [expr {$sum_x + [lindex $point 0]}]
+        set sum_y [expr {$sum_y + [lindex $point 1]}]
+    }
+    return [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
+}
+
+# Engine wings
+# The engine gate's registers fill both wings, about 1,500 um each way. Its
+# clock runs out from the gate on wide wires, one a wing, to three branch
+# drivers, each at the centre of a third of the wing's engine registers from
+# west to east, and the tree builder builds a short tree under each.
+set branches 3
+
+proc pin_point {iterm} {
+    lassign [[$iterm getInst] getLocation] x y
+    return [list $x $y $iterm]
+}
+
+set gated [[$engine_gate findITerm GCLK] getNet]
+set engine_pins {west {} east {}}
+foreach iterm [$gated getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set point [pin_point $iterm]
+    $iterm disconnect
+    dict lappend engine_pins [expr {[lindex $point 0] < $centre_x ? "west" : "east"}] $point
+}
+set engine_nets {}
+foreach wing {west east} {
+    set spine [clock_driver clkbuf_engine_${wing}_spine sg13g2_buf_16 $centre_x [expr {$centre_y + 8000}] $gated]
+    lappend trunk_nets [$spine getName]
+    set pins [lsort -integer -index 0 [dict get $engine_pins $wing]]
+    set count [llength $pins]
+    for {set index 0} {$index < $branches} {incr index} {
+        set share [lrange $pins [expr {$index * $count / $branches}] [expr {($index + 1) * $count / $branches - 1}]]
+        lassign [group_centre $share] x y
+        set net [clock_driver clkbuf_engine_${wing}_$index sg13g2_buf_16 $x $y $spine]
+        foreach point $share {
+            [lindex $point 2] connect $net
+        }
+        lappend engine_nets [$net getName]
+        puts [format "engine branch %s %d: %d registers at %.0f %.0f um" $wing $index [llength $share] [expr {$x / $dbu}] [expr {$y / $dbu}]]
+    }
+}
+foreach iterm $sinks {
+    $iterm connect $trunk_net
+}
+foreach name $trunk_nets {
+    assign_ndr -ndr clock_trunk -net $name
+}
+global_connect
+detailed_placement
+
+# Gated trees
+# A gate's own registers stand together, so its tree is built here: the
+# pins are split in halves across their longer side until no group holds
+# more than eight (the cells' fan-out limit), and each group gets a leaf
+# buffer at its centre, sized to its span as below. A gate drives up to
+# four leaves itself; with more, a size-8 buffer beside the gate drives
+# them, and with more than 64 pins a level of such buffers between. The
+# tree builder puts a buffer behind every gate and often a level more,
+# 0.15 ns each at slow, and the wings' small gates set the latest arrival.
+proc split_groups {points groups} {
+    if {$groups <= 1} {
+        return [list $points]
+    }
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set xs [lsort -real $xs]
+    set ys [lsort -real $ys]
+    set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+    set points [lsort -real -index $axis $points]
+    set first_groups [expr {$groups / 2}]
+    set cut [expr {round([llength $points] * double($first_groups) / $groups)}]
+    return [concat [split_groups [lrange $points 0 [expr {$cut - 1}]] $first_groups] \
+                   [split_groups [lrange $points $cut end] [expr {$groups - $first_groups}]]]
+}
+
+proc group_span {points} {
+    set xs [lsort -real [lmap point $points {lindex $point 0}]]
+    set ys [lsort -real [lmap point $points {lindex $point 1}]]
+    return [expr {double([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / $::dbu}]
+}
+
+set gate_count 0
+set gated_cells [dict create]
+proc gated_tree {gate} {
+    global gate_count gated_cells
+    set net [[$gate findITerm GCLK] getNet]
+    set points {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lappend points [pin_point $iterm]
+        $iterm disconnect
+    }
+    if {![llength $points]} return
+    set leaves [split_groups $points [expr {([llength $points] + 7) / 8}]]
+    set label clkbuf_gate${gate_count}
+    incr gate_count
+    set drivers {}
+    foreach group $leaves {
+        set cell [expr {[group_span $group] <= 120.0 ? "sg13g2_buf_4" : "sg13g2_buf_8"}]
+        lassign [group_centre $group] x y
+        set leaf_net [clock_driver ${label}_leaf[llength $drivers] $cell $x $y $net]
+        dict incr gated_cells $cell
+        foreach point $group {
+            [lindex $point 2] connect $leaf_net
+        }
+        lappend drivers [list $x $y [[[$leaf_net getFirstOutput] getInst] findITerm A]]
+    }
+    if {[llength $drivers] <= 4} return
+    # buffers between the gate and its leaves
+    foreach iterm [lmap driver $drivers {lindex $driver 2}] {
+        $iterm disconnect
+    }
+    lassign [$gate getLocation] gate_x gate_y
+    set root [clock_driver ${label}_root sg13g2_buf_8 $gate_x [expr {$gate_y + 4000}] $net]
+    dict incr gated_cells sg13g2_buf_8
+    if {[llength $drivers] <= 8} {
+        foreach driver $drivers {
+            [lindex $driver 2] connect $root
+        }
+        return
+    }
+    set index 0
+    foreach group [split_groups $drivers [expr {([llength $drivers] + 7) / 8}]] {
+        lassign [group_centre $group] x y
+        set middle [clock_driver ${label}_mid$index sg13g2_buf_8 $x $y $root]
+        dict incr gated_cells sg13g2_buf_8
+        foreach driver $group {
+            [lindex $driver 2] connect $middle
+        }
+        incr index
+    }
+}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" && $inst ne $engine_gate} {
+        gated_tree $inst
+    }
+}
+puts "gated trees: $gate_count gates, cells $gated_cells"
 global_connect
 detailed_placement
 
 # Trees
-# Every tree is built from its own root: each clock gate's output, the
-# fabric clock pin and the trunk's end. The gated trees are built first, in
-# a call of their own, so that the trees of the trunk and of the fabric
-# clock, built second, find them standing and balance each gate by the time
-# behind it. Built in one call,
-# the gated trees were left out of the balance and the engines' registers
-# were clocked 1.8 ns after the rest. Leaves keep to the fan-out limit of 8.
-# A gate behind another gate needs its own tree standing before the tree of
-# the gate in front of it is built, so the gates are taken level by level,
-# the deepest first. Today every gate takes a free clock (level 0): the
-# engines' sum, chain and candidate gates sit ahead of the engine gate, which
-# kept them one gate shallower, and the mean clock arrival at the port
-# registers 0.46 ns earlier at the slow corner, than behind it.
-proc gate_level {inst} {
-    set level 0
-    set net [[$inst findITerm CLK] getNet]
-    while {$net ne "NULL"} {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} break
-        set front [$driver getInst]
-        if {![string match sg13g2_slgcp_* [[$front getMaster] getName]]} break
-        incr level
-        set net [[$front findITerm CLK] getNet]
-    }
-    return $level
-}
-set gated_levels {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
-        set gated [[$inst findITerm GCLK] getNet]
-        if {$gated ne "NULL"} {
-            dict lappend gated_levels [gate_level $inst] [$gated getName]
-        }
-    }
-}
-# Skew and slew are bounded: unbounded, the builder spent 0.9 ns of skew
-# on data paths and left 0.54 ns edges at registers, far over the 150 ps
-# that sign-off allows at the typical corner. The skew limit holds the
-# builder's reserve for routing (about 0.1 ns) and the tree's own.
-set tree_options {-sink_clustering_size 8 -sink_clustering_max_diameter 60
+# The engine branches get their trees first, each balanced within itself,
+# and are evened out with one another below. The trunk's tree and the
+# fabric clock's tree are built second: they find the gated trees and the
+# engine wings standing and balance each gate by the time behind it. Skew
+# and slew are bounded: unbounded, the builder spent 0.9 ns of skew on data
+# paths and left 0.54 ns edges at registers, far over the 150 ps that
+# sign-off allows at the typical corner. Sink clusters span up to 120 um,
+# so that most leaves drive eight pins.
+set tree_options {-sink_clustering_size 8 -sink_clustering_max_diameter 120
     -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
     -max_skew 0.15 -max_sink_slew 0.15}
-foreach level [lsort -integer -decreasing [dict keys $gated_levels]] {
-    puts "clock gates at level $level: [llength [dict get $gated_levels $level]]"
-    clock_tree_synthesis -clk_nets [dict get $gated_levels $level] {*}$tree_options
+clock_tree_synthesis -clk_nets $engine_nets {*}$tree_options
+
+# Late arrival of the rising edge at a pin, slow corner
+proc rise_arrival {pin} {
+    with_output_to_variable text [list report_arrival -scene slow -digits 5 $pin]
+    foreach line [split $text "\n"] {
+        if {[regexp {^\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $line -> early late]} {
+            return $late
+        }
+    }
+    error "no rising arrival of core_clk at [get_full_name $pin]"
 }
+
+# Balance of the engine branches
+# The builder gave branches of the same size two to four levels (0.41 to
+# 0.68 ns), so each branch's mean arrival at its registers is measured,
+# and a branch that runs ahead of the latest by more than half a buffer's
+# delay gets size-8 buffers in front of its driver, one for each 0.14 ns it
+# runs ahead. The trunk's end has no tree yet, so only the differences
+# count.
+set pad_delay 0.14
+set branch_of [dict create]
+foreach name $engine_nets {
+    dict set branch_of $name 1
+}
+proc branch_means {} {
+    global block branch_of
+    estimate_parasitics -placement
+    set sums [dict create]
+    foreach pin [all_registers -clock core_clk -clock_pins] {
+        set name [get_full_name $pin]
+        set inst [$block findInst [string range $name 0 [expr {[string last / $name] - 1}]]]
+        if {[[$inst getMaster] isBlock]} continue
+        set net [[$inst findITerm [lindex [split $name /] end]] getNet]
+        while {$net ne "NULL" && ![dict exists $branch_of [$net getName]]} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} {
+                set net "NULL"
+                break
+            }
+            set cell [$driver getInst]
+            set input [$cell findITerm [expr {[string match sg13g2_slgcp_* [[$cell getMaster] getName]] ? "CLK" : "A"}]]
+            set net [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+        }
+        if {$net eq "NULL"} continue
+        lassign [expr {[dict exists $sums [$net getName]] ? [dict get $sums [$net getName]] : {0 0.0}}] count sum
+        dict set sums [$net getName] [list [incr count] [expr {$sum + [rise_arrival $pin]}]]
+    }
+    set means [dict create]
+    dict for {name entry} $sums {
+        lassign $entry count sum
+        dict set means $name [expr {$sum / $count}]
+    }
+    return $means
+}
+set means [branch_means]
+set latest [tcl::mathfunc::max {*}[dict values $means]]
+set pads 0
+dict for {name mean} $means {
+    set count [expr {int(($latest - $mean) / $pad_delay + 0.5)}]
+    puts [format "engine branch %s: mean %.3f ns, %d buffers in front" $name $mean $count]
+    if {!$count} continue
+    set driver [[[$block findNet $name] getFirstOutput] getInst]
+    set input [$driver findITerm A]
+    set net [$input getNet]
+    $input disconnect
+    lassign [$driver getLocation] x y
+    for {set index 0} {$index < $count} {incr index} {
+        set net [clock_driver clkbuf_pad_${name}_$index sg13g2_buf_8 $x $y $net]
+        incr pads
+    }
+    $input connect $net
+}
+global_connect
+detailed_placement
+set means [branch_means]
+puts [format "engine branches: %d buffers in front, means %.3f to %.3f ns" $pads \
+    [tcl::mathfunc::min {*}[dict values $means]] [tcl::mathfunc::max {*}[dict values $means]]]
+
+
 clock_tree_synthesis -clk_nets [list [$trunk_net getName] [[[$block findBTerm fabric_clk] getNet] getName]] {*}$tree_options
 
 # Leaf drivers sized to their load
 # The tree builder drives every sink cluster from its strongest buffer.
-# Eight clock pins within 60 um need far less: the sign-off power table of
+# Eight clock pins within 120 um need far less: the sign-off power table of
 # the first 1.1 layout gave 1,501 leaf buffers of size 16, about 9 uW each
 # in internal power alone, 14 mW in all. Each leaf that drives only
 # register or clock-gate clock pins gets the smallest buffer that keeps its
@@ -202,23 +409,16 @@ read_capture_mode
 # arrival gives the advance; a bank that misses the window is moved one
 # level up or down the tree and measured again.
 # The window is set on the tree's estimated wires, which read the advance
-# about 0.25 ns longer than the routed design: 0.58 to 0.64 ns here gave
-# 0.34 to 0.39 ns routed in run 12, and 0.40 to 0.59 ns gave 0.15 to
-# 0.39 ns in the first 2.1 layout. So the window here is 0.55 to 0.75 ns.
+# longer than the routed design: 0.58 to 0.64 ns here gave 0.34 to 0.39 ns
+# routed in run 12, and 0.40 to 0.59 ns gave 0.15 to 0.39 ns in the first
+# 2.1 layout. With the release 2.2 tree 0.58 to 0.62 ns gave 0.42 to
+# 0.49 ns on sign-off's slow parasitics, so the window here is 0.55 to
+# 0.75 ns still.
 set bank_advance_low  0.55
 set bank_advance_high 0.75
 set bank_advance_goal 0.65
 set bank_buffer_delay 0.10
 
-proc rise_arrival {pin} {
-    with_output_to_variable text [list report_arrival -scene slow -digits 5 $pin]
-    foreach line [split $text "\n"] {
-        if {[regexp {^\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $line -> early late]} {
-            return $late
-        }
-    }
-    error "no rising arrival of core_clk at [get_full_name $pin]"
-}
 proc sink_count {net} {
     set count 0
     foreach iterm [$net getITerms] {

@@ -19,33 +19,52 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
 # Repair targets
-# The repair extracts again in every round, with one nominal result for all
-# corners, so its targets cover the residual between that extraction and
-# sign-off's. Over the 2,000 worst endpoints of each check (make correlate,
-# CORRELATE_FLOW=nominal), sign-off's setup slack at slow lay at most
-# 0.398 ns below the nominal extraction's on run 12's layout and 0.468 ns
-# on run 15's first signed-off layout (banks' data inputs on long wires),
-# and its hold slack at fast at most 0.029 and 0.039 ns below. Each target
-# is the worse of the two plus 0.02 ns for setup and 0.01 ns for hold.
-set setup_target [expr {0.468 + 0.020}]
-set hold_target  [expr {0.039 + 0.010}]
+# The repair times slow and fast on the scaled parasitics, as sign-off
+# does, so its targets cover only the scatter of the flow's scaled slack
+# against sign-off's (MDU design plan, section 14.2): 0.06 ns of setup at
+# slow and 0.01 ns of hold at fast.
+set setup_target 0.06
+set hold_target  0.01
 routed_repair $setup_target $hold_target
 
-# The flow's scaled parasitics read sign-off's setup slack at most 0.006,
-# 0.010 and 0.028 ns too well on run 12's layout and two layouts of run 15
-# (the last into the polarity mux's held_word[10]), so where they read
-# less than 0.033 ns the repair goes on, with its target raised by the
-# shortfall.
-set setup_floor 0.033
+# Scan hops short of hold
+# A chain's hop into a register whose routed clock came late can still
+# miss hold at fast after the repair, whose rounds that padded it were
+# undone for setup lost elsewhere. Each such scan input gets a delay cell
+# of its own in front of it.
 read_routed_parasitics $flow_dir/parasitics
-with_output_to_variable text {report_worst_slack -max -digits 4}
-if {![regexp {worst slack max (-?[0-9.]+)} $text -> slack]} {
-    error "eco: no worst setup slack"
+set hops {}
+foreach path [find_timing_paths -path_delay min -slack_max 0.0 -group_path_count 100 -endpoint_path_count 1 -scenes fast] {
+    set name [get_full_name [$path pin]]
+    if {[string match */SCD $name]} {
+        lappend hops $name
+    }
 }
-puts "setup on the scaled parasitics: $slack ns after the repair"
-if {$slack < $setup_floor} {
-    routed_repair [expr {$setup_target + $setup_floor - $slack}] $hold_target
+puts "scan hops short of hold: [llength $hops] $hops"
+if {[llength $hops]} {
+    remove_fillers
+    global_route -start_incremental
+    set nets {}
+    foreach name $hops {
+        set cell [insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins [get_pins $name] \
+            -buffer_name hold_scan -net_name hold_scan]
+        foreach iterm [$cell getITerms] {
+            if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {
+                lappend nets [$iterm getNet]
+            }
+        }
+    }
+    detailed_placement
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    foreach net $nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $flow_dir/7_eco.drc.rpt
 }
+
 global_connect
 check_placement -verbose
 check_antennas -report_file $flow_dir/7_eco.antenna.rpt

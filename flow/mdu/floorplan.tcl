@@ -195,8 +195,9 @@ scan_swap
 # Each bank's read registers and memory test collar stand in a strip of the
 # middle channel in front of its pins, so the bank's 5.2 ns read keeps its
 # short wire. The two strips leave the channel's middle free for the
-# memory test controller and the loader.
-set read_depth 28.0
+# memory test controller and the loader. Release 2.2's collars, with the
+# injection mask and the falling-edge data stage, need 30 um.
+set read_depth 30.0
 foreach inst $macros {
     set prefix [string range [$inst getName] 0 end-[string length u_macro]]
     set box [$inst getBBox]

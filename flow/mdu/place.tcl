@@ -127,7 +127,10 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Controller between the read strips, 500 um wide
+# Controller between the read strips, 700 um wide
+# At 500 um its cells stood at 0.73 of the rows in the middle of the
+# channel, and the tracks across the middle banks overflowed in global
+# routing once the collars had grown.
 set strip_y0 $channel_y0
 set strip_y1 $channel_y1
 foreach region [$block getRegions] {
@@ -140,7 +143,7 @@ foreach region [$block getRegions] {
         }
     }
 }
-set controller_half_width [expr {round(250.0 * $dbu)}]
+set controller_half_width [expr {round(350.0 * $dbu)}]
 set controller_x [expr {($array_x0 + $array_x1) / 2}]
 set region [odb::dbRegion_create $block mbist_controller]
 $region setRegionType INCLUSIVE
@@ -172,6 +175,12 @@ puts [format "memory test: controller of %d registers, %d of the crossing and %d
     $count $crossing [enclose_logic $group] \
     [expr {($controller_x - $controller_half_width) / double($dbu)}] [expr {($controller_x + $controller_half_width) / double($dbu)}] \
     [expr {$strip_y0 / double($dbu)}] [expr {$strip_y1 / double($dbu)}]]
+
+# A_BIST_EN has no timing arc, so no repair sees its net, and the
+# flow check wants each bank's pin on its own register. The collar's
+# mask gate reads the same register since release 2.2, and timing-driven
+# placement had put buffers between the register and two banks' pins.
+set_dont_touch [get_nets *.u_collar.bist_enable]
 
 # Global placement
 # The density leaves room in the wings for the tree and the repairs.

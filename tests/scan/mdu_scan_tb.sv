@@ -111,8 +111,11 @@ module mdu_scan_tb;
   endtask
 
   // Flush one chain
-  // Each bit is driven at a falling edge and sampled before the next, so
-  // the bit sampled in cycle n went in at cycle n - length.
+  // Each bit is driven a quarter period after a falling edge and scan_out
+  // is sampled at the next, so the bit sampled in cycle n went in at cycle
+  // n - length. A falling-edge flip-flop at the chain's head then takes it
+  // a cycle later, as a rising-edge one does, and never on the edge at
+  // which it changes.
   task automatic flush_chain(input int chain);
     int unsigned lfsr;
     int          cycles;
@@ -140,6 +143,7 @@ module mdu_scan_tb;
       // next bit
       lfsr = {lfsr[30:0], lfsr[31] ^ lfsr[21] ^ lfsr[1] ^ lfsr[0]};
       sent[cycle] = lfsr[0];
+      #(PERIOD / 4.0);
       scan_in[chain] = sent[cycle];
     end
   endtask
