@@ -388,3 +388,109 @@ sign-off command's bench rules, which found the five cases below.
        running test (MBIST_STATUS 0x9, then DONE and REFUSED after 5,127 cycles)
        and STARTs refused while a block loads, while it is searched and while a
        descriptor is held
+
+5 Release 2.2
+=============
+
+Release 2.2 takes back release 2.1's power rise, shortens the core clock tree and
+lets scan observe the memory test's logic, on new base layers in the same die (the
+MDU design plan, section 14). Its plan had one reading against the statement of
+work, release 2.1's RTL, interface, specification, locked bench and run 15, which
+found the seven cases below. The last column names the test or run that covers
+each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - H1
+     - high
+     - A gate over the crossing's core half, open only for a request, a test or a
+       status transfer, is closed after every core reset. ``fresh``,
+       ``abort_unsent`` and the acknowledge synchronizer keep their reset values,
+       so the first START after a reset either waits 8 to 10 cycles for the
+       deferred aborted result (the header sweep then finds no refusal) or is
+       answered ABORTED, and the unreset second synchronizer stage stays unknown.
+     - The crossing's core-half handshake registers (both stages of both
+       synchronizers, ``fresh``, ``stale``, ``armed``, ``start_acknowledge``,
+       ``result_request`` and the unsent flags) stay on the free clock. Only the
+       controller and the collars are gated.
+     - ``+test=ahb`` and ``+test=config_change`` of the locked bench at RTL and
+       on both netlists (sign-off's bench and gate-level runs, run 18, L21); ``make
+       bench-random`` from random starts
+   * - H2
+     - high
+     - With a synchronizer's second stage behind the new gate, the gate's latch
+       must see the request before that stage captures it, so its enable comes
+       from the first stage, which may still be resolving, and the declared
+       synchronizer scheme no longer holds.
+     - Both stages stay free. The controller's gate ``u_mbist.u_test_gate`` opens
+       on ``request | deciding | testing | tail != 0``, which its latch takes in
+       the low phase after the second stage, so edges d0 and d1 stay as
+       specified.
+     - sign-off's crossing check, run 18 (L21); the locked bench's 5,127 cycles
+       (``FIGURE mbist_cycles``) and the header sweep of ``+test=config_change``
+   * - H3
+     - high
+     - With ``test_mode`` no longer in the controller, a ``test_mode`` rise in
+       mid-test clears the pins but leaves ``mbist_on`` at 1. When ``test_mode``
+       falls, ``A_BIST_MEN`` is 1 at the edge at which ``A_BIST_EN`` rises, and
+       the test resumes in mid-element. No locked run pulses ``test_mode`` in
+       mid-test.
+     - ``~test_mode`` stays in ``mbist_on``'s hold term and in the collars'
+       ``access`` register, beside the pin enables and the ``A_BIST_EN``
+       registers' input. The collar's ``access`` also takes ``mbist_on``, so a
+       one-cycle pulse lets no broadcast access through after ``A_BIST_EN`` has
+       fallen.
+     - ``make bench-testmode``: 14 pulses in two runs, in mid-element, at element
+       ends, in the drain and across the end, with the ``A_BIST_EN`` rule
+       asserted on every bank. The planted faults ``testmode_hold_open`` (the
+       hold term without ``~test_mode``) and ``testmode_pins_ungated`` fail it
+       (``make bench-testmode-case``)
+   * - H4
+     - high
+     - A gate on the ``A_BIST_EN`` registers enabled by "next differs from
+       present" is redundant stuck at 1 and never excited stuck at 0, so both
+       faults of each such gate are undetectable.
+     - The six ``A_BIST_EN`` registers stay on the free clock (about 0.03 mW).
+     - ``make scanreach-final`` on release 2.2's final netlist, every gate
+       enable detected stuck at 0 and 1 but ``u_cost_select.u_best_gate`` stuck
+       at 1, which ``make scanreach-redundant`` proves redundant (run 18, L21)
+   * - H5
+     - high
+     - Moving the collars' data registers to the falling edge samples the
+       broadcast of the next access, so ``A_BIST_DIN`` carries the word of access
+       n+1 beside the address of access n, and every selected bank fails at every
+       address on good arrays.
+     - The rising-edge data registers stay, aligned with the address and feeding
+       the expected word. A falling-edge stage after them, ``din_fall_even`` and
+       ``din_fall_odd`` for each group of 16 pins, drives ``A_BIST_DIN``, at the
+       heads of the scan chains.
+     - ``+test=ahb`` (pass on good arrays, an injection at every bank) at RTL and
+       on both netlists, run 18 (L21); ``make scan-sim-final``, every chain flushed;
+       the floorplan check's order of falling-edge flip-flops, with its bad input
+       ``falling_flop_mid_chain``
+   * - H6
+     - medium
+     - A data register on the ordinary leaf arrives about 0.8 to 0.85 ns after the
+       macro's edge against 1.09 ns of hold with uncertainty, so every
+       ``A_BIST_DIN`` pin still needs delay cells.
+     - The ordinary-leaf option is dropped. The falling-edge stage meets hold by
+       half a period.
+     - the hold report at fast and the count of delay cells on the BIST pins,
+       run 18 (L21: none; hold +0.099 ns at fast)
+   * - H7
+     - medium
+     - No test runs in the locked workload, so the 152 cells ahead of
+       ``A_BIST_DIN`` draw no workload power, and the idle gating is worth about
+       0.85 mW, not 1.7 mW.
+     - The power causes are restated. Release 2.1's rise is traced cell by cell
+       against run 12 before any change, and the locked bars are 76.0 and
+       91.0 mW.
+     - run 17, the trace by kind, unit and register group; sign-off's power
+       check at both grades (run 18, L21: 74.79 and 89.57 mW)

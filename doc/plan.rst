@@ -75,12 +75,12 @@ each of the six collars (section 13). All gates are the kit's scan clock gate.
 Up to release 2.0 each was held open by ``test_mode`` or ``scan_en``, and from
 release 2.1 by ``scan_en`` alone (section 13.6).
 
-``core_clk`` enters on the west edge. A trunk of strong buffers carries it to the
-centre of its registers, about 1,000 um in, and the tree spreads from there into
-both wings. The engine clock gate stands at the trunk's end, so that its tree of
-about 3,200 registers starts from the same point. The gated trees are built before
-the trunk's tree, which then balances each gate by the delay behind it, and each
-leaf buffer is then sized to the clock pins it drives. Each bank's clock pin is
+``core_clk`` enters on the west edge. From release 2.2 two strong buffers carry
+it about 1,500 um to the centre of its registers on wide Metal4 and Metal5 wires,
+and the engine gate there sends the engines' clock into each wing on a spine of
+its own (section 14). Every other gate's tree is built by the flow from its
+registers' positions, and the tree from the trunk's end balances each gate and
+each wing by the delay behind it. Each bank's clock pin is
 driven by a buffer of its own at the pin, fed from the tree net above its wrapper's
 free-clock registers, at the level that gives the bank its clock 0.4 to 0.6 ns
 before its read registers as estimated after the tree, so that the read data has
@@ -923,3 +923,194 @@ estimate with its interval (run 15: 109 of 109 enables detected stuck at 0, 108 
 109 stuck at 1 with the one left exempt as redundant, against none of 99 in release
 2.0; 81.49% of a 10,000-fault sample, 80.72 to 82.24% at 95%). The estimate is
 random-pattern, since no ATPG tool is available.
+
+14 Release 2.2: power recovery and the memory test under scan
+=============================================================
+
+14.1 Power budget
+-----------------
+
+Release 2.1 draws 77.87 mW at 135 MHz and 93.28 mW at 162 MHz on the locked
+workload, 5.65 and 6.74 mW over release 2.0. Run 17 traced the rise cell by
+cell: the memory test 1.80 mW at 135 MHz (0.94 mW of it free-running
+registers), the repairs' cells before routing 1.59 mW, the clock tree outside
+the memory test 1.16 mW, the output nets of the engine and broadcast registers
+0.87 mW, and the routed repair 0.20 mW. The budget of release 2.2 takes each
+measure against its row, at 135 MHz:
+
+=================================  ===========  ==============================
+Measure                            Estimate     Measured (run 18)
+=================================  ===========  ==============================
+Idle gating of the controller      0.8 mW       controller 0.55 to 0.01 mW,
+and the collars                                 collar registers 0.15 to 0.01
+Repair target from the scaled      0.1 mW       0.17 mW, on release 2.1's
+residual                                        placement
+Clock tree from the floorplan      1.0 mW       3.3 mW on release 2.1's RTL;
+                                                0.9 to 3.1 mW on release 2.2's
+                                                layouts, by the builder's
+                                                trees under the engine branches
+Falling-edge ``A_BIST_DIN`` stage  0            area only
+=================================  ===========  ==============================
+
+The estimates give about 76.0 mW at 135 MHz and 90.9 mW at 162 MHz, at the
+locked bars of 76.0 and 91.0 mW. The project's goals of 75.9 and 90.9 mW are
+release 2.0's figures plus the part of the rise that the trace shows will stay.
+Release 2.2's layouts of run 18 gave 74.45 to 76.49 mW at 135 MHz, and the
+spread comes from the clock tree under the engine branches, whose size-16
+buffers vary with placement from 5 to 49 in one wing. The layout that the flow
+builds (L21) draws 74.79 mW at 135 MHz and 89.57 mW at 162 MHz.
+
+14.2 Routed repair targets
+--------------------------
+
+The routed repair is the last step of the layout. It extracts the routed wires
+at its start and after every round, and from release 2.2 it reads each result
+back into every corner with sign-off's capacitance factors (1.12 at slow, 0.88 at
+fast), as the flow's own analysis does. Its rounds are then made and judged on
+the wire load that sign-off times, and its targets need to cover only the
+residual between the flow's scaled slack and sign-off's. The table gives that
+residual (sign-off's slack minus the flow's) over the 2,000 worst endpoints at
+6.173 ns, from the correlation of run 16 (``make correlate``), in ns; run 15's
+scaled figures are the same to 0.001 ns.
+
+===========================  =============  ============
+Residual                     Setup, slow    Hold, fast
+===========================  =============  ============
+Mean                         +0.0434        -0.0009
+Spread (standard deviation)  0.0310         0.0012
+Lowest                       -0.0275        -0.0068
+===========================  =============  ============
+
+Each target is the lowest residual's size plus one spread, rounded up to the
+next 0.01 ns:
+
+.. code-block:: none
+
+   setup   0.0275 + 0.0310 = 0.0585   target 0.06 ns
+   hold    0.0068 + 0.0012 = 0.0080   target 0.01 ns
+
+An endpoint that the repair leaves at its setup target fails at sign-off only
+with a residual of -0.06 ns, 3.3 spreads below the mean, and at its hold target
+only with a residual 7.6 spreads below the mean. The targets replace release
+2.1's 0.488 ns of setup and 0.049 ns of hold, which covered the nominal
+extraction's worst residual (-0.469 ns and -0.039 ns on run 15's layout), and the
+second repair on the scaled parasitics below 0.033 ns of setup, which the
+repair's own rounds now make unnecessary.
+
+14.3 Falling-edge registers in the chains
+-----------------------------------------
+
+The falling-edge registers that drive each bank's ``A_BIST_DIN``, one per pin
+group, are ``core_clk`` scan flip-flops behind a clock inverter. The stitch puts
+every falling-edge flip-flop of a band at the head of that band's chain, in
+location order, so the bands and the chains' lengths stay as they were. A run of
+falling-edge flip-flops at a head shifts one stage a cycle: each takes the bit of
+the one before it at the falling edge, and the first rising-edge flip-flop takes
+the last of them half a period later. No lockup latch is therefore needed,
+however many there are. Behind a rising-edge flip-flop, a falling-edge one would
+take the bit that the rising-edge one has just loaded, and the chain would lose a
+stage. The floorplan check fails a chain that holds a falling-edge flip-flop
+anywhere but in the run at its head, or that ends on one, and the scan flush
+drives ``scan_in`` a quarter period after each falling edge, so that a
+falling-edge flip-flop at a head never samples it on the edge at which it
+changes.
+
+14.4 Core clock tree
+--------------------
+
+Release 2.1's core clock reached its flip-flops 2.104 ns after the pin at slow
+(run 16, sign-off's parasitics). ``make report-insertion`` splits that mean over
+the 7,593 flip-flops into a trunk of five size-16 buffers 350 um apart (0.734 ns),
+5.79 branch levels (1.007 ns), the gates (0.209 ns) and the leaf (0.154 ns). Every
+level costs 0.13 to 0.17 ns at slow, nearly all of it in the cell, and the engine
+gate's tree of 3,177 registers over both wings took six levels (1.25 to 1.30 ns at
+the tree stage), to which the tree builder padded every other branch. The tree had
+2,416 buffers, 434 of them of size 16, and drew 17.18 mW at 135 MHz.
+
+14.4.1 Structure
+^^^^^^^^^^^^^^^^
+
+The release 2.2 tree is laid out from the floorplan:
+
+- The trunk runs from the west pin (mid height) to the centre of the registers,
+  about 1,510 um, with one size-16 buffer at the pin and one at the trunk's end.
+  The wire between them is held to Metal4 and Metal5 at twice the width and spacing
+  (rule ``clock_trunk``), about 0.26 ohm/um against 0.52 at the least width, and
+  0.15 to 0.18 pF.
+- The engine gate stands at the trunk's end. Two size-16 spine buffers beside it
+  drive a Metal4 and Metal5 spine into each wing, under the same rule, to three
+  size-16 branch drivers, each at the centre of a third of the wing's engine
+  registers, west to east. The tree builder builds a tree under each branch, and
+  each branch that runs ahead of the latest by more than half a buffer gets size-8
+  buffers in front of its driver.
+- Every other gate (108) gets its tree from the flow: its registers are split into
+  groups of at most eight, each with a leaf buffer at its centre, of size 4 up to
+  120 um of span and size 8 beyond. The gate drives up to four leaves itself, and
+  a size-8 buffer beside it drives more.
+- The tree from the trunk's end to the bank group, the south centre, the wings'
+  free registers and every gate's clock pin is the builder's, with sink clusters
+  of up to 120 um, and balances the gates and the engine wings by the time behind
+  them. The fabric clock keeps its own tree.
+
+14.4.2 Budget
+^^^^^^^^^^^^^
+
+The table gives the planned stages of the engine path, the longest by design, with
+the delay of each at slow from the cells' tables at an input slew of about 0.1 ns,
+and the delay measured on the routed layout with sign-off's parasitics (arrivals
+without derates).
+
+=========================  ===============  ===============================  ========  ===========
+Stage                      Cell             Load                             Planned   Measured
+=========================  ===============  ===============================  ========  ===========
+Pin to the first buffer    port driver      10 um                            0.05      0.04
+Trunk, first stage         buf_16           1,510 um, Metal5, 2W2S           0.23      0.25
+Trunk, second stage        buf_16           trunk's end tree and gate        0.18      0.23
+Engine gate                slgcp_1          two spine buffers                0.21      0.31
+Spine                      buf_16           750 to 1,400 um, Metal4-5, 2W2S  0.27      0.28
+Pad buffers                buf_8            none or one a branch             0         0 or 0.20
+Branch driver              buf_16           builder's first level            0.15      0.15 to 0.18
+Branch tree and leaf       builder, buf_4   383 to 676 registers, 1 to 3     0.40      0.33 to 0.55
+                                            levels and the leaf
+Sum                                                                          1.49      1.85 (mean
+                                                                                       of the wings)
+=========================  ===============  ===============================  ========  ===========
+
+The engine path itself reaches its branch drivers' outputs at 1.47 to 1.51 ns, and
+its registers by about 1.8 ns, against 1.49 ns planned: the gate drives its two
+spine buffers 0.10 ns slower than its table at the planned slew, and three branches
+take a pad buffer. The mean insertion is then set by the latest path of the trunk's
+end tree, to which the builder balances every other branch. The wings' small gates
+(the engines' sum and chain gates, up to 1,500 um from the trunk's end) and the
+banks' read gates are reached through four or five levels, then the gate and one or
+two levels of its own, 1.85 to 1.95 ns at slow. The 1.6 ns aim therefore needs the
+wings' free clock on spines like the engines', with a tree of a fixed depth under
+each branch. A trial with the builder under such branches gave branches of the same
+size two to five levels, and its pads followed the slowest, so it was dropped.
+
+14.4.3 Measured
+^^^^^^^^^^^^^^^
+
+The table compares the routed layouts of release 2.1 (run 16) and of this tree
+(flow of this section, 6.173 ns), at slow on sign-off's parasitics where not said.
+
+===================================  ====================  ====================
+Figure                               Release 2.1           Release 2.2 tree
+===================================  ====================  ====================
+Insertion, slow (typ, fast)          2.104 (1.343, 0.912)  1.876 (1.223, 0.841)
+Trunk, levels and delay              5, 0.734              2, 0.516
+Branches, levels and delay           5.79, 1.007           5.18, 0.942
+Gate, leaf                           0.209, 0.154          0.228, 0.190
+Clock buffers (size 16)              2,416 (434)           1,452 (106)
+Clock power, 135 MHz, typical        17.18 mW              13.89 mW
+Bank advance                         0.351 to 0.398 ns     0.416 to 0.490 ns
+Port registers from the mean, slow   0.152 ns              0.263 ns
+Hold, fast: func, shift, capture     +0.086, +0.079,       +0.063, +0.063,
+                                     +0.079 ns             +0.063 ns
+Setup, slow, 135 and 162 MHz         +1.381, +0.147 ns     +1.364, +0.130 ns
+===================================  ====================  ====================
+
+The port spread is ``make check-clock`` on the flow's extraction (limit 0.3 ns);
+it was 0.117 ns at the tree stage, and routing moved the pixel input registers in
+the north channel, whose branches cross the bank row through the column gaps.
+

@@ -13,11 +13,11 @@ mdu,hold_slack_ns,0.078513
 mdu,max_delays_ns,57.407
 mdu,multicycles,1
 mdu,period_ns,7.407
-mdu,power_mw,77.8717
+mdu,power_mw,74.791
 mdu,setup_slack_ns,1.38079
 mdu,synth_cells,37606
 mdu,timed_endpoints,53313
-mdu,wire_length_um,4.1533e+06
+mdu,wire_length_um,4.24571e+06
 mdu_162,bench_mb_cycles,2992
 mdu_162,bench_mbist_cycles,5127
 mdu_162,bench_mbist_end_ns,301331
@@ -32,11 +32,11 @@ mdu_162,hold_slack_ns,0.078513
 mdu_162,max_delays_ns,56.173
 mdu_162,multicycles,1
 mdu_162,period_ns,6.173
-mdu_162,power_mw,93.2845
+mdu_162,power_mw,89.5725
 mdu_162,setup_slack_ns,0.146793
 mdu_162,synth_cells,37606
 mdu_162,timed_endpoints,53313
-mdu_162,wire_length_um,4.1533e+06
+mdu_162,wire_length_um,4.24571e+06
 mdu_eco,bench_mb_cycles,2992
 mdu_eco,bench_pred_latency,4
 mdu_eco,cell_area_um2,820464
