@@ -56,7 +56,7 @@ include tests/banks/banks.mk
 
 FLOW_LIB := flow/setup.tcl flow/scan.tcl flow/parasitics.tcl $(LAYOUT_HOOKS)
 
-.PHONY: study check-cases-study decks density-report report-paths-signoff report-insertion report-insertion-signoff all ci synth floorplan pdn place cts grt route eco gds views image placement-image clock-image spares-list ci-flow signoff check-flow check-floorplan check-clock check-views check-views-case report-paths scan-sim-final equiv early clean FORCE
+.PHONY: study check-cases-study decks density-report report-paths-signoff report-insertion report-insertion-signoff all ci synth floorplan pdn place cts grt route clock-eco eco gds views image placement-image clock-image spares-list ci-flow signoff check-flow check-floorplan check-clock check-views check-views-case report-paths scan-sim-final equiv early clean FORCE
 all: gds views image
 
 # Content stamps
@@ -88,7 +88,8 @@ STAGE_3_place     := flow/mdu/place.tcl     $(FLOW_DIR)/2_pdn.odb
 STAGE_4_cts       := flow/mdu/cts.tcl       $(FLOW_DIR)/3_place.odb
 STAGE_5_grt       := flow/mdu/grt.tcl       $(FLOW_DIR)/4_cts.odb
 STAGE_6_route     := flow/mdu/route.tcl     $(FLOW_DIR)/5_grt.odb
-STAGE_7_eco       := flow/mdu/eco.tcl       $(FLOW_DIR)/6_route.odb
+STAGE_6_clock     := flow/mdu/clock_eco.tcl flow/ports.tcl $(FLOW_DIR)/6_route.odb
+STAGE_7_eco       := flow/mdu/eco.tcl       $(FLOW_DIR)/6_clock.odb
 
 define layout_stage
 $(FLOW_DIR)/$(1).stamp: FORCE | $(lastword $(STAGE_$(1)))
@@ -98,7 +99,7 @@ $(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).stamp
 	STAGE_IN=$(lastword $(STAGE_$(1))) $$(LAYOUT_RUN) $(firstword $(STAGE_$(1))) > $(FLOW_DIR)/$(1).log 2>&1 \
 	    || { tail -40 $(FLOW_DIR)/$(1).log; exit 1; }
 endef
-$(foreach stage,1_floorplan 2_pdn 3_place 4_cts 5_grt 6_route 7_eco,$(eval $(call layout_stage,$(stage))))
+$(foreach stage,1_floorplan 2_pdn 3_place 4_cts 5_grt 6_route 6_clock 7_eco,$(eval $(call layout_stage,$(stage))))
 
 floorplan: $(FLOW_DIR)/1_floorplan.odb
 pdn:       $(FLOW_DIR)/2_pdn.odb
@@ -106,6 +107,7 @@ place:     $(FLOW_DIR)/3_place.odb
 cts:       $(FLOW_DIR)/4_cts.odb
 grt:       $(FLOW_DIR)/5_grt.odb
 route:     $(FLOW_DIR)/6_route.odb
+clock-eco: $(FLOW_DIR)/6_clock.odb
 eco:       $(FLOW_DIR)/7_eco.odb
 
 # GDS

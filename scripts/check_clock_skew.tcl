@@ -32,36 +32,7 @@ if {[string match {*[67]_*} [file tail $::env(STAGE_IN)]]} {
     estimate_parasitics -placement
 }
 
-# Late arrival of the rising edge at a clock pin, in ns; empty for a pin
-# that only the clock's falling edge reaches, behind a clock inverter
-proc rise_arrival {pin corner clock} {
-    with_output_to_variable text [list report_arrival -scene $corner -digits 5 $pin]
-    foreach line [split $text "\n"] {
-        if {[regexp "^\\($clock \\^\\) r (\[-0-9.]+):(\[-0-9.]+)" $line -> early late]} {
-            if {$late eq "---" && [regexp "\\($clock v\\) r \[0-9.]+:\[0-9.]+" $text]} {
-                return ""
-            }
-            return $late
-        }
-    }
-    error "no rising arrival of $clock at [get_full_name $pin]:\n$text"
-}
-
-# Registers on port paths, as instance names
-proc port_registers {} {
-    set names {}
-    set inputs {}
-    foreach port [all_inputs -no_clocks] {
-        lappend inputs $port
-    }
-    foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] \
-                     [get_fanin -to [all_outputs] -startpoints_only -flat]] {
-        # ports among the ends have no cell
-        if {[catch {get_cells -of_objects $pin} cell] || ![llength $cell]} continue
-        dict set names [get_full_name $cell] 1
-    }
-    return $names
-}
+source flow/ports.tcl
 
 set ports [port_registers]
 set failed 0
@@ -74,19 +45,7 @@ foreach clock {core_clk fabric_clk} {
         continue
     }
     foreach corner {slow typ fast} {
-        set sum 0.0
-        set arrivals {}
-        set falling 0
-        foreach pin $pins {
-            set late [rise_arrival $pin $corner $clock]
-            if {$late eq ""} {
-                incr falling
-                continue
-            }
-            lappend arrivals $pin $late
-            set sum [expr {$sum + $late}]
-        }
-        set mean [expr {$sum / ([llength $pins] - $falling)}]
+        lassign [rise_arrivals $pins $corner $clock] mean arrivals
         set count 0
         set worst 0.0
         set worst_pin "-"

@@ -247,7 +247,7 @@ power-breakdown: power-profile
 
 # Cells that the routed repair changed, delay cells by the pins they lead to,
 # registers by clock source and power by the unit served, of one layout
-CELLS_BEFORE ?= $(FLOW_DIR)/6_route.def
+CELLS_BEFORE ?= $(FLOW_DIR)/6_clock.def
 CELLS_AFTER  ?= $(FLOW_DIR)/mdu.final.def
 .PHONY: layout-cells
 layout-cells:
