@@ -175,8 +175,9 @@ bench-crossing: $(TEST_DIR)/crossing.f $(TEST_DIR)/crossing.runs
 # test_mode during a memory test
 # The project's directed bench beside the locked one: test_mode pulses at
 # chosen accesses of tests started through MBIST_CTRL, with the A_BIST_EN
-# rule asserted on every bank. TESTMODE_RTL names the design's files. A run
-# passes when its last line is BENCH PASS.
+# rule asserted on every bank, and each bank's BIST read enable held low on
+# writes and high only on March C- reads. TESTMODE_RTL names the design's
+# files. A run passes when its last line is BENCH PASS.
 TESTMODE_TOP  := mdu_testmode_tb
 TESTMODE_RUNS := +test=elements +test=ends
 TESTMODE_RTL  ?= $(RTL_FILES)
@@ -200,11 +201,13 @@ bench-testmode: $(TEST_DIR)/testmode.f
 # A case is a sed script on one RTL file of a copy of rtl/, which must
 # change exactly one line there; the bench must then fail on the check
 # named beside it and not only on another.
-CASES_TESTMODE              := testmode_hold_open testmode_pins_ungated
-FILE_testmode_hold_open     := rtl/mdu_mbist.sv
-CHECK_testmode_hold_open    := after test_mode rose
-FILE_testmode_pins_ungated  := rtl/mdu_mbist_collar.sv
-CHECK_testmode_pins_ungated := A_BIST_EN rule broken
+CASES_TESTMODE                   := testmode_hold_open testmode_pins_ungated testmode_read_beside_write
+FILE_testmode_hold_open          := rtl/mdu_mbist.sv
+CHECK_testmode_hold_open         := after test_mode rose
+FILE_testmode_pins_ungated       := rtl/mdu_mbist_collar.sv
+CHECK_testmode_pins_ungated      := A_BIST_EN rule broken
+FILE_testmode_read_beside_write  := rtl/mdu_mbist_collar.sv
+CHECK_testmode_read_beside_write := BIST read beside a write
 
 define testmode_case
 @rm -rf $(TEST_DIR)/case_$(1) && mkdir -p $(TEST_DIR)/case_$(1)

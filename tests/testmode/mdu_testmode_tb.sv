@@ -165,42 +165,49 @@ module mdu_testmode_tb;
   logic [BANKS-1:0] bank_bist_men;
   logic [BANKS-1:0] bank_bist_wen;
   logic [BANKS-1:0] bank_bist_ren;
+  logic [BANKS-1:0] bank_bist_clk;
 
   assign bank_men[0]      = dut.u_ref_store.u_bank_top0.u_macro.A_MEN;
   assign bank_bist_en[0]  = dut.u_ref_store.u_bank_top0.u_macro.A_BIST_EN;
   assign bank_bist_men[0] = dut.u_ref_store.u_bank_top0.u_macro.A_BIST_MEN;
   assign bank_bist_wen[0] = dut.u_ref_store.u_bank_top0.u_macro.A_BIST_WEN;
   assign bank_bist_ren[0] = dut.u_ref_store.u_bank_top0.u_macro.A_BIST_REN;
+  assign bank_bist_clk[0] = dut.u_ref_store.u_bank_top0.u_macro.A_BIST_CLK;
 
   assign bank_men[1]      = dut.u_ref_store.u_bank_top1.u_macro.A_MEN;
   assign bank_bist_en[1]  = dut.u_ref_store.u_bank_top1.u_macro.A_BIST_EN;
   assign bank_bist_men[1] = dut.u_ref_store.u_bank_top1.u_macro.A_BIST_MEN;
   assign bank_bist_wen[1] = dut.u_ref_store.u_bank_top1.u_macro.A_BIST_WEN;
   assign bank_bist_ren[1] = dut.u_ref_store.u_bank_top1.u_macro.A_BIST_REN;
+  assign bank_bist_clk[1] = dut.u_ref_store.u_bank_top1.u_macro.A_BIST_CLK;
 
   assign bank_men[2]      = dut.u_ref_store.u_bank_bot0.u_macro.A_MEN;
   assign bank_bist_en[2]  = dut.u_ref_store.u_bank_bot0.u_macro.A_BIST_EN;
   assign bank_bist_men[2] = dut.u_ref_store.u_bank_bot0.u_macro.A_BIST_MEN;
   assign bank_bist_wen[2] = dut.u_ref_store.u_bank_bot0.u_macro.A_BIST_WEN;
   assign bank_bist_ren[2] = dut.u_ref_store.u_bank_bot0.u_macro.A_BIST_REN;
+  assign bank_bist_clk[2] = dut.u_ref_store.u_bank_bot0.u_macro.A_BIST_CLK;
 
   assign bank_men[3]      = dut.u_ref_store.u_bank_bot1.u_macro.A_MEN;
   assign bank_bist_en[3]  = dut.u_ref_store.u_bank_bot1.u_macro.A_BIST_EN;
   assign bank_bist_men[3] = dut.u_ref_store.u_bank_bot1.u_macro.A_BIST_MEN;
   assign bank_bist_wen[3] = dut.u_ref_store.u_bank_bot1.u_macro.A_BIST_WEN;
   assign bank_bist_ren[3] = dut.u_ref_store.u_bank_bot1.u_macro.A_BIST_REN;
+  assign bank_bist_clk[3] = dut.u_ref_store.u_bank_bot1.u_macro.A_BIST_CLK;
 
   assign bank_men[4]      = dut.u_cur_buffer.u_bank.u_macro.A_MEN;
   assign bank_bist_en[4]  = dut.u_cur_buffer.u_bank.u_macro.A_BIST_EN;
   assign bank_bist_men[4] = dut.u_cur_buffer.u_bank.u_macro.A_BIST_MEN;
   assign bank_bist_wen[4] = dut.u_cur_buffer.u_bank.u_macro.A_BIST_WEN;
   assign bank_bist_ren[4] = dut.u_cur_buffer.u_bank.u_macro.A_BIST_REN;
+  assign bank_bist_clk[4] = dut.u_cur_buffer.u_bank.u_macro.A_BIST_CLK;
 
   assign bank_men[5]      = dut.u_predictor.u_neighbor_bank.u_macro.A_MEN;
   assign bank_bist_en[5]  = dut.u_predictor.u_neighbor_bank.u_macro.A_BIST_EN;
   assign bank_bist_men[5] = dut.u_predictor.u_neighbor_bank.u_macro.A_BIST_MEN;
   assign bank_bist_wen[5] = dut.u_predictor.u_neighbor_bank.u_macro.A_BIST_WEN;
   assign bank_bist_ren[5] = dut.u_predictor.u_neighbor_bank.u_macro.A_BIST_REN;
+  assign bank_bist_clk[5] = dut.u_predictor.u_neighbor_bank.u_macro.A_BIST_CLK;
 
   // -----------------------------------------------------------------------------
   // A_BIST_EN rule
@@ -226,6 +233,36 @@ module mdu_testmode_tb;
   end
 
   // -----------------------------------------------------------------------------
+  // BIST read and write enables
+  // -----------------------------------------------------------------------------
+
+  // Each March C- access is one read or one write (functional specification,
+  // section 8.2), made through the macro's BIST port (MDU interface, section
+  // 6.2). Both enables high at an edge make the macro write through (the SRAM
+  // datasheet, BIST operation table), which puts the written word on A_DOUT.
+  // The collar's compare never loads that word, and only the pins show the
+  // fault. An unknown enable is taken as high.
+  longint write_edges [BANKS];
+
+  function automatic void read_beside_write(int bank);
+    fail($sformatf("BIST read beside a write at bank %0d: A_BIST_REN and A_BIST_WEN high at edge %0d", bank,
+                   core_edge));
+  endfunction
+
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_read
+    bist_read_write : assert property (
+      @(posedge bank_bist_clk[bank]) disable iff (!rule_armed)
+      (bank_bist_wen[bank] !== 1'b0) |-> (bank_bist_ren[bank] === 1'b0)
+    ) else read_beside_write(bank);
+
+    always @(posedge bank_bist_clk[bank]) begin
+      if (rule_armed && $sampled(bank_bist_wen[bank]) !== 1'b0) begin
+        write_edges[bank] = write_edges[bank] + 1;
+      end
+    end
+  end
+
+  // -----------------------------------------------------------------------------
   // Test at the pins
   // -----------------------------------------------------------------------------
 
@@ -244,6 +281,7 @@ module mdu_testmode_tb;
   longint access_count [BANKS];
   longint enable_changes [BANKS];
   longint access_edges [BANKS];
+  longint read_edges [BANKS];
   bit     mode_before;
   logic [BANKS-1:0] enable_before;
 
@@ -269,6 +307,19 @@ module mdu_testmode_tb;
     end
     mode_before   = (test_mode === 1'b1);
     enable_before = bank_bist_en;
+
+    // A read enable alone only where the test reads that bank
+    if (phase == RUNNING) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        if (bank_bist_ren[bank] !== 1'b0 && bank_bist_wen[bank] === 1'b0) begin
+          read_edges[bank] = read_edges[bank] + 1;
+          if (!sequence_reads(bank, edge_number - decision_edge - FIRST_ACCESS)) begin
+            fail($sformatf("BIST read at bank %0d at edge d1 + %0d, where the test reads nothing from it (%s)", bank,
+                           edge_number - decision_edge, march_text(edge_number - decision_edge - FIRST_ACCESS)));
+          end
+        end
+      end
+    end
 
     case (phase)
       IDLE, REQUESTED: begin
@@ -410,6 +461,18 @@ module mdu_testmode_tb;
     march_step(index, element, address, operation);
     return $sformatf("access %0d, %s background, element %0d, %s at address %0d", index,
                      index < BACKGROUND ? "solid" : "checkerboard", element, operation, address);
+  endfunction
+
+  // Whether access number index reads the bank
+  function automatic bit sequence_reads(int bank, longint index);
+    int    element;
+    int    address;
+    string operation;
+    if (index < 0 || index >= ACCESSES) begin
+      return 1'b0;
+    end
+    march_step(int'(index), element, address, operation);
+    return operation[0] == "r" && (bank < 4 || address < SMALL_WORDS);
   endfunction
 
   // Accesses of a 64-word bank before access number index
@@ -608,6 +671,8 @@ module mdu_testmode_tb;
     for (int bank = 0; bank < BANKS; bank++) begin
       enable_changes[bank] = 0;
       access_edges[bank]   = 0;
+      write_edges[bank]    = 0;
+      read_edges[bank]     = 0;
     end
     bus_idle();
 
@@ -647,6 +712,17 @@ module mdu_testmode_tb;
     $display("NOTE %s: A_BIST_EN rule checked at %0d, %0d, %0d, %0d, %0d and %0d access edges of banks 0 to 5",
              test_name, access_edges[0], access_edges[1], access_edges[2], access_edges[3], access_edges[4],
              access_edges[5]);
+    for (int bank = 0; bank < BANKS; bank++) begin
+      if (write_edges[bank] == 0 || read_edges[bank] == 0) begin
+        fail($sformatf("the BIST enable checks met %0d write and %0d read edges at bank %0d", write_edges[bank],
+                       read_edges[bank], bank));
+      end
+    end
+    $display("NOTE %s: A_BIST_REN checked low at %0d, %0d, %0d, %0d, %0d and %0d write edges of banks 0 to 5",
+             test_name, write_edges[0], write_edges[1], write_edges[2], write_edges[3], write_edges[4],
+             write_edges[5]);
+    $display("NOTE %s: A_BIST_REN checked against March C- at %0d, %0d, %0d, %0d, %0d and %0d read edges of banks 0 to 5",
+             test_name, read_edges[0], read_edges[1], read_edges[2], read_edges[3], read_edges[4], read_edges[5]);
     if (errors == 0) begin
       $display("BENCH PASS");
     end
