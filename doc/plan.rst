@@ -1114,3 +1114,43 @@ The port spread is ``make check-clock`` on the flow's extraction (limit 0.3 ns);
 it was 0.117 ns at the tree stage, and routing moved the pixel input registers in
 the north channel, whose branches cross the bank row through the column gaps.
 
+
+14.4.4 Late port registers after routing
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Port budgets count from the core registers' mean clock arrival, and a port
+register may stand at most 300 ps from it (section 3). The tree is built and
+balanced on estimated wires, and the builder pads short paths with buffers that
+drive one clock buffer alone. On release 2.2's first routed layout that passed
+sign-off (L21, run 18) twelve ``u_ref_loader`` registers, which take the
+reference port's words, stood 0.305 ns behind the mean at slow on the flow's
+scaled extraction, against 0.139 ns at the tree stage: their path held a size-2
+pad of 0.149 to 0.178 ns in front of a size-2 branch of 18 sinks.
+
+The flow therefore measures the routed tree before the repair (stage
+``6_clock``): for each core port register more than 0.25 ns behind the mean at
+slow it takes out the pad nearest the register on its clock path, when no more
+than 64 sinks stand below it and the register does not then come more than
+0.25 ns ahead of the mean, and routes the joined net again. The bound keeps 50 ps
+for the scatter of sign-off's extraction against the flow's (section 14.2) and
+for the repair's later moves; the sink limit keeps the change to a group of port
+registers, since a pad above a large subtree moves internal paths as well. On
+the layout of the release this took out one pad of 0.149 ns over 18 sinks, and
+the worst port register came to 0.282 ns from the mean
+(``u_cur_buffer.next_half0[2]``, whose path holds no pad). A pad above a subtree
+of 176 sinks on the path of five other ``u_ref_loader`` registers (0.26 to
+0.27 ns late) was kept.
+
+The same stage measures each bank's clock advance over its read registers, as
+the path class study does (the capture clock of the bank's worst read less the
+launch clock at the bank, at slow). The tree stage sets the advance on estimated
+wires (section 12.3), and on L22 two banks came out above the 0.3 to 0.5 ns
+window once routed: ``u_cur_buffer``'s at 0.536 ns and the neighbour bank's at
+0.571 ns on the flow's extraction (0.524 and 0.572 ns on sign-off's), and bank
+bot1's at 0.510 ns (0.498 ns). A bank more than 0.47 ns ahead gets a size-1
+buffer in front of its clock pin for each 0.11 ns between its advance and
+0.42 ns, at least one. The read data then has that much less time (0.53 ns or
+more left at 162 MHz), and the inputs' hold is left to the repair. On the release
+layout (L23) one buffer went in front of each of those three banks, which gave
+0.377, 0.476 and 0.359 ns on the flow's extraction; the other banks stayed at
+0.463 to 0.469 ns.

@@ -82,11 +82,64 @@ foreach {pin late} $arrivals {
     dict set padding $name $gain
     dict set padding_sinks $name $sinks
 }
+# Bank clocks ahead of their read registers
+# Each bank takes its clock 0.3 to 0.5 ns ahead of its read registers once
+# routed (the MDU design plan, sections 12.3 and 14.4), and the clock-tree
+# stage sets that advance on estimated wires. Here it is measured as the
+# path class study does: the capture clock of the bank's worst read path less
+# the launch clock at the bank, at slow. In L22 (run 18) two banks stood at
+# 0.536 and 0.582 ns on the flow's extraction (0.524 and 0.572 ns on
+# sign-off's). A bank more than bank_advance_high ahead gets a buffer of
+# about bank_buffer_delay in front of its clock pins for every such step
+# between its advance and bank_advance_goal, at least one; its read paths
+# then lose that time, its inputs' hold too, which the repair mends.
+set bank_advance_high  0.47
+set bank_advance_goal  0.42
+set bank_buffer_delay  0.11
+set bank_buffer_cell   sg13g2_buf_1
+set bank_delays {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set bank [get_full_name [get_cells [$inst getName]]]
+    with_output_to_variable text [list report_checks -path_delay max -scenes slow -from [get_cells $bank] -digits 4]
+    set clocks [regexp -all -inline {(-?[0-9.]+)\s+-?[0-9.]+\s+clock network delay} $text]
+    if {[llength $clocks] < 4} {
+        error "clock eco: bank $bank has no read path to report"
+    }
+    set advance [expr {[lindex $clocks 3] - [lindex $clocks 1]}]
+    set steps 0
+    if {$advance > $bank_advance_high} {
+        set steps [expr {max(1, round(($advance - $bank_advance_goal) / $bank_buffer_delay))}]
+        dict set bank_delays [$inst getName] $steps
+    }
+    puts [format "bank %s advance %.3f ns at slow, %d buffers to add" $bank $advance $steps]
+}
+
 puts "port registers late at slow: [dict size $padding] padding buffers to take out (mean [format %.3f $port_mean] ns)"
-if {[dict size $padding]} {
+if {[dict size $padding] || [dict size $bank_delays]} {
     remove_fillers
     global_route -start_incremental
     set nets {}
+    dict for {name steps} $bank_delays {
+        set macro [$block findInst $name]
+        set net [[$macro findITerm A_CLK] getNet]
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm getInst] eq $macro && [$iterm isInputSignal]} {
+                lappend loads [get_pins [get_full_name [get_cells $name]]/[[$iterm getMTerm] getName]]
+            }
+        }
+        for {set step 0} {$step < $steps} {incr step} {
+            set cell [insert_buffer -buffer_cell $bank_buffer_cell -load_pins $loads \
+                -buffer_name bank_clock_delay -net_name bank_clock_delay]
+            foreach iterm [$cell getITerms] {
+                if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {
+                    lappend nets [$iterm getNet]
+                }
+            }
+        }
+        puts "  $name: $steps buffers in front of its clock pins ([llength $loads] pins)"
+    }
     dict for {name gain} $padding {
         set buffer [$block findInst $name]
         set in_net  [[$buffer findITerm A] getNet]
