@@ -377,3 +377,11 @@ check-cases-correlate: $(CORRELATE_DB)
 	    $(MAKE) -s correlate CORRELATE_SPEF_DIR=$(TEST_DIR)/no_parasitics CORRELATE_OUT=$(TEST_DIR)/correlate_missing
 	CHECK_CASE=tests/cases/parasitics_spoiled.tcl tests/expect_fail.sh parasitics_spoiled $(TEST_DIR)/case_parasitics_spoiled.log \
 	    $(MAKE) -s correlate CORRELATE_OUT=$(TEST_DIR)/correlate_spoiled
+
+# Clock skew across the scan hops of the final layout at fast, with and
+# without the hold repair's delay cells on them
+.PHONY: report-hop-skew
+report-hop-skew: $(FLOW_DIR)/7_eco.odb
+	STAGE_IN=$< $(LAYOUT_RUN) scripts/report_hop_skew.tcl > $(FLOW_DIR)/hop_skew.log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/hop_skew.log; exit 1; }
+	@grep -E "^hops" $(FLOW_DIR)/hop_skew.log

@@ -1,10 +1,10 @@
 .. -----------------------------------------------------------------------------
-.. 18_release_2_2.rst : release 2.2 layouts, not yet signed off
+.. 18_release_2_2.rst : release 2.2 layouts and their sign-off
 .. -----------------------------------------------------------------------------
 
-================================================
-Run 18: release 2.2 layouts, not yet signed off
-================================================
+==============================================
+Run 18: release 2.2 layouts and their sign-off
+==============================================
 
 1 State
 =======
@@ -12,23 +12,19 @@ Run 18: release 2.2 layouts, not yet signed off
 Release 2.2's RTL, routed repair, core clock tree and scan changes are in place
 (README, section 4; the MDU design plan, section 14), and the locked bench, the
 bank, decision and predictor proofs, the ``test_mode`` bench and the scan-reach
-tools pass on them. Twenty-one layouts were judged at global route or by the
-sign-off command's slack and power checks alone (section 4). The last, L21, is
-the one the committed flow builds (commit 2fb974f, final DEF md5 in section 6),
-and the whole sign-off ran on it at both grades (section 6): every check passed
-but ``record``, whose figures must first be taken into ``runs/signoff.csv``. It
-meets the locked power bars (74.79 mW at 135 MHz, 89.57 mW at 162 MHz), timing
-at both grades and hold at fast in every mode. It misses the clock aims: 2.108 ns
-of insertion at slow against 1.6 ns, and ``make check-clock`` finds twelve port
-registers over 300 ps from the mean at slow (worst 0.305 ns). The single-check
-runs were:
-
-.. code-block:: text
-
-   signoff run signoff/mdu_162.toml --only slack --out ...
-   signoff run signoff/mdu.toml --only slack --out ...
-   signoff run signoff/mdu.toml --only power --out ...
-   signoff run signoff/mdu_162.toml --only power --out ...
+tools pass on them. Twenty-three layouts were judged at global route or by the
+sign-off command's checks (section 4). L21 passed every check of the whole
+sign-off at both grades but ``record`` (section 6); its late port registers and
+its banks' clock advance were then mended on the routed database by a clock ECO
+stage (section 7), which gave L22 and then L23, the release layout (commit
+9983683). L23 meets the locked power bars (74.80 mW at 135 MHz, 89.58 mW at
+162 MHz), timing at both grades (+1.413 and +0.179 ns), hold at fast in every
+mode (+0.099 ns), the port-register spread (0.272 ns) and the banks' advance
+(0.347 to 0.468 ns). Section 8 compares it with release 2.1 by power group, repair
+cells, path class and clock tree. It misses two aims, which stand in
+``signoff/pending``: 2.111 ns of insertion at slow against 1.6 ns, and a sampled
+stuck-at share near 81% against release 2.0's 85.2%. Its whole sign-off from a
+clean clone is run 19.
 
 2 Routed repair on sign-off's wire load
 =======================================
@@ -143,8 +139,16 @@ L18    L17, engine branch buffers up to size 8     -0.462 ns in the flow after t
 L19    L17, power recovery at global route         +0.140 / +0.068 ns; 76.19 mW
 L20    L17, inner engine tree buffers size 8       76.49 mW
 L21    L17, the ``A_BIST_EN`` nets left untouched  +0.140 / +0.099 ns at 162 MHz; 74.79 mW
-       by placement (committed)                    at 135 MHz; every project check of the
-                                                   placement passes
+       by placement                                at 135 MHz; every project check of the
+                                                   placement passes; twelve port registers
+                                                   0.305 ns from the mean after routing
+L22    L21, the clock ECO stage takes one padding  +0.143 / +0.099 ns at 162 MHz, +1.377 ns
+       buffer out of the late port registers'      at 135 MHz; 74.79 and 89.57 mW; port
+       clock path (section 7)                      registers within 0.282 ns; two banks
+                                                   0.524 and 0.572 ns ahead of their reads
+L23    L22, the same stage puts a clock buffer     +0.179 / +0.099 ns at 162 MHz, +1.413 ns
+       before each bank more than 0.47 ns ahead    at 135 MHz; 74.80 and 89.58 mW; banks
+       (section 7; the release)                    0.347 to 0.468 ns ahead
 =====  ==========================================  ==========================================
 
 Two further trials on release 2.1's RTL showed that the controller's region is
@@ -257,34 +261,280 @@ netlist ``make scanreach-final`` detected 116 of 116 gate enables stuck at 0 and
 115 of 116 stuck at 1, proved the exempt one redundant, and sampled 81.73%
 (80.96 to 82.48%), 81.69% over the whole list.
 
-.. image:: ../doc/images/mdu_routed_2_2.png
+7 L22: late port registers after routing
+========================================
 
-The clock trees of L21 (``make clock-image``): trunk and engine spines in
+On L21 ``make check-clock`` failed at slow: twelve ``u_ref_loader.word_data``
+registers, which take the reference port's words, stood 0.300 to 0.305 ns behind
+the core registers' mean arrival (2.176 ns) on the flow's scaled extraction, and
+0.139 ns at most at the tree stage. Their clock path, read with ``report_checks
+-format full_clock_expanded``, ran through twelve buffers, of which
+``clkbuf_8_19_0`` (size 2) drove the input of one size-2 buffer alone, 0.178 ns
+at slow: a pad of the tree builder, which balanced on estimated wires. The flow
+gained a stage between routing and the routed repair, ``6_clock``
+(``flow/mdu/clock_eco.tcl``; the MDU design plan, section 14.4.4), that takes
+such a pad out of the path of each core port register more than 0.25 ns behind
+the mean at slow, when 64 sinks or fewer stand below it, and routes the joined
+net again. The stage stands apart from the repair because the repair's exact
+extraction, after a detailed route of changed nets in the same session, found
+no extraction data.
+
+On L21's routed database the stage took out ``clkbuf_8_19_0`` (0.149 ns, 18
+sinks) and kept ``clkbuf_3_1__f`` (176 sinks), on the path of five other
+``word_data`` registers 0.26 to 0.27 ns late. After the repair, ``make
+check-clock`` passed: worst 0.282 ns at slow (``u_cur_buffer.next_half0[2]``,
+with no pad on its path), 0.211 ns at typ and 0.163 ns at fast, mean 2.171 ns.
+The repair found no scan hop short of hold. Sign-off's slack, clocks and power
+checks on L22 (final DEF md5 eaf8d47739deb9272df9a6af6550b071, commit 6154f82):
+
+.. code-block:: text
+
+   signoff run signoff/mdu_162.toml --only slack,clocks,power
+   PASS  slack        60 of 60 items passed, 77 s
+   PASS  clocks       24 of 24 items passed, 145 s
+   PASS  power        4 of 4 items passed, 147 s
+   figures: power_mw=89.568 period_ns=6.173 setup_slack_ns=0.14303 hold_slack_ns=0.099403
+   signoff run signoff/mdu.toml --only slack,power
+   PASS  slack        60 of 60 items passed, 77 s
+   PASS  power        4 of 4 items passed, 152 s
+   figures: power_mw=74.787 period_ns=7.407 setup_slack_ns=1.377 hold_slack_ns=0.099403
+
+The whole sign-off of L22 then ran within ``make signoff`` from a clean clone of
+commit be5efbf (both grades SIGNOFF PASS, 31 checks each, 99 min 9 s), and the
+path class study on its sign-off parasitics found two banks outside the plan's
+window: ``u_cur_buffer``'s clock 0.524 ns and the neighbour bank's 0.572 ns ahead
+of their read registers (bank bot1 0.498 ns, the other three 0.451 to 0.460 ns).
+The same stage now measures each bank's advance as the study does and puts a
+size-1 buffer in front of the clock pin of each bank more than 0.47 ns ahead, one
+for each 0.11 ns above 0.42 ns (the MDU design plan, section 14.4.4). On L22's
+routed database it put one buffer before each of those three banks (0.536, 0.571
+and 0.510 ns on the flow's extraction), and the layout became L23 (commit
+9983683, final DEF md5 ff14c5d06182ad2bb3d4c828fe11c7f6):
+
+.. code-block:: text
+
+   signoff run signoff/mdu_162.toml --only slack,clocks,power
+   PASS  slack        60 of 60 items passed, 85 s
+   PASS  power        4 of 4 items passed, 161 s
+   PASS  clocks       24 of 24 items passed, 164 s
+   figures: power_mw=89.583 period_ns=6.173 setup_slack_ns=0.17869 hold_slack_ns=0.099065
+   signoff run signoff/mdu.toml --only slack,power
+   PASS  slack        60 of 60 items passed, 83 s
+   PASS  power        4 of 4 items passed, 159 s
+   figures: power_mw=74.799 period_ns=7.407 setup_slack_ns=1.4127 hold_slack_ns=0.099065
+
+The read paths of the three banks gave up the time (worst read +0.524 ns at
+162 MHz, bank bot1), and the worst path overall, the neighbour bank's collar
+compare, gained 0.036 ns. ``make check-clock`` passes on L23 (worst 0.272 ns at
+slow). L23 is release 2.2's layout; its whole sign-off from a clean clone of the
+release commit is run 19.
+
+8 Release 2.2 against release 2.1
+=================================
+
+The figures of this section are L23's (the release); timing figures are on
+sign-off's slow parasitics of L23 from the 162 MHz slack check of section 7.
+Release 2.1's layout was built again here from a fresh clone of b820e46 (``make
+eco``, 8 threads; final DEF md5 66a2da13ae8608bc69ea91d557df6667, equal to run
+15's), and sign-off's power check ran on it at both grades (77.872 and
+93.285 mW, as in run 15), so that both instance tables come from one machine.
+
+8.1 Power by group
+------------------
+
+``make power-breakdown POWER_BASE=...`` on the two layouts' instance tables of
+sign-off's power check, in mW, release 2.2 (L23) against release 2.1:
+
+=================================  ========  ========  ========  ========
+Group                              135 MHz   Change    162 MHz   Change
+=================================  ========  ========  ========  ========
+All                                74.80     -3.07     89.58     -3.70
+Clock buffers (1,578 against       14.21     -2.57     16.99     -3.10
+2,416)
+Flip-flops                         40.54     -0.80     48.56     -0.96
+- memory test controller           0.01      -0.53     0.01      -0.64
+- collar reset registers           0.01      -0.14     0.01      -0.17
+- collar data registers            0.06      +0.03     0.07      +0.03
+- engine adder tree                5.38      -0.38     6.45      -0.45
+- current word                     0.87      +0.24     1.04      +0.29
+- reference words                  1.41      +0.09     1.69      +0.10
+Logic                              10.99     +0.33     13.19     +0.39
+Buffers and delay cells            4.56      -0.02     5.47      -0.02
+Clock gates (116 against 109)      0.38      -0.01     0.46      -0.01
+Banks                              4.10      0         4.92      0
+=================================  ========  ========  ========  ========
+
+The new tree gains the most (2.57 mW at 135 MHz): 838 fewer buffers, and leaves
+sized to their load. The gates on the memory test's controller and collar reset
+registers gain 0.67 mW, the collars' data gate costs 0.03 mW more. Flip-flop
+power moves with the slew and load at each register's clock pin and data, so the
+engine adder tree's registers gain 0.38 mW and the two word registers that feed
+the engine broadcast cost 0.33 mW more on the new tree's leaves. The memory
+test's registers (controller, collars, crossing) draw 0.32 mW at 135 MHz against
+0.97 mW.
+
+8.2 Routed repair and delay cells
+---------------------------------
+
+``make layout-cells`` compares the DEF before the routed repair (release 2.1:
+``6_route``; release 2.2: ``6_clock``) with the final DEF, and counts buffers and
+delay cells by the pins they lead to (mW at 135 MHz).
+
+=================================  ====================  ====================
+Figure                             Release 2.1           Release 2.2 (L23)
+=================================  ====================  ====================
+Repair targets, setup and hold     0.488, 0.049 ns       0.06, 0.01 ns
+                                   (nominal)             (scaled)
+Buffers inserted                   413 (0.137)           64 (0.038)
+Delay cells inserted               9 (0.010)             6 (0.001)
+Cells resized or swapped           75 (0.049)            24 (0.028)
+Delay cells before scan data       42 (0.041)            490 (0.513)
+inputs
+Delay cells before register        87 (0.018)            169 (0.041)
+inputs
+Delay cells before logic           4 (0.000)             120 (0.107)
+Delay cells before BIST pins       125 (0.000)           94 (0.000)
+Delay cells before bank            8 (0.002)             3 (0.001)
+functional pins
+Delay cells, all                   266 (0.061)           876 (0.662)
+Cells of the hold repair, all      807 (0.225)           1,362 (0.773)
+stages
+=================================  ====================  ====================
+
+The routed repair now changes few cells. The delay cells rose before routing, in
+the hold repair after the clock tree. ``make report-hop-skew`` (this commit's
+script, also run on release 2.1's final layout) times every scan hop, a
+flip-flop's scan input back through buffers and delay cells to the flip-flop
+that drives it, at fast on the flow's routed extraction, as the capture clock's
+arrival less the launch clock's:
+
+=============================  ====================  ====================
+Scan hops on ``core_clk``      Release 2.1           Release 2.2 (L23)
+=============================  ====================  ====================
+Without a delay cell           7,520, median 0.000   7,294, median 0.000
+                               ns, 14 over 0.1 ns    ns, 24 over 0.1 ns
+With a delay cell              40, median 0.156 ns,  352, median 0.080 ns,
+                               29 over 0.1 ns        139 over 0.1 ns
+Largest skew                   0.184 ns              0.240 ns
+=============================  ====================  ====================
+
+The report shows where the skew lies, not why; the likely cause is that the new
+tree builds the gates' trees from groups of at most eight registers by place,
+and the chains, stitched by place before the tree, cross those groups more often
+than they crossed the builder's clusters. The delay cells on scan inputs cost about 0.5 mW at 135 MHz, since a scan input carries its
+neighbour's functional data. The delay cells before ``A_BIST_DIN`` are gone (54
+and 94 buffers in release 2.1), and 94 stand before the BIST address and control
+pins, which toggle only in a test.
+
+8.3 Path classes
+----------------
+
+Worst setup slack of each class at the slow corner, in ns, on sign-off's slow
+parasitics (``make study STUDY_SPEF=...``, at each grade's period); run 15's
+from its record. No class has a failing endpoint at either period (18,607
+endpoints classed).
+
+=================  ==============  ==============  ==============  ==============
+Class              Run 15,         L23,            Run 15,         L23,
+                   6.173 ns        6.173 ns        7.407 ns        7.407 ns
+=================  ==============  ==============  ==============  ==============
+SRAM reads         +0.558          +0.524          +1.792          +1.758
+Memory test        +0.274          +0.178          +1.508          +1.412
+SRAM enables       +0.304          +0.296          +1.538          +1.530
+SRAM address/data  +0.867          +0.707          +2.101          +1.941
+desc_ready         +1.036          +0.945          +2.270          +2.179
+Descriptor out     +0.622          +0.722          +1.856          +1.956
+Pixel inputs       +1.404          +0.641          +2.638          +1.875
+Cost loop          +0.661          +0.547          +1.895          +1.781
+Predictor          +0.264          +0.201          +1.498          +1.435
+Engines            +0.459          +0.208          +1.693          +1.442
+Broadcast          +1.127          +1.804          +2.361          +3.038
+Loader             +0.773          +0.941          +2.007          +2.175
+Crossing and AHB   +1.501          +2.127          +2.179          +2.127
+Other              +0.146          +0.209          +1.380          +1.443
+All                +0.146          +0.178          +1.380          +1.412
+=================  ==============  ==============  ==============  ==============
+
+What each change gained or cost, by the worst path of each class (the study's
+split of each path into clocks, cells and wires):
+
+- Memory test, -0.096 ns: the compare no longer decodes the injected bit
+  number, but its worst path (the neighbour bank's collar, ``compare_inject`` to
+  ``mbist_fail``, 5.35 ns in 11 cells) is launched on the collar's data gate at
+  2.309 ns and captured at 2.087 ns, 0.22 ns earlier, on the collar's other
+  gate; the repair left size-1 cells on it since it meets timing.
+- SRAM reads, -0.034 ns: the bank clock buffers of section 7 take 0.1 to 0.16 ns
+  from three banks' reads, and the new tree gives the others a larger advance
+  than release 2.1's (0.451 to 0.468 ns against 0.351 to 0.398 ns).
+- Cost loop -0.114 ns and predictor -0.063 ns, with no exception: the repair
+  now aims at 0.06 ns on the scaled wires instead of 0.488 ns on nominal ones,
+  and sizes less; both keep 0.2 ns or more at 162 MHz.
+- Engines -0.251 ns and pixel inputs -0.763 ns (``pix_data[40]`` into
+  ``u_ref_loader.word_data[40]``, captured 2.136 ns after the edge), and on the
+  other side broadcast +0.677 ns (a reset release from ``u_core_reset_sync``),
+  crossing and AHB +0.626 ns (an AHB input) and loader +0.168 ns: these moved
+  with the new tree and the new placement, and their causes were not traced
+  further. Each class keeps 0.2 ns or more at 162 MHz.
+
+8.4 Clock tree before and after
+-------------------------------
+
+Release 2.1 from its record (run 16); L23 on its sign-off parasitics (``make
+report-insertion``), ``make check-clock``, sign-off's clocks check and the
+layout-cells count at 135 MHz.
+
+===================================  ====================  ====================
+Figure                               Release 2.1           Release 2.2 (L23)
+===================================  ====================  ====================
+Insertion, slow (typ, fast)          2.104 (1.343, 0.912)  2.111 (1.391, 0.971)
+Trunk, levels and delay              5, 0.734              2, 0.510
+Branches, levels and delay           5.79, 1.007           6.07, 1.157
+Gate, leaf                           0.209, 0.154          0.256, 0.188
+Clock buffers (size 16)              2,416 (434)           1,578 (136)
+Clock tree and gates, 135 MHz        17.18 mW              14.60 mW
+Bank advance, sign-off parasitics    0.351 to 0.398 ns     0.347 to 0.468 ns
+Port registers from the mean, slow   0.141 ns              0.272 ns
+(``make check-clock``)
+Port skew (sign-off's clocks check)  0.252 ns              0.297 ns
+Hold, fast, every mode (sign-off)    +0.079 ns             +0.099 ns
+===================================  ====================  ====================
+
+The trunk is 0.22 ns shorter and the clock draws 2.58 mW less at 135 MHz, but the
+branches are 0.15 ns longer: the builder pads every path to the wings' small
+gates and the banks' read gates, four or five levels down, so the insertion did
+not move (the MDU design plan, section 14.4.2). The 1.6 ns aim is missed and
+stands in ``signoff/pending``.
+
+The clock trees of L23 (``make clock-image``): trunk and engine spines in
 yellow, the trees under them and the gated trees in cyan.
 
 .. image:: ../doc/images/mdu_clock_2_2.png
 
-7 Not run, failed or open
+The routed block of L23 (``make image``):
+
+.. image:: ../doc/images/mdu_routed_2_2.png
+
+9 Not run, failed or open
 =========================
 
-- ``record`` failed in both whole runs because L21's power and wire length differ
-  from release 2.1's; ``runs/signoff.csv`` now holds L21's, and the whole runs
-  still have to be repeated for SIGNOFF PASS, with ``make signoff`` and the
-  release runs from a clean clone (run 19). The delay cells in the layout rose
-  from 266 to 874, a cause not yet traced.
-- Clock insertion: 2.108 ns at slow on L21 and 1.876 ns at best (on release 2.1's
-  RTL) against the aim of 1.6 ns, after four tree structures. ``make
-  check-clock`` fails on L21: twelve port registers lie over 300 ps from the mean
-  at slow (worst ``u_ref_loader.word_data[49]``, 0.305 ns), though sign-off's
-  clocks check passes (port skew 0.302 ns within its own rule).
-- Scan reach: 81.7% sampled on L21 against the aim of 85.2%.
-- The mutants run caught 28 of 30 and 17 of 20: one new survivor, stuck at 1 on
-  ``access & ~write`` in a collar's BIST read enable, which only drives a pin that
-  the locked bench cannot see.
-- README's targets table, the release table and the integration notes still give
-  release 2.1, which stays the released hand-off.
-- The kit's extra DRC rules and the density rules on L21's GDS (``make decks``,
-  41 min beside the sign-off runs) found no marker of the extra rules, and the
-  same eight global density minima as release 2.0 and 2.1 (Activ 33.6%, Metal1 to
-  Metal5 13.6 to 27.8%, TopMetal1 13.3%, TopMetal2 0%), which are the chip's fill
-  (``make density-report``).
+- Clock insertion: 2.111 ns at slow on L23 and 1.876 ns at best (on release 2.1's
+  RTL) against the aim of 1.6 ns, after four tree structures (section 3).
+- Scan reach: near 81% sampled against the aim of 85.2%, random patterns only
+  (section 5 and run 19).
+- The memory test class has +0.178 ns at 162 MHz, less than release 2.1's
+  +0.274 ns, though its decode left the path: 0.22 ns of skew between a collar's
+  two gated trees (section 8.3).
+- The delay cells before scan inputs rose from 42 to 490 (0.51 mW at 135 MHz);
+  the skew across those hops is measured (section 8.2), its cause in the tree's
+  grouping is not proved.
+- The mutants run caught 28 of 30 and 17 of 20. The survivor stuck at 1 on
+  ``access & ~write`` in a collar's BIST read enable drives a pin that the locked
+  bench cannot see; the project's ``test_mode`` bench now fails on it (bad input
+  ``testmode_read_beside_write``), but sign-off's mutants check runs the locked
+  bench and the crossing bench only, so it still counts as a survivor there.
+- The kit's extra DRC rules and the density rules (``make decks``) found no marker
+  of the extra rules on L21's GDS, and the same eight global density minima as
+  release 2.0 and 2.1, which are the chip's fill (``make density-report``); run 19
+  gives the run on L23's GDS.
+- Not run: a drop analysis with the chip's real feed points, and a timing
+  analysis with crosstalk.
