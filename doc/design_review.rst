@@ -421,8 +421,9 @@ each fix.
        ``result_request`` and the unsent flags) stay on the free clock. Only the
        controller and the collars are gated.
      - ``+test=ahb`` and ``+test=config_change`` of the locked bench at RTL and
-       on both netlists (sign-off's bench and gate-level runs, run 18, L21); ``make
-       bench-random`` from random starts
+       on both netlists (sign-off's bench and gate-level runs, run 18 on L21 and
+       run 19 on L23, the release); ``make bench-random`` from random starts
+       (run 19)
    * - H2
      - high
      - With a synchronizer's second stage behind the new gate, the gate's latch
@@ -433,8 +434,9 @@ each fix.
        on ``request | deciding | testing | tail != 0``, which its latch takes in
        the low phase after the second stage, so edges d0 and d1 stay as
        specified.
-     - sign-off's crossing check, run 18 (L21); the locked bench's 5,127 cycles
-       (``FIGURE mbist_cycles``) and the header sweep of ``+test=config_change``
+     - sign-off's crossing check, runs 18 (L21) and 19 (L23); the locked
+       bench's 5,127 cycles (``FIGURE mbist_cycles``) and the header sweep of
+       ``+test=config_change``, run 19
    * - H3
      - high
      - With ``test_mode`` no longer in the controller, a ``test_mode`` rise in
@@ -451,7 +453,8 @@ each fix.
        ends, in the drain and across the end, with the ``A_BIST_EN`` rule
        asserted on every bank. The planted faults ``testmode_hold_open`` (the
        hold term without ``~test_mode``) and ``testmode_pins_ungated`` fail it
-       (``make bench-testmode-case``)
+       (``make bench-testmode-case``); both in ``make ci`` and in ``make
+       signoff``, run 19
    * - H4
      - high
      - A gate on the ``A_BIST_EN`` registers enabled by "next differs from
@@ -460,7 +463,8 @@ each fix.
      - The six ``A_BIST_EN`` registers stay on the free clock (about 0.03 mW).
      - ``make scanreach-final`` on release 2.2's final netlist, every gate
        enable detected stuck at 0 and 1 but ``u_cost_select.u_best_gate`` stuck
-       at 1, which ``make scanreach-redundant`` proves redundant (run 18, L21)
+       at 1, which ``make scanreach-redundant`` proves redundant (run 18 on L21;
+       run 19 on L23: 116 of 116 at 0, 115 of 116 at 1, the proof in 61 s)
    * - H5
      - high
      - Moving the collars' data registers to the falling edge samples the
@@ -472,7 +476,8 @@ each fix.
        ``din_fall_odd`` for each group of 16 pins, drives ``A_BIST_DIN``, at the
        heads of the scan chains.
      - ``+test=ahb`` (pass on good arrays, an injection at every bank) at RTL and
-       on both netlists, run 18 (L21); ``make scan-sim-final``, every chain flushed;
+       on both netlists, runs 18 (L21) and 19 (L23); ``make scan-sim-final``,
+       every chain flushed (run 19);
        the floorplan check's order of falling-edge flip-flops, with its bad input
        ``falling_flop_mid_chain``
    * - H6
@@ -482,8 +487,9 @@ each fix.
        ``A_BIST_DIN`` pin still needs delay cells.
      - The ordinary-leaf option is dropped. The falling-edge stage meets hold by
        half a period.
-     - the hold report at fast and the count of delay cells on the BIST pins,
-       run 18 (L21: none; hold +0.099 ns at fast)
+     - the hold report at fast and the count of delay cells on the BIST pins
+       (``make layout-cells``), run 18 (L21 and L23: none before ``A_BIST_DIN``);
+       hold +0.099 ns at fast in every mode, run 19 (L23)
    * - H7
      - medium
      - No test runs in the locked workload, so the 152 cells ahead of
@@ -493,4 +499,5 @@ each fix.
        against run 12 before any change, and the locked bars are 76.0 and
        91.0 mW.
      - run 17, the trace by kind, unit and register group; sign-off's power
-       check at both grades (run 18, L21: 74.79 and 89.57 mW)
+       check at both grades (run 18, L21: 74.79 and 89.57 mW; run 19, L23, the
+       release: 74.80 and 89.58 mW)
