@@ -172,14 +172,16 @@ bench-crossing: $(TEST_DIR)/crossing.f $(TEST_DIR)/crossing.runs
 	  fi; \
 	done < $(TEST_DIR)/crossing.runs
 
-# test_mode during a memory test
-# The project's directed bench beside the locked one: test_mode pulses at
-# chosen accesses of tests started through MBIST_CTRL, with the A_BIST_EN
-# rule asserted on every bank, and each bank's BIST read enable held low on
-# writes and high only on March C- reads. TESTMODE_RTL names the design's
-# files. A run passes when its last line is BENCH PASS.
+# Memory test bench
+# The project's directed bench beside the locked one, on tests started
+# through MBIST_CTRL: test_mode pulses at chosen accesses (elements, ends),
+# a fail injected at every bit of every bank (inject), and fabric resets
+# just after a START (fabric_reset). Every run asserts the A_BIST_EN rule on
+# every bank, and each bank's BIST read enable low on writes and high only
+# on March C- reads. TESTMODE_RTL names the design's files. A run passes when
+# its last line is BENCH PASS.
 TESTMODE_TOP  := mdu_testmode_tb
-TESTMODE_RUNS := +test=elements +test=ends
+TESTMODE_RUNS := +test=elements +test=ends +test=inject +test=fabric_reset
 TESTMODE_RTL  ?= $(RTL_FILES)
 
 $(TEST_DIR)/testmode.f: design.json FORCE
@@ -201,13 +203,18 @@ bench-testmode: $(TEST_DIR)/testmode.f
 # A case is a sed script on one RTL file of a copy of rtl/, which must
 # change exactly one line there; the bench must then fail on the check
 # named beside it and not only on another.
-CASES_TESTMODE                   := testmode_hold_open testmode_pins_ungated testmode_read_beside_write
-FILE_testmode_hold_open          := rtl/mdu_mbist.sv
-CHECK_testmode_hold_open         := after test_mode rose
-FILE_testmode_pins_ungated       := rtl/mdu_mbist_collar.sv
-CHECK_testmode_pins_ungated      := A_BIST_EN rule broken
-FILE_testmode_read_beside_write  := rtl/mdu_mbist_collar.sv
-CHECK_testmode_read_beside_write := BIST read beside a write
+CASES_TESTMODE                     := testmode_hold_open testmode_pins_ungated testmode_read_beside_write \
+                                       testmode_column_bit_inverted testmode_pending_unreset
+FILE_testmode_hold_open            := rtl/mdu_mbist.sv
+CHECK_testmode_hold_open           := after test_mode rose
+FILE_testmode_pins_ungated         := rtl/mdu_mbist_collar.sv
+CHECK_testmode_pins_ungated        := A_BIST_EN rule broken
+FILE_testmode_read_beside_write    := rtl/mdu_mbist_collar.sv
+CHECK_testmode_read_beside_write   := BIST read beside a write
+FILE_testmode_column_bit_inverted  := rtl/mdu_mbist_collar.sv
+CHECK_testmode_column_bit_inverted := injected fails at bank 4
+FILE_testmode_pending_unreset      := rtl/mdu_mbist_cdc.sv
+CHECK_testmode_pending_unreset     := the test that ran gave
 
 define testmode_case
 @rm -rf $(TEST_DIR)/case_$(1) && mkdir -p $(TEST_DIR)/case_$(1)

@@ -1,5 +1,5 @@
 // -----------------------------------------------------------------------------
-// mdu_testmode_tb.sv : test_mode pulses during a memory test, bank pin rules
+// mdu_testmode_tb.sv : memory test runs: test_mode, injected fails, resets
 // -----------------------------------------------------------------------------
 `timescale 1ns / 100fs
 
@@ -13,6 +13,7 @@ module mdu_testmode_tb;
   localparam bit [7:0]  ADDRESS_MBIST_STATUS = 8'h1C;
   localparam bit [31:0] START_ALL_BANKS      = 32'h0000_3F01;
   localparam bit [31:0] STATUS_DONE          = 32'h0000_0002;
+  localparam bit [5:0]  ALL_BANKS            = 6'h3F;
 
   localparam int BANKS           = 6;
   localparam int ACCESSES        = 5120;
@@ -35,12 +36,14 @@ module mdu_testmode_tb;
   string test_name;
   real   core_period;
   int    errors;
+  int    watchdog_ms;
 
   initial begin
     errors = 0;
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "elements";
     end
+    watchdog_ms = (test_name == "inject") ? 20 : 5;
     if (!$value$plusargs("period_ns=%f", core_period)) begin
       core_period = 7.407;
     end
@@ -273,6 +276,7 @@ module mdu_testmode_tb;
 
   phase_t phase;
   bit     monitor_armed;
+  bit     start_optional;
   longint request_edge;
   longint decision_edge;
   longint end_edge;
@@ -329,7 +333,9 @@ module mdu_testmode_tb;
         end else if (pix_ready !== 1'b1) begin
           fail($sformatf("pix_ready %b at edge %0d with no test", pix_ready, edge_number));
         end else if (phase == REQUESTED && edge_number - request_edge > START_LIMIT) begin
-          fail($sformatf("no test started %0d edges after START", START_LIMIT));
+          if (!start_optional) begin
+            fail($sformatf("no test started %0d edges after START", START_LIMIT));
+          end
           phase = IDLE;
         end
         if (phase != RUNNING && (strobes !== '0 || bank_bist_en !== '0)) begin
@@ -367,10 +373,11 @@ module mdu_testmode_tb;
   endtask
 
   initial begin
-    phase         = IDLE;
-    monitor_armed = 1'b0;
-    mode_before   = 1'b0;
-    enable_before = '0;
+    phase          = IDLE;
+    monitor_armed  = 1'b0;
+    start_optional = 1'b0;
+    mode_before    = 1'b0;
+    enable_before  = '0;
     forever begin
       @(negedge core_clk);
       #(core_period / 2.0 - 0.2);
@@ -495,7 +502,7 @@ module mdu_testmode_tb;
   // Tests
   // -----------------------------------------------------------------------------
 
-  task automatic start_test();
+  task automatic request_test(bit [31:0] control);
     if (phase != IDLE) begin
       fail("bench sequencing: START while a test runs");
     end
@@ -505,9 +512,13 @@ module mdu_testmode_tb;
     for (int bank = 0; bank < BANKS; bank++) begin
       access_count[bank] = 0;
     end
-    bus_write(ADDRESS_MBIST_CTRL, START_ALL_BANKS);
+    bus_write(ADDRESS_MBIST_CTRL, control);
     request_edge = core_edge;
     phase        = REQUESTED;
+  endtask
+
+  task automatic start_test(bit [31:0] control = START_ALL_BANKS);
+    request_test(control);
     while (phase == REQUESTED) begin
       @(posedge core_clk);
     end
@@ -644,13 +655,137 @@ module mdu_testmode_tb;
     whole_test("test after the pulses");
   endtask
 
+  // MBIST_CTRL with START and INJECT set
+  function automatic bit [31:0] inject_control(int bank, int bit_number, int address, bit [5:0] banks);
+    return {2'd0, 6'(bit_number), 8'(address), 2'd0, banks, 3'd0, 3'(bank), 2'b11};
+  endfunction
+
+  // MBIST_STATUS of a done test whose one fail is the injected one
+  function automatic bit [31:0] inject_status(int bank, int address);
+    return {8'(address), 5'd0, 3'(bank), 2'd0, 6'(1 << bank), 8'h02};
+  endfunction
+
+  // Accesses at the pins of each bank, none at a bank left out
+  task automatic check_accesses(string what, bit [5:0] banks);
+    for (int bank = 0; bank < BANKS; bank++) begin
+      int want;
+      want = !banks[bank] ? 0 : bank < 4 ? ACCESSES : SMALL_ACCESSES;
+      if (access_count[bank] != want) begin
+        fail($sformatf("%s: bank %0d made %0d accesses, want %0d", what, bank, access_count[bank], want));
+      end
+    end
+  endtask
+
+  // Every bit number at every bank, one test each, odd bits with the
+  // injected bank alone selected. The collars hold the injected bit as a row
+  // and a column of eight, so a wrong row or column bit shows only at the
+  // bits that it serves. A bank's wrong results are counted and the first is
+  // reported once, so that a fault in every collar still names every bank.
+  task automatic test_inject();
+    for (int bank = 0; bank < BANKS; bank++) begin
+      int        wrong;
+      int        first_bit;
+      int        first_address;
+      bit [31:0] first_status;
+      wrong = 0;
+      for (int bit_number = 0; bit_number < 64; bit_number++) begin
+        int        address;
+        bit [5:0]  banks;
+        bit [31:0] status;
+        string     what;
+        address = bank < 4 ? 4 * bit_number + bank : 63 - bit_number;
+        banks   = bit_number[0] ? 6'(1 << bank) : ALL_BANKS;
+        what    = $sformatf("bit %0d injected at bank %0d, address %0d", bit_number, bank, address);
+        start_test(inject_control(bank, bit_number, address, banks));
+        finish_test(what, status);
+        check_accesses(what, banks);
+        if (status != inject_status(bank, address)) begin
+          if (wrong == 0) begin
+            first_bit     = bit_number;
+            first_address = address;
+            first_status  = status;
+          end
+          wrong = wrong + 1;
+        end
+      end
+      if (wrong != 0) begin
+        fail($sformatf("injected fails at bank %0d: %0d of 64 bits reported wrong, the first bit %0d at address %0d with MBIST_STATUS 0x%08h, want 0x%08h",
+                       bank, wrong, first_bit, first_address, first_status, inject_status(bank, first_address)));
+      end
+      $display("NOTE %s: bank %0d, 64 injected bits, %0d reported wrong", test_name, bank, wrong);
+    end
+  endtask
+
+  // A fabric reset `delay` fabric cycles after the data phase of a START
+  // that injects a fail. The request may reach the core or be lost (MDU
+  // interface, section 4.2), but a test that runs carries that START's
+  // banks and injection, and a lost one leaves no test and MBIST_STATUS 0.
+  task automatic reset_after_start(int delay);
+    bit [5:0]  banks;
+    bit [31:0] status;
+    string     what;
+    banks = 6'b000100;
+    what  = $sformatf("fabric reset %0d cycle%s after START", delay, delay == 1 ? "" : "s");
+    request_test(inject_control(2, 27, 5, banks));
+    start_optional = 1'b1;
+    repeat (delay) begin
+      @(negedge fabric_clk);
+    end
+    fabric_rst_n = 1'b0;
+    repeat (3) begin
+      @(negedge fabric_clk);
+    end
+    fabric_rst_n = 1'b1;
+    while (phase == REQUESTED) begin
+      @(posedge core_clk);
+    end
+    start_optional = 1'b0;
+    if (phase == RUNNING) begin
+      int reads;
+      finish_test(what, status);
+      check_accesses(what, banks);
+
+      // RUNNING reads 0 from the reset on, so the result is awaited by DONE
+      reads = 0;
+      while (!status[1] && reads < RESULT_READS) begin
+        bus_read(ADDRESS_MBIST_STATUS, status);
+        reads = reads + 1;
+      end
+      if (status != inject_status(2, 5)) begin
+        fail($sformatf("%s: the test that ran gave MBIST_STATUS 0x%08h, want 0x%08h from the START's fields", what,
+                       status, inject_status(2, 5)));
+      end
+      $display("NOTE %s: %s, the test ran, MBIST_STATUS 0x%08h", test_name, what, status);
+    end else begin
+      while (core_edge < request_edge + TEST_CYCLES + 200) begin
+        @(posedge core_clk);
+      end
+      bus_read(ADDRESS_MBIST_STATUS, status);
+      if (status != 32'd0) begin
+        fail($sformatf("%s: the START was lost, but MBIST_STATUS reads 0x%08h", what, status));
+      end
+      $display("NOTE %s: %s, the START was lost, MBIST_STATUS 0x%08h", test_name, what, status);
+    end
+  endtask
+
+  // Fabric resets in the cycles after a START's data phase, the first while
+  // the request has not left the slave
+  task automatic test_fabric_reset();
+    whole_test("test before the resets");
+    reset_after_start(0);
+    reset_after_start(1);
+    reset_after_start(2);
+    whole_test("test after the resets");
+  endtask
+
   // -----------------------------------------------------------------------------
   // Run
   // -----------------------------------------------------------------------------
 
   initial begin
-    #5ms;
-    $display("BENCH FAIL %s: watchdog after 5 ms of simulated time", test_name);
+    #1;
+    #(watchdog_ms * 1.0e6 - 1.0);
+    $display("BENCH FAIL %s: watchdog after %0d ms of simulated time", test_name, watchdog_ms);
     $finish;
   end
 
@@ -697,9 +832,11 @@ module mdu_testmode_tb;
     end
 
     case (test_name)
-      "elements": test_elements();
-      "ends":     test_ends();
-      default:    fail($sformatf("unknown test %s", test_name));
+      "elements":     test_elements();
+      "ends":         test_ends();
+      "inject":       test_inject();
+      "fabric_reset": test_fabric_reset();
+      default:        fail($sformatf("unknown test %s", test_name));
     endcase
     repeat (10) begin
       @(negedge core_clk);
