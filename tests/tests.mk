@@ -178,21 +178,26 @@ bench-crossing: $(TEST_DIR)/crossing.f $(TEST_DIR)/crossing.runs
 # a fail injected at every bit of every bank (inject), and fabric resets
 # just after a START (fabric_reset). Every run asserts the A_BIST_EN rule on
 # every bank, and each bank's BIST read enable low on writes and high only
-# on March C- reads. TESTMODE_RTL names the design's files. A run passes when
-# its last line is BENCH PASS.
-TESTMODE_TOP  := mdu_testmode_tb
-TESTMODE_RUNS := +test=elements +test=ends +test=inject +test=fabric_reset
+# on March C- reads. A second top, mdu_bank_tb, drives one bank wrapper's
+# functional port at random with its test idle and checks the macro's read
+# and write enables at every edge and the read register's words (run bank).
+# A run is TOP:PLUSARGS. TESTMODE_RTL names the design's files. A run passes
+# when its last line is BENCH PASS.
+TESTMODE_TOPS := mdu_testmode_tb mdu_bank_tb
+TESTMODE_RUNS := mdu_testmode_tb:+test=elements mdu_testmode_tb:+test=ends mdu_testmode_tb:+test=inject \
+                 mdu_testmode_tb:+test=fabric_reset mdu_bank_tb:+test=bank
 TESTMODE_RTL  ?= $(RTL_FILES)
 
 $(TEST_DIR)/testmode.f: design.json FORCE
 	@mkdir -p $(@D)
-	@{ echo +define+FUNCTIONAL; for f in $(SIM_MODELS) $(TESTMODE_RTL) tests/testmode/$(TESTMODE_TOP).sv; do echo $$f; done; } > $@
+	@{ echo +define+FUNCTIONAL; for f in $(SIM_MODELS) $(TESTMODE_RTL) $(patsubst %,tests/testmode/%.sv,$(TESTMODE_TOPS)); do echo $$f; done; } > $@
 
 .PHONY: bench-testmode bench-testmode-case
 bench-testmode: $(TEST_DIR)/testmode.f
-	@for plusargs in $(TESTMODE_RUNS); do \
+	@for run in $(TESTMODE_RUNS); do \
+	  top=$${run%%:*}; plusargs=$${run#*:}; \
 	  log=$(TEST_DIR)/testmode_$$(echo "$$plusargs" | tr -d '+' | tr '=' '-').log; \
-	  if $(SIM_RUN) -f $(TEST_DIR)/testmode.f --top $(TESTMODE_TOP) --seed 1 $$plusargs > $$log 2>&1 && [ "$$(tail -1 $$log)" = "BENCH PASS" ]; then \
+	  if $(SIM_RUN) -f $(TEST_DIR)/testmode.f --top $$top --seed 1 $$plusargs > $$log 2>&1 && [ "$$(tail -1 $$log)" = "BENCH PASS" ]; then \
 	    echo "BENCH-TESTMODE pass $$plusargs"; \
 	  else \
 	    echo "BENCH-TESTMODE FAIL $$plusargs ($$log)"; grep -m3 -E "ERROR|Error|FAIL" $$log; exit 1; \
@@ -202,9 +207,11 @@ bench-testmode: $(TEST_DIR)/testmode.f
 # Bad inputs of the test_mode bench
 # A case is a sed script on one RTL file of a copy of rtl/, which must
 # change exactly one line there; the bench must then fail on the check
-# named beside it and not only on another.
+# named beside it and not only on another. RUNS_ names the runs of a case
+# where it is not every run.
 CASES_TESTMODE                     := testmode_hold_open testmode_pins_ungated testmode_read_beside_write \
-                                       testmode_column_bit_inverted testmode_pending_unreset
+                                       testmode_column_bit_inverted testmode_pending_unreset \
+                                       bank_read_beside_write bank_read_data_flipped
 FILE_testmode_hold_open            := rtl/mdu_mbist.sv
 CHECK_testmode_hold_open           := after test_mode rose
 FILE_testmode_pins_ungated         := rtl/mdu_mbist_collar.sv
@@ -215,6 +222,12 @@ FILE_testmode_column_bit_inverted  := rtl/mdu_mbist_collar.sv
 CHECK_testmode_column_bit_inverted := injected fails at bank 4
 FILE_testmode_pending_unreset      := rtl/mdu_mbist_cdc.sv
 CHECK_testmode_pending_unreset     := the test that ran gave
+FILE_bank_read_beside_write        := rtl/mdu_sram_256x64.sv
+CHECK_bank_read_beside_write       := A_REN and A_WEN high together
+RUNS_bank_read_beside_write        := mdu_bank_tb:+test=bank
+FILE_bank_read_data_flipped        := rtl/mdu_sram_256x64.sv
+CHECK_bank_read_data_flipped       := read data
+RUNS_bank_read_data_flipped        := mdu_bank_tb:+test=bank
 
 define testmode_case
 @rm -rf $(TEST_DIR)/case_$(1) && mkdir -p $(TEST_DIR)/case_$(1)
@@ -223,7 +236,8 @@ define testmode_case
 @test "$$(diff $(FILE_$(1)) $(TEST_DIR)/case_$(1)/$(FILE_$(1)) | grep -c '^>')" -eq 1 || \
     { echo "FAIL case $(1): the edit does not change exactly one line of $(FILE_$(1))"; exit 1; }
 @tests/expect_fail.sh $(1) $(TEST_DIR)/case_$(1)/case.log $(MAKE) -s bench-testmode TEST_DIR=$(TEST_DIR)/case_$(1) \
-    TESTMODE_RTL="$(patsubst rtl/%,$(TEST_DIR)/case_$(1)/rtl/%,$(RTL_FILES))"
+    TESTMODE_RTL="$(patsubst rtl/%,$(TEST_DIR)/case_$(1)/rtl/%,$(RTL_FILES))" \
+    $(if $(RUNS_$(1)),TESTMODE_RUNS="$(RUNS_$(1))")
 @grep -q "$(CHECK_$(1))" $(TEST_DIR)/case_$(1)/testmode_*.log || \
     { echo "FAIL case $(1): the bench failed, but not on '$(CHECK_$(1))'"; exit 1; }
 
