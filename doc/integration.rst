@@ -679,7 +679,7 @@ redundant: the best registers' own load condition holds the gate's enable, so an
 open gate with that enable low loads nothing new. It is exempt from the bar that
 every other enable fault be detected, which release 2.0 fails with 0 of 197 and
 releases 2.1 and 2.2 meet. On release 2.2's final netlist a formal proof (``make
-scanreach-redundant``, 61 s in run 19) shows it redundant over every scan-loadable
+scanreach-redundant``, 76 s in run 19) shows it redundant over every scan-loadable
 state of the 88 registers behind the gate. In release 2.1 the exemption rested on
 reading the design and on no detection in 16,384 random patterns.
 

@@ -194,8 +194,8 @@ the proof's script does not cut (``selection is not empty`` after flattening).
 
 L21 was built from a clean clone of commit 2fb974f with ``make gds`` (8
 threads), final DEF md5 7b89b9f278acac97ea57171d7410e8ed. The whole sign-off
-then ran in that clone, one configuration after the other, with no ``../shared``
-beside it, so the lock check was not applicable (``signoff lock`` passes in the
+then ran in that clone, one configuration after the other, without the locked
+reference beside it, so the lock check was not applicable (``signoff lock`` passes in the
 project). The run's figures moved from release 2.1's, so ``record`` failed
 against ``runs/signoff.csv`` until they were taken in; every other check passed.
 
