@@ -21,7 +21,7 @@ Command                                Verdict                          Time
 =====================================  ===============================  ==========
 ``make signoff``                       both configurations SIGNOFF      192 min 16 s
                                        PASS, 31 checks each
-``signoff run signoff/mdu.toml``       in progress when recorded
+``signoff run signoff/mdu.toml``       SIGNOFF PASS mdu: 31 passed      63 min 50 s
 ``--release``
 ``signoff run signoff/mdu_162.toml``   in progress when recorded
 ``--release``
