@@ -23,9 +23,23 @@ Command                                Verdict                          Time
                                        PASS, 31 checks each
 ``signoff run signoff/mdu.toml``       SIGNOFF PASS mdu: 31 passed      63 min 50 s
 ``--release``
-``signoff run signoff/mdu_162.toml``   in progress when recorded
+``signoff run signoff/mdu_162.toml``   SIGNOFF PASS mdu_162: 31 passed  62 min 5 s
 ``--release``
 =====================================  ===============================  ==========
+
+The release runs took longer than on the first clone (25 min 15 s there at
+135 MHz), mostly in the fault check (2,741 s at 135 MHz). A CI run ran beside the
+135 MHz one for its last 15 min and beside the 162 MHz one for its first 31 min.
+Their last lines:
+
+.. code-block:: text
+
+   PASS  faults       8 of 8 items passed, 2741 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS mdu: 31 passed; not applicable: frozen, rebuilt, levels
+   PASS  faults       8 of 8 items passed, 2487 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS mdu_162: 31 passed; not applicable: frozen, rebuilt, levels
 
 A first clean clone of the same commit, on the machine this work ran on before,
 ran ``make signoff`` (110 min 1 s, both configurations SIGNOFF PASS) and the
