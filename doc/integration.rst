@@ -1000,8 +1000,8 @@ The timing models, the SPEF files, the netlist and the GDS serve both grades. At
 The descriptor port behaves as before in every cycle. Inside, the decision unit now
 has two output registers behind a 2:1 mux, and ``desc_ready`` reaches seven
 flip-flops instead of the enables of the 128-bit output register, so the chip sees
-the same ``desc_valid``, ``desc_data`` and ``desc_done`` under any pattern of
-``desc_ready``. Bit 46 is stored with the rest of the descriptor and leaves through
+the same ``desc_valid`` and ``desc_data`` under any pattern of ``desc_ready``.
+Bit 46 is stored with the rest of the descriptor and leaves through
 the same mux, so it is a register output like every other bit. The predictor has a
 new stage outside its four-cycle chain, and its latency stays 4 cycles.
 

@@ -97,10 +97,12 @@ Offset   Register      Access  Reset     Fields
 0x00     CTRL          W       0         bit 0 COMMIT: 1 sends the set to the core; reads 0
 0x04     LAMBDA        RW      0         bits 15:0 LAMBDA, Lagrange multiplier
 0x08     PICTURE       RW      0         bits 1:0 TYPE (0 frame, 1 top field, 2 bottom
-                                         field, 3 taken as 0); bits 5:4 REFDIST
+                                         field, 3 reads back as 3 and is taken as 0);
+                                         bits 5:4 REFDIST
 0x0C     SIZE          RW      0x242D    bits 6:0 WIDTH in macroblocks (2 to 64);
                                          bits 13:8 HEIGHT in macroblocks (1 to 63)
-0x10     STATUS        R       0         bit 0 BUSY: a commit is waiting or crossing;
+0x10     STATUS        R       0         bit 0 BUSY: a commit, or the resend that
+                                         answers NEED, is waiting or crossing;
                                          bit 1 TAKEN: the core has taken a set since the
                                          last fabric reset;
                                          bit 2 NEED: the core has asked for a set;
@@ -164,8 +166,9 @@ falls and DONE, REFUSED or ABORTED rises, and a done test's fields are loaded.
 
 Requests that meet on the memory test resolve as follows.
 
-- A START written while RUNNING reads 1 is refused by the slave. REFUSED rises, and
-  RUNNING, DONE, FAIL, FIRST_BANK, FIRST_ADDR and the running test do not change.
+- A START written while RUNNING reads 1 is refused by the slave. REFUSED rises and
+  MBIST_CTRL takes the write's fields, but RUNNING, DONE, FAIL, FIRST_BANK,
+  FIRST_ADDR and the running test do not change.
   When the running test's result arrives, DONE rises and REFUSED stays set, so the
   two can read 1 together.
 - A write to MBIST_CTRL with START clear changes only the register, also during a
@@ -175,6 +178,8 @@ Requests that meet on the memory test resolve as follows.
 - A START and a first-of-picture header that meet are resolved in the core
   (functional specification 8.6), and the header is never lost.
 - A START and a core reset that meet end the request with ABORTED (section 4.1).
+- When a START and a result take effect at the same ``fabric_clk`` edge, the order
+  is free: the START is accepted after the result, or refused before it.
 
 4 Resets
 ========
@@ -188,14 +193,15 @@ The configuration sets are cleared, and the core asks the fabric for a set by
 raising its NEED level. The fabric answers with the last committed set if there has
 been a commit since the last fabric reset. Otherwise the set waits for the next
 commit. After the release the loader accepts words from the first cycle that
-``pix_ready`` is high, and drops all of them until a header with ``first`` set. The
-search starts no picture until a set has arrived. The first picture after the reset
-is picture 0.
+``pix_ready`` is high, and drops all of them until a header with ``first`` set,
+without a stream error, a header with ``pix_last`` set among them. The search starts
+no picture until a set has arrived. The first picture after the reset is picture 0.
 
 A core reset ends a memory test, and a test request that was made before the reset
 or while the core is in reset. Such a request is answered with ABORTED once it has
 fallen, and MBIST_STATUS reads RUNNING 0 and ABORTED 1 at the latest 12
-``fabric_clk`` cycles after ``core_rst_n`` rises. The core sends an aborted result
+``fabric_clk`` cycles after ``core_rst_n`` rises. A core reset from edge d1 + 5,126
+of a test on ends it with DONE or ABORTED. The core sends an aborted result
 after every core reset, and the slave applies it only to a request that the core
 took before or as it left the reset, so a core reset while RUNNING is 0 changes
 nothing in MBIST_STATUS. A START written after the release is taken by the core once

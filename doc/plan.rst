@@ -82,7 +82,7 @@ its own (section 14). Every other gate's tree is built by the flow from its
 registers' positions, and the tree from the trunk's end balances each gate and
 each wing by the delay behind it. Each bank's clock pin is
 driven by a buffer of its own at the pin, fed from the tree net above its wrapper's
-free-clock registers, at the level that gives the bank its clock 0.4 to 0.6 ns
+free-clock registers, at the level that gives the bank its clock 0.55 to 0.75 ns
 before its read registers as estimated after the tree, so that the read data has
 time to reach them at 162 MHz (section 12.3). In release 1.x the pin hung on a copy
 of a leaf buffer that clocked the wrapper's free registers, and the read register
@@ -671,7 +671,7 @@ insertion delay 2.425 ns at slow (run 12).
 
 Each bank's clock pin is driven by a buffer at the pin, fed from the tree net above
 its wrapper's free-clock registers. The clock stage picks the level whose arrival
-gives the bank its clock 0.4 to 0.6 ns before its read registers, as estimated
+gives the bank its clock 0.55 to 0.75 ns before its read registers, as estimated
 after the tree, moves a bank that misses one level up or down and prints each
 advance; on the final layout it estimated 0.58 to 0.64 ns. Routing takes part of
 that back. On sign-off's slow parasitics (run 12) the advance is 0.339 to 0.387

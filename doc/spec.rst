@@ -66,14 +66,16 @@ Bits       Field                Meaning
 Macroblocks are sent in raster order. A picture starts with a header whose ``first``
 bit is set, and ends at the next such header, so a picture may be cut short. The unit
 does not check ``mb_x`` and ``mb_y`` against that order, but it uses them for the
-neighbour addresses and availability of section 4.
+neighbour addresses and availability of section 4. ``mb_x`` must be below SIZE.WIDTH
+and ``mb_y`` below SIZE.HEIGHT.
 
 A word that breaks the sequence sets the sticky stream error bit (``STATUS.ERROR``).
-The cases are a data word where a header is expected, a header inside the data groups,
-a data word of another kind than its group's, and ``pix_last`` on the wrong word or
-missing on the last one. A header inside the data
-groups abandons the partial macroblock and starts a new one. In the other cases the
-loader drops words until the next header.
+The cases are a data word where a header is expected, a header inside the data groups
+or right after a header, a data word of another kind than its group's, and
+``pix_last`` on the wrong word or missing on the last one. A header inside the data
+groups abandons the partial macroblock and starts a new one. A header with
+``pix_last`` set is a stream error, and its macroblock is abandoned. In the other
+cases the loader drops words until the next header.
 
 2.3 Search windows
 ------------------
@@ -179,6 +181,7 @@ the macroblock above, A = (mb_x, mb_y - 1), the one above right, B = (mb_x + 1,
 mb_y - 1), or above left, (mb_x - 1, mb_y - 1), when mb_x = W - 1, and the one to the
 left, C = (mb_x - 1, mb_y). A and B are available when mb_y > 0. C is available when
 mb_x > 0. Neighbours are the unit's own winners of section 5 from the same picture.
+When a stream error abandons a neighbour, the predictors that use it are free.
 
 With N available candidate vectors, the raw predictor is taken per component:
 
@@ -384,7 +387,9 @@ bounds a macroblock at 3,150 cycles with 12 engines, against the 3,336 cycles th
 video rate gives. The stream needs 545 words per macroblock and the unit accepts one
 a cycle outside the cycles in which the current buffer is read, so the search, not the
 stream, sets the rate. The winner of one macroblock reaches the predictor register of
-the next within four cycles.
+the next within four cycles when the next macroblock starts right after the last pass
+of the one before. When its start waits for the stream or for a descriptor slot,
+``pred_latency`` can read up to 7.
 
 8 Memory test
 =============
@@ -496,7 +501,8 @@ core is idle when all of these hold:
 
 - no test is running,
 - the loader holds no word in its input register, is not inside a macroblock's data
-  groups and has no macroblock loaded,
+  groups (a loader that drops words after a stream error is not) and has no
+  macroblock loaded,
 - no macroblock is being searched, and the descriptor queue and both output
   registers are empty,
 - BANKS is not zero.
