@@ -394,8 +394,9 @@ clocks and must not relate them in its constraints.
 ========
 
 ``core_rst_n`` and ``fabric_rst_n`` are active low. Each is asserted asynchronously
-and released by a two-stage synchronizer clocked by its own domain, so the release
-takes effect at the second edge of that clock after the pin rises. The clock must
+and released by a two-stage synchronizer clocked by its own domain, so the
+synchronizer's output rises at the second edge of that clock after the pin rises
+and the domain's registers leave reset at the third. The clock must
 therefore run for the block to leave reset. The chip may assert and release either
 reset at any time and in any order, because each reset alone returns only its own
 domain to idle (the MDU interface, section 4). The table gives the ports during and
@@ -408,11 +409,12 @@ Reset             While asserted                          After release
                   low. Words and descriptors in flight    is high and dropped up to a header
                   are lost, and the configuration sets    with ``first`` set. No picture starts
                   are cleared.                            before a configuration set arrives.
-``fabric_rst_n``  No address phase is captured.           One more ERROR cycle follows, in which
-                  ``ahb_hreadyout`` is low and            an address phase is captured, and then
-                  ``ahb_hresp`` high.                     OKAY. Software registers are at their
-                                                          reset values, and the core keeps its
-                                                          configuration.
+``fabric_rst_n``  No address phase is captured.           An address phase from the third edge on
+                  ``ahb_hreadyout`` is low and            is captured and performed. Without
+                  ``ahb_hresp`` high.                     one there, one more ERROR cycle follows,
+                                                          then OKAY. Software registers are at
+                                                          their reset values, and the core keeps
+                                                          its configuration.
 ================  ======================================  ======================================
 
 After a core reset the core asks for a configuration set. The fabric side answers

@@ -215,15 +215,19 @@ the pins, or runs as usual. The collars' enables clear as the reset is asserted,
 ----------------------
 
 While the fabric reset is asserted the slave captures no address phase and drives
-``ahb_hreadyout`` low with ``ahb_hresp`` high. The release takes effect two
-``fabric_clk`` edges after ``fabric_rst_n`` rises, through the synchronizer. In the
-first cycle after that the slave drives both high, and from the next cycle it returns
-OKAY responses. A data phase
-that meets the reset therefore ends with a two-cycle ERROR response, and is not
-performed. An address phase in the first cycle after the release is captured and
-performed as usual. The software registers return to their reset values. The core
-keeps its configuration and goes on with its pictures. The holding registers that
-carry a set across have no reset, so a set that was crossing keeps its value.
+``ahb_hreadyout`` low with ``ahb_hresp`` high. Edge 1 is the first ``fabric_clk``
+rising edge after ``fabric_rst_n`` rises. Through the two-stage synchronizer the
+slave's registers leave reset at edge 3, so it drives ``ahb_hreadyout`` low and
+``ahb_hresp`` high up to and including edge 3. An address phase at edge 3 or later,
+with ``ahb_hready`` high, is captured and performed as usual (a write with OKAY and
+no wait state, a read with one wait state and then the data). When no transfer is
+taken at edge 3, the slave drives both high in the cycle after edge 3, and from
+edge 4 every response is OKAY. A data phase that meets the reset ends with this
+two-cycle ERROR response and is not performed. ``ahb_hready`` is then low at
+edge 3, so no address phase is taken there. The software registers return to their
+reset values. The core keeps its configuration and goes on with its pictures. The
+holding registers that carry a set across have no reset, so a set that was crossing
+keeps its value.
 
 MBIST_CTRL and MBIST_STATUS return to their reset values with the other registers. A
 memory test that runs goes on to its end in the core, with ``pix_ready`` low, and its

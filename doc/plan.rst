@@ -640,8 +640,11 @@ and C lie, so the hybrid distances of stage 3 are differences of fixed direction
 
 Synthesized at slow without wire, no stage holds more than 3.26 ns of logic,
 against 3.79 ns before, for 50 more flip-flops. The latency stays 4 cycles.
-``tests/predictor`` checks the predictor against release 1.2's over 26 steps, which
-cover the first macroblock (``make predictor-equiv``), and fails on the bad input
+``tests/predictor`` checks the predictor against release 1.2's, with the dominance
+rule of the functional specification, section 4.3, over 40 steps, which cover the
+first two macroblocks (``make predictor-equiv``). A macroblock that follows one in
+the row above and a width of 2, where release 1.2 takes other neighbours, are left
+out. The check fails on the bad input
 ``predictor_latency_early`` (``make predictor-equiv-case``). On the final layout the
 class has +0.138 ns at slow on sign-off's parasitics (run 12), worst from
 ``above_entry`` into ``neighbour_b``, a path outside the four-cycle chain.

@@ -75,7 +75,9 @@ or right after a header, a data word of another kind than its group's, and
 ``pix_last`` on the wrong word or missing on the last one. A header inside the data
 groups abandons the partial macroblock and starts a new one. A header with
 ``pix_last`` set is a stream error, and its macroblock is abandoned. In the other
-cases the loader drops words until the next header.
+cases the loader drops words until the next header. A picture starts at a header
+with ``first`` set even when a stream error abandons its macroblock, and the next
+macroblock loaded whole takes its set.
 
 2.3 Search windows
 ------------------
@@ -239,9 +241,10 @@ OFFSET, y       10     5     4     3
 ============  ====  ====  ====  ====
 
 Every neighbour is scaled to the target polarity before the median is taken. The
-dominant polarity is the opposite one when more available neighbours refer to the
-opposite field than to the same field, and the same one otherwise. The raw PS and PO
-then get the pullback of section 4.4 and the hybrid test of section 4.5.
+dominant polarity is the same one when more available neighbours refer to the same
+field than to the opposite field, and the opposite one otherwise, also when no
+neighbour is available. The raw PS and PO then get the pullback of section 4.4 and
+the hybrid test of section 4.5.
 
 Two worked cases, with REFDIST = 0 and horizontal components only: A = 40 (same
 field), B = 8 and C = 28 (both opposite) give PO = median(20, 8, 28) = 20. A = 12

@@ -307,6 +307,7 @@ module mdu #(
   logic [5:0]  next_mb_x;
   logic [5:0]  next_mb_y;
   logic        next_first;
+  logic        next_picture;
   logic        mb_take;
   logic        set_release;
 
@@ -344,6 +345,7 @@ module mdu #(
     .next_mb_x           (next_mb_x),
     .next_mb_y           (next_mb_y),
     .next_first          (next_first),
+    .next_picture        (next_picture),
     .mb_take             (mb_take),
     .set_release         (set_release),
     .ready_hold          (ready_hold),
@@ -481,6 +483,7 @@ module mdu #(
     .next_mb_x         (next_mb_x),
     .next_mb_y         (next_mb_y),
     .next_first        (next_first),
+    .next_picture      (next_picture),
     .mb_take           (mb_take),
     .set_release       (set_release),
     .cur_write_hold    (cur_write_hold),

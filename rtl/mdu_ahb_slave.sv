@@ -63,14 +63,15 @@ module mdu_ahb_slave (
   // Address and data phases
   // ---------------------------------------------------------------------------
 
-  // The slave's own ready keeps it from taking an address phase while it
-  // still shows the reset response.
+  // An address phase is taken at every edge out of reset with HREADY high.
+  // The slave's own ready is low only while it holds the data phase, and
+  // HREADY is then low too.
   logic       address_phase;
   logic       write_phase;
   logic       read_phase;
   logic [5:0] data_address;
 
-  assign address_phase = ahb_hsel & ahb_htrans[1] & ahb_hready & ahb_hreadyout;
+  assign address_phase = ahb_hsel & ahb_htrans[1] & ahb_hready;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -86,15 +87,16 @@ module mdu_ahb_slave (
     end
   end
 
-  // In reset the response is the first ERROR cycle, then one cycle of both
-  // high closes it, then every response is OKAY.
+  // In reset the response is the first ERROR cycle. Unless an address phase
+  // is taken at the first edge out of reset, one cycle of both high then
+  // closes it. Every later response is OKAY.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ahb_hreadyout <= 1'b0;
       ahb_hresp     <= 1'b1;
     end else begin
       ahb_hreadyout <= ~(address_phase & ~ahb_hwrite);
-      ahb_hresp     <= ahb_hresp & ~ahb_hreadyout;
+      ahb_hresp     <= ahb_hresp & ~ahb_hreadyout & ~address_phase;
     end
   end
 

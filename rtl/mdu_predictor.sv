@@ -350,6 +350,7 @@ module mdu_predictor (
   logic [5:0] current_y;
   logic       current_set;
   logic [5:0] previous_x;
+  logic [5:0] previous_y;
   logic [4:0] step;
 
   logic start_clk;
@@ -366,6 +367,7 @@ module mdu_predictor (
     current_y   <= mb_y;
     current_set <= mb_set;
     previous_x  <= current_x;
+    previous_y  <= current_y;
   end
 
   // step 0 reads A, step 1 reads B, steps 2 and 3 take them in, steps 3 and
@@ -388,7 +390,10 @@ module mdu_predictor (
   logic [1:0]        refdist;
   logic              above_available;
   logic              left_position;
+  logic [5:0]        b_column;
   logic [5:0]        b_address;
+  logic              previous_above;
+  logic              a_from_winner;
   logic              b_from_winner;
   logic signed [9:0] lower_x;
   logic signed [9:0] upper_x;
@@ -401,6 +406,12 @@ module mdu_predictor (
   assign current_width   = current_set ? cfg_width1 : cfg_width0;
   assign current_height  = current_set ? cfg_height1 : cfg_height0;
   assign last_column     = ({1'b0, current_x} + 7'd1) == current_width;
+  assign b_column        = last_column ? current_x - 6'd1 : current_x + 6'd1;
+
+  // The macroblock searched just before lies in the row above. Its winner is
+  // written into the bank only in this macroblock's stage 1, after the reads,
+  // so A or B at its position comes from the winner.
+  assign previous_above  = (current_y != 6'd0) && ((previous_y + 6'd1) == current_y);
 
   logic position_clk;
 
@@ -417,8 +428,9 @@ module mdu_predictor (
     refdist         <= current_refdist;
     above_available <= current_y != 6'd0;
     left_position   <= current_x != 6'd0;
-    b_address       <= last_column ? current_x - 6'd1 : current_x + 6'd1;
-    b_from_winner   <= (current_y != 6'd0) && (current_width == 7'd2) && (current_x == 6'd0);
+    b_address       <= b_column;
+    a_from_winner   <= previous_above && (previous_x == current_x);
+    b_from_winner   <= previous_above && (previous_x == b_column);
     lower_x         <= saturate(-15'sd60 - $signed({3'd0, current_x, 6'd0}));
     upper_x         <= saturate($signed({2'd0, current_width, 6'd0}) -
                                 $signed({3'd0, current_x, 6'd0}) - 15'sd4);
@@ -495,27 +507,35 @@ module mdu_predictor (
 
   // Row-above neighbours, formed while the macroblock is searched
   // B is formed in step 4, which can be the cycle of the start, because only
-  // stage 2 reads it. In column 0 of a picture two macroblocks wide, B is the
-  // previous macroblock, not yet written: the winner then stands in for C and
-  // B is cleared at the start, which gives the same median as B set to the
-  // winner and C to zero.
+  // stage 2 reads it. When A or B is the macroblock searched just before, the
+  // winner stands in for C and that neighbour is cleared at the start. In
+  // column 0 this gives the same median and count as the neighbour set to the
+  // winner and C to zero. Macroblocks come in raster order, so elsewhere a
+  // stream error abandoned C, and the predictors are free.
   neighbour_t above_formed;
   neighbour_t neighbour_a;
   neighbour_t neighbour_b;
 
   assign above_formed = form_neighbour(above_entry, field_picture, current_bottom, refdist);
 
+  logic winner_is_a;
   logic neighbour_a_clk;
+
+  assign winner_is_a = start & a_from_winner & has_winner;
 
   mdu_clock_gate u_neighbour_a_gate (
     .clk         (clk),
-    .enable      (step[3]),
+    .enable      (step[3] | winner_is_a),
     .test_enable (test_enable),
     .gated_clk   (neighbour_a_clk)
   );
 
   always_ff @(posedge neighbour_a_clk) begin
-    neighbour_a <= above_formed;
+    if (winner_is_a) begin
+      neighbour_a <= '0;
+    end else begin
+      neighbour_a <= above_formed;
+    end
   end
 
   logic winner_is_b;
@@ -621,7 +641,7 @@ module mdu_predictor (
   );
 
   always_ff @(posedge stage1_clk) begin
-    if ((left_position | b_from_winner) & has_winner) begin
+    if ((left_position | a_from_winner | b_from_winner) & has_winner) begin
       neighbour_c <= form_neighbour(winner_entry, field_picture, current_bottom, refdist);
     end else begin
       neighbour_c <= '0;
@@ -646,6 +666,7 @@ module mdu_predictor (
   logic [1:0]    stage2_c_above_x;
   logic [1:0]    stage2_c_above_y;
   logic          stage2_opposite_dominant;
+  logic          opposite_dominant;
   component_t    component_x [3];
   component_t    component_y [3];
 
@@ -660,6 +681,21 @@ module mdu_predictor (
                                             neighbour_c.channel[index].y,
                                             lower_y, upper_y, above_available);
     end
+  end
+
+  // The same field is dominant only when more available neighbours refer to
+  // it than to the opposite field. In column 0 of a row below the first, one
+  // of A, B and C is cleared, and the other two are the available ones.
+  always_comb begin
+    case ({above_available, left_position})
+      2'b11:   opposite_dominant = (neighbour_a.opposite & neighbour_b.opposite) |
+                                   (neighbour_a.opposite & neighbour_c.opposite) |
+                                   (neighbour_b.opposite & neighbour_c.opposite);
+      2'b10:   opposite_dominant = neighbour_a.opposite | neighbour_b.opposite |
+                                   neighbour_c.opposite;
+      2'b01:   opposite_dominant = neighbour_c.opposite;
+      default: opposite_dominant = 1'b1;
+    endcase
   end
 
   logic stage2_clk;
@@ -682,11 +718,7 @@ module mdu_predictor (
       stage2_c_above_x[index] <= component_x[index].c_above;
       stage2_c_above_y[index] <= component_y[index].c_above;
     end
-    stage2_opposite_dominant <= above_available ?
-                                ((neighbour_a.opposite & neighbour_b.opposite) |
-                                 (neighbour_a.opposite & neighbour_c.opposite) |
-                                 (neighbour_b.opposite & neighbour_c.opposite)) :
-                                neighbour_c.opposite;
+    stage2_opposite_dominant <= opposite_dominant;
   end
 
   // ---------------------------------------------------------------------------

@@ -28,6 +28,7 @@ module mdu_ref_loader (
   output logic [5:0]  next_mb_x,
   output logic [5:0]  next_mb_y,
   output logic        next_first,
+  output logic        next_picture,
   input  logic        mb_take,
   input  logic        set_release,
 
@@ -67,6 +68,9 @@ module mdu_ref_loader (
   logic [5:0]  header_x [2];
   logic [5:0]  header_y [2];
   logic        header_first [2];
+  logic        header_picture [2];
+  logic        picture_pending;
+  logic        first_header;
 
   logic        is_header;
   logic        is_data;
@@ -168,6 +172,24 @@ module mdu_ref_loader (
       header_y[load_set]     <= word_data[13:8];
       header_first[load_set] <= word_data[16];
     end
+    if (mb_complete) begin
+      header_picture[load_set] <= picture_pending;
+    end
+  end
+
+  // A header with first set starts a picture also when a stream error
+  // abandons its macroblock: the start waits for the next macroblock loaded
+  // whole. Headers dropped while waiting for the first one start none.
+  assign first_header = is_header & word_data[16] & ((state != WAIT_FIRST) | ~word_last);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      picture_pending <= 1'b0;
+    end else if (restart | mb_complete) begin
+      picture_pending <= 1'b0;
+    end else if (first_header) begin
+      picture_pending <= 1'b1;
+    end
   end
 
   // bank set occupancy
@@ -196,6 +218,7 @@ module mdu_ref_loader (
   assign next_mb_x  = header_x[start_set];
   assign next_mb_y  = header_y[start_set];
   assign next_first = header_first[start_set];
+  assign next_picture = header_picture[start_set];
 
   // writes straight from the input register
   assign write_data          = word_data;

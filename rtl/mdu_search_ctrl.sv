@@ -40,6 +40,7 @@ module mdu_search_ctrl #(
   input  logic [5:0] next_mb_x,
   input  logic [5:0] next_mb_y,
   input  logic       next_first,
+  input  logic       next_picture,
   output logic       mb_take,
   output logic       set_release,
   output logic       cur_write_hold,
@@ -154,7 +155,7 @@ module mdu_search_ctrl #(
   assign start_macroblock = (word == 2'd3)
                           & (~pass_active | (row == 5'd16 & last_pass))
                           & next_valid & credit
-                          & (picture_ready | ~next_first);
+                          & (picture_ready | ~next_picture);
   assign next_pass        = row_end & ~last_pass;
   assign pass_active_next = start_macroblock | next_pass | (pass_active & ~row_end);
 
@@ -162,7 +163,7 @@ module mdu_search_ctrl #(
   // configuration crossing can copy the set and flip cfg_index in between.
   assign take = (word == 2'd0)
               & (~pass_active | (row == 5'd16 & last_pass))
-              & next_valid & next_first & ~picture_ready
+              & next_valid & next_picture & ~picture_ready
               & cfg_valid & credit;
 
   assign taken_type = cfg_index ? cfg_type1 : cfg_type0;
@@ -236,7 +237,7 @@ module mdu_search_ctrl #(
       if (start_macroblock) begin
         search_set    <= next_set;
         picture_ready <= 1'b0;
-        if (next_first) begin
+        if (next_picture) begin
           picture_set      <= cfg_index;
           picture_field    <= (taken_type == 2'd1) | (taken_type == 2'd2);
           picture_polarity <= (taken_type == 2'd2);
@@ -249,7 +250,7 @@ module mdu_search_ctrl #(
         mb_x     <= next_mb_x;
         mb_y     <= next_mb_y;
         mb_first <= next_first;
-        mb_set   <= next_first ? cfg_index : picture_set;
+        mb_set   <= next_picture ? cfg_index : picture_set;
       end
 
       if (start_macroblock & ~desc_done) begin

@@ -499,7 +499,8 @@ module mdu_crossing_tb;
     end
     descriptor = descriptors.pop_front();
     slot       = descriptor[63:32];
-    polarity   = (picture_type == 2'd2);
+    // with no neighbour the opposite field is dominant, and its (0, 0) wins
+    polarity   = (picture_type == 2'd1);
     if (descriptor[13:12] != picture_type || descriptor[19] != set_index ||
         descriptor[15] != 1'b1 || descriptor[14] != 1'b0 || descriptor[11:0] != 12'd0) begin
       fail($sformatf("%s: descriptor type %0d set %0d first %b field coded %b address 0x%03h, want type %0d set %0d first 1 frame coded address 0",

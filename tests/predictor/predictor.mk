@@ -3,13 +3,13 @@
 # -----------------------------------------------------------------------------
 
 PREDICTOR_DIR   := $(BUILD)/predictor
-PREDICTOR_DEPTH := 26
+PREDICTOR_DEPTH := 40
 PREDICTOR_CASE  := predictor_latency_early
 
 .PHONY: predictor-equiv predictor-equiv-case
 
-# Depth 26 covers reset and the first macroblock's predictor load, with a
-# start up to about three cycles late; later macroblocks rest on the bench.
+# Depth 40 covers reset, the first macroblock's predictor load and the
+# second's with the first one's winner; later macroblocks rest on the bench.
 predictor-equiv:
 	@tests/predictor/run_equivalence.sh $(abspath $(PREDICTOR_DIR))/equiv $(PREDICTOR_DEPTH)
 

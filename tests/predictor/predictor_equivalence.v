@@ -106,6 +106,53 @@ module predictor_equivalence (
     assume (!test_enable_next);
   end
 
+  // A macroblock's candidates come after its start, and its winner after its
+  // candidates, as the search and the cost selection give them. The first
+  // macroblock after reset then has no winner before its predictor load.
+  reg [1:0] open_count     = 2'd0;
+  reg [1:0] searched_count = 2'd0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      open_count     <= 2'd0;
+      searched_count <= 2'd0;
+    end else begin
+      open_count     <= open_count + mb_start - final_valid;
+      searched_count <= searched_count + (cand_valid && cand_first) - final_valid;
+    end
+  end
+
+  // Release 1.2 reads A and B from the bank also where one of them is the
+  // macroblock searched just before, which the current predictor takes from
+  // its winner (functional specification, section 4.1), and takes B from the
+  // winner in column 0 of any picture two macroblocks wide. The proof leaves
+  // out a macroblock that follows one in the row above, the only case where
+  // a neighbour can be the one searched just before, and a width of 2; the
+  // crossing bench and the locked bench cover them.
+  reg       started = 1'b0;
+  reg [5:0] started_y;
+
+  always @(*) begin
+    assume (cfg_width0_next != 7'd2 && cfg_width1_next != 7'd2);
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      started <= 1'b0;
+    end else if (mb_start) begin
+      started   <= 1'b1;
+      started_y <= mb_y;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assume (!(cand_valid && cand_first) || (open_count != 2'd0));
+      assume (!final_valid || (searched_count != 2'd0));
+      assume (!(mb_start && started && (mb_y == started_y + 6'd1)));
+    end
+  end
+
   // ---------------------------------------------------------------------------
   // Both predictors
   // ---------------------------------------------------------------------------

@@ -52,6 +52,11 @@ sed -i "s/^    \.read_data   (bank_read_data)\$/    .read_data   (bank_read_data
     .mbist_write (1'b0), .mbist_value (1'b0), .mbist_checker (1'b0), .mbist_address (6'd0),\\
     .mbist_inject (1'b0), .mbist_inject_bit (6'd0), .mbist_fail ()/" "$folder/mdu_predictor_reference.sv"
 grep -q "mbist_inject_bit (6'd0)" "$folder/mdu_predictor_reference.sv" || { echo "FAIL equivalence: the released bank instance was not found"; exit 1; }
+# The released copy takes the dominant polarity by the standard's rule
+# (functional specification, section 4.3): the same field only on more
+# same-field neighbours, the opposite field on equal counts and with none.
+perl -0pi -e 's/stage2_opposite_dominant <= above_available \?\n(\s*)(\(\(neighbour_a\.opposite & neighbour_b\.opposite\) \|\n\s*\(neighbour_a\.opposite & neighbour_c\.opposite\) \|\n\s*\(neighbour_b\.opposite & neighbour_c\.opposite\)\)) :\n\s*neighbour_c\.opposite;/stage2_opposite_dominant <= above_available ?\n$1(left_position ? $2 :\n$1 (neighbour_a.opposite | neighbour_b.opposite | neighbour_c.opposite)) :\n$1(left_position ? neighbour_c.opposite : 1\x27b1);/' "$folder/mdu_predictor_reference.sv"
+grep -q "left_position ? neighbour_c.opposite : 1'b1" "$folder/mdu_predictor_reference.sv" || { echo "FAIL equivalence: the released dominance rule was not found"; exit 1; }
 grep -q "assume (!(mb_start" "$folder/mdu_predictor_reference.sv" || { echo "FAIL equivalence: no ordering checks found in the released predictor"; exit 1; }
 
 cd "$folder"
