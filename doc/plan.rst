@@ -222,7 +222,10 @@ loader, the polarity mux and the broadcast root. The west column holds the two
 top-field banks, the east column the two bottom-field banks and the centre column the
 current buffer (top) and the neighbour bank (bottom). The columns stand 60 um apart,
 which carries the pixel nets from the 40 um north channel to the loader and the
-broadcast words to the engines. The array is 3 x 784.5 + 2 x 60 = 2,473 um wide and
+broadcast words to the engines. The column gaps and the pocket between the current
+buffer's top edge and the array's top, where the shorter macro leaves room, take
+cells at a density of at most 20%, because their cells reach the middle channel
+only through the gaps or across a macro. The array is 3 x 784.5 + 2 x 60 = 2,473 um wide and
 118.8 + 80 + 118.8 = 318 um tall.
 
 The engines fill the band south of the array in two wings of six, ordered outward
@@ -1043,9 +1046,11 @@ The release 2.2 tree is laid out from the floorplan:
 - The engine gate stands at the trunk's end. Two size-16 spine buffers beside it
   drive a Metal4 and Metal5 spine into each wing, under the same rule, to three
   size-16 branch drivers, each at the centre of a third of the wing's engine
-  registers, west to east. The tree builder builds a tree under each branch, and
-  each branch that runs ahead of the latest by more than half a buffer gets size-8
-  buffers in front of its driver.
+  registers, west to east. The tree builder builds a tree under each branch. A
+  branch driver that the builder gives more than eight loads drives them through
+  size-16 buffers, one for each group of at most eight, and each branch that runs
+  ahead of the latest by more than half a buffer gets size-8 buffers in front of
+  its driver.
 - Every other gate (108) gets its tree from the flow: its registers are split into
   groups of at most eight, each with a leaf buffer at its centre, of size 4 up to
   120 um of span and size 8 beyond. The gate drives up to four leaves itself, and

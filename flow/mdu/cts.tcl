@@ -274,6 +274,37 @@ set tree_options {-sink_clustering_size 8 -sink_clustering_max_diameter 120
     -max_skew 0.15 -max_sink_slew 0.15}
 clock_tree_synthesis -clk_nets $engine_nets {*}$tree_options
 
+# Fan-out at the branch drivers
+# The builder can hang more than eight buffers on a branch driver (13 on two
+# drivers of run 20's first layout), over the cells' fan-out limit. Such
+# loads are split by place into groups of at most eight, each behind a
+# size-16 buffer at its centre: one level more for the whole branch, which
+# the balance below takes in.
+foreach name $engine_nets {
+    set net [$block findNet $name]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads [pin_point $iterm]
+        }
+    }
+    if {[llength $loads] <= 8} continue
+    set driver [[$net getFirstOutput] getInst]
+    set index 0
+    foreach group [split_groups $loads [expr {([llength $loads] + 7) / 8}]] {
+        foreach point $group {
+            [lindex $point 2] disconnect
+        }
+        lassign [group_centre $group] x y
+        set split [clock_driver [$driver getName]_split$index sg13g2_buf_16 $x $y $net]
+        foreach point $group {
+            [lindex $point 2] connect $split
+        }
+        incr index
+    }
+    puts "engine branch $name: [llength $loads] loads behind $index buffers"
+}
+
 # Late arrival of the rising edge at a pin, slow corner
 proc rise_arrival {pin} {
     with_output_to_variable text [list report_arrival -scene slow -digits 5 $pin]

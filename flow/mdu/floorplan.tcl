@@ -163,6 +163,19 @@ foreach left [lrange $column_x 0 1] right [lrange $column_x 1 2] {
     create_blockage -region [list $gap_llx $top_pins_y   $gap_urx $array_top]     -max_density 20
 }
 
+# Pocket above the current buffer
+# The current buffer is shorter than the reference banks, which leaves a
+# pocket between its top edge and the array's. Cells there reach the middle
+# channel only across the macro, where few tracks cross: with 1,162 cells
+# in it, global routing over the macro ran short on 2,314 gcell edges. A
+# density cap sends them to the channel and the north channel.
+set box [[find_macro $macros [lindex $columns 1 0]] getBBox]
+set pocket_y0 [expr {[$box yMax] / double($dbu) + $halo}]
+if {$pocket_y0 < $array_top} {
+    create_blockage -region [list [expr {[$box xMin] / double($dbu)}] $pocket_y0 \
+                                 [expr {[$box xMax] / double($dbu)}] $array_top] -max_density 20
+}
+
 # Pins
 # Every pin stands where the written pin order puts it, so that the order
 # does not follow the netlist.
