@@ -145,12 +145,12 @@ reason = "the tester pulses core_clk and fabric_clk in separate capture cycles, 
 # =============================================================================
 # Benches of the project beside the locked one
 # =============================================================================
-# Edge timing of the configuration crossing and the sets that pictures take,
-# from the interface description, section 5
+# Crossing edge timing, sets taken at picture starts, field dominance, neighbour B and the fabric release
 [[extra_bench]]
 top      = "mdu_crossing_tb"
 files    = ["tests/crossing/mdu_crossing_tb.sv"]
-plusargs = ["+test=handshake", "+test=pictures"]
+plusargs = ["+test=handshake", "+test=pictures", "+test=dominance", "+test=neighbour_b",
+            "+test=reset_edge", "+test=picture_start"]
 
 # =============================================================================
 # Decks
