@@ -58,6 +58,7 @@ check-cases: $(FLOW_DIR)/3_place.odb $(FLOW_DIR)/4_cts.odb
 	    $(MAKE) -s scan-sim SCAN_NETLIST=$(TEST_DIR)/scan_falling.v
 	@$(MAKE) -s check-cases-bench
 	@$(MAKE) -s check-cases-power
+	@$(MAKE) -s check-cases-crossing
 	@echo "cases: every check failed on its bad input"
 
 # Bad inputs of the bench
@@ -144,13 +145,16 @@ bench-random:
 
 # Crossing bench in the simulator
 # The project's own bench beside the locked one, with the runs that sign-off
-# takes from [[extra_bench]] in the sign-off configuration. A run passes when
-# its last line is BENCH PASS.
+# takes from [[extra_bench]] in the sign-off configuration, or the one run
+# whose plusargs CROSSING_RUN gives. CROSSING_RTL names the design's files.
+# A run passes when its last line is BENCH PASS.
 CROSSING_TOP := mdu_crossing_tb
+CROSSING_RTL ?= $(RTL_FILES)
+CROSSING_RUN ?=
 
 $(TEST_DIR)/crossing.f: design.json FORCE
 	@mkdir -p $(@D)
-	@{ echo +define+FUNCTIONAL; for f in $(SIM_MODELS) $(RTL_FILES) tests/crossing/$(CROSSING_TOP).sv; do echo $$f; done; } > $@
+	@{ echo +define+FUNCTIONAL; for f in $(SIM_MODELS) $(CROSSING_RTL) tests/crossing/$(CROSSING_TOP).sv; do echo $$f; done; } > $@
 
 $(TEST_DIR)/crossing.runs: signoff/$(DESIGN_TOP).toml FORCE
 	@mkdir -p $(@D)
@@ -162,7 +166,8 @@ $(TEST_DIR)/crossing.runs: signoff/$(DESIGN_TOP).toml FORCE
 
 .PHONY: bench-crossing
 bench-crossing: $(TEST_DIR)/crossing.f $(TEST_DIR)/crossing.runs
-	@while read -r plusargs; do \
+	@if [ -n '$(CROSSING_RUN)' ]; then echo '$(CROSSING_RUN)'; else cat $(TEST_DIR)/crossing.runs; fi | \
+	while read -r plusargs; do \
 	  name=$$(echo "$$plusargs" | tr -d '+' | tr ' /=' '__-'); \
 	  log=$(TEST_DIR)/crossing_$${name}.log; \
 	  if $(SIM_RUN) -f $(TEST_DIR)/crossing.f --top $(CROSSING_TOP) --seed 1 $$plusargs > $$log 2>&1 && [ "$$(tail -1 $$log)" = "BENCH PASS" ]; then \
@@ -170,7 +175,34 @@ bench-crossing: $(TEST_DIR)/crossing.f $(TEST_DIR)/crossing.runs
 	  else \
 	    echo "BENCH-CROSSING FAIL $$plusargs ($$log)"; grep -m3 -E "ERROR|Error|FAIL" $$log; exit 1; \
 	  fi; \
-	done < $(TEST_DIR)/crossing.runs
+	done
+
+# Bad inputs of the crossing bench
+# A case is a patch that puts one mended defect of release 2.2 back into a
+# copy of rtl/. The run of the same name must then fail on the check named
+# beside it and not only on another.
+CASES_CROSSING      := dominance neighbour_b reset_edge picture_start
+CHECK_dominance     := A and B on different fields: slot 0 (0, 0) polarity 0
+CHECK_neighbour_b   := B searched just before: slot 0 (0, 0)
+CHECK_reset_edge    := write of LAMBDA at edge 3: ERROR closing cycle
+CHECK_picture_start := first macroblock broken (1, 0): descriptor of mb (1, 0) type 0 set 1
+
+.PHONY: check-cases-crossing
+define crossing_case
+@rm -rf $(TEST_DIR)/case_$(1) && mkdir -p $(TEST_DIR)/case_$(1)
+@cp -r rtl $(TEST_DIR)/case_$(1)/
+@patch -s -p1 -d $(TEST_DIR)/case_$(1) < tests/cases/crossing_$(1).patch || { echo "FAIL case $(1): the patch does not apply"; exit 1; }
+@$(MAKE) -s $(TEST_DIR)/case_$(1)/crossing.f TEST_DIR=$(TEST_DIR)/case_$(1) \
+    CROSSING_RTL="$(patsubst rtl/%,$(TEST_DIR)/case_$(1)/rtl/%,$(RTL_FILES))"
+@grep -q '^$(TEST_DIR)/case_$(1)/rtl/' $(TEST_DIR)/case_$(1)/crossing.f || { echo "FAIL case $(1): the copy's list names no RTL"; exit 1; }
+@tests/expect_fail.sh crossing_$(1) $(TEST_DIR)/case_$(1)/case.log $(MAKE) -s bench-crossing TEST_DIR=$(TEST_DIR)/case_$(1) \
+    CROSSING_RTL="$(patsubst rtl/%,$(TEST_DIR)/case_$(1)/rtl/%,$(RTL_FILES))" CROSSING_RUN=+test=$(1)
+@grep -q "$(CHECK_$(1))" $(TEST_DIR)/case_$(1)/crossing_test-$(1).log || { echo "FAIL case $(1): the run failed, but not on '$(CHECK_$(1))'"; exit 1; }
+
+endef
+check-cases-crossing:
+	$(foreach c,$(CASES_CROSSING),$(call crossing_case,$(c)))
+	@echo "crossing cases: every run failed on its bad input"
 
 # Memory test bench
 # The project's directed bench beside the locked one, on tests started
