@@ -1052,8 +1052,9 @@ The release 2.2 tree is laid out from the floorplan:
   ahead of the latest by more than half a buffer gets size-8 buffers in front of
   its driver.
 - Every other gate (108) gets its tree from the flow: its registers are split into
-  groups of at most eight, each with a leaf buffer at its centre, of size 4 up to
-  120 um of span and size 8 beyond. The gate drives up to four leaves itself, and
+  groups of at most eight, split in halves again while a group spans more than
+  200 um, each with a leaf buffer at its centre, of size 4 up to 120 um of span
+  and size 8 beyond. The gate drives up to four leaves itself, and
   a size-8 buffer beside it drives more.
 - The tree from the trunk's end to the bank group, the south centre, the wings'
   free registers and every gate's clock pin is the builder's, with sink clusters

@@ -200,6 +200,24 @@ proc group_span {points} {
     return [expr {double([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / $::dbu}]
 }
 
+# A group that spans more than leaf_span_most is split in halves again, so
+# that no leaf wire reaches around a macro: in L24's first routed tree a
+# group of eight with registers in the middle channel and in the north
+# channel over a reference bank gave 176.8 ps of slew at typical, against
+# sign-off's 150 ps.
+set leaf_span_most 200.0
+proc split_wide {groups limit} {
+    set result {}
+    foreach group $groups {
+        if {[llength $group] > 1 && [group_span $group] > $limit} {
+            set result [concat $result [split_wide [split_groups $group 2] $limit]]
+        } else {
+            lappend result $group
+        }
+    }
+    return $result
+}
+
 set gate_count 0
 set gated_cells [dict create]
 proc gated_tree {gate} {
@@ -212,7 +230,7 @@ proc gated_tree {gate} {
         $iterm disconnect
     }
     if {![llength $points]} return
-    set leaves [split_groups $points [expr {([llength $points] + 7) / 8}]]
+    set leaves [split_wide [split_groups $points [expr {([llength $points] + 7) / 8}]] $::leaf_span_most]
     set label clkbuf_gate${gate_count}
     incr gate_count
     set drivers {}
