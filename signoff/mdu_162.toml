@@ -145,12 +145,12 @@ reason = "the tester pulses core_clk and fabric_clk in separate capture cycles, 
 # =============================================================================
 # Benches of the project beside the locked one
 # =============================================================================
-# Crossing edge timing, sets taken at picture starts, field dominance, neighbour B and the fabric release
+# Crossing edge timing, sets taken at picture starts, field dominance, neighbours A and B and the fabric release
 [[extra_bench]]
 top      = "mdu_crossing_tb"
 files    = ["tests/crossing/mdu_crossing_tb.sv"]
 plusargs = ["+test=handshake", "+test=pictures", "+test=dominance", "+test=neighbour_b",
-            "+test=reset_edge", "+test=picture_start"]
+            "+test=neighbour_a", "+test=reset_edge", "+test=picture_start"]
 
 # =============================================================================
 # Decks

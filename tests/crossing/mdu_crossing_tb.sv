@@ -814,6 +814,45 @@ module mdu_crossing_tb;
   endtask
 
   // -----------------------------------------------------------------------------
+  // Neighbour A searched just before
+  // -----------------------------------------------------------------------------
+
+  // SIZE 3 x 2 and LAMBDA 780 on frame pictures. Stream errors abandon (1, 0)
+  // and (2, 0) of picture 1, so A of (0, 1), which is (0, 0), is the
+  // macroblock searched just before. B, (1, 0), is then free, and only a
+  // zero A gives median(A, B, 0) one value for every B. Every block of
+  // picture 1 is flat, so (0, 0) wins every loop of both macroblocks with two
+  // bits at (780 * 2) >> 4 = 97. Picture 0 leaves (20, 8) in every column,
+  // so A and B read from the bank give (80, 32) quarter units and (20, 8).
+  task automatic test_neighbour_a();
+    bit [127:0] descriptor;
+    int         cost;
+
+    reset_both();
+    descriptors.delete();
+    commit_set(2'd0, NEIGHBOUR_LAMBDA, "frame set", 3, 2);
+    frame_picture(3, 2, 1'b0, 20, 8, -1, "picture 0");
+
+    // Picture 1: (0, 0), then (1, 0) and (2, 0) broken, then (0, 1)
+    cost = (32'(NEIGHBOUR_LAMBDA) * 2) >> 4;
+    fill_flat(8'h5A);
+    send_macroblock(6'd0, 6'd0, 1'b1);
+    send_macroblock(6'd1, 6'd0, 1'b0, 100);
+    send_macroblock(6'd2, 6'd0, 1'b0, 100);
+    send_macroblock(6'd0, 6'd1, 1'b0);
+    next_descriptor("picture 1 (0, 0)", descriptor);
+    expect_header(descriptor, 0, 0, 2'd0, 1'b0, 1'b1, "picture 1 (0, 0)");
+    expect_slot(descriptor, 0, 0, 0, 0, cost, "picture 1 (0, 0)");
+    next_descriptor("picture 1 (0, 1)", descriptor);
+    expect_header(descriptor, 0, 1, 2'd0, 1'b0, 1'b0, "picture 1 (0, 1), A searched just before");
+    expect_slot(descriptor, 0, 0, 0, 0, cost, "picture 1 (0, 1), A searched just before");
+    expect_slot(descriptor, 1, 0, 0, 0, cost, "picture 1 (0, 1), A searched just before");
+    expect_slot(descriptor, 2, 0, 0, 1, cost, "picture 1 (0, 1), A searched just before");
+    expect_register(ADDRESS_STATUS, 32'h0000_FF0A, 32'h0000_010A,
+                    "STATUS after the stream errors of picture 1");
+  endtask
+
+  // -----------------------------------------------------------------------------
   // Access at the first cycle out of a fabric reset
   // -----------------------------------------------------------------------------
 
@@ -993,6 +1032,7 @@ module mdu_crossing_tb;
       "pictures":      test_pictures();
       "dominance":     test_dominance();
       "neighbour_b":   test_neighbour_b();
+      "neighbour_a":   test_neighbour_a();
       "reset_edge":    test_reset_edge();
       "picture_start": test_picture_start();
       default:         fail($sformatf("unknown test %s", test_name));
