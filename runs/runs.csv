@@ -18,3 +18,4 @@ run,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 17_power_trace_2_1,2026-12-24,study,,,,,,917020,release 2.1 against run 12 cell by cell: +5.65 mW at 135 MHz is memory test 1.80 (free registers 0.94) and repair cells 1.59 and clock tree 1.16 and register output nets 0.87 elsewhere; routed repair 0.20 mW; 266 delay cells draw 0.061 mW; goals 75.9 and 90.9 mW
 18_release_2_2,2026-12-24,signoff,0.179,0.000,0.099,0,0,917361,release 2.2 RTL and flow; 23 layouts judged at global route or by slack and power; L21 (2fb974f) whole sign-off at both grades all checks but record (figures moved; recorded with --record); clock ECO stage on the routed database gives L22 (port registers within 0.282 ns) and L23 (9983683; banks 0.347 to 0.468 ns ahead); L23 +1.413 ns at 135 MHz; power 74.80 and 89.58 mW under the 76.0 and 91.0 mW bars; insertion 2.111 ns against the 1.6 ns aim; scan reach near 81% against 85.2%; extra DRC clean and density minima for the chip fill
 19_release_2_2,2026-12-24,release,0.179,0.000,0.099,0,0,917361,clean clone of 9983683; make signoff (mdu and mdu_162; 31 checks each; 192 min 16 s) SIGNOFF PASS; signoff --release on both SIGNOFF PASS (63 min 50 s and 62 min 5 s); final DEF equal to L23's; scan reach 82.11%
+20_release_2_3,2026-12-25,release,0.120,0.000,0.056,0,0,922524,four RTL defects of 2.2 mended (field dominance; A or B from the previous winner; AHB transfer at the third fabric edge; picture start behind a stream error); L24a overflowed over the current buffer; pocket density cap; branch drivers held to 8 loads; L24 failed clock slew 176.8 ps; leaf groups over 200 um split; L25 (aa9cc39) make signoff from a clean clone: mdu and mdu_162 SIGNOFF PASS 31 checks each in 93 min 32 s; +1.354 ns at 135 MHz; power 73.40 and 87.91 mW; insertion 1.834 ns; scan reach 81.65%
