@@ -267,7 +267,8 @@ DEF equals the release's: 58.93 mW at 162 MHz over the test's run, static drop
 
 CI (``.ci/run`` on a fresh clone, empty environment and HOME) passed on commit
 efb6ce0 in 22 min 14 s and on the release commit aa9cc39 in 19 min 36 s, both
-beside ``make signoff`` runs.
+beside ``make signoff`` runs, and on 596176d (the run ``neighbour_a`` and these
+records) in 19 min 57 s alone.
 
 9 Not run
 =========
