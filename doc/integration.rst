@@ -1223,10 +1223,11 @@ per macroblock and the predictor latency. The chip sees the following changes.
   ERROR response. Without a transfer at that edge the responses are as before
   (section 6 and the MDU interface, section 4.2).
 - Picture start: a header with ``first`` set starts a picture also when a stream
-  error abandons its macroblock, or when it has ``pix_last`` set. The next
-  macroblock loaded whole takes the configuration set, the set index and the
-  picture number, and the descriptor's ``first`` bit still comes from each
-  macroblock's own header. Release 2.2 ran such a picture on the previous
+  error abandons its macroblock, or when it has ``pix_last`` set outside the wait
+  for a first header after a core reset or a memory test. The next macroblock
+  loaded whole takes the configuration set, the set index and the picture
+  number, and the descriptor's ``first`` bit still comes from each macroblock's
+  own header. Release 2.2 ran such a picture on the previous
   picture's set, or after a core reset on the cleared one (the MDU functional
   specification, section 2.2).
 - Clock insertion: the ``core_clk`` insertion delay is 1.834 ns at slow, 1.201 ns
