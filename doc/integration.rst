@@ -443,9 +443,12 @@ Reset             While asserted                          After release
                   are lost, and the configuration sets    with ``first`` set. No picture starts
                   are cleared.                            before a configuration set arrives.
 ``fabric_rst_n``  No address phase is captured.           An address phase from the third edge on
-                  ``ahb_hreadyout`` is low and            is captured and performed. Without
-                  ``ahb_hresp`` high.                     one there, one more ERROR cycle follows,
-                                                          then OKAY. Software registers are at
+                  ``ahb_hreadyout`` is low and            is captured and performed. Unless the
+                  ``ahb_hresp`` high.                     slave is selected there with
+                                                          ``ahb_hready`` high, one more ERROR
+                                                          cycle follows, then OKAY; an IDLE or
+                                                          BUSY transfer there gets OKAY with no
+                                                          wait state. Software registers are at
                                                           their reset values, and the core keeps
                                                           its configuration.
 ================  ======================================  ======================================
@@ -1220,8 +1223,10 @@ per macroblock and the predictor latency. The chip sees the following changes.
   after ``fabric_rst_n`` rises, with ``ahb_hready`` high, is captured and performed
   (a write with OKAY and no wait state, a read with one wait state and then the
   data), where release 2.2 dropped it and ended its data phase with a one-cycle
-  ERROR response. Without a transfer at that edge the responses are as before
-  (section 6 and the MDU interface, section 4.2).
+  ERROR response. When the slave is not selected at that edge with
+  ``ahb_hready`` high, the responses are as before; an IDLE or BUSY transfer
+  there gets OKAY with no wait state from release 2.4 on (section 6 and the MDU
+  interface, section 4.2).
 - Picture start: a header with ``first`` set starts a picture also when a stream
   error abandons its macroblock, or when it has ``pix_last`` set outside the wait
   for a first header after a core reset or a memory test. The next macroblock

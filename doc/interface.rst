@@ -220,9 +220,10 @@ rising edge after ``fabric_rst_n`` rises. Through the two-stage synchronizer the
 slave's registers leave reset at edge 3, so it drives ``ahb_hreadyout`` low and
 ``ahb_hresp`` high up to and including edge 3. An address phase at edge 3 or later,
 with ``ahb_hready`` high, is captured and performed as usual (a write with OKAY and
-no wait state, a read with one wait state and then the data). When no transfer is
-taken at edge 3, the slave drives both high in the cycle after edge 3, and from
-edge 4 every response is OKAY. A data phase that meets the reset ends with this
+no wait state, a read with one wait state and then the data). When the slave is
+not selected at edge 3 with ``ahb_hready`` high, it drives both high in the cycle
+after edge 3. An IDLE or BUSY transfer at edge 3 gets OKAY with no wait state.
+From edge 4 every response is OKAY. A data phase that meets the reset ends with this
 two-cycle ERROR response and is not performed. ``ahb_hready`` is then low at
 edge 3, so no address phase is taken there. The software registers return to their
 reset values. The core keeps its configuration and goes on with its pictures. The

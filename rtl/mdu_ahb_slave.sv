@@ -87,16 +87,16 @@ module mdu_ahb_slave (
     end
   end
 
-  // In reset the response is the first ERROR cycle. Unless an address phase
-  // is taken at the first edge out of reset, one cycle of both high then
-  // closes it. Every later response is OKAY.
+  // In reset the response is the first ERROR cycle. Unless the slave is
+  // selected with HREADY high at the first edge out of reset, one cycle of
+  // both high then closes it. Every later response is OKAY.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ahb_hreadyout <= 1'b0;
       ahb_hresp     <= 1'b1;
     end else begin
       ahb_hreadyout <= ~(address_phase & ~ahb_hwrite);
-      ahb_hresp     <= ahb_hresp & ~ahb_hreadyout & ~address_phase;
+      ahb_hresp     <= ahb_hresp & ~ahb_hreadyout & ~(ahb_hsel & ahb_hready);
     end
   end
 

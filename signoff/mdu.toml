@@ -146,7 +146,8 @@ reason = "the tester pulses core_clk and fabric_clk in separate capture cycles, 
 top      = "mdu_crossing_tb"
 files    = ["tests/crossing/mdu_crossing_tb.sv"]
 plusargs = ["+test=handshake", "+test=pictures", "+test=dominance", "+test=neighbour_b",
-            "+test=neighbour_a", "+test=reset_edge", "+test=picture_start"]
+            "+test=neighbour_a", "+test=reset_edge", "+test=reset_idle",
+            "+test=picture_start"]
 
 # =============================================================================
 # Decks

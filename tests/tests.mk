@@ -178,15 +178,16 @@ bench-crossing: $(TEST_DIR)/crossing.f $(TEST_DIR)/crossing.runs
 	done
 
 # Bad inputs of the crossing bench
-# A case is a patch that puts one mended defect of release 2.2 back into a
+# A case is a patch that puts one mended defect of release 2.2 or 2.3 back into a
 # copy of rtl/, or takes the winner's path to neighbour A out (neighbour_a).
 # The run of the same name must then fail on the check named beside it and
 # not only on another.
-CASES_CROSSING      := dominance neighbour_b neighbour_a reset_edge picture_start
+CASES_CROSSING      := dominance neighbour_b neighbour_a reset_edge reset_idle picture_start
 CHECK_dominance     := A and B on different fields: slot 0 (0, 0) polarity 0
 CHECK_neighbour_b   := B searched just before: slot 0 (0, 0)
 CHECK_neighbour_a   := A searched just before: slot 0 (20, 8)
 CHECK_reset_edge    := write of LAMBDA at edge 3: ERROR closing cycle
+CHECK_reset_idle    := IDLE at edge 3: ERROR closing cycle
 CHECK_picture_start := first macroblock broken (1, 0): descriptor of mb (1, 0) type 0 set 1
 
 .PHONY: check-cases-crossing

@@ -928,6 +928,42 @@ module mdu_crossing_tb;
     access_after_release(1'b0, ADDRESS_SIZE, 32'h0000_242D, "read of SIZE at edge 3");
   endtask
 
+  // A fabric reset, and an IDLE or BUSY transfer to LAMBDA with HWRITE high
+  // that selects the slave at edge 3, driven from the release on (from_release)
+  // or only just before edge 3. Each gets OKAY with no wait state and writes
+  // nothing.
+  task automatic no_transfer_after_release(bit [1:0] trans, bit from_release, string what);
+    int release_edge;
+    fabric_reset(release_edge);
+    if (from_release) begin
+      ahb_hsel   = 1'b1;
+      ahb_htrans = trans;
+      ahb_haddr  = ADDRESS_LAMBDA;
+      ahb_hwrite = 1'b1;
+    end
+    expect_response(release_edge, 1, 1'b0, 1'b1, {what, ", in reset"});
+    expect_response(release_edge, 2, 1'b0, 1'b1, {what, ", in reset"});
+    ahb_hsel   = 1'b1;
+    ahb_htrans = trans;
+    ahb_haddr  = ADDRESS_LAMBDA;
+    ahb_hwrite = 1'b1;
+    expect_response(release_edge, 3, 1'b1, 1'b0, {what, " at edge 3"});
+    bus_idle();
+    ahb_hwdata = 32'h0000_5A5A;
+    expect_response(release_edge, 4, 1'b1, 1'b0, {what, ", cycle after edge 4"});
+    expect_register(ADDRESS_LAMBDA, 32'hFFFF_FFFF, 32'h0000_0000, {what, ": LAMBDA"});
+  endtask
+
+  // IDLE and BUSY transfers that select the slave at edge 3 after the release
+  // get a zero wait state OKAY, as at any other edge
+  task automatic test_reset_idle();
+    reset_both();
+    no_transfer_after_release(2'b00, 1'b0, "IDLE");
+    no_transfer_after_release(2'b01, 1'b0, "BUSY");
+    no_transfer_after_release(2'b00, 1'b1, "IDLE from the release");
+    no_transfer_after_release(2'b01, 1'b1, "BUSY from the release");
+  endtask
+
   // -----------------------------------------------------------------------------
   // Picture start behind a stream error
   // -----------------------------------------------------------------------------
@@ -1034,6 +1070,7 @@ module mdu_crossing_tb;
       "neighbour_b":   test_neighbour_b();
       "neighbour_a":   test_neighbour_a();
       "reset_edge":    test_reset_edge();
+      "reset_idle":    test_reset_idle();
       "picture_start": test_picture_start();
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
