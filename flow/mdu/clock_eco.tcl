@@ -93,11 +93,6 @@ foreach {pin late} $arrivals {
 # about bank_buffer_delay in front of its clock pins for every such step
 # between its advance and bank_advance_goal, at least one; its read paths
 # then lose that time, its inputs' hold too, which the repair mends.
-# Each buffer starts at the place of the net's driver, the bank's clock
-# buffer on the pin side, before it is legalized: left at the pin, on the
-# macro's edge, a buffer went to the far side of the neighbour bank in L26a
-# (run 21), with 954 um of wire around the macro and 1.32 ns of slew at
-# A_CLK.
 set bank_advance_high  0.47
 set bank_advance_goal  0.42
 set bank_buffer_delay  0.11
@@ -135,15 +130,8 @@ if {[dict size $padding] || [dict size $bank_delays]} {
             }
         }
         for {set step 0} {$step < $steps} {incr step} {
-            set driver [[[$macro findITerm A_CLK] getNet] getFirstOutput]
-            if {$driver eq "NULL"} {
-                error "clock eco: the clock net of bank $name has no driver"
-            }
-            lassign [[$driver getInst] getLocation] x y
             set cell [insert_buffer -buffer_cell $bank_buffer_cell -load_pins $loads \
                 -buffer_name bank_clock_delay -net_name bank_clock_delay]
-            $cell setLocation $x $y
-            $cell setPlacementStatus PLACED
             foreach iterm [$cell getITerms] {
                 if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {
                     lappend nets [$iterm getNet]
