@@ -20,8 +20,8 @@ cp -r "$SYNTH_DIR/stages" "$work/in/stages"
 gatesyn ref --top "$DESIGN_TOP" --threads "$THREADS" \
     $(for lib in $libs; do printf -- '--lib %s ' "$lib"; done) \
     --remove-port scan_out -o "$work/in/ref.v" $RTL_FILES > "$work/ref.log" 2>&1
-perl -0pe 's/^(module \w+ \()(.*?)\);/$1 . join(", ", grep { $_ ne "scan_out" } map { s|^\s+\|\s+$||gr } split(",", $2)) . ");"/mse;
-           s/^ output \[7:0\] scan_out;/ wire [7:0] scan_out;/m' "$netlist" > "$work/in/net.v"
+perl -0pe 's/^(module \w+ ?\()(.*?)\);/$1 . join(", ", grep { $_ ne "scan_out" } map { s|^\s+\|\s+$||gr } split(",", $2)) . ");"/mse;
+           s/^\s*output \[7:0\] scan_out;/ wire [7:0] scan_out;/m' "$netlist" > "$work/in/net.v"
 
 lib_list=$(for lib in $libs; do printf "'%s', " "$lib"; done)
 cat > "$work/job.yaml" <<JOB
@@ -46,4 +46,8 @@ JOB
 cd "$work"
 eqcheck --config job.yaml > equiv.log 2>&1 && status=0 || status=$?
 tail -5 equiv.log
+# Each output at which the checker found a difference, in the project's words
+if [ "$status" -ne 0 ]; then
+    sed -n 's/.*Found difference for PO: \([^ ]*\).*/FAIL equivalence: the netlist differs from the RTL at output \1/p' equiv.log
+fi
 exit $status
