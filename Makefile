@@ -9,6 +9,19 @@ SYNTH_DIR     := $(FLOW_DIR)/synth
 SYNTH_NETLIST := $(FLOW_DIR)/$(DESIGN_TOP).synth.v
 THREADS       ?= 8
 
+# Release 2.4 is a metal-only change on release 2.3's layout, L25. The
+# layout stages build L25 from release 2.3's RTL, a copy of rtl/ with
+# eco/base_2_3.patch applied, which takes release 2.4's change out again.
+# The change is then wired from spare cells on the routed layout (stage
+# 8_metal, flow/mdu/metal_eco.tcl) and made alike in the synthesized
+# netlist (scripts/patch_synth.py), which sign-off compares with the RTL
+# and with the layout.
+BASE_DIR       := $(FLOW_DIR)/base
+BASE_PATCH     := eco/base_2_3.patch
+BASE_NETLIST   := $(FLOW_DIR)/$(DESIGN_TOP).base.v
+FINAL_STAGE    := 8_metal
+FINAL_DB       := $(FLOW_DIR)/$(FINAL_STAGE).odb
+
 # Kit views
 # The views are those of the kit's platform in the open flow, which sign-off
 # reads too. Its technology LEF differs from the kit's own in the via rules
@@ -41,6 +54,7 @@ SDC_SHIFT       := constraints/mdu.shift.sdc
 SDC_CAPTURE     := constraints/mdu.capture.sdc
 SDC_FILES       := $(wildcard constraints/*.sdc)
 SIGNOFF_SDC_DIR := /opt/signoff
+BASE_RTL_FILES  := $(patsubst rtl/%,$(BASE_DIR)/rtl/%,$(RTL_FILES))
 
 export DESIGN_TOP FLOW_DIR SYNTH_DIR SYNTH_NETLIST THREADS RTL_FILES SDC_FUNC SDC_SHIFT SDC_CAPTURE SIGNOFF_SDC_DIR
 export TECH_LEF STDCELL_LEF MACRO_LEFS STDCELL_SLOW_LIB STDCELL_FAST_LIB STDCELL_TYP_LIB
@@ -56,7 +70,7 @@ include tests/banks/banks.mk
 
 FLOW_LIB := flow/setup.tcl flow/scan.tcl flow/parasitics.tcl $(LAYOUT_HOOKS)
 
-.PHONY: study check-cases-study decks density-report report-paths-signoff report-insertion report-insertion-signoff all ci synth floorplan pdn place cts grt route clock-eco eco gds views image placement-image clock-image spares-list ci-flow signoff check-flow check-floorplan check-clock check-views check-views-case report-paths scan-sim-final equiv early clean FORCE
+.PHONY: study check-cases-study decks density-report report-paths-signoff report-insertion report-insertion-signoff all ci synth floorplan pdn place cts grt route clock-eco eco metal gds views image placement-image clock-image spares-list ci-flow signoff check-flow check-floorplan check-clock check-views check-views-case report-paths scan-sim-final equiv equiv-synth equiv-synth-case metal-case early clean FORCE
 all: gds views image
 
 # Content stamps
@@ -70,26 +84,34 @@ define stamp
 endef
 
 # Synthesis
+# Release 2.3's RTL, which the layout is built from, then the change of
+# release 2.4 made in its netlist
 $(SYNTH_DIR)/inputs.stamp: FORCE
-	$(call stamp,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl $(KIT_LIBS) $(MACRO_LEFS),$(DESIGN_TOP))
+	$(call stamp,$(RTL_FILES) $(BASE_PATCH) $(SDC_FILES) tools/synth.tcl $(KIT_LIBS) $(MACRO_LEFS),$(DESIGN_TOP))
 
-$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.stamp
+$(BASE_NETLIST): $(SYNTH_DIR)/inputs.stamp
 	@mkdir -p $(SYNTH_DIR)
-	rm -rf $(SYNTH_DIR)/stages
-	$(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
+	rm -rf $(SYNTH_DIR)/stages $(BASE_DIR)
+	mkdir -p $(BASE_DIR) && cp -r rtl $(BASE_DIR)/
+	patch -s -p1 -d $(BASE_DIR) < $(BASE_PATCH)
+	RTL_FILES="$(BASE_RTL_FILES)" SYNTH_NETLIST=$@ $(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -E "^(cells|registers|area|worst slack)" $(SYNTH_DIR)/results.txt
+
+$(SYNTH_NETLIST): $(BASE_NETLIST) scripts/patch_synth.py
+	python3 scripts/patch_synth.py $< $@
 
 synth: $(SYNTH_NETLIST)
 
 # Layout stages: name, script, database before it
-STAGE_1_floorplan := flow/mdu/floorplan.tcl constraints/mdu.pins $(SYNTH_NETLIST)
+STAGE_1_floorplan := flow/mdu/floorplan.tcl constraints/mdu.pins $(BASE_NETLIST)
 STAGE_2_pdn       := flow/mdu/pdn.tcl       $(FLOW_DIR)/1_floorplan.odb
 STAGE_3_place     := flow/mdu/place.tcl     $(FLOW_DIR)/2_pdn.odb
 STAGE_4_cts       := flow/mdu/cts.tcl       $(FLOW_DIR)/3_place.odb
 STAGE_5_grt       := flow/mdu/grt.tcl       $(FLOW_DIR)/4_cts.odb
 STAGE_6_route     := flow/mdu/route.tcl     $(FLOW_DIR)/5_grt.odb
 STAGE_6_clock     := flow/mdu/clock_eco.tcl flow/ports.tcl $(FLOW_DIR)/6_route.odb
-STAGE_7_eco       := flow/mdu/eco.tcl       $(FLOW_DIR)/6_clock.odb
+STAGE_7_eco       := flow/mdu/eco.tcl       flow/finish.tcl $(FLOW_DIR)/6_clock.odb
+STAGE_8_metal     := flow/mdu/metal_eco.tcl flow/finish.tcl $(FLOW_DIR)/7_eco.odb
 
 define layout_stage
 $(FLOW_DIR)/$(1).stamp: FORCE | $(lastword $(STAGE_$(1)))
@@ -99,7 +121,7 @@ $(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).stamp
 	STAGE_IN=$(lastword $(STAGE_$(1))) $$(LAYOUT_RUN) $(firstword $(STAGE_$(1))) > $(FLOW_DIR)/$(1).log 2>&1 \
 	    || { tail -40 $(FLOW_DIR)/$(1).log; exit 1; }
 endef
-$(foreach stage,1_floorplan 2_pdn 3_place 4_cts 5_grt 6_route 6_clock 7_eco,$(eval $(call layout_stage,$(stage))))
+$(foreach stage,1_floorplan 2_pdn 3_place 4_cts 5_grt 6_route 6_clock 7_eco 8_metal,$(eval $(call layout_stage,$(stage))))
 
 floorplan: $(FLOW_DIR)/1_floorplan.odb
 pdn:       $(FLOW_DIR)/2_pdn.odb
@@ -109,11 +131,12 @@ grt:       $(FLOW_DIR)/5_grt.odb
 route:     $(FLOW_DIR)/6_route.odb
 clock-eco: $(FLOW_DIR)/6_clock.odb
 eco:       $(FLOW_DIR)/7_eco.odb
+metal:     $(FINAL_DB)
 
 # GDS
 # The routed DEF is merged with the cells' and banks' own layouts.
 GDS_OUT := $(FLOW_DIR)/$(DESIGN_TOP).final.gds
-$(GDS_OUT): $(FLOW_DIR)/7_eco.odb scripts/merge_gds.py
+$(GDS_OUT): $(FINAL_DB) scripts/merge_gds.py
 	klayout -zz -r scripts/merge_gds.py -rd tech=$(PLATFORM)/sg13g2.lyt -rd map_file=$(PLATFORM)/sg13g2.map \
 	    -rd lefs="$(TECH_LEF) $(STDCELL_LEF) $(MACRO_LEFS)" -rd layouts="$(STDCELL_GDS) $(MACRO_GDS)" \
 	    -rd def_file=$(FLOW_DIR)/$(DESIGN_TOP).final.def -rd top=$(DESIGN_TOP) -rd out=$@ > $(FLOW_DIR)/gds.log 2>&1 \
@@ -132,7 +155,7 @@ VIEW_FILES := $(foreach corner,slow fast typ,$(VIEW_DIR)/$(DESIGN_TOP).$(corner)
               $(VIEW_DIR)/$(DESIGN_TOP).func.sdc $(VIEW_DIR)/$(DESIGN_TOP)_162.func.sdc \
               $(VIEW_DIR)/$(DESIGN_TOP).shift.sdc $(VIEW_DIR)/$(DESIGN_TOP).capture.sdc
 
-$(VIEW_DIR)/$(DESIGN_TOP).%.lib: $(FLOW_DIR)/7_eco.odb flow/mdu/views.tcl flow/parasitics.tcl
+$(VIEW_DIR)/$(DESIGN_TOP).%.lib: $(FINAL_DB) flow/mdu/views.tcl flow/parasitics.tcl
 	@mkdir -p $(VIEW_DIR)
 	STAGE_IN=$< VIEW_CORNER=$* VIEW_DIR=$(VIEW_DIR) $(LAYOUT_RUN) flow/mdu/views.tcl > $(VIEW_DIR)/$*.log 2>&1 \
 	    || { tail -20 $(VIEW_DIR)/$*.log; exit 1; }
@@ -141,8 +164,8 @@ $(VIEW_DIR)/$(DESIGN_TOP).gds: $(GDS_OUT)
 	@mkdir -p $(VIEW_DIR)
 	cp $< $@
 
-# The eco stage writes the final netlist beside its database
-$(VIEW_DIR)/$(DESIGN_TOP).v: $(FLOW_DIR)/7_eco.odb
+# The last stage writes the final netlist beside its database
+$(VIEW_DIR)/$(DESIGN_TOP).v: $(FINAL_DB)
 	@mkdir -p $(VIEW_DIR)
 	cp $(FLOW_DIR)/$(DESIGN_TOP).final.v $@
 
@@ -190,7 +213,7 @@ check-views-case: check-views
 
 # Picture of the routed layout
 IMAGE := $(BUILD)/layout.png
-$(IMAGE): $(FLOW_DIR)/7_eco.odb scripts/layout_image.tcl
+$(IMAGE): $(FINAL_DB) scripts/layout_image.tcl
 	QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(TECH_LEF) $(STDCELL_LEF) $(MACRO_LEFS)" \
 	    IMAGE_DEF=$(FLOW_DIR)/$(DESIGN_TOP).final.def IMAGE_OUT=$@ openroad -no_init -exit scripts/layout_image.tcl > $(BUILD)/image.log 2>&1
 
@@ -209,7 +232,7 @@ placement-image: $(PLACEMENT_IMAGE)
 
 # Picture of the routed clock trees
 CLOCK_IMAGE := $(BUILD)/clock.png
-$(CLOCK_IMAGE): $(FLOW_DIR)/7_eco.odb scripts/clock_image.tcl
+$(CLOCK_IMAGE): $(FINAL_DB) scripts/clock_image.tcl
 	QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(TECH_LEF) $(STDCELL_LEF) $(MACRO_LEFS)" \
 	    IMAGE_DEF=$(FLOW_DIR)/$(DESIGN_TOP).final.def IMAGE_OUT=$@ openroad -gui -no_init -exit scripts/clock_image.tcl > $(BUILD)/clock_image.log 2>&1 \
 	    || { tail -20 $(BUILD)/clock_image.log; exit 1; }
@@ -221,7 +244,7 @@ clock-image: $(CLOCK_IMAGE)
 # The list is committed. A fresh one from the same layout is the same file,
 # so after this target git shows no change to it.
 SPARES_LIST := doc/spares.csv
-spares-list: $(FLOW_DIR)/7_eco.odb scripts/list_spares.tcl
+spares-list: $(FINAL_DB) scripts/list_spares.tcl
 	STAGE_IN=$< SPARES_OUT=$(SPARES_LIST) $(LAYOUT_RUN) scripts/list_spares.tcl > $(FLOW_DIR)/spares_list.log 2>&1 \
 	    || { tail -20 $(FLOW_DIR)/spares_list.log; exit 1; }
 	@grep -E "^spares" $(FLOW_DIR)/spares_list.log
@@ -237,32 +260,58 @@ check-floorplan: $(FLOW_DIR)/3_place.odb
 	@grep -E "^(pass|FAIL)" $(FLOW_DIR)/check_floorplan.log
 
 # Clock arrival at the port registers, on the tree or the routed design
-CLOCK_STAGE ?= 7_eco
+CLOCK_STAGE ?= $(FINAL_STAGE)
 check-clock: $(FLOW_DIR)/$(CLOCK_STAGE).odb
 	STAGE_IN=$< $(LAYOUT_RUN) scripts/check_clock_skew.tcl > $(FLOW_DIR)/check_clock_$(CLOCK_STAGE).log 2>&1 \
 	    || { grep -E "^(pass|FAIL|clock skew)" $(FLOW_DIR)/check_clock_$(CLOCK_STAGE).log || tail -20 $(FLOW_DIR)/check_clock_$(CLOCK_STAGE).log; exit 1; }
 	@grep -E "^(pass|FAIL|clock skew)" $(FLOW_DIR)/check_clock_$(CLOCK_STAGE).log
 
-# Equivalence of the placed netlist with the RTL
+# Equivalence of the placed netlist with the RTL it is built from
+# (release 2.3's), and of the synthesized netlist with the change made in
+# it with the RTL
 equiv: $(FLOW_DIR)/3_place.odb
-	$(EQUIV_RUN) $(FLOW_DIR)/3_place.v $(FLOW_DIR)/equiv
+	RTL_FILES="$(BASE_RTL_FILES)" $(EQUIV_RUN) $(FLOW_DIR)/3_place.v $(FLOW_DIR)/equiv
+
+EQUIV_SYNTH_NETLIST ?= $(SYNTH_NETLIST)
+EQUIV_SYNTH_DIR     ?= $(FLOW_DIR)/equiv_synth
+equiv-synth: $(EQUIV_SYNTH_NETLIST)
+	$(EQUIV_RUN) $(EQUIV_SYNTH_NETLIST) $(EQUIV_SYNTH_DIR) \
+	    || { echo "FAIL equiv-synth: $(EQUIV_SYNTH_NETLIST) is not proved equal to the RTL"; exit 1; }
+
+# The synthesized netlist without the change must differ from the RTL: the
+# proof finds the difference, and does not merely stop.
+equiv-synth-case: $(BASE_NETLIST)
+	@mkdir -p $(TEST_DIR)
+	tests/expect_fail.sh equiv_synth_unchanged $(TEST_DIR)/case_equiv_synth_unchanged.log \
+	    $(MAKE) -s equiv-synth EQUIV_SYNTH_NETLIST=$(BASE_NETLIST) EQUIV_SYNTH_DIR=$(TEST_DIR)/equiv_synth_unchanged
+	@grep -q "FAIL equivalence: the netlist differs from the RTL at output ahb_hresp" $(TEST_DIR)/case_equiv_synth_unchanged.log \
+	    || { echo "FAIL case equiv_synth_unchanged: the proof found no difference at ahb_hresp"; exit 1; }
 
 # Constraints and taps of the placed design against the limits
 early: $(FLOW_DIR)/3_place.odb
 	signoff run signoff/$(DESIGN_TOP).toml --early $(FLOW_DIR)/3_place.def --out $(BUILD)/signoff/$(DESIGN_TOP).early
 	signoff run signoff/$(DESIGN_TOP)_162.toml --early $(FLOW_DIR)/3_place.def --out $(BUILD)/signoff/$(DESIGN_TOP)_162.early
 
-ci-flow: place check-flow equiv early check-floorplan scan-sim xcheck bench-random bench-crossing bench-testmode
+# The metal-only stage on a layout whose spare has moved: its check that
+# no cell changed must fail
+metal-case: $(FLOW_DIR)/7_eco.odb
+	@mkdir -p $(TEST_DIR)
+	STAGE_IN=$< CHECK_CASE=tests/cases/spare_moved.tcl tests/expect_fail.sh spare_moved $(TEST_DIR)/case_spare_moved.log \
+	    $(LAYOUT_RUN) $(firstword $(STAGE_8_metal))
+	@grep -q "FAIL metal eco: 1 cells added, removed, moved or resized: spare_ahb0_a21oi_0" $(TEST_DIR)/case_spare_moved.log \
+	    || { echo "FAIL case spare_moved: the stage did not fail on the moved spare"; exit 1; }
+
+ci-flow: place check-flow equiv equiv-synth equiv-synth-case early check-floorplan scan-sim xcheck bench-random bench-crossing bench-testmode
 	$(MAKE) check-clock CLOCK_STAGE=4_cts
 	$(MAKE) check-cases
 
 # Scan flush of the final netlist, on the chains stitched at placement
-scan-sim-final: $(FLOW_DIR)/7_eco.odb
+scan-sim-final: $(FINAL_DB)
 	$(MAKE) scan-sim SCAN_NETLIST=$(FLOW_DIR)/$(DESIGN_TOP).final.v
 
 # Everything from a clean checkout: layout, views, the project's own checks
 # of the final layout, then the sign-off command
-signoff: gds views image check-views check-views-case check-clock report-paths check-cases-study scan-sim-final scanreach-final scanreach-cases xcheck \
+signoff: gds views image metal-case check-views check-views-case check-clock report-paths check-cases-study scan-sim-final scanreach-final scanreach-cases xcheck \
          bench-random bench-crossing bench-testmode bench-testmode-case decision-equiv decision-equiv-case \
          predictor-equiv predictor-equiv-case banks-equiv banks-equiv-case
 	signoff run signoff/$(DESIGN_TOP).toml
@@ -285,7 +334,7 @@ ci:
 # Worst cost-loop and predictor paths of the final layout
 # at each grade's period, in reports named by the grade
 PATHS_GRADES := mdu:constraints/mdu.func.sdc mdu_162:constraints/mdu_162.func.sdc
-report-paths: $(FLOW_DIR)/7_eco.odb
+report-paths: $(FINAL_DB)
 	@set -e; for pair in $(PATHS_GRADES); do grade=$${pair%%:*}; log=$(FLOW_DIR)/paths.$$grade.log; \
 	    STAGE_IN=$< PATHS_GRADE=$$grade SDC_FUNC=$${pair#*:} $(LAYOUT_RUN) scripts/report_paths.tcl > $$log 2>&1 \
 	        || { grep FAIL $$log || tail -20 $$log; exit 1; }; \
@@ -293,13 +342,13 @@ report-paths: $(FLOW_DIR)/7_eco.odb
 
 # The same paths on the slow-corner parasitics of the last sign-off run
 SIGNOFF_SPEF := $(BUILD)/signoff/$(DESIGN_TOP)/parasitics/slow_1p08V_125C.spef
-report-paths-signoff: $(FLOW_DIR)/7_eco.odb
+report-paths-signoff: $(FINAL_DB)
 	@test -f $(SIGNOFF_SPEF) || { echo "FAIL report-paths-signoff: no $(SIGNOFF_SPEF); run the sign-off first"; exit 1; }
 	$(MAKE) report-paths PATHS_SPEF=$(SIGNOFF_SPEF)
 
 # Setup slack of every endpoint by path class, at the slow corner and the
 # period of SDC_FUNC, on a routed layout and optionally sign-off's SPEF
-STUDY_DB   ?= $(FLOW_DIR)/7_eco.odb
+STUDY_DB   ?= $(FINAL_DB)
 STUDY_SPEF ?=
 STUDY_OUT  ?= $(BUILD)/study/$(basename $(notdir $(SDC_FUNC)))
 study: $(STUDY_DB)
@@ -316,7 +365,7 @@ check-cases-study: $(STUDY_DB)
 
 # Core clock insertion delay by part of the tree: trunk, branches, gates and
 # leaves, by corner, on the final layout or on the tree of INSERTION_STAGE
-INSERTION_STAGE    ?= 7_eco
+INSERTION_STAGE    ?= $(FINAL_STAGE)
 INSERTION_SPEF_DIR ?=
 INSERTION_LOG      := $(FLOW_DIR)/insertion_$(INSERTION_STAGE).log
 report-insertion: $(FLOW_DIR)/$(INSERTION_STAGE).odb
@@ -327,11 +376,11 @@ report-insertion: $(FLOW_DIR)/$(INSERTION_STAGE).odb
 # The same on the three corners' parasitics of the last sign-off run. A
 # layout rebuilt after that run no longer matches them.
 SIGNOFF_PARASITICS ?= $(BUILD)/signoff/$(DESIGN_TOP)/parasitics
-report-insertion-signoff: $(FLOW_DIR)/7_eco.odb
+report-insertion-signoff: $(FINAL_DB)
 	@test -d $(SIGNOFF_PARASITICS) || { echo "FAIL report-insertion-signoff: no $(SIGNOFF_PARASITICS); run the sign-off first"; exit 1; }
 	@for spef in $(SIGNOFF_PARASITICS)/*.spef; do test $$spef -nt $(FLOW_DIR)/$(DESIGN_TOP).final.def \
 	    || { echo "FAIL report-insertion-signoff: $$spef is older than the layout; run the sign-off again"; exit 1; }; done
-	$(MAKE) report-insertion INSERTION_STAGE=7_eco INSERTION_SPEF_DIR=$(SIGNOFF_PARASITICS)
+	$(MAKE) report-insertion INSERTION_STAGE=$(FINAL_STAGE) INSERTION_SPEF_DIR=$(SIGNOFF_PARASITICS)
 
 # The kit's extra DRC rules and its density rules on a routed layout, by
 # the study configuration signoff/mdu_decks.toml, run for the drc check alone
@@ -359,7 +408,7 @@ density-report: $(GDS_OUT) scripts/report_density.py
 # flow's side with one extraction for every corner, as release 2.1's routed
 # repair saw it.
 .PHONY: correlate check-cases-correlate
-CORRELATE_DB       ?= $(FLOW_DIR)/7_eco.odb
+CORRELATE_DB       ?= $(FINAL_DB)
 CORRELATE_SPEF_DIR ?= $(BUILD)/signoff/$(DESIGN_TOP)_162/parasitics
 CORRELATE_FLOW     ?= flow
 CORRELATE_OUT      ?= $(BUILD)/correlation/$(CORRELATE_FLOW)
@@ -381,7 +430,7 @@ check-cases-correlate: $(CORRELATE_DB)
 # Clock skew across the scan hops of the final layout at fast, with and
 # without the hold repair's delay cells on them
 .PHONY: report-hop-skew
-report-hop-skew: $(FLOW_DIR)/7_eco.odb
+report-hop-skew: $(FINAL_DB)
 	STAGE_IN=$< $(LAYOUT_RUN) scripts/report_hop_skew.tcl > $(FLOW_DIR)/hop_skew.log 2>&1 \
 	    || { tail -20 $(FLOW_DIR)/hop_skew.log; exit 1; }
 	@grep -E "^hops" $(FLOW_DIR)/hop_skew.log

@@ -10,6 +10,14 @@ synth = "build/flow/mdu.synth.v"
 def   = "build/flow/mdu.final.def"
 gds   = "build/flow/mdu.final.gds"
 
+# Release 2.4 is wired from spares on release 2.3's layout, whose DEF the
+# layout's last stage writes before the change
+[frozen]
+start  = "build/flow/mdu.base.def"
+keep   = ["base_layers", "pins", "pin_order", "outline"]
+layers = ["TopVia1", "TopMetal1"]
+reason = "release 2.4 goes onto release 2.3's base layers (layout L25); only the masks from Metal1 to Metal5 and their vias change"
+
 # =============================================================================
 # Modes
 # =============================================================================

@@ -7,6 +7,7 @@
 # it makes matters worse.
 
 source flow/setup.tcl
+source flow/finish.tcl
 foreach hook $::env(LAYOUT_HOOKS) {
     source $hook
 }
@@ -65,18 +66,4 @@ if {[llength $hops]} {
     detailed_route -output_drc $flow_dir/7_eco.drc.rpt
 }
 
-global_connect
-check_placement -verbose
-check_antennas -report_file $flow_dir/7_eco.antenna.rpt
-set faults [wiring_faults]
-if {$faults} {
-    error "eco: $faults wiring faults after the repairs"
-}
-
-write_db  $flow_dir/7_eco.odb
-write_def $flow_dir/$design.final.def
-write_verilog $flow_dir/$design.final.v
-
-read_routed_parasitics $flow_dir/parasitics
-puts "after the repairs"
-report_stage 7_eco
+finish_routed_stage 7_eco "the repairs"

@@ -39,7 +39,7 @@ scanreach: $(SCANREACH_TOOL)
 	    --patterns $(SCANREACH_PATTERNS) --sample $(SCANREACH_SAMPLE) --whole \
 	    --exempt-file $(SCANREACH_EXEMPT) --report $(SCANREACH_REPORT)
 
-scanreach-final: $(FLOW_DIR)/7_eco.odb
+scanreach-final: $(FINAL_DB)
 	$(MAKE) scanreach scanreach-ref scanreach-redundant
 
 # Good machine against the kit's cell models
