@@ -70,7 +70,7 @@ include tests/banks/banks.mk
 
 FLOW_LIB := flow/setup.tcl flow/scan.tcl flow/parasitics.tcl $(LAYOUT_HOOKS)
 
-.PHONY: study check-cases-study decks density-report report-paths-signoff report-insertion report-insertion-signoff all ci synth floorplan pdn place cts grt route clock-eco eco metal gds views image placement-image clock-image spares-list ci-flow signoff check-flow check-floorplan check-clock check-views check-views-case report-paths scan-sim-final equiv equiv-synth equiv-synth-case metal-case early clean FORCE
+.PHONY: study check-cases-study decks density-report report-paths-signoff report-insertion report-insertion-signoff all ci synth floorplan pdn place cts grt route clock-eco eco metal gds metal-image views image placement-image clock-image spares-list ci-flow signoff check-flow check-floorplan check-clock check-views check-views-case report-paths scan-sim-final equiv equiv-synth equiv-synth-case metal-case early clean FORCE
 all: gds views image
 
 # Content stamps
@@ -218,6 +218,20 @@ $(IMAGE): $(FINAL_DB) scripts/layout_image.tcl
 	    IMAGE_DEF=$(FLOW_DIR)/$(DESIGN_TOP).final.def IMAGE_OUT=$@ openroad -no_init -exit scripts/layout_image.tcl > $(BUILD)/image.log 2>&1
 
 image: $(IMAGE)
+
+# Picture of release 2.4's change
+# The west edge from the AHB slave's response register to the spare cluster
+# ahb0, with the nets that the metal-only stage routed again highlighted.
+METAL_IMAGE := $(BUILD)/layout_metal.png
+$(METAL_IMAGE): $(FINAL_DB) scripts/eco_image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(TECH_LEF) $(STDCELL_LEF) $(MACRO_LEFS)" \
+	    IMAGE_DEF=$(FLOW_DIR)/$(DESIGN_TOP).final.def IMAGE_OUT=$@ IMAGE_NET_LISTS=$(FLOW_DIR)/8_metal.nets \
+	    IMAGE_AREA="0 230 200 500" IMAGE_RESOLUTION=0.25 \
+	    openroad -gui -no_init -exit scripts/eco_image.tcl > $(BUILD)/image_metal.log 2>&1 \
+	    || { tail -20 $(BUILD)/image_metal.log; exit 1; }
+	@grep -E "^image" $(BUILD)/image_metal.log
+
+metal-image: $(METAL_IMAGE)
 
 # Picture of the placed cells by unit
 PLACEMENT_DEF   := $(FLOW_DIR)/3_place.def

@@ -173,7 +173,11 @@ foreach net $touched {
         odb::dbWire_destroy [$net getWire]
     }
 }
-puts "metal eco: [llength $touched] nets routed again: [lsort [lmap net $touched {$net getName}]]"
+set touched_names [lsort [lmap net $touched {$net getName}]]
+puts "metal eco: [llength $touched] nets routed again: $touched_names"
+set handle [open $flow_dir/8_metal.nets w]
+puts $handle [join $touched_names "\n"]
+close $handle
 global_route -end_incremental
 detailed_route -output_drc $flow_dir/8_metal.drc.rpt
 
