@@ -70,7 +70,7 @@ include tests/banks/banks.mk
 
 FLOW_LIB := flow/setup.tcl flow/scan.tcl flow/parasitics.tcl $(LAYOUT_HOOKS)
 
-.PHONY: study check-cases-study decks density-report report-paths-signoff report-insertion report-insertion-signoff all ci synth floorplan pdn place cts grt route clock-eco eco metal gds metal-image views image placement-image clock-image spares-list ci-flow signoff check-flow check-floorplan check-clock check-views check-views-case report-paths scan-sim-final equiv equiv-synth equiv-synth-case metal-case early clean FORCE
+.PHONY: study check-cases-study decks density-report report-paths-signoff report-insertion report-insertion-signoff all ci synth floorplan pdn place cts grt route clock-eco eco metal gds metal-image views image placement-image clock-image spares-list ci-flow signoff check-flow check-floorplan check-clock check-views check-views-case report-paths scan-sim-final equiv equiv-synth equiv-synth-case metal-case metal-nets metal-nets-case early clean FORCE
 all: gds views image
 
 # Content stamps
@@ -315,6 +315,23 @@ metal-case: $(FLOW_DIR)/7_eco.odb
 	@grep -q "FAIL metal eco: 1 cells added, removed, moved or resized: spare_ahb0_a21oi_0" $(TEST_DIR)/case_spare_moved.log \
 	    || { echo "FAIL case spare_moved: the stage did not fail on the moved spare"; exit 1; }
 
+# Release 2.3's DEF against the final one, net by net: only the nets that
+# the metal-only stage routed again may differ; then the same with one of
+# them left off the list
+metal-nets: $(FINAL_DB) scripts/compare_def_nets.py
+	python3 scripts/compare_def_nets.py $(FLOW_DIR)/$(DESIGN_TOP).base.def $(FLOW_DIR)/$(DESIGN_TOP).final.def \
+	    $(FLOW_DIR)/8_metal.nets > $(FLOW_DIR)/metal_nets.log 2>&1 || { cat $(FLOW_DIR)/metal_nets.log; exit 1; }
+	@grep -E "^(changed|def-nets|PASS)" $(FLOW_DIR)/metal_nets.log
+
+metal-nets-case: metal-nets
+	@mkdir -p $(TEST_DIR)
+	sed -f tests/cases/metal_net_dropped.sed $(FLOW_DIR)/8_metal.nets > $(TEST_DIR)/metal_net_dropped.nets
+	@! cmp -s $(FLOW_DIR)/8_metal.nets $(TEST_DIR)/metal_net_dropped.nets || { echo "FAIL case metal_net_dropped: the list is unchanged"; exit 1; }
+	tests/expect_fail.sh metal_net_dropped $(TEST_DIR)/case_metal_net_dropped.log python3 scripts/compare_def_nets.py \
+	    $(FLOW_DIR)/$(DESIGN_TOP).base.def $(FLOW_DIR)/$(DESIGN_TOP).final.def $(TEST_DIR)/metal_net_dropped.nets
+	@grep -q "FAIL def-nets: 1 changed nets not in" $(TEST_DIR)/case_metal_net_dropped.log \
+	    || { echo "FAIL case metal_net_dropped: the comparison did not name the dropped net"; exit 1; }
+
 ci-flow: place check-flow equiv equiv-synth equiv-synth-case early check-floorplan scan-sim xcheck bench-random bench-crossing bench-testmode
 	$(MAKE) check-clock CLOCK_STAGE=4_cts
 	$(MAKE) check-cases
@@ -325,7 +342,7 @@ scan-sim-final: $(FINAL_DB)
 
 # Everything from a clean checkout: layout, views, the project's own checks
 # of the final layout, then the sign-off command
-signoff: gds views image metal-case check-views check-views-case check-clock report-paths check-cases-study scan-sim-final scanreach-final scanreach-cases xcheck \
+signoff: gds views image metal-case metal-nets metal-nets-case check-views check-views-case check-clock report-paths check-cases-study scan-sim-final scanreach-final scanreach-cases xcheck \
          bench-random bench-crossing bench-testmode bench-testmode-case decision-equiv decision-equiv-case \
          predictor-equiv predictor-equiv-case banks-equiv banks-equiv-case
 	signoff run signoff/$(DESIGN_TOP).toml
