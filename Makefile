@@ -277,8 +277,8 @@ check-floorplan: $(FLOW_DIR)/3_place.odb
 CLOCK_STAGE ?= $(FINAL_STAGE)
 check-clock: $(FLOW_DIR)/$(CLOCK_STAGE).odb
 	STAGE_IN=$< $(LAYOUT_RUN) scripts/check_clock_skew.tcl > $(FLOW_DIR)/check_clock_$(CLOCK_STAGE).log 2>&1 \
-	    || { grep -E "^(pass|FAIL|clock skew)" $(FLOW_DIR)/check_clock_$(CLOCK_STAGE).log || tail -20 $(FLOW_DIR)/check_clock_$(CLOCK_STAGE).log; exit 1; }
-	@grep -E "^(pass|FAIL|clock skew)" $(FLOW_DIR)/check_clock_$(CLOCK_STAGE).log
+	    || { grep -E "^(parasitics|pass|FAIL|clock skew)" $(FLOW_DIR)/check_clock_$(CLOCK_STAGE).log || tail -20 $(FLOW_DIR)/check_clock_$(CLOCK_STAGE).log; exit 1; }
+	@grep -E "^(parasitics|pass|FAIL|clock skew)" $(FLOW_DIR)/check_clock_$(CLOCK_STAGE).log
 
 # Equivalence of the placed netlist with the RTL it is built from
 # (release 2.3's), and of the synthesized netlist with the change made in

@@ -26,11 +26,8 @@ if {[info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) ne ""} {
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
-if {[string match {*[67]_*} [file tail $::env(STAGE_IN)]]} {
-    read_routed_parasitics $::env(FLOW_DIR)/parasitics/check_clock
-} else {
-    estimate_parasitics -placement
-}
+source scripts/layout_parasitics.tcl
+puts "parasitics: [read_layout_parasitics $::env(FLOW_DIR)/parasitics/check_clock]"
 
 source flow/ports.tcl
 

@@ -38,12 +38,9 @@ if {$spef_dir ne ""} {
         read_spef -corner $corner [lindex $files 0]
         puts "parasitics: $corner [lindex $files 0]"
     }
-} elseif {[string match {*[67]_*} [file tail $::env(STAGE_IN)]]} {
-    read_routed_parasitics $::env(FLOW_DIR)/parasitics/insertion
-    puts "parasitics: extracted by the flow's rules, scaled by corner"
 } else {
-    estimate_parasitics -placement
-    puts "parasitics: placement estimates"
+    source scripts/layout_parasitics.tcl
+    puts "parasitics: [read_layout_parasitics $::env(FLOW_DIR)/parasitics/insertion]"
 }
 
 set block [ord::get_db_block]

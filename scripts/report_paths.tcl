@@ -13,10 +13,9 @@ load_clocked_stage $::env(STAGE_IN)
 if {[info exists ::env(PATHS_SPEF)] && $::env(PATHS_SPEF) ne ""} {
     read_spef -corner slow $::env(PATHS_SPEF)
     puts "parasitics: $::env(PATHS_SPEF)"
-} elseif {[string match {*[67]_*} [file tail $::env(STAGE_IN)]]} {
-    read_routed_parasitics $::env(FLOW_DIR)/parasitics/paths
 } else {
-    estimate_parasitics -placement
+    source scripts/layout_parasitics.tcl
+    puts "parasitics: [read_layout_parasitics $::env(FLOW_DIR)/parasitics/paths]"
 }
 
 # The predictor's own pipeline leaves out the neighbour bank's read, which
