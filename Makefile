@@ -342,7 +342,7 @@ scan-sim-final: $(FINAL_DB)
 
 # Everything from a clean checkout: layout, views, the project's own checks
 # of the final layout, then the sign-off command
-signoff: gds views image metal-case metal-nets metal-nets-case check-views check-views-case check-clock report-paths check-cases-study scan-sim-final scanreach-final scanreach-cases xcheck \
+signoff: $(SYNTH_NETLIST) gds views image metal-case metal-nets metal-nets-case check-views check-views-case check-clock report-paths check-cases-study scan-sim-final scanreach-final scanreach-cases xcheck \
          bench-random bench-crossing bench-testmode bench-testmode-case decision-equiv decision-equiv-case \
          predictor-equiv predictor-equiv-case banks-equiv banks-equiv-case
 	signoff run signoff/$(DESIGN_TOP).toml
