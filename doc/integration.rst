@@ -11,8 +11,18 @@ MDU integration notes
 
 The MDU is one flat hard block in IHP SG13G2 with two clocks, ``core_clk`` at
 135 MHz or 162 MHz (a grade since release 2.0) and ``fabric_clk`` at 100 MHz,
-six single-port SRAM macros and, in release 2.3, 49,258 placed cells (48,960 in
-release 2.2 and 48,979 in release 2.1).
+six single-port SRAM macros and, in releases 2.3 and 2.4, 49,258 placed cells
+(48,960 in release 2.2 and 48,979 in release 2.1).
+
+Release 2.4 mends one behaviour of release 2.3: an IDLE or BUSY transfer that
+selects the AHB-Lite slave at the third ``fabric_clk`` edge after a fabric reset
+gets a zero wait state OKAY, where release 2.3 gave it a one-cycle ERROR (the MDU
+interface, section 4.2). It is a metal-only change on release 2.3's layout L25: two
+spare cells of the AHB slave's cluster take the change, and only the masks from
+Metal1 to Metal5 and their vias change. Sections 2 to 10 give L25's figures,
+measured for release 2.3 in run 20; run 21, the sign-off of release 2.4, found the
+same figures, and section 16 gives what differs. Section 16 is what release 2.4
+changes against release 2.3.
 
 Release 2.3 mends four behaviours of release 2.2. The predictor takes the opposite
 field as dominant when as many available neighbours refer to it as to the same
@@ -620,7 +630,7 @@ pins, one a bank, which the MDU interface, section 6.2, keeps out of the chains 
 that ``A_BIST_EN`` stays low in shift and capture. The scan-shift simulation of
 L25's final netlist (``make scan-sim-final``, run 20) flushed every chain, 9 of 9
 checks passed. Run 20's gate-level simulations passed, 24 of 24. Run 15's own
-gate-level simulations of release 2.1 did not run to a result (section 16).
+gate-level simulations of release 2.1 did not run to a result (section 17).
 
 =========  ==============  =========  ============  =========  ============  ==========
 Chain      Clock           2.3        Falling-edge  2.2        Falling-edge  2.1
@@ -899,7 +909,8 @@ during the test is in section 4.
 ==============
 
 The layout carries 405 spare cells for a metal-only change, in 27 clusters of 15, in
-release 2.3 as in releases 2.0 to 2.2. All 405 are free in release 2.3, as the
+releases 2.3 and 2.4 as in releases 2.0 to 2.2. In release 2.4 two of them carry
+its change (section 16) and 403 are free. All 405 are free in release 2.3, as the
 floorplan check of L25 counts them (run 20), where they are 1.04% of the 39,126
 logic cells of the placed design. All 405 were free in releases 2.1 and 2.2 too
 (1.04% of 38,853 logic cells in release 2.2, run 19), and in release 2.0 they were
@@ -973,8 +984,11 @@ limit of 8, its ``RESET_B`` on its domain's reset net, and ``SCE`` and ``SCD``
 left tied, so that the chains stay as they are and the new register is not
 scanned.
 
-The router's incremental mode moves neighbouring wires and clock trunks on every
-layer to make way, so release 1.2 does not use it. Its change is routed in a
+The router's incremental mode can move neighbouring wires and clock trunks on
+every layer to make way, so release 1.2 does not use it. Release 2.4's change
+does: on L25 it moved no wire but those of the seven nets that the change
+touches, as ``make metal-nets`` shows by comparing the DEF before and after the
+change net by net (run 21). Its change is routed in a
 scratch session read from the DEF, in which every other net near the change is
 held as special wiring that nothing can move, the rest is emptied and the change's
 layers are blocked outside a window 40 um around its cells. A register net that
@@ -1272,7 +1286,49 @@ per macroblock and the predictor latency. The chip sees the following changes.
 The views are those of section 1, made from L25. The timing models, the SPEF
 files, the netlist and the GDS serve both grades, as in releases 2.0 to 2.2.
 
-16 Not analysed
+16 Release 2.4
+==============
+
+Release 2.4 mends one behaviour of release 2.3 at the pins, and nothing else
+changes for the chip but the masks below and the views.
+
+- AHB-Lite after a fabric reset: when ``ahb_hsel`` is high with ``ahb_hready``
+  high at the third ``fabric_clk`` edge after ``fabric_rst_n`` rises, the slave
+  drives no closing ERROR cycle after that edge, whatever the transfer type. An
+  IDLE or BUSY transfer there gets HREADYOUT 1 and HRESP 0, a zero wait state
+  OKAY, where release 2.3 drove HREADYOUT 1 and HRESP 1. With the slave not
+  selected there, the closing cycle stays as in release 2.3 (section 6 and the MDU
+  interface, section 4.2).
+- Masks: release 2.4 is a metal-only change on release 2.3's layout L25 (commit
+  aa9cc39). The base layers, the pins, the pin order, the outline, TopVia1 and
+  TopMetal1 are L25's, as sign-off's frozen check confirms, and the masks from
+  Metal1 to Metal5 with Via1 to Via4 change. No cell is added, removed, moved or
+  resized. The response register ``u_ahb_slave.ahb_hresp`` holds HRESP inverted;
+  its next state gains the term ``ahb_hsel`` AND ``ahb_hready`` through the
+  spares ``spare_ahb0_a21oi_0`` (``sg13g2_a21oi_1``) and ``spare_ahb0_inv_2``
+  (``sg13g2_inv_2``) of cluster ahb0, 279 and 296 um from the register. Seven nets
+  change: the register's old next state, the buffered ``ahb_hsel`` and
+  ``ahb_hready``, the two new nets and two tie nets of the cluster.
+- Spares: 403 of 405 are free; ``doc/spares.csv`` marks the two in use with the
+  nets they drive.
+- Timing: the register's D has +2.082 ns of setup at the slow corner and +0.222 ns
+  of hold at the fast corner on the flow's extraction (run 21). The worst paths
+  of the block, the clock tree, the port budgets and the figures of sections 2
+  to 9 other than the scan reach are L25's: setup +1.354 ns at 135 MHz and +0.120 ns at 162 MHz, hold
+  +0.056 ns, 73.40 and 87.91 mW, and the same insertion, port skew and drop.
+- Scan: the chains, their order and the scan ports are L25's. The response
+  register captures another value where ``ahb_hsel`` and ``ahb_hready`` are both
+  high, so a pattern set made from release 2.3's ``mdu.v`` must be simulated
+  again on release 2.4's before use. Scan reach is 81.57% of the whole fault list,
+  as on L25, and 82.06% (81.30 to 82.80%) of a sample of 10,000 pin faults, which
+  the four faults that the change adds to the list draw differently (run 21).
+
+The views are those of section 1, written again from release 2.4's final layout
+(run 21). Their input pin capacitances differ from release 2.3's by at most 3.1 fF
+(``scan_in[2]`` at slow) and by under 0.3 fF at every other pin; the cause of the
+3.1 fF was not traced. The chip reads release 2.4's views.
+
+17 Not analysed
 ===============
 
 No release was analysed for the static drop with the chip's real TopMetal2 feed
@@ -1288,7 +1344,8 @@ its spare areas were not measured (section 10).
 The kit's extra DRC rules ran once on release 1.0's layout (run 05), once on
 release 1.2's (run 09), once on release 2.0's (run 14), once on release 2.1's
 (run 15) and once on release 2.2's L23 (run 19), outside the sign-off runs, each
-time with no marker; they were not run on release 1.1's or on release 2.3's L25
-(``make decks``). The kit's density rules ran on the layouts of releases 2.0, 2.1
-and 2.2 (runs 14, 15 and 19), with the results of section 2, and not on L25's.
+time with no marker; they were not run on release 1.1's, on release 2.3's L25 or
+on release 2.4's L25m (``make decks``). The kit's density rules ran on the layouts
+of releases 2.0, 2.1 and 2.2 (runs 14, 15 and 19), with the results of section 2,
+and not on L25's or L25m's.
 DRC and LVS treat the SRAM macros as black boxes.

@@ -19,3 +19,4 @@ run,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 18_release_2_2,2026-12-24,signoff,0.179,0.000,0.099,0,0,917361,release 2.2 RTL and flow; 23 layouts judged at global route or by slack and power; L21 (2fb974f) whole sign-off at both grades all checks but record (figures moved; recorded with --record); clock ECO stage on the routed database gives L22 (port registers within 0.282 ns) and L23 (9983683; banks 0.347 to 0.468 ns ahead); L23 +1.413 ns at 135 MHz; power 74.80 and 89.58 mW under the 76.0 and 91.0 mW bars; insertion 2.111 ns against the 1.6 ns aim; scan reach near 81% against 85.2%; extra DRC clean and density minima for the chip fill
 19_release_2_2,2026-12-24,release,0.179,0.000,0.099,0,0,917361,clean clone of 9983683; make signoff (mdu and mdu_162; 31 checks each; 192 min 16 s) SIGNOFF PASS; signoff --release on both SIGNOFF PASS (63 min 50 s and 62 min 5 s); final DEF equal to L23's; scan reach 82.11%
 20_release_2_3,2026-12-25,release,0.120,0.000,0.056,0,0,922524,four RTL defects of 2.2 mended (field dominance; A or B from the previous winner; AHB transfer at the third fabric edge; picture start behind a stream error); L24a overflowed over the current buffer; pocket density cap; branch drivers held to 8 loads; L24 failed clock slew 176.8 ps; leaf groups over 200 um split; L25 (aa9cc39) make signoff from a clean clone: mdu and mdu_162 SIGNOFF PASS 31 checks each in 93 min 32 s; +1.354 ns at 135 MHz; power 73.40 and 87.91 mW; insertion 1.834 ns; scan reach 81.65%
+21_release_2_4,2026-12-25,release,0.120,0.000,0.056,0,0,922524,one RTL line mended (IDLE or BUSY at the third fabric edge after a fabric reset gets OKAY); new layouts of the mended RTL (L26a to L26c) missed timing or the clock and slew checks and were left; metal-only change on L25 from two spares of cluster ahb0 (seven nets; base layers frozen); L25m (99e0b18) make signoff from a clean clone: mdu and mdu_162 SIGNOFF PASS 32 checks each in 101 min 30 s; +1.354 ns at 135 MHz; power 73.40 and 87.91 mW; scan reach 82.06%
